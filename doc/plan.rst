@@ -1,0 +1,558 @@
+Sicamous-PNC specification
+==========================
+
+Sicamous-PNC is the frequency-sweep phase-noise compensator of a chirped-pulse phase-OTDR interrogator. It sits between the
+two ADC pad groups and the phase demodulator. For every sweep it captures a 1,024-sample measurement trace on lane A and a
+reference window on lane B, estimates the sweep phase from the reference, builds a 32-tap complex replica from that estimate,
+compresses the trace against the replica, removes each range bin's residual phase and streams I and Q out.
+
+The block is one flat IHP SG13G2 level named ``pnc`` (top module ``pnc``) with seven SRAMs and about 31,000 logic cells. The
+core clock runs at 115 MHz. What is seen at the ports and registers is specified in the interface document
+(Sicamous-PNC interface), and the faults found in the plan are in the design review table (Sicamous-PNC design review).
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - port
+     - period
+     - source
+     - uncertainty (hold, setup)
+   * - ``core_clk``
+     - ``core_clk``
+     - 8.7 ns
+     - board oscillator pad
+     - 0.05, 0.261 ns
+   * - ``lane_a_clk``
+     - ``lane_a_clk``
+     - 20 ns
+     - forwarded by the measurement ADC
+     - 0.05, 0.6 ns
+   * - ``lane_b_clk``
+     - ``lane_b_clk``
+     - 20 ns
+     - forwarded by the reference ADC
+     - 0.05, 0.6 ns
+   * - ``scan_clk``
+     - ``scan_clk``
+     - 40 ns
+     - tester
+     - 0.05, 1.2 ns
+
+The setup uncertainty is 3% of each period. The three functional clocks are asynchronous to each other. Only the two
+asynchronous FIFOs and the reset synchronizers cross between them, and no counter or status bit crosses any other way.
+
+Each functional clock passes a clock multiplexer (``clock_mux``) right behind its pin. ``test_mode`` selects ``scan_clk`` for
+all three, so the tree below each multiplexer is the same in both modes.
+
+The block has two modes:
+
+- ``func``: ``test_mode`` = 0 and ``scan_en`` = 0. All three functional clocks run.
+- ``shift``: ``test_mode`` = 1 and ``scan_en`` = 1. Only ``scan_clk`` runs.
+
+``test_mode`` is static and changes only with the clocks stopped.
+
+Resets
+~~~~~~
+
+``core_rst_n``, ``lane_a_rst_n`` and ``lane_b_rst_n`` are active low and asserted asynchronously. Each is released through a
+reset synchronizer (``reset_sync``, two flops) in every domain whose flops it clears, so no reset is released on a foreign
+clock. With ``test_mode`` = 1 the synchronizers are bypassed and the pins control the flops directly.
+
+.. list-table::
+   :header-rows: 1
+
+   * - synchronizer
+     - input
+     - clock
+     - clears
+   * - ``u_core_rst_sync``
+     - ``core_rst_n``
+     - ``core_clk``
+     - the core, including both FIFO read sides
+   * - ``u_lane_a_rx_rst_sync``
+     - ``lane_a_rst_n``
+     - ``lane_a_clk``
+     - lane A receiver
+   * - ``u_lane_a_wr_rst_sync``
+     - ``lane_a_rst_n`` and ``core_rst_n``
+     - ``lane_a_clk``
+     - FIFO A write side
+   * - ``u_lane_a_rd_rst_sync``
+     - ``lane_a_rst_n`` and ``core_rst_n``
+     - ``core_clk``
+     - lane A clear (below)
+   * - lane B alike
+     -
+     -
+     - three more synchronizers
+
+The lane A clear is the output of ``u_lane_a_rd_rst_sync`` taken through two more core flops (``u_lane_a_clear_sync``). It is a
+synchronous clear of the FIFO A read pointer, the lane A sample count and the lane A window, so a lane reset never clears a
+core flop in mid-cycle. Running core logic therefore never samples a half-cleared count or pointer.
+
+A reset of one domain alone does the following.
+
+- ``core_rst_n``: the core and both FIFOs are cleared. The lane receivers keep capturing. Every sweep in flight is lost
+  without output, the register file returns to its reset values, the stream and the pass-through bus are emptied.
+- ``lane_a_rst_n``: the lane A receiver and both sides of FIFO A are cleared. An open trace window closes at once as lost
+  (see Windows). Sweeps in compression or in the stream are not affected.
+- ``lane_b_rst_n``: the same for lane B and the reference window.
+
+No port accepts a transfer while the logic behind it is in reset. While the core is in reset, ``reg_ack``, ``stream_valid`` and
+``pt_out_valid`` stay low and ``sweep_trig`` and ``pt_in_valid`` are ignored. While a lane or its FIFO is in reset, its samples
+are ignored. The core leaves reset on the second rising ``core_clk`` edge after ``core_rst_n`` rises, and every port input is
+sampled normally from the edge after that. A register request that is held high across the release is served once the core
+is out of reset.
+
+Data formats
+------------
+
+Every ADC sample is a 12-bit two's complement number. A phase is an unsigned fraction of a turn: a 16-bit phase counts in
+units of 2\ :sup:`-16` turn and a 32-bit phase in units of 2\ :sup:`-32` turn. ``>>>`` is an arithmetic shift right (rounding
+toward minus infinity), and every sum or product is taken at full precision and then reduced to the stated width by keeping
+its low bits (modulo arithmetic).
+
+Lane receivers and FIFOs
+------------------------
+
+Each lane carries one sample per lane clock period on six pins, center-aligned and double data rate. On the rising lane clock
+edge the pins carry sample bits [11:6], on the following falling edge bits [5:0].
+
+- Six rising-edge flops capture the high half and six falling-edge flops (on the inverted clock) capture the low half. The
+  capture flops have no reset.
+- On the next rising edge the two halves are registered together as one sample.
+- The FIFO write side writes one sample on every rising edge while it is out of reset and armed. It arms on the first rising
+  edge after its reset synchronizer releases, and writes from the edge after that.
+
+As a result, sample 0 of a lane (the first sample written after the write side leaves reset) is the sample whose high half is
+on the pins at the second rising lane clock edge after the write side's reset input (``lane_x_rst_n`` and ``core_rst_n``) rises.
+This holds when the release lies at least 1 ns from a rising lane clock edge. Closer to an edge the synchronizer may take one
+period more.
+
+Each FIFO holds 8 samples of 12 bits, with Gray-coded pointers that cross through ``sync_2ff`` wrappers. The write side drops a
+sample when the FIFO is full. That does not happen in operation, because the core pops every sample as soon as the synchronized
+write pointer shows it.
+
+The core side pops each sample as it arrives and counts the pops of each lane. The count is 32 bits wide, wraps, and restarts
+at 0 with the lane's read side (a core reset or a lane reset), so the count value of a sample equals its lane sample number.
+A sample that the read side popped up to one cycle before the lane clear is seen is discarded, so no sample that predates a
+lane reset reaches a window after it.
+
+Sweeps
+------
+
+Trigger
+~~~~~~~
+
+A sweep starts on a rising edge of ``sweep_trig`` as sampled by ``core_clk`` (the level before the first sample after reset is
+taken as low). The edge at which the pin register first holds the high level is the trigger's sampling edge, and the cycle
+after it is the trigger cycle. A trigger is dropped, and counted in ``TRIG_DROPPED``, when any of these holds in its trigger
+cycle:
+
+- the trace window or the reference window of the previous sweep is open,
+- the estimator of the previous sweep is busy (from its reference window opening until its residual table is written),
+- no trace bank is free (the bank of sweep *m* is free once the compression of sweep *m* - 2 has ended).
+
+Otherwise it is accepted and counted in ``TRIG_ACCEPTED``, and the sweep takes the next sweep number. Sweep numbers are 16 bits
+and start at 0 after a core reset. Sweep *m* uses trace bank *m* mod 2 and generated kernel slot 1 + (*m* mod 2).
+
+Windows
+~~~~~~~
+
+Both windows open in the trigger cycle. The trace window skips the first ``TRACE_DELAY`` lane A samples popped after the
+trigger cycle and takes the next 1,024. The reference window skips ``REF_DELAY`` lane B samples and takes the next 289, which
+are 256 estimate points plus 30 samples of Hilbert filter span and 3 of deskew span. The lane sample count of the first sample
+of each window is latched as the sweep's first trace index and first reference index.
+
+A window closes when it is full, or as lost in any of these cases:
+
+- the lane's clear is seen (a lane or core reset),
+- no sample of that lane arrives for 8 consecutive core cycles while the window is open,
+- the window's deadline passes. The deadline counts core cycles from the trigger cycle and is
+  ``floor((delay + length) x 2473 / 1024)``, the window at 50 MS/s plus 5% (2,473/1,024 = 2.415 core cycles a sample).
+
+A lost window is completed with zeros: every trace sample from the loss to 1,023 is taken as zero, and a short reference
+selects the nominal kernel (see Fallback). The sweep's status names the lane (``TRACE_LOST`` or ``REF_LOST``), and a later lane
+reset does not clear that flag. A sweep with a lost window still produces all its 2,048 stream words.
+
+Sweep record and status
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Each sweep carries its own record through capture, compression and the stream: sweep number, first trace index, first
+reference index, the flags ``TRACE_LOST``, ``REF_LOST``, ``REF_LOW``, ``FORCED`` and ``FALLBACK``, and the kernel slot used. When
+the last stream word of a sweep is accepted, its record is published in ``LAST_SWEEP``, ``LAST_TRACE_INDEX`` and
+``LAST_REF_INDEX``, and it stays there until the next sweep's last word is accepted.
+
+Estimator
+---------
+
+The estimator takes the 289 reference samples *r*\ [0..288] of a sweep through ``hilbert``, ``cordic`` (vectoring) and
+``phase_track``, and writes 256 sweep-phase points into the estimate SRAM. The arithmetic below is exact and is followed bit
+for bit by the reference model.
+
+Hilbert filter
+~~~~~~~~~~~~~~
+
+For *j* = 0 to 258 the analytic sample *a*\ [*j*] has the center *c* = *j* + 15 and
+
+- *I*\ [*j*] = *r*\ [*c*] (12 bits, sign-extended),
+- *Q*\ [*j*] = (sum over *m* = 1, 3, ..., 15 of *C*\ :sub:`m` x (*r*\ [*c* - *m*] - *r*\ [*c* + *m*])) >>> 12.
+
+.. list-table::
+   :header-rows: 1
+
+   * - *m*
+     - 1
+     - 3
+     - 5
+     - 7
+     - 9
+     - 11
+     - 13
+     - 15
+   * - *C*\ :sub:`m`
+     - 2567
+     - 753
+     - 348
+     - 165
+     - 72
+     - 26
+     - 7
+     - 1
+
+The coefficients are 4096 x 2/(pi *m*) with a 33-point Blackman window, rounded. The filter's gain is within 0.1% of one from
+0.1 to 0.4 of the sample rate. *Q* fits in 13 bits, and both are passed to the CORDIC as 14-bit numbers.
+
+CORDIC
+~~~~~~
+
+One CORDIC (``cordic``) serves vectoring for the estimator and rotation for the kernel generator. It runs 16 iterations, two in
+each of 8 pipeline stages, on 18-bit *x* and *y* and a 20-bit angle *z* (2\ :sup:`20` units a turn). The arctangent table is
+*A*\ [*i*] = round(2\ :sup:`20` x atan(2\ :sup:`-i`)/(2 pi)):
+
+131072, 77376, 40884, 20753, 10417, 5213, 2607, 1304, 652, 326, 163, 81, 41, 20, 10, 5.
+
+Vectoring takes (*x*, *y*) and returns the angle and magnitude:
+
+1. If *x* < 0, set *x* = -*x*, *y* = -*y* and *z* = 2\ :sup:`19`, else *z* = 0.
+2. For *i* = 0 to 15: if *y* >= 0, then *x*, *y*, *z* become *x* + (*y* >>> *i*), *y* - (*x* >>> *i*), *z* + *A*\ [*i*],
+   else *x* - (*y* >>> *i*), *y* + (*x* >>> *i*), *z* - *A*\ [*i*]. All three update from the old values.
+3. The angle is *z*\ [19:4] (16 bits) and the magnitude is the final *x* (18 bits).
+
+Rotation takes (*x*, *y*) and a 16-bit angle and turns the vector by that angle:
+
+1. *z* = angle x 16. If *z*\ [19:18] is 01 or 10, set *x* = -*x*, *y* = -*y* and *z* = *z* - 2\ :sup:`19` (mod 2\ :sup:`20`).
+2. For *i* = 0 to 15: if *z* >= 0 as a signed 20-bit number, then *x*, *y*, *z* become *x* - (*y* >>> *i*),
+   *y* + (*x* >>> *i*), *z* - *A*\ [*i*], else *x* + (*y* >>> *i*), *y* - (*x* >>> *i*), *z* + *A*\ [*i*].
+3. The result is the final *x* and *y*.
+
+Both modes grow the vector by *K* = 1.64676.
+
+Phase tracking
+~~~~~~~~~~~~~~
+
+For each analytic sample the CORDIC gives the beat phase *p*\ [*j*] (16 bits) and magnitude *M*\ [*j*].
+``phase_track`` unwraps the beat phase, removes the deskew, and integrates it to the sweep phase.
+
+- Unwrap: *u*\ [0] = *p*\ [0] sign-extended to 24 bits. For *j* >= 1, *d*\ [*j*] = *p*\ [*j*] - *p*\ [*j* - 1] taken as a
+  signed 16-bit number, and *u*\ [*j*] = *u*\ [*j* - 1] + *d*\ [*j*] (24 bits).
+- Deskew: for *j* >= 3, *v*\ [*j*] = (*c0* x *u*\ [*j*] + *c1* x *u*\ [*j* - 1] + *c2* x *u*\ [*j* - 2] + *c3* x *u*\ [*j* - 3])
+  >>> 6, kept to 24 bits. The coefficients are signed 8-bit fields of ``DESKEW`` (reset value 64, 0, 0, 0, the identity).
+- Integration: *s*\ [-1] = 0, and for *k* = 0 to 255,
+  *s*\ [*k*] = *s*\ [*k* - 1] + ((*v*\ [*k* + 3] x ``GAIN``) mod 2\ :sup:`24`) x 256 (32 bits). ``GAIN`` is unsigned 8.8
+  (reset value 256, a gain of one).
+- Estimate word *k* = *s*\ [*k*].
+
+Because the deskew filter is linear, integration after it is what turns a constant beat into a quadratic sweep phase. A
+constant beat of *f* cycles a sample gives *s*\ [*k*] rising as *k*\ :sup:`2`.
+
+The reference is weak when more than ``REF_LOW_LIMIT`` of the 259 magnitudes *M*\ [*j*] are below ``REF_MIN``. The sweep's
+``REF_LOW`` flag is then set.
+
+Fallback
+~~~~~~~~
+
+A sweep falls back to the nominal kernel and a zero residual phase when its reference is lost (``REF_LOST``), weak
+(``REF_LOW``), or ``CTRL.FORCE_NOMINAL`` is set when its reference window opens (``FORCED``). Its ``FALLBACK`` flag is set. No
+kernel is generated for it, and its residual table is written with zeros. After a lost reference the estimate SRAM holds the
+points computed before the loss at their addresses, and the other words are not specified.
+
+Kernel store
+------------
+
+The kernel store (256 x 32, two ports) holds eight slots of 32 taps. Tap *k* of slot *S* is at address 32 *S* + *k*, with the
+16-bit I part in bits [15:0] and the 16-bit Q part in bits [31:16]. Slots 1 and 2 take the generated kernels of odd and even
+sweeps alternately. Any slot can be the nominal kernel, chosen by ``CTRL.NOMINAL_SLOT`` (reset value 0). Port A serves
+``kernel_gen`` and the host, port B the MAC array alone.
+
+- ``kernel_gen`` rotates 32 estimate points into slot 1 + (*m* mod 2). Tap *k* is the rotation of (19000, 0) by the angle
+  -(*s*\ [(``KERNEL_OFFSET`` + *k*) mod 256] >> 16) mod 2\ :sup:`16`, so tap *k* is about 31,290 x exp(-j 2 pi *s*/2\ :sup:`32`).
+- The active nominal slot follows ``CTRL.NOMINAL_SLOT`` whenever no compression is running, and ``STATUS.NOMINAL_ACTIVE``
+  shows it. A compression latches the slot that it reads when it starts.
+- A host write to the slot that a running compression reads is acknowledged but not written, and sets the sticky
+  ``STATUS.KERNEL_WRITE_DROPPED``. To change the nominal kernel, the host writes a spare slot and then points
+  ``CTRL.NOMINAL_SLOT`` at it.
+
+Residual phase
+--------------
+
+``resid_gen`` writes 1,024 residual phases, two to a word of the residual SRAM (512 x 32). Word *w* holds bin 2 *w* in bits
+[15:0] and bin 2 *w* + 1 in bits [31:16]. With the nominal sweep phase *P*\ [0] = 0, *V*\ [0] = ``NOM_RATE``,
+*P*\ [*k* + 1] = *P*\ [*k*] + *V*\ [*k*] and *V*\ [*k* + 1] = *V*\ [*k*] + ``NOM_CURVE`` (all 32 bits), the residual phase of bin *n* is
+
+   *q*\ [*n*] = ((*s*\ [*n* >> 2] - *P*\ [*n* >> 2]) mod 2\ :sup:`32`) >> 16,
+
+and *q*\ [*n*] = 0 in a fallback sweep. ``resid_gen`` writes at most one word every two cycles.
+
+The residual SRAM is shared by ``resid_gen`` and the rotator of the previous sweep through two pointer compares:
+
+- ``resid_gen`` writes word *w* of sweep *m* only after the rotator has read word *w* for sweep *m* - 1 (or has finished it),
+- the rotator reads word *w* for sweep *m* only after ``resid_gen`` has written it for sweep *m*.
+
+Compression
+-----------
+
+Compression of sweep *m* starts when its trace window has closed, its kernel is written or its fallback is decided, and the
+compression of sweep *m* - 1 has ended. Sweeps are compressed in order.
+
+Let *x*\ [*i*] be trace sample *i* for *i* below the number of samples taken, and zero otherwise (past a loss and past 1,023).
+Let *h*\ [*k*] = (*hI*\ [*k*], *hQ*\ [*k*]) be tap *k* of the kernel slot in use. For every bin *n* = 0 to 1,023:
+
+- *accI*\ [*n*] = sum over *k* = 0 to 31 of *x*\ [*n* + *k*] x *hI*\ [*k*],
+- *accQ*\ [*n*] = sum over *k* = 0 to 31 of *x*\ [*n* + *k*] x *hQ*\ [*k*].
+
+The MAC array has ``LANES`` lanes (planned 4). It takes the bins in groups of ``LANES``. Lane *i* forms bin ``LANES`` *g* + *i*, and
+port B of the kernel store gives one tap a cycle to all lanes, so a group takes 32 cycles and a sweep 32,768/``LANES``
+cycles. The accumulators are 36 bits. The trace is stored four samples a word: word *w* of a trace bank holds samples
+4 *w* to 4 *w* + 3, sample 4 *w* + *t* in bits [12 *t* + 11 : 12 *t*].
+
+Each bin is then rotated by minus its residual phase with the rotator's own iterative CORDIC. It follows the rotation steps
+above on 38-bit *x* and *y*, starting from *x* = *accI*\ [*n*], *y* = *accQ*\ [*n*] and the angle -*q*\ [*n*] mod 2\ :sup:`16`. The
+outputs are *I*\ [*n*] = (*x* + 8) >>> 4 and *Q*\ [*n*] = (*y* + 8) >>> 4, 32 bits each.
+
+Output and stream
+-----------------
+
+``out_buf`` writes two bins a word into the I and Q SRAMs (512 x 64 each): word *w* holds bin 2 *w* in bits [31:0] and bin
+2 *w* + 1 in bits [63:32]. The stream carries *I*\ [0], *Q*\ [0], *I*\ [1], *Q*\ [1], and so on to *Q*\ [1023], 2,048 words a sweep, with
+``stream_last`` on the final word. The outputs come from a two-entry skid buffer, so ``stream_ready`` is registered.
+
+The output SRAMs hold one sweep. A word of the next sweep is written only after the current sweep's drain has read that word,
+so with ``stream_ready`` low for long enough, the MAC array stalls and no data is lost.
+
+Pass-through bus
+----------------
+
+``pt_in_data`` and ``pt_in_valid`` pass through two registers, ``pt_stage1`` by the west edge and ``pt_stage2`` by the east
+edge, and leave as ``pt_out_data`` and ``pt_out_valid`` exactly two core cycles later. The bus carries no other logic. The
+valid bit is cleared by the core reset.
+
+Sweep timeline
+--------------
+
+The figures below are for ``LANES`` = 4, ``TRACE_DELAY`` = ``REF_DELAY`` = 0 and ``stream_ready`` high. A lane sample takes
+2.3 core cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - core cycles
+   * - trigger sampling edge to the first trace sample
+     - about 5
+   * - trace capture, 1,024 samples
+     - 2,355
+   * - reference capture, 289 samples (in parallel)
+     - 665
+   * - last reference sample to kernel written
+     - about 70, bound 200
+   * - compression, 256 groups of 32
+     - 8,192
+   * - MAC, rotator, output and stream tails
+     - about 60
+   * - trigger to last stream word accepted
+     - about 10,610, bound 11,500
+
+The kernel is written long before the trace window closes, so compression starts as soon as the trace bank is full. The
+next trigger is accepted once both windows have closed and the estimator is idle (about 2,360 cycles after an accepted
+trigger when the previous compression is not holding a bank). Back to back, a third sweep must wait for the first sweep's
+compression to end, so the sustained trigger spacing is at least about 8,200 cycles, and a spacing of 11,500 cycles (10 kHz)
+never drops a trigger.
+
+Unit interfaces
+---------------
+
+``LANES`` is set once, from the first synthesis, and the bench does not override it. All units run on the core clock and
+are reset by the core reset. The estimator units connect as below. Every SRAM read returns its data two cycles after the
+request (one cycle in the macro and one in the wrapper's register), and the datapath always takes priority over the host.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - inputs
+     - outputs
+   * - ``hilbert``
+     - ``ref_start`` (one-cycle pulse as the window opens), ``ref_valid``, ``ref_sample[11:0]``
+     - ``an_valid``, ``an_i[13:0]``, ``an_q[13:0]``, ``busy``
+   * - ``cordic``
+     - ``vec_valid``, ``vec_x[13:0]``, ``vec_y[13:0]``, ``rot_valid``, ``rot_x[17:0]``, ``rot_angle[15:0]``, ``rot_tag[4:0]``
+     - ``res_valid``, ``res_rotation``, ``res_x[17:0]``, ``res_y[17:0]``, ``res_angle[15:0]``, ``res_tag[4:0]``, ``busy``
+   * - ``phase_track``
+     - ``start``, ``abort``, the vectoring results, ``deskew[31:0]``, ``gain[15:0]``, ``ref_min[17:0]``, ``ref_low_limit[8:0]``
+     - ``est_wr_en``, ``est_wr_addr[7:0]``, ``est_wr_data[31:0]``, ``done``, ``ref_low``, ``busy``
+   * - ``kernel_gen``
+     - ``start``, ``slot[2:0]``, ``kernel_offset[7:0]``, ``est_rd_data[31:0]``, the rotation results
+     - ``est_rd_en``, ``est_rd_addr[7:0]``, ``rot_valid``, ``rot_x``, ``rot_angle``, ``rot_tag``, ``kernel_wr_en``,
+       ``kernel_wr_addr[7:0]``, ``kernel_wr_data[31:0]``, ``done``, ``busy``
+   * - ``resid_gen``
+     - ``start``, ``fallback``, ``nom_rate[31:0]``, ``nom_curve[31:0]``, ``est_rd_data[31:0]``, ``write_limit[9:0]``
+     - ``est_rd_en``, ``est_rd_addr[7:0]``, ``resid_wr_en``, ``resid_wr_addr[8:0]``, ``resid_wr_data[31:0]``,
+       ``written[9:0]``, ``done``, ``busy``
+   * - ``trace_buf``
+     - ``trace_start``, ``trace_bank``, ``trace_valid``, ``trace_sample[11:0]``, ``trace_close``, ``comp_start``,
+       ``comp_bank``, ``comp_length[10:0]``, the bank read data
+     - bank requests (``enable``, ``write``, ``addr``, ``wdata`` for each bank), the sample window for the MAC array
+   * - ``mac_array``
+     - ``comp_start``, ``comp_slot[2:0]``, the window, the kernel read data (port B), ``stall``
+     - kernel port B ``enable`` and ``addr``, the accumulators of a group, ``comp_done``, ``busy``
+   * - ``rotator``
+     - the accumulators of a group, ``read_limit[9:0]``, residual read data
+     - residual read requests, ``read_ptr[9:0]``, ``sweep_read_done``, rotated bins
+   * - ``out_buf``
+     - rotated bins, ``stream_ready``, output SRAM read data
+     - output SRAM requests, ``stall``, ``stream_data``, ``stream_last``, ``stream_valid``, ``last_accepted``, ``busy``
+
+- ``ref_valid`` can be high in consecutive cycles, at most three times in any five cycles, and ``hilbert`` buffers what it
+  cannot take at once.
+- The CORDIC is fully pipelined with a fixed latency. ``vec_valid`` and ``rot_valid`` are never high together.
+- ``resid_gen`` writes word *w* only while *w* < ``write_limit``, which is 512 once the previous sweep's rotation has read its
+  last word and the rotator's read pointer before that. ``written`` counts the words of the current sweep for the rotator.
+- The rotator reads word *w* of sweep *m* only while *w* < ``read_limit``, which is 512 once ``resid_gen`` has finished sweep
+  *m* and its ``written`` count before that. The top derives both limits from two-bit counts of finished sweeps.
+- ``comp_done`` marks the end of a compression: the last tap of the last group has been read, so the trace bank and the kernel
+  slot are free.
+- ``abort`` ends a reference that was lost. ``phase_track`` then stops and raises ``done`` without writing the rest.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance
+     - macro
+     - holds
+     - orientation
+   * - ``u_trace_ram0``, ``u_trace_ram1``
+     - RM_IHPSG13_1P_256x48_c2_bm_bist
+     - trace banks, four samples a word
+     - MX, south row
+   * - ``u_est_ram``
+     - RM_IHPSG13_1P_256x32_c2_bm_bist
+     - sweep-phase estimate
+     - MX, south row, east end
+   * - ``u_kernel_ram``
+     - RM_IHPSG13_2P_256x32_c2_bm_bist
+     - kernel slots
+     - R0, center
+   * - ``u_resid_ram``
+     - RM_IHPSG13_1P_512x32_c2_bm_bist
+     - residual phase, two bins a word
+     - R0, north row, east end
+   * - ``u_out_i_ram``, ``u_out_q_ram``
+     - RM_IHPSG13_1P_512x64_c2_bm_bist
+     - I and Q, two bins a word
+     - R0, north row
+
+Each wrapper (``sram_*``) ties the byte masks to all ones, ``A_DLY`` and ``B_DLY`` to 1 and the BIST inputs low, and registers
+every DOUT bit in a flop placed at the macro's pin edge.
+
+- Read data leaves a macro 5.1 to 6.5 ns after its clock at the slow corner. With the macro clock pins balanced with the
+  flops, the 512x64 read path keeps about 8.7 - 6.5 - 0.26 (uncertainty) - 0.3 (wire and setup) - 0.4 (derate) = 1.2 ns.
+- Data and address inputs need about 1.0 ns of hold at the slow corner (up to 1.38 ns at sharp slews) and 0.35 ns at the
+  fast corner. About 400 data and address bits then need two delay cells each, about 800 cells along the pin edges.
+- An early macro clock branch would spend the skew limit (0.5 ns early with 5% derates over a 1.5 ns branch gives 0.62 ns
+  against 0.6), so the macro clock pins are balanced with the flops.
+
+Floorplan
+---------
+
+The outline is a 2:1 rectangle, long side east-west, at 52% starting utilization (cell area of the scan netlist plus macro area,
+over the core). The macros take 0.667 mm\ :sup:`2`. With the planned 0.57 mm\ :sup:`2` of cells, the core is
+(0.57 + 0.667)/0.52 = 2.38 mm\ :sup:`2`, or about 2,180 x 1,090 um. The die area is set from the synthesized scan netlist at RTL
+freeze.
+
+- South row, flush with the core edge, pins facing north. From the west: the lane A receiver region (about 180 um) beside its
+  pins, ``u_trace_ram0``, an 80 um channel for the clock and test pins, ``u_trace_ram1``, the lane B receiver region (about
+  160 um) beside its pins, then ``u_est_ram``. With 20 um halos this is about 2,090 um, so the clock channel sits near
+  x = 840 um.
+- North row, flush with the core edge, pins facing south. From the west: ``u_out_i_ram``, a 120 um pin channel with the
+  register port and stream pins above it (114 pins at 0.96 um need 109 um, on Metal2 and Metal4), ``u_out_q_ram``, then
+  ``u_resid_ram``.
+- ``u_kernel_ram`` sits in the middle of the central band with the MAC array directly below it. The rotator, ``out_buf`` and
+  ``reg_if`` sit above it, under the north row's pin edge. The estimator units fill the south-east quadrant.
+- The pass-through bus enters on the west edge and leaves on the east edge at the same height, in the macro-free band above
+  the kernel store, on Metal3 and Metal5 with repeaters.
+- The lane receivers are fenced regions. Each lane's 12 capture flops sit in one cluster at equal distance from their pins.
+  Each data pin has one input buffer, and a two-branch clock structure drives the capture flops, so data and clock paths use
+  the same cells and track across corners.
+- Halos are 20 um on a macro's plain edges and at least 40 um along its pin edge. Channels between macros are at least 40 um.
+- Signals use Metal1 to Metal5. The grid uses Metal5 and TopMetal1, and TopMetal2 is left to the chip.
+
+Power and clock trees
+---------------------
+
+- Metal1 rails on every row, TopMetal1 straps upright at about 75 um with via stacks to the rails, and Metal5 straps across
+  each macro to reach its Metal4 ``VDD!``, ``VDDARRAY!`` and ``VSS!`` pins. There is no ring, and the TopMetal1 straps are the
+  block's supply pins.
+- Static IR drop is held to 3% per rail at the typical corner with the workload's power. The analysis feeds each TopMetal1
+  strap where the chip's TopMetal2 straps would cross it (the pitch is in the integration notes).
+- ``core_clk`` enters through the south clock channel, and a trunk carries it to the die center, where the tree starts. The
+  tree is held to 0.6 ns skew and 2.7 ns insertion delay at the slow corner, macro clock pins included, with a fanout of 8 or
+  fewer.
+- Clock gates (``clock_gate`` on sg13g2_slgcp_1, test enable on ``scan_en``) stop ``hilbert``, ``cordic``, ``phase_track``,
+  ``mac_array``, ``rotator``, ``trace_buf`` and ``out_buf`` when idle.
+
+Timing budgets
+--------------
+
+Core-clock port delays count from the mean clock arrival at the registers, and lane ports from the lane clock pin. Minimum
+delays are 0 ns. Every core-clock input and output is registered in a flop placed by its pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - interface
+     - outside
+     - inside, less 0.261 ns uncertainty
+   * - register port in / out
+     - 4.3 / 3.9 ns
+     - 4.14 / 4.54 ns
+   * - stream in / out
+     - 3.5 / 3.5 ns
+     - 4.94 / 4.94 ns
+   * - sweep trigger in
+     - 4.3 ns
+     - 4.14 ns
+   * - pass-through in / out
+     - 4.7 / 4.3 ns
+     - 3.74 / 4.14 ns
+   * - lane data, each edge
+     - valid 1.8 ns before and after the edge
+     - data-minus-clock spread of 0.35 ns within each lane
+
+The lane delay is written against the launching edge, so ``-max`` is 8.2 ns and ``-min`` 1.8 ns on both edges. The spread of
+data-minus-clock arrival over a lane's 12 capture flops is held to 0.35 ns at each corner.
+
+Test
+----
+
+Full scan with eight chains. ``scan_in[0]`` and ``scan_in[1]`` feed one chain each in the lane A and lane B domains, with the
+falling-edge capture flops at the chain's head. ``scan_in[7:2]`` feed six balanced core chains. No chain crosses a clock domain
+or ends on a synchronizer's first stage. The scan ports stand in the RTL, with ``scan_out`` tied low until the chains are
+stitched in the layout flow.
