@@ -333,6 +333,12 @@ Registers
      - RO
      - 0
      - [31:0] lane B sample count
+   * - 0x015
+     - ``KERNEL_LATENCY``
+     - RO
+     - 0
+     - [15:0] core cycles from the pop of the last reference sample to the write of the last kernel tap, for the latest
+       generated kernel (saturates at 0xFFFF)
    * - 0x018
      - ``LAST_SWEEP``
      - RO

@@ -1,0 +1,132 @@
+Sicamous-PNC design review
+==========================
+
+The plan was reviewed before design work, from the requirements and the plan alone, by working concrete cases through it.
+A second review of the plan added four cases (R2-1 to R2-4), and writing the specification turned up four more (S-1 to S-4).
+Each row gives the failing case, its severity, the fix now in the specification (Sicamous-PNC specification and
+Sicamous-PNC interface), and the bench run or flow run that covers it. Bench runs are named by their ``+test`` argument.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - cover
+   * - DR-1
+     - Wrapped difference, deskew filter and one accumulator only unwrap the beat. A constant 5 MHz beat gives a phase
+       ramp in the estimate, so the kernel is a tone instead of the chirp replica.
+     - serious
+     - ``phase_track`` unwraps, filters the unwrapped beat phase, then integrates it to the sweep phase with a programmable
+       gain.
+     - bench ``sweep_shape``: quadratic estimate for a constant beat, compressed peak in the right bin for linear and
+       nonlinear sweeps
+   * - DR-2
+     - A lane-clock counter latched by the core trigger is a multi-bit crossing (0x0FFF to 0x1000 can read 0x1FFF), and a
+       synchronized count still misses the first sample by the samples in flight.
+     - serious
+     - The core counts FIFO pops from the read side's reset and latches the count of each window's first sample.
+     - bench ``indices`` at several lane-to-core phases, sign-off crossings check
+   * - DR-3
+     - The core reset released FIFO A's write pointers on a ``core_clk`` edge while a lane edge could fall in the recovery
+       window, splitting binary and Gray pointers.
+     - serious
+     - Seven reset synchronizers, each reset released in the domain it clears.
+     - bench ``resets``: each reset alone in mid-traffic at several phases, with an access in the first cycle after each
+       release, sign-off crossings check
+   * - DR-4
+     - With compressions back to back, ``resid_gen`` could only start after the rotation ended, so the first bins of the
+       next sweep took the previous residual phases.
+     - serious
+     - Two pointer compares between ``resid_gen`` and the rotator, through two-bit counts of finished sweeps.
+     - bench ``backpressure``: long stream back-pressure forcing back-to-back compressions, checked bit for bit
+   * - DR-5
+     - A second trigger 1,000 cycles after the first found a free bank, so two sweeps shared 589 samples and their
+       references met in the estimator.
+     - serious
+     - A trigger is dropped and counted while a window is open, the estimator is busy or no bank is free. The
+       specification gives the spacing.
+     - bench ``triggers``: double pulses, spacing at and just under the minimum
+   * - DR-6
+     - A lane clock that stops in mid-window leaves the kernel never ready and stalls the block until a core reset.
+     - serious
+     - Each window has a deadline (length at 50 MS/s plus 5%). Missing samples are zero, a short reference selects the
+       nominal kernel, and the status names the lane.
+     - bench ``lane_stop``: each lane clock stopped in mid-window and restarted
+   * - DR-7
+     - An SRAM clock branch 0.5 ns early, with 5% derates over 1.5 ns, gives 0.62 ns of skew against 0.6, and the plan's
+       hold figures were too low for the slow-corner Liberty (about 1.0 ns, up to 1.38 ns).
+     - serious
+     - Macro clock pins balanced with the flops. Two delay cells on each data and address bit, about 800 cells.
+     - clock-tree skew and insertion script with macro pins, sign-off hold at slow and fast
+   * - DR-8
+     - East of a centered 80 um clock channel, ``u_trace_ram1``, halos and ``u_est_ram`` need 1,093 um of 1,090, leaving no
+       room for the lane B region.
+     - serious
+     - The clock and test channel moves west to about x = 840 um, and a trunk carries ``core_clk`` to the die center.
+     - floorplan check in CI, placed layout picture
+   * - DR-9
+     - A host rewrite of the nominal slot meets port B's read of the same word with probability 1/32 a write, and the
+       macro model hides it.
+     - minor
+     - A host write to the slot in use is not written (see R2-3). The kernel wrapper asserts that port A never writes the
+       word port B reads in the same cycle.
+     - wrapper assertion in every bench run, bench ``kernel_host``: nominal rewrite during a fallback sweep
+   * - DR-10
+     - 114 register and stream pins at 0.96 um on Metal2 need 109 um, against a 100 um channel.
+     - minor
+     - A 120 um north pin channel, with pins on Metal2 and Metal4.
+     - floorplan check in CI (pin sides and spacing)
+   * - R2-1
+     - A short lane reset or clock pause in mid-window loses 12 samples. The window still fills before its deadline, so
+       every later sample sits 12 places early with no zeros and a clean status, and the lane reset also cleared the
+       loss flag.
+     - serious
+     - A lane clear or a gap of 8 core cycles with no sample closes the window as lost. The rest is zero, and the per-sweep
+       flag survives lane resets.
+     - bench ``lane_stop`` (short reset and short pause cases)
+   * - R2-2
+     - A lane reset cleared the core-side read pointer, sample count and loss flag asynchronously, in mid-cycle, while
+       ``sweep_ctrl`` sampled them.
+     - serious
+     - The core-side lane reset passes two more core flops and acts only as a synchronous clear. A word popped up to one
+       cycle before the clear is discarded.
+     - bench ``resets`` (lane reset just before a core edge), sign-off crossings check
+   * - R2-3
+     - A host write to the nominal slot waited for the compression to end, which could take unbounded time under stream
+       back-pressure, and a write sequence across a compression start gave a mixed kernel with clean status.
+     - serious
+     - Writes to the slot in use are acknowledged at once, not written, and flagged. The host writes a spare slot and
+       switches ``CTRL.NOMINAL_SLOT``, which takes effect between compressions and shows in ``NOMINAL_ACTIVE``.
+     - bench ``kernel_host`` with the stream stalled
+   * - R2-4
+     - A clean sweep accepted while a lossy one was still streaming overwrote the status, so the host took the damaged
+       data as good.
+     - serious
+     - Each sweep carries its own record, published with its sweep number when its last word is accepted.
+     - bench ``lane_stop`` (record of a lost sweep with the next sweep accepted)
+   * - S-1
+     - The plan gave the reference window as 256 samples plus the filter spans, without a count, so the estimate could
+       not be specified bit for bit.
+     - minor
+     - 289 samples: 256 points plus 30 of Hilbert span and 3 of deskew span.
+     - every bench run that checks the stream against the model
+   * - S-2
+     - The kernel-ready bound is measured inside the block, where the bench cannot see it.
+     - minor
+     - ``KERNEL_LATENCY`` reports the cycles from the last reference pop to the last kernel write.
+     - bench ``workload`` (``FIGURE kernel_cycles``)
+   * - S-3
+     - The next sweep's estimator could overwrite the estimate SRAM while ``resid_gen`` of the previous sweep, held back by
+       the rotator, was still reading it.
+     - serious
+     - The estimator counts as busy until its residual table is written, so the next trigger waits.
+     - bench ``backpressure`` and ``triggers``
+   * - S-4
+     - With resettable capture flops, a lane reset lost the first half sample, so the sample-0 rule differed between a lane
+       reset and a core reset.
+     - minor
+     - The capture flops have no reset and the write side arms one edge after release, so sample 0 follows one rule.
+     - bench ``indices`` and ``resets``
