@@ -260,7 +260,7 @@ For each analytic sample the CORDIC gives the beat phase *p*\ [*j*] (16 bits) an
 
 - Unwrap: *u*\ [0] = *p*\ [0] sign-extended to 24 bits. For *j* >= 1, *d*\ [*j*] = *p*\ [*j*] - *p*\ [*j* - 1] taken as a
   signed 16-bit number, and *u*\ [*j*] = *u*\ [*j* - 1] + *d*\ [*j*] (24 bits).
-- Deskew: for *j* >= 3, *v*\ [*j*] = (*c0* x *u*\ [*j*] + *c1* x *u*\ [*j* - 1] + *c2* x *u*\ [*j* - 2] + *c3* x *u*\ [*j* - 3])
+- Deskew: for *j* >= 3, with *u* taken as signed, *v*\ [*j*] = (*c0* x *u*\ [*j*] + *c1* x *u*\ [*j* - 1] + *c2* x *u*\ [*j* - 2] + *c3* x *u*\ [*j* - 3])
   >>> 6, kept to 24 bits. The coefficients are signed 8-bit fields of ``DESKEW`` (reset value 64, 0, 0, 0, the identity).
 - Integration: *s*\ [-1] = 0, and for *k* = 0 to 255,
   *s*\ [*k*] = *s*\ [*k* - 1] + ((*v*\ [*k* + 3] x ``GAIN``) mod 2\ :sup:`24`) x 256 (32 bits). ``GAIN`` is unsigned 8.8
@@ -278,8 +278,8 @@ Fallback
 
 A sweep falls back to the nominal kernel and a zero residual phase when its reference is lost (``REF_LOST``), weak
 (``REF_LOW``), or ``CTRL.FORCE_NOMINAL`` is set when its reference window opens (``FORCED``). Its ``FALLBACK`` flag is set. No
-kernel is generated for it, and its residual table is written with zeros. After a lost reference the estimate SRAM holds the
-points computed before the loss at their addresses, and the other words are not specified.
+kernel is generated for it, and its residual table is written with zeros. After a lost reference the content of the
+estimate SRAM is not specified.
 
 Kernel store
 ------------
@@ -427,8 +427,8 @@ request (one cycle in the macro and one in the wrapper's register), and the data
      - rotated bins, ``stream_ready``, output SRAM read data
      - output SRAM requests, ``stall``, ``stream_data``, ``stream_last``, ``stream_valid``, ``last_accepted``, ``busy``
 
-- ``ref_valid`` can be high in consecutive cycles, at most three times in any five cycles, and ``hilbert`` buffers what it
-  cannot take at once.
+- ``ref_valid`` comes once a lane sample on average (one in 2.3 cycles) but can be high in consecutive cycles, at most three
+  times in any five cycles, and ``hilbert`` buffers what it cannot take at once.
 - The CORDIC is fully pipelined with a fixed latency. ``vec_valid`` and ``rot_valid`` are never high together.
 - ``resid_gen`` writes word *w* only while *w* < ``write_limit``, which is 512 once the previous sweep's rotation has read its
   last word and the rotator's read pointer before that. ``written`` counts the words of the current sweep for the rotator.
