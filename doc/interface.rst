@@ -261,7 +261,7 @@ Registers
      - ``CTRL``
      - RW
      - 0x00000000
-     - [0] ``FORCE_NOMINAL``, [6:4] ``NOMINAL_SLOT``
+     - [0] ``FORCE_NOMINAL``, [6:4] ``NOMINAL_SLOT`` (0 or 3 to 7; a write of 1 or 2 keeps the old value)
    * - 0x002
      - ``TRACE_DELAY``
      - RW

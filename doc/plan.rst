@@ -286,7 +286,9 @@ Kernel store
 
 The kernel store (256 x 32, two ports) holds eight slots of 32 taps. Tap *k* of slot *S* is at address 32 *S* + *k*, with the
 16-bit I part in bits [15:0] and the 16-bit Q part in bits [31:16]. Slots 1 and 2 take the generated kernels of odd and even
-sweeps alternately. Any slot can be the nominal kernel, chosen by ``CTRL.NOMINAL_SLOT`` (reset value 0). Port A serves
+sweeps alternately. Slot 0 or any of slots 3 to 7 can be the nominal kernel, chosen by ``CTRL.NOMINAL_SLOT`` (reset value 0).
+A write of 1 or 2 to that field keeps its previous value, because a fallback compression on a generated slot could meet the
+next kernel's writes. Port A serves
 ``kernel_gen`` and the host, port B the MAC array alone.
 
 - ``kernel_gen`` rotates 32 estimate points into slot 1 + (*m* mod 2). Tap *k* is the rotation of (19000, 0) by the angle
@@ -306,7 +308,8 @@ Residual phase
 
    *q*\ [*n*] = ((*s*\ [*n* >> 2] - *P*\ [*n* >> 2]) mod 2\ :sup:`32`) >> 16,
 
-and *q*\ [*n*] = 0 in a fallback sweep. ``resid_gen`` writes at most one word every two cycles.
+and *q*\ [*n*] = 0 in a fallback sweep. ``resid_gen`` writes at most one word every two cycles. A rotator read goes first, and a write that meets it waits in a
+two-entry buffer in ``reg_if`` for the next free cycle. Only written words count toward the rotator's limit.
 
 The residual SRAM is shared by ``resid_gen`` and the rotator of the previous sweep through two pointer compares:
 
@@ -339,7 +342,8 @@ Output and stream
 
 ``out_buf`` writes two bins a word into the I and Q SRAMs (512 x 64 each): word *w* holds bin 2 *w* in bits [31:0] and bin
 2 *w* + 1 in bits [63:32]. The stream carries *I*\ [0], *Q*\ [0], *I*\ [1], *Q*\ [1], and so on to *Q*\ [1023], 2,048 words a sweep, with
-``stream_last`` on the final word. The outputs come from a two-entry skid buffer, so ``stream_ready`` is registered.
+``stream_last`` on the final word. The outputs come from a two-entry skid buffer by the pins. ``stream_ready`` only enables
+those output and skid registers, and the drain behind them sees a registered ready.
 
 The output SRAMs hold one sweep. A word of the next sweep is written only after the current sweep's drain has read that word,
 so with ``stream_ready`` low for long enough, the MAC array stalls and no data is lost.

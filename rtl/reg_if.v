@@ -438,6 +438,10 @@ module reg_if (
     wire register_write = (state == STATE_ACK) & cmd_we & (cmd_target == TARGET_REGISTER)
                         & (cmd_addr[11:8] == 4'h0);
 
+    // Slots 1 and 2 take the generated kernels, so a fallback compression on either could meet a
+    // kernel write. A CTRL write that names one of them keeps the previous nominal slot.
+    wire generated_slot_named = (cmd_wdata[6:4] == 3'd1) || (cmd_wdata[6:4] == 3'd2);
+
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             cfg_force_nominal <= 1'b0;
@@ -455,7 +459,9 @@ module reg_if (
             case (cmd_addr[7:0])
                 8'h01: begin
                     cfg_force_nominal <= cmd_wdata[0];
-                    cfg_nominal_slot  <= cmd_wdata[6:4];
+                    if (!generated_slot_named) begin
+                        cfg_nominal_slot <= cmd_wdata[6:4];
+                    end
                 end
                 8'h02: cfg_trace_delay   <= cmd_wdata[15:0];
                 8'h03: cfg_ref_delay     <= cmd_wdata[15:0];
