@@ -175,6 +175,10 @@ A window closes when it is full, or as lost in any of these cases:
 - the window's deadline passes. The deadline counts core cycles from the trigger cycle and is
   ``floor((delay + length) x 2473 / 1024)``, the window at 50 MS/s plus 5% (2,473/1,024 = 2.415 core cycles a sample).
 
+The gap rule applies only once the lane has delivered a sample since its read side left reset. A window that opens
+earlier, for a trigger right after a core or lane reset, waits for sample 0 and is judged by its deadline alone, so it
+starts with that lane's sample ``delay`` (``TRACE_DELAY`` or ``REF_DELAY``).
+
 A lost window is completed with zeros: every trace sample from the loss to 1,023 is taken as zero, and a short reference
 selects the nominal kernel (see Fallback). The sweep's status names the lane (``TRACE_LOST`` or ``REF_LOST``), and a later lane
 reset does not clear that flag. A sweep with a lost window still produces all its 2,048 stream words.

@@ -773,6 +773,7 @@ module pnc #(
 
     sram_2p_256x32 u_kernel_ram (
         .clk      (clk),
+        .rst_n    (rst_n),
         .a_enable (kernel_ram_en),
         .a_write  (kernel_ram_we),
         .a_addr   (kernel_ram_addr),

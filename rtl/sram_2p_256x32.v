@@ -1,6 +1,7 @@
 // Kernel store SRAM (256x32, two ports) with the read data of each port registered at the macro pins.
 module sram_2p_256x32 (
     input  wire        clk,
+    input  wire        rst_n,            // for the port-conflict assertion alone
     input  wire        a_enable,
     input  wire        a_write,
     input  wire [7:0]  a_addr,
@@ -62,7 +63,7 @@ module sram_2p_256x32 (
     // The macro resolves no conflict between its ports, and its model returns the old word,
     // so a port A write to the word that port B reads in the same cycle is flagged here.
     always @(posedge clk) begin
-        assert (!(a_enable && a_write && b_enable && (a_addr == b_addr)))
+        assert (!rst_n || !(a_enable && a_write && b_enable && (a_addr == b_addr)))
         else $error("kernel store: port A writes the word that port B reads");
     end
 

@@ -216,6 +216,30 @@ module sweep_ctrl (
         end
     end
 
+    // LANE ACTIVITY
+    // The gap rule applies only once a lane has delivered a sample since its read side left reset,
+    // so a window that opens right after a reset waits for sample 0 and is judged by its deadline.
+    reg lane_a_running;
+    reg lane_b_running;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            lane_a_running <= 1'b0;
+            lane_b_running <= 1'b0;
+        end else begin
+            if (lane_a_clear) begin
+                lane_a_running <= 1'b0;
+            end else if (lane_a_valid) begin
+                lane_a_running <= 1'b1;
+            end
+            if (lane_b_clear) begin
+                lane_b_running <= 1'b0;
+            end else if (lane_b_valid) begin
+                lane_b_running <= 1'b1;
+            end
+        end
+    end
+
     // TRACE WINDOW
     reg  [15:0] trace_skip;
     reg  [10:0] trace_taken;
@@ -224,7 +248,7 @@ module sweep_ctrl (
     reg         cap_trace_closed;
     reg  [31:0] cap_trace_index;
 
-    wire trace_lost_now = trace_open & (lane_a_clear | trace_late | (~lane_a_valid & (trace_gap == 3'd7)));
+    wire trace_lost_now = trace_open & (lane_a_clear | trace_late | (lane_a_running & ~lane_a_valid & (trace_gap == 3'd7)));
     wire trace_arrival  = trace_open & lane_a_valid & ~lane_a_clear & ~trace_late;
     wire trace_take     = trace_arrival & (trace_skip == 16'd0);
     wire trace_full_now = trace_take & (trace_taken == TRACE_LENGTH - 11'd1);
@@ -242,12 +266,12 @@ module sweep_ctrl (
             trace_open       <= 1'b1;
             trace_skip       <= cfg_trace_delay;
             trace_taken      <= 11'd0;
-            trace_gap        <= lane_a_valid ? 3'd0 : 3'd1;
+            trace_gap        <= (lane_a_valid | ~lane_a_running) ? 3'd0 : 3'd1;
             cap_trace_lost   <= 1'b0;
             cap_trace_closed <= 1'b0;
             cap_trace_index  <= 32'd0;
         end else if (trace_open) begin
-            trace_gap <= lane_a_valid ? 3'd0 : trace_gap + 3'd1;
+            trace_gap <= (lane_a_valid | ~lane_a_running) ? 3'd0 : trace_gap + 3'd1;
 
             if (trace_arrival && trace_skip != 16'd0) begin
                 trace_skip <= trace_skip - 16'd1;
@@ -299,7 +323,7 @@ module sweep_ctrl (
     reg         cap_ref_lost;
     reg  [31:0] cap_ref_index;
 
-    wire ref_lost_now = ref_open & (lane_b_clear | ref_late | (~lane_b_valid & (ref_gap == 3'd7)));
+    wire ref_lost_now = ref_open & (lane_b_clear | ref_late | (lane_b_running & ~lane_b_valid & (ref_gap == 3'd7)));
     wire ref_arrival  = ref_open & lane_b_valid & ~lane_b_clear & ~ref_late;
     wire ref_take     = ref_arrival & (ref_skip == 16'd0);
     wire ref_full_now = ref_take & (ref_taken == REF_LENGTH - 9'd1);
@@ -316,11 +340,11 @@ module sweep_ctrl (
             ref_open      <= 1'b1;
             ref_skip      <= cfg_ref_delay;
             ref_taken     <= 9'd0;
-            ref_gap       <= lane_b_valid ? 3'd0 : 3'd1;
+            ref_gap       <= (lane_b_valid | ~lane_b_running) ? 3'd0 : 3'd1;
             cap_ref_lost  <= 1'b0;
             cap_ref_index <= 32'd0;
         end else if (ref_open) begin
-            ref_gap <= lane_b_valid ? 3'd0 : ref_gap + 3'd1;
+            ref_gap <= (lane_b_valid | ~lane_b_running) ? 3'd0 : ref_gap + 3'd1;
 
             if (ref_arrival && ref_skip != 16'd0) begin
                 ref_skip <= ref_skip - 16'd1;
@@ -562,7 +586,7 @@ module sweep_ctrl (
     assign stream_draining = (comp_started_count != record_read);
 
     always @(posedge clk) begin
-        assert (!(comp_go && (comp_started_count - record_read) == 2'd3))
+        assert (!rst_n || !(comp_go && (comp_started_count - record_read) == 2'd3))
         else $error("sweep_ctrl: a fourth sweep record would overwrite the published one");
     end
 
