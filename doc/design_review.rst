@@ -2,7 +2,7 @@ Sicamous-PNC design review
 ==========================
 
 The plan was reviewed before design work, from the requirements and the plan alone, by working concrete cases through it.
-A second review of the plan added four cases (R2-1 to R2-4), and writing the specification turned up four more (S-1 to S-4).
+A second review of the plan added four cases (R2-1 to R2-4), and writing the specification and the RTL turned up seven more (S-1 to S-7).
 Each row gives the failing case, its severity, the fix now in the specification (Sicamous-PNC specification and
 Sicamous-PNC interface), and the bench run or flow run that covers it. Bench runs are named by their ``+test`` argument.
 
@@ -21,40 +21,40 @@ Sicamous-PNC interface), and the bench run or flow run that covers it. Bench run
      - serious
      - ``phase_track`` unwraps, filters the unwrapped beat phase, then integrates it to the sweep phase with a programmable
        gain.
-     - bench ``sweep_shape``: quadratic estimate for a constant beat, compressed peak in the right bin for linear and
+     - bench ``dr1_estimate``: quadratic estimate for a constant beat, compressed peak in the right bin for linear and
        nonlinear sweeps
    * - DR-2
      - A lane-clock counter latched by the core trigger is a multi-bit crossing (0x0FFF to 0x1000 can read 0x1FFF), and a
        synchronized count still misses the first sample by the samples in flight.
      - serious
      - The core counts FIFO pops from the read side's reset and latches the count of each window's first sample.
-     - bench ``indices`` at several lane-to-core phases, sign-off crossings check
+     - bench ``dr2_indices`` at several lane-to-core phases, sign-off crossings check
    * - DR-3
      - The core reset released FIFO A's write pointers on a ``core_clk`` edge while a lane edge could fall in the recovery
        window, splitting binary and Gray pointers.
      - serious
      - Seven reset synchronizers, each reset released in the domain it clears.
-     - bench ``resets``: each reset alone in mid-traffic at several phases, with an access in the first cycle after each
+     - bench ``dr3_core_reset`` and ``dr3_lane_reset``: each reset alone in mid-traffic at several phases, with an access in the first cycle after each
        release, sign-off crossings check
    * - DR-4
      - With compressions back to back, ``resid_gen`` could only start after the rotation ended, so the first bins of the
        next sweep took the previous residual phases.
      - serious
      - Two pointer compares between ``resid_gen`` and the rotator, through two-bit counts of finished sweeps.
-     - bench ``backpressure``: long stream back-pressure forcing back-to-back compressions, checked bit for bit
+     - bench ``dr4_backpressure``: long stream back-pressure forcing back-to-back compressions, checked bit for bit
    * - DR-5
      - A second trigger 1,000 cycles after the first found a free bank, so two sweeps shared 589 samples and their
        references met in the estimator.
      - serious
      - A trigger is dropped and counted while a window is open, the estimator is busy or no bank is free. The
        specification gives the spacing.
-     - bench ``triggers``: double pulses, spacing at and just under the minimum
+     - bench ``dr5_triggers``: double pulses, spacing at and just under the minimum
    * - DR-6
      - A lane clock that stops in mid-window leaves the kernel never ready and stalls the block until a core reset.
      - serious
      - Each window has a deadline (length at 50 MS/s plus 5%). Missing samples are zero, a short reference selects the
        nominal kernel, and the status names the lane.
-     - bench ``lane_stop``: each lane clock stopped in mid-window and restarted
+     - bench ``dr6_clock_stop``: each lane clock stopped in mid-window and restarted
    * - DR-7
      - An SRAM clock branch 0.5 ns early, with 5% derates over 1.5 ns, gives 0.62 ns of skew against 0.6, and the plan's
        hold figures were too low for the slow-corner Liberty (about 1.0 ns, up to 1.38 ns).
@@ -73,7 +73,7 @@ Sicamous-PNC interface), and the bench run or flow run that covers it. Bench run
      - minor
      - A host write to the slot in use is not written (see R2-3). The kernel wrapper asserts that port A never writes the
        word port B reads in the same cycle.
-     - wrapper assertion in every bench run, bench ``kernel_host``: nominal rewrite during a fallback sweep
+     - wrapper assertion in every bench run, bench ``dr9_nominal``: nominal rewrite during a fallback sweep
    * - DR-10
      - 114 register and stream pins at 0.96 um on Metal2 need 109 um, against a 100 um channel.
      - minor
@@ -86,27 +86,27 @@ Sicamous-PNC interface), and the bench run or flow run that covers it. Bench run
      - serious
      - A lane clear or a gap of 8 core cycles with no sample closes the window as lost. The rest is zero, and the per-sweep
        flag survives lane resets.
-     - bench ``lane_stop`` (short reset and short pause cases)
+     - bench ``lane_loss`` (12-sample lane reset, 200 ns pause, 25 ns hiccup that must not count)
    * - R2-2
      - A lane reset cleared the core-side read pointer, sample count and loss flag asynchronously, in mid-cycle, while
        ``sweep_ctrl`` sampled them.
      - serious
      - The core-side lane reset passes two more core flops and acts only as a synchronous clear. A word popped up to one
        cycle before the clear is discarded.
-     - bench ``resets`` (lane reset just before a core edge), sign-off crossings check
+     - bench ``dr3_lane_reset`` (lane A reset 0.3 ns before a core edge inside a window), sign-off crossings check
    * - R2-3
      - A host write to the nominal slot waited for the compression to end, which could take unbounded time under stream
        back-pressure, and a write sequence across a compression start gave a mixed kernel with clean status.
      - serious
      - Writes to the slot in use are acknowledged at once, not written, and flagged. The host writes a spare slot and
        switches ``CTRL.NOMINAL_SLOT``, which takes effect between compressions and shows in ``NOMINAL_ACTIVE``.
-     - bench ``kernel_host`` with the stream stalled
+     - bench ``dr9_nominal`` with the stream stalled
    * - R2-4
      - A clean sweep accepted while a lossy one was still streaming overwrote the status, so the host took the damaged
        data as good.
      - serious
      - Each sweep carries its own record, published with its sweep number when its last word is accepted.
-     - bench ``lane_stop`` (record of a lost sweep with the next sweep accepted)
+     - bench ``dr6_clock_stop`` and ``lane_loss`` (records of lost sweeps with the next sweep accepted)
    * - S-1
      - The plan gave the reference window as 256 samples plus the filter spans, without a count, so the estimate could
        not be specified bit for bit.
@@ -123,10 +123,29 @@ Sicamous-PNC interface), and the bench run or flow run that covers it. Bench run
        the rotator, was still reading it.
      - serious
      - The estimator counts as busy until its residual table is written, so the next trigger waits.
-     - bench ``backpressure`` and ``triggers``
+     - bench ``dr4_backpressure`` and ``dr5_triggers``
    * - S-4
      - With resettable capture flops, a lane reset lost the first half sample, so the sample-0 rule differed between a lane
        reset and a core reset.
      - minor
      - The capture flops have no reset and the write side arms one edge after release, so sample 0 follows one rule.
-     - bench ``indices`` and ``resets``
+     - bench ``dr2_indices`` and ``dr3_lane_reset``
+   * - S-5
+     - A trigger in the first cycle after a reset opened its windows about 10 cycles before sample 0 could arrive, so the
+       8-cycle gap rule lost the sweep at some lane phases and not at others.
+     - minor
+     - The gap rule waits for the lane's first sample after its read side leaves reset. Until then the deadline alone
+       applies.
+     - bench ``dr3_core_reset`` (trigger held and pulsed in the first cycle, clean sweep required)
+   * - S-6
+     - With ``CTRL.NOMINAL_SLOT`` at 1 or 2, ``kernel_gen`` could write the slot that a fallback compression reads, and the
+       two kernel-store ports could meet on one word.
+     - serious
+     - A write of 1 or 2 to ``NOMINAL_SLOT`` keeps the previous value.
+     - bench ``dr9_nominal``, wrapper assertion
+   * - S-7
+     - ``resid_gen`` and the rotator could both want the residual SRAM in one cycle, and neither unit can stall.
+     - serious
+     - The rotator read goes first, and the write waits in a two-entry buffer for the next free cycle. Only written words
+       count toward the rotator's limit, and an assertion fires if the buffer overflows.
+     - bench ``dr4_backpressure`` (back-to-back sweeps), checked bit for bit
