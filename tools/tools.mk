@@ -1,0 +1,55 @@
+# TOOLS
+GATESYN ?= gatesyn
+LAYPNR ?= laypnr
+POPPY ?= poppy
+EQCHECK ?= eqcheck
+TOOL_THREADS ?= 4
+export GATESYN LAYPNR POPPY EQCHECK
+
+# The layout flow runs on laypnr in place of openroad.
+export OPENROAD_EXE ?= $(shell command -v $(LAYPNR))
+
+RTL_FILES ?= $(sort $(wildcard rtl/*.v))
+SYNTH_DIR ?= build/synth
+SYNTH_NETLIST ?= $(SYNTH_DIR)/pnc.v
+
+# SYNTHESIS
+$(SYNTH_NETLIST): $(RTL_FILES) constraints/pnc_func.sdc tools/synth.tcl
+	rm -rf $(SYNTH_DIR)/stages
+	mkdir -p $(SYNTH_DIR)
+	$(GATESYN) tools/synth.tcl $(SYNTH_DIR) $(TOOL_THREADS) > $(SYNTH_DIR)/synth.log 2>&1 \
+		|| { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
+	grep -F "[FLOW-040]" $(SYNTH_DIR)/synth.log
+
+.PHONY: synth
+synth: $(SYNTH_NETLIST)
+
+# EQUIVALENCE
+# Any netlist of the flow against the RTL, with the synthesis stages as hints.
+EQUIV_NETLIST ?= $(SYNTH_NETLIST)
+EQUIV_DIR ?= $(SYNTH_DIR)/equiv
+
+.PHONY: equiv
+equiv: $(SYNTH_NETLIST)
+	tools/equiv.sh $(EQUIV_NETLIST) $(EQUIV_DIR) $(SYNTH_DIR)/stages $(TOOL_THREADS) $(RTL_FILES)
+
+# The placed layout, written as Verilog by the router that made it.
+PLACED_DB ?= $(CURDIR)/build/flow/results/ihp-sg13g2/pnc/base/3_place.odb
+PLACED_NETLIST ?= $(SYNTH_DIR)/place/pnc.v
+
+$(PLACED_NETLIST): $(PLACED_DB)
+	mkdir -p $(@D)
+	printf 'read_db %s\nwrite_verilog %s\n' $(PLACED_DB) $@ > $(@D)/write_netlist.tcl
+	$(LAYPNR) -no_init -exit $(@D)/write_netlist.tcl > $(@D)/write_netlist.log 2>&1 \
+		|| { tail -20 $(@D)/write_netlist.log; exit 1; }
+
+.PHONY: equiv-place
+equiv-place: $(PLACED_NETLIST) $(SYNTH_NETLIST)
+	tools/equiv.sh $(PLACED_NETLIST) $(SYNTH_DIR)/equiv_place $(SYNTH_DIR)/stages $(TOOL_THREADS) $(RTL_FILES)
+
+# RESET STATE
+# Four-state runs of the RTL and of the synthesis netlist from an unknown start.
+.PHONY: reset-state
+reset-state: $(SYNTH_NETLIST)
+	tools/reset_state.sh $(SYNTH_DIR)/reset_state_rtl $(TOOL_THREADS) $(RTL_FILES)
+	tools/reset_state.sh $(SYNTH_DIR)/reset_state_netlist $(TOOL_THREADS) $(SYNTH_NETLIST)
