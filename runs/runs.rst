@@ -1,0 +1,39 @@
+Runs
+====
+
+One line for each run that reached a stage worth recording. Slacks are at the slow corner with OCV and uncertainty, hold
+at the worse of slow and fast. Area is the standard-cell area without fill.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - setup WNS
+     - setup TNS
+     - hold WNS
+     - overflow
+     - DRC
+     - cell area
+     - record
+   * - synthesis, ``LANES`` 4, 5, 6
+     - 8fe6330
+     - synthesis
+     - -1.04 ns (ideal)
+     - -88.6 ns
+     - not judged
+     - n/a
+     - n/a
+     - 0.64 mm\ :sup:`2`
+     - First synthesis and the lane count
+   * - first placement
+     - before 195ad6b
+     - global placement
+     - -2.23 ns (lane scan input), core -0.08 ns
+     - -3.66 ns
+     - -0.58 ns (before the tree)
+     - 0 (scratch global route)
+     - not run
+     - 0.75 mm\ :sup:`2`
+     - First placement
