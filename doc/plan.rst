@@ -166,7 +166,8 @@ Windows
 Both windows open in the trigger cycle. The trace window skips the first ``TRACE_DELAY`` lane A samples popped after the
 trigger cycle and takes the next 1,024. The reference window skips ``REF_DELAY`` lane B samples and takes the next 289, which
 are 256 estimate points plus 30 samples of Hilbert filter span and 3 of deskew span. The lane sample count of the first sample
-of each window is latched as the sweep's first trace index and first reference index.
+of each window is latched as the sweep's first trace index and first reference index, and a window that takes no sample
+latches 0.
 
 A window closes when it is full, or as lost in any of these cases:
 
