@@ -1,4 +1,4 @@
-include = "signoff/pnc.limits.toml"
+include = ["signoff/pnc.limits.toml", "signoff/pnc.power.toml"]
 design = "design.json"
 
 [files]
