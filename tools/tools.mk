@@ -53,3 +53,20 @@ equiv-place: $(PLACED_NETLIST) $(SYNTH_NETLIST)
 reset-state: $(SYNTH_NETLIST)
 	tools/reset_state.sh $(SYNTH_DIR)/reset_state_rtl $(TOOL_THREADS) $(RTL_FILES)
 	tools/reset_state.sh $(SYNTH_DIR)/reset_state_netlist $(TOOL_THREADS) $(SYNTH_NETLIST)
+
+# SCAN SHIFT
+# Every chain of the routed netlist must return a pattern in shift mode, and a copy with one
+# chain cut must fail.
+ROUTED_NETLIST ?= build/flow/results/ihp-sg13g2/pnc/base/6_final.v
+
+.PHONY: scan-shift scan-shift-bad
+scan-shift:
+	tools/scan_shift.sh $(ROUTED_NETLIST) build/checks/scan_shift $(TOOL_THREADS)
+
+scan-shift-bad:
+	mkdir -p build/checks
+	python3 scripts/break_chain.py $(ROUTED_NETLIST) build/checks/broken_chain.v
+	if tools/scan_shift.sh build/checks/broken_chain.v build/checks/scan_shift_bad $(TOOL_THREADS); then \
+	  echo "scan-shift-bad: the netlist with a cut chain passed"; exit 1; \
+	fi
+	@echo "scan-shift-bad: the cut chain was caught"
