@@ -555,6 +555,57 @@ while {[llength $queue] > 0} {
 verdict scan_enable [expr {$reached >= [dict size $scan_flops] && $worst_fanout <= 8 && [llength $stray] == 0}] \
   "$reached scan enable pins reached through buffers, largest fanout $worst_fanout[expr {[llength $stray] ? ", also drives [lindex $stray 0]" : ""}]"
 
+# MACRO LEGALITY
+# Every SRAM is fixed, inside the core, on the manufacturing grid and clear of the others.
+set grid [[[ord::get_db] getTech] getManufacturingGrid]
+set illegal {}
+set macro_boxes {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set box [$inst getBBox]
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
+    lappend illegal "$name is [$inst getPlacementStatus]"
+  }
+  if {![contains [box_microns [$block getCoreArea]] [box_microns $box]]} {
+    lappend illegal "$name leaves the core"
+  }
+  if {$grid > 0 && ([$box xMin] % $grid != 0 || [$box yMin] % $grid != 0)} {
+    lappend illegal "$name is off the manufacturing grid"
+  }
+  foreach {other other_box} $macro_boxes {
+    if {[overlap [box_microns $box] $other_box]} {
+      lappend illegal "$name overlaps $other"
+    }
+  }
+  lappend macro_boxes $name [box_microns $box]
+}
+verdict macro_legal [expr {[llength $macro_boxes] > 0 && [llength $illegal] == 0}] \
+  "[expr {[llength $macro_boxes] / 2}] SRAMs[expr {[llength $illegal] ? ", [lindex $illegal 0]" : ", all fixed, inside the core, on grid and apart"}]"
+
+# SUPPLY CONNECTIONS
+# Every power pin of every instance is on VDD and every ground pin on VSS.
+set unconnected {}
+set supply_pins 0
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    set type [[$iterm getMTerm] getSigType]
+    if {$type ni {POWER GROUND}} {
+      continue
+    }
+    incr supply_pins
+    set net [$iterm getNet]
+    set expected [expr {$type eq "POWER" ? "VDD" : "VSS"}]
+    if {$net eq "NULL" || [$net getName] ne $expected} {
+      lappend unconnected "[$inst getName]/[[$iterm getMTerm] getName]"
+    }
+  }
+}
+verdict supply_connected [expr {$supply_pins > 0 && [llength $unconnected] == 0}] \
+  "$supply_pins supply pins, [llength $unconnected] not on their net[expr {[llength $unconnected] ? " (first [lindex $unconnected 0])" : ""}]"
+
 puts "check_floorplan: $failures failed"
 if {$failures > 0} {
   exit 1
