@@ -20,6 +20,7 @@ export ADDITIONAL_SLOW_LIBS = $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(m
 export ADDITIONAL_FAST_LIBS = $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(macro)_fast_1p32V_m55C.lib)
 export ADDITIONAL_TYP_LIBS = $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(macro)_typ_1p20V_25C.lib)
 export CORNERS = slow fast
+export LAYER_PARASITICS_FILE = $(FLOW_DIR)/setRC.tcl
 
 # FLOORPLAN
 # Core of 4,851 sites by 308 rows (2.711 mm2), 2:1, for 52% with 0.750 mm2 of cells after the
@@ -48,9 +49,20 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export PLACE_DENSITY = 0.60
 
 # CLOCK TREE
+# The hooks build the core clock trunk and the lane capture clusters, give the tree builder its
+# nets, and hang the SRAMs back on the register tree. Port budgets follow the built tree, so the
+# constraints are read again before repair, from a path under a name of the flow's own.
+export PRE_CTS_TCL = $(FLOW_DIR)/cts.tcl
+export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
 export CTS_CLUSTER_SIZE = 8
-export CTS_BUF_DISTANCE = 100
+export CTS_MAX_SKEW = 0.3
+export SKIP_CTS_REPAIR_TIMING = 1
+export TIMING_SDC = $(SDC_FILE)
 export HOLD_SLACK_MARGIN = 0.1
+
+# ROUTING
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/pre_grt.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/post_grt.tcl
 
 # FINISH
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

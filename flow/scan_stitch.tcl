@@ -230,9 +230,9 @@ while {[llength $loads] > 8} {
   foreach group [split_group $loads] {
     set x [expr {[tcl::mathop::+ {*}[lmap item $group {lindex $item 0}]] / [llength $group]}]
     set y [expr {[tcl::mathop::+ {*}[lmap item $group {lindex $item 1}]] / [llength $group]}]
-    set name "scan_en_tree_${level}_$index"
-    set buffer [odb::dbInst_create $block $buffer_master $name]
-    set net [odb::dbNet_create $block $name]
+    # A net named like an instance would clash with that instance in the parasitics' node names.
+    set buffer [odb::dbInst_create $block $buffer_master "scan_en_buf_${level}_$index"]
+    set net [odb::dbNet_create $block "scan_en_tree_${level}_$index"]
     [$buffer findITerm X] connect $net
     foreach item $group {
       set iterm [lindex $item 2]
