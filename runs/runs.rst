@@ -37,3 +37,13 @@ at the worse of slow and fast. Area is the standard-cell area without fill.
      - not run
      - 0.75 mm\ :sup:`2`
      - First placement
+   * - first routed layout
+     - bf20878 (RTL), 86f4ab3 (flow)
+     - GDS, sign-off run unfinished
+     - +1.66 ns
+     - 0 ns
+     - +0.26 ns (fast)
+     - not recorded
+     - not judged (run unfinished)
+     - not recorded
+     - First routed layout and the first whole sign-off run

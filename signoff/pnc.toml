@@ -66,3 +66,8 @@ reason = "the layout flow replaces the flops by scan flops and stitches the eigh
 # POWER
 [power]
 workload = "test=workload"
+
+# DECKS
+# The extra rules run on one core each and took over three hours here; they run at release.
+[decks]
+extra_rules = false

@@ -8,22 +8,28 @@ seven SRAMs and a 115 MHz core clock.
 
 ![Routed layout of pnc](doc/layout.png)
 
-**Status: not signed off.** The block is placed and routed, and the open items stand in `signoff/pending` and `tb/pending`.
+**Status: not signed off.** The block is routed to GDS, but no whole sign-off run has finished yet (see `runs/`).
 
 ## Targets and results
 
 | target | limit | result | source |
 |---|---|---|---|
-| core clock | 8.7 ns | placed WNS -0.08 ns at slow, ideal clocks | first placement, before commit 195ad6b |
+| setup at slow (1.08 V, 125 C) with 5% OCV, func | met | +1.66 ns worst slack | sign-off run on the first routed layout (RTL of bf20878, flow of 86f4ab3), timing part; the run did not finish |
+| hold at slow and fast, func | met | +0.75 ns slow, +0.26 ns fast | same run |
+| setup and hold, shift | met | +11.80 ns setup slow, +0.06 ns hold fast | same run |
+| core clock skew and insertion at slow, SRAM pins included | 0.6 ns, 2.7 ns | 0.171 ns, 1.900 ns | own clock-tree check, same layout |
+| lane data-minus-clock spread, each corner | 0.35 ns | 0.019 / 0.025 ns slow, 0.011 / 0.013 ns fast (lane A / B) | own lane-spread check, same layout |
 | whole sweep (trigger to last stream word) | 11,500 cycles | 10,605 cycles | bench `workload`, commit bf20878 |
 | kernel ready after the last reference sample | 200 cycles | 69 cycles | bench `workload`, commit bf20878 |
 | logic cells (buffers, ties and SRAMs aside) | about 31,000 planned, 62,000 ceiling | 41,367 at four MAC lanes | synthesis, commit e1399de |
-| starting utilization | 52% | 52.3% | first placement |
-| outline | 2:1 | 2,388.96 x 1,194.48 um die | first placement |
-| setup at slow with OCV, hold at slow and fast | met | not yet measured on the routed block | |
-| core clock skew and insertion at slow | 0.6 ns, 2.7 ns | not yet measured | |
-| lane data-minus-clock spread, each corner | 0.35 ns | not yet measured | |
-| static IR drop per rail | 3% | not yet measured | |
+| starting utilization | 52% | 52.4% (0.754 mm2 cells, 0.667 mm2 SRAMs, 2.711 mm2 core) | floorplan check, CI run on commit 86f4ab3 |
+| outline | 2:1 | 2,388.96 x 1,194.48 um die | same |
+| scan chains | 8, flushed | 141, 141, 942 or 943 flops, pattern returned | own scan shift check on the routed netlist |
+| static IR drop per rail | 3% | not yet judged (the sign-off run did not finish) | |
+| DRC, LVS, antennas | clean | not yet judged (the sign-off run did not finish) | |
+
+The timing figures come from the report files of a whole sign-off run that was still in the kit's extra DRC rules after
+three hours, so it gave no verdict. They are figures of the run, not a sign-off.
 
 ## Building and testing
 
