@@ -54,6 +54,17 @@ reset-state: $(SYNTH_NETLIST)
 	tools/reset_state.sh $(SYNTH_DIR)/reset_state_rtl $(TOOL_THREADS) $(RTL_FILES)
 	tools/reset_state.sh $(SYNTH_DIR)/reset_state_netlist $(TOOL_THREADS) $(SYNTH_NETLIST)
 
+# A copy of the RTL whose stream_valid register has lost its reset must fail the same run.
+.PHONY: reset-state-bad
+reset-state-bad:
+	python3 scripts/drop_reset.py rtl stream_valid $(SYNTH_DIR)/reset_state_bad/rtl
+	if tools/reset_state.sh $(SYNTH_DIR)/reset_state_bad/run $(TOOL_THREADS) $(SYNTH_DIR)/reset_state_bad/rtl/*.v; then \
+	  echo "reset-state-bad: the RTL with a lost reset passed"; exit 1; \
+	fi
+	grep -q "control output unknown" $(SYNTH_DIR)/reset_state_bad/run/sim.log \
+		|| { echo "reset-state-bad: failed, but not on an unknown output"; exit 1; }
+	@echo "reset-state-bad: the lost reset was caught"
+
 # SCAN SHIFT
 # Every chain of the routed netlist must return a pattern in shift mode, and a copy with one
 # chain cut must fail.
