@@ -259,7 +259,8 @@ check-lane-spread-bad: $(CHECKS)/bad/lane_spread.def
 check-clock-tree-bad: $(CHECKS)/bad/clock_tree.def
 	$(call check_bad,clock_tree_bad,scripts/clock_tree.tcl,slow,$<,^SKEW .* FAIL)
 
-checks: check-lane-spread check-clock-tree check-floorplan
+# Each own check runs after its bad case, which must fail.
+checks: check-lane-spread check-clock-tree check-floorplan scan-shift-bad scan-shift reset-state-bad reset-state
 
 # SIGN-OFF
 # The whole flow to GDS, the sign-off run and then the project's own checks, which run even when
