@@ -31,15 +31,17 @@ The project's own checks on that layout:
      - every chain
 
 The whole sign-off run (``make signoff``) on this layout wrote its timing reports within the first half hour. Worst
-slacks from those reports:
+slacks from those reports are below. They were first recorded as setup and hold, but they are the recovery and removal
+slacks of the reset pins, as the first whole sign-off (same flow inputs) showed. Setup and hold of this layout were not
+read.
 
 .. list-table::
    :header-rows: 1
 
    * - mode
      - corner
-     - setup
-     - hold
+     - recovery
+     - removal
    * - func
      - slow
      - +1.664 ns

@@ -40,10 +40,20 @@ at the worse of slow and fast. Area is the standard-cell area without fill.
    * - first routed layout
      - bf20878 (RTL), 86f4ab3 (flow)
      - GDS, sign-off run unfinished
-     - +1.66 ns
-     - 0 ns
-     - +0.26 ns (fast)
+     - not read (+1.66 ns was recovery)
+     - not read
+     - not read (+0.26 ns was removal)
      - not recorded
      - not judged (run unfinished)
      - not recorded
      - First routed layout and the first whole sign-off run
+   * - first whole sign-off
+     - 85cc419 (RTL of bf20878)
+     - SIGNOFF PASS
+     - +0.926 ns
+     - 0 ns
+     - +0.040 ns (fast)
+     - 2 tracks on 2 gcell edges
+     - 0
+     - 0.805 mm\ :sup:`2`
+     - First whole sign-off

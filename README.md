@@ -8,35 +8,45 @@ seven SRAMs and a 115 MHz core clock.
 
 ![Routed layout of pnc](doc/layout.png)
 
-**Status: not signed off.** The block is routed to GDS, but no whole sign-off run has finished yet (see `runs/`).
+**Status: SIGNOFF PASS** on the layout built from commit 85cc419 (run record: `runs/005-first-signoff.rst`, figures in
+`runs/signoff.csv`). The kit's extra DRC rules were left out of that run (`[decks] extra_rules = false`).
+
+**RTL freeze** is declared at commit bf20878, the last RTL change. The frozen netlist (41,367 logic cells) at 52% starting
+utilization gives a core of 2,328.48 x 1,164.24 um and a die of 2,388.96 x 1,194.48 um (2.854 mm2). An RTL change now
+needs a reason from a report, a review finding or a failing test.
 
 ## Targets and results
 
+All figures below come from the whole sign-off run on the layout of commit 85cc419 (RTL of bf20878) and from the own checks
+of `make signoff` on the same layout, unless the source says otherwise.
+
 | target | limit | result | source |
 |---|---|---|---|
-| setup at slow (1.08 V, 125 C) with 5% OCV, func | met | +1.66 ns worst slack | sign-off run on the first routed layout (RTL of bf20878, flow of 86f4ab3), timing part; the run did not finish |
-| hold at slow and fast, func | met | +0.75 ns slow, +0.26 ns fast | same run |
-| setup and hold, shift | met | +11.80 ns setup slow, +0.06 ns hold fast | same run |
-| core clock skew and insertion at slow, SRAM pins included | 0.6 ns, 2.7 ns | 0.171 ns, 1.900 ns | own clock-tree check, same layout |
-| lane data-minus-clock spread, each corner | 0.35 ns | 0.019 / 0.025 ns slow, 0.011 / 0.013 ns fast (lane A / B) | own lane-spread check, same layout |
-| whole sweep (trigger to last stream word) | 11,500 cycles | 10,605 cycles | bench `workload`, commit bf20878 |
-| kernel ready after the last reference sample | 200 cycles | 69 cycles | bench `workload`, commit bf20878 |
-| logic cells (buffers, ties and SRAMs aside) | about 31,000 planned, 62,000 ceiling | 41,367 at four MAC lanes | synthesis, commit e1399de |
-| starting utilization | 52% | 52.4% (0.754 mm2 cells, 0.667 mm2 SRAMs, 2.711 mm2 core) | floorplan check, CI run on commit 86f4ab3 |
-| outline | 2:1 | 2,388.96 x 1,194.48 um die | same |
+| setup, func, at slow (1.08 V, 125 C) | met at 8.7 ns | +0.926 ns worst slack | sign-off, slack |
+| hold, func, at slow and fast | met | +0.131 ns slow, +0.040 ns fast | sign-off, slack |
+| recovery and removal, func | met | +1.664 ns recovery slow, +0.264 ns removal fast | sign-off, slack |
+| setup and hold, shift at 40 ns | met | +13.344 ns setup slow, +0.040 ns hold fast | sign-off, slack |
+| core clock skew and insertion at slow, SRAM pins included | 0.6 ns, 2.7 ns | 0.171 ns, 1.900 ns | own clock-tree check |
+| lane data-minus-clock spread, each corner, windows met | 0.35 ns | 0.019 / 0.025 ns slow, 0.011 / 0.013 ns fast (lane A / B) | own lane-spread check |
+| whole sweep (trigger to last stream word) | 11,500 cycles | 10,605 cycles | bench `workload`, sign-off goals |
+| kernel ready after the last reference sample | 200 cycles | 69 cycles | bench `workload`, sign-off goals |
+| logic cells (buffers, ties and SRAMs aside) | about 31,000 planned, 62,000 ceiling | 41,367 at four MAC lanes | sign-off, size |
+| starting utilization | 52% | 52.4% (0.754 mm2 cells, 0.667 mm2 SRAMs, 2.711 mm2 core) | own floorplan check |
+| outline | 2:1 | 2,388.96 x 1,194.48 um die | own floorplan check |
 | scan chains | 8, flushed | 141, 141, 942 or 943 flops, pattern returned | own scan shift check on the routed netlist |
-| static IR drop per rail | 3% | not yet judged (the sign-off run did not finish) | |
-| DRC, LVS, antennas | clean | not yet judged (the sign-off run did not finish) | |
-
-The timing figures come from the report files of a whole sign-off run that was still in the kit's extra DRC rules after
-three hours, so it gave no verdict. They are figures of the run, not a sign-off.
+| four-state outputs after reset | none unknown | none unknown, RTL and synthesis netlist | own reset-state check |
+| bench coverage | 90% lines and branches | 99.5% lines, 99.0% branches, no exclusions | sign-off, coverage |
+| mutants caught | 26 of 30, 14 of 20 | passed (survivors listed in `runs/003-mutants.rst`) | sign-off, mutants |
+| static IR drop per rail | 3% | 0.097% VDD, 0.091% VSS | sign-off, ir |
+| DRC, LVS, antennas | clean | clean (extra DRC rules not run) | sign-off, drc, lvs, antenna |
+| power, workload at typical | not bounded | 44.3 mW | sign-off, power |
 
 ## Building and testing
 
-The test command is `make ci`, which runs what CI runs: the sign-off of the sources (lock, design and bench), synthesis and
-the flow through global placement, equivalence of the placed netlist with the RTL, the early sign-off of the placed layout
-and the floorplan check. `make signoff` rebuilds the block from a clean checkout to GDS and runs the whole sign-off and the
-project's own checks.
+The test command is `make ci`, which runs what CI runs: the sign-off of the sources (lock, design, bench, coverage and
+mutants), synthesis and the flow through global placement, equivalence of the placed netlist with the RTL, the early sign-off of the placed layout
+and the floorplan check. `make signoff` rebuilds the block from a clean checkout to GDS and runs the whole sign-off and then
+the project's own checks, each after a bad case that it must fail.
 
 The project needs the installed `signoff` command (the sign-off), the IHP SG13G2 PDK in `$PDK_ROOT`, OpenROAD-flow-scripts
 in `$FLOW_HOME`, OpenROAD, Verilator and KLayout. The synthesis, layout, simulation and equivalence tools, their versions and
@@ -51,7 +61,7 @@ the step each one runs are listed in [tools/README.rst](tools/README.rst).
 | `model/`, `tb/` | the reference model and the top-level testbench |
 | `constraints/` | constraints for the `func` and `shift` modes |
 | `flow/` | floorplan, pins, power grid, fences, scan, clock tree and routing scripts and settings |
-| `scripts/` | the project's own checks: floorplan, lane spread, clock tree |
+| `scripts/` | the project's own checks (floorplan, lane spread, clock tree) and their bad cases |
 | `signoff/` | sign-off configuration, locked limits and the pending list |
 | `runs/` | the run table and a record of each run that decided something |
 | `tools/` | what is particular to the synthesis, layout, simulation and equivalence tools |
