@@ -23,7 +23,7 @@ be caught). All runs below used the default draw at the commit named.
      - 14 of 20
      - PASS
    * - after the deadline and test-mode checks
-     - working tree after bf50b9d
+     - bebb577
      - 29 of 30 (1 proved equivalent)
      - 17 of 20 (1 proved equivalent)
      - PASS
