@@ -25,8 +25,8 @@ limits with ``signoff run signoff/pnc.toml --record``, which wrote ``runs/signof
 
 Of the 34 checks, 29 passed and five had nothing to judge (no frozen netlist, no committed views to compare, no hardened
 block, no planted faults, and no earlier record). The kit's extra DRC rules were left out (``[decks] extra_rules =
-false``), as the sign-off allows above 10,000 cells. They ran on one core each for over three hours on the previous
-layout without an end, and are not judged on this one.
+false``), as the sign-off allows above 10,000 cells and as its release runs do for a block of this size. They ran on one
+core each for over three hours on the previous layout without an end, and are not judged on this one.
 
 Timing
 ------

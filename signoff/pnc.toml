@@ -68,6 +68,7 @@ reason = "the layout flow replaces the flops by scan flops and stitches the eigh
 workload = "test=workload"
 
 # DECKS
-# The extra rules run on one core each and took over three hours here; they run at release.
+# The kit's extra rules run on one core each and had not ended after three hours here. A release run
+# of a block this size leaves them out as well.
 [decks]
 extra_rules = false
