@@ -1,5 +1,3 @@
-include tools/tools.mk
-
 FLOW_HOME ?= /opt/orfs/flow
 NUM_CORES ?= 8
 YOSYS_EXE ?= $(shell command -v yosys)
@@ -11,6 +9,9 @@ RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/pnc/base
 STAMPS = $(FLOW_WORK)/stamps
 VIEWS = $(CURDIR)/build/views
 CHECKS = $(CURDIR)/build/checks
+
+# The tool include needs the folders above.
+include tools/tools.mk
 
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
        DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
@@ -43,8 +44,9 @@ final: $(RESULTS)/6_final.def
 gds: $(RESULTS)/6_final.gds
 
 # STAGE INPUTS
-# A stage is redone when the content of its inputs changes. Each stage's checksum file is
-# rewritten only then, so its date stands for the content.
+# A stage is redone when the content of its inputs changes. Each stage's checksum file holds the
+# checksums alone, without paths, and is rewritten only then, so its date stands for the content.
+STAGE_INPUTS_synth = $(SYNTH_INPUTS)
 STAGE_INPUTS_floorplan = $(SYNTH_NETLIST) $(FLOW_SDC) flow/config.mk flow/setRC.tcl flow/tracks.tcl flow/fastroute.tcl \
                          flow/scan_swap.tcl flow/floorplan.tcl flow/pins.tcl flow/fences.tcl flow/pdn.tcl
 STAGE_INPUTS_place = flow/config.mk flow/scan_stitch.tcl
@@ -59,7 +61,7 @@ $(STAMPS)/floorplan.sum: $(SYNTH_NETLIST)
 
 $(STAMPS)/%.sum: FORCE
 	@mkdir -p $(@D)
-	@sha256sum $(STAGE_INPUTS_$*) > $@.new
+	@sha256sum $(STAGE_INPUTS_$*) | cut -c1-64 > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 # FLOORPLAN

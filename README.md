@@ -44,9 +44,11 @@ of `make signoff` on the same layout, unless the source says otherwise.
 ## Building and testing
 
 The test command is `make ci`, which runs what CI runs: the sign-off of the sources (lock, design, bench, coverage and
-mutants), synthesis and the flow through global placement, equivalence of the placed netlist with the RTL, the early sign-off of the placed layout
-and the floorplan check. `make signoff` rebuilds the block from a clean checkout to GDS and runs the whole sign-off and then
-the project's own checks, each after a bad case that it must fail.
+mutants), synthesis and the flow through global placement, equivalence of the placed netlist with the RTL, the early
+sign-off of the placed layout, the floorplan check, the flow on to GDS and the hand-off views, every own check after its
+bad case, and the sign-off of the routed layout's slack, clocks and electrical limits. It took 10 minutes on a clean clone
+(commit 0442d9c), beside a whole sign-off run. `make signoff` rebuilds the block from a clean checkout to GDS and runs
+the whole sign-off and then the project's own checks, each after a bad case that it must fail.
 
 The project needs the installed `signoff` command (the sign-off), the IHP SG13G2 PDK in `$PDK_ROOT`, OpenROAD-flow-scripts
 in `$FLOW_HOME`, OpenROAD, Verilator and KLayout. The synthesis, layout, simulation and equivalence tools, their versions and
