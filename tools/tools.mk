@@ -14,7 +14,10 @@ SYNTH_DIR ?= build/synth
 SYNTH_NETLIST ?= $(SYNTH_DIR)/pnc.v
 
 # SYNTHESIS
-$(SYNTH_NETLIST): $(RTL_FILES) constraints/pnc_func.sdc tools/synth.tcl
+# Redone when the content of its inputs changes, through the stage checksum of the including Makefile.
+SYNTH_INPUTS = $(RTL_FILES) constraints/pnc_func.sdc tools/synth.tcl
+
+$(SYNTH_NETLIST): $(STAMPS)/synth.sum
 	rm -rf $(SYNTH_DIR)/stages
 	mkdir -p $(SYNTH_DIR)
 	$(GATESYN) tools/synth.tcl $(SYNTH_DIR) $(TOOL_THREADS) > $(SYNTH_DIR)/synth.log 2>&1 \
