@@ -23,7 +23,15 @@ limits with ``signoff run signoff/pnc.toml --record``, which wrote ``runs/signof
     N/A   record       15 figures were written to runs/signoff.csv, not compared
     SIGNOFF PASS pnc: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
 
-Of the 34 checks, 29 passed and five had nothing to judge (no frozen netlist, no committed views to compare, no hardened
+After the bench answered five mutant survivors (``runs/003-mutants.rst``), ``make signoff`` ran again at commit 461161f
+on a checkout in another folder. It rebuilt the layout, since the stage checksums then still held the input paths, and
+gave the same figures::
+
+    PASS  mutants      2 of 2 items passed, 185 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS pnc: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Of the 34 checks of the recorded run, 29 passed and five had nothing to judge (no frozen netlist, no committed views to compare, no hardened
 block, no planted faults, and no earlier record). The kit's extra DRC rules were left out (``[decks] extra_rules =
 false``), as the sign-off allows above 10,000 cells and as its release runs do for a block of this size. They ran on one
 core each for over three hours on the previous layout without an end, and are not judged on this one.

@@ -57,3 +57,13 @@ at the worse of slow and fast. Area is the standard-cell area without fill.
      - 0
      - 0.805 mm\ :sup:`2`
      - First whole sign-off
+   * - whole sign-off with the stronger bench
+     - 461161f (RTL of bf20878)
+     - SIGNOFF PASS, record within 2%
+     - +0.926 ns
+     - 0 ns
+     - +0.040 ns (fast)
+     - 2 tracks on 2 gcell edges
+     - 0
+     - 0.805 mm\ :sup:`2`
+     - First whole sign-off
