@@ -31,6 +31,9 @@ gave the same figures::
     PASS  record       17 of 17 items passed, 0 s
     SIGNOFF PASS pnc: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
+A release run (``signoff run signoff/pnc.toml --release``) on the same layout at commit 0dc3ff5 also gave SIGNOFF PASS
+(30 passed; frozen, rebuilt, levels and faults not applicable).
+
 Of the 34 checks of the recorded run, 29 passed and five had nothing to judge (no frozen netlist, no committed views to compare, no hardened
 block, no planted faults, and no earlier record). The kit's extra DRC rules were left out (``[decks] extra_rules =
 false``), as the sign-off allows above 10,000 cells and as its release runs do for a block of this size. They ran on one
@@ -155,6 +158,16 @@ commit.
 
 What was not run
 ----------------
+
+Notes of the runs that mark what a check did not prove:
+
+- The RTL-to-layout comparison (``rtl``) rests on 20,000 random cycles for 447 of 19,586 compare points
+  (``u_hilbert.an_q`` and others), not on a full proof.
+- The reset crossing in shift mode (``other/core_rst_n``) is listed with its reason and not verified, and shift mode
+  is not searched for crossings.
+- Equivalence and gate-level runs compare with ``scan_en`` at 0 and leave the scan outputs out. The chains are
+  flushed by the own scan shift check instead.
+- Power comes from a run without cell delays, so glitch power is left out.
 
 - The kit's extra DRC rules (see above).
 - The sign-off compared no committed hand-off views with rebuilt ones (``[[rebuilt]]`` lists none), and no fault was

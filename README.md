@@ -10,7 +10,8 @@ seven SRAMs and a 115 MHz core clock.
 
 **Status: SIGNOFF PASS.** `make signoff` at commit 461161f rebuilt the layout and gave SIGNOFF PASS with the figures
 recorded in `runs/signoff.csv` (run record: `runs/005-first-signoff.rst`). The kit's extra DRC rules were left out
-(`[decks] extra_rules = false`), as a release run of a block this size also does.
+(`[decks] extra_rules = false`), as a release run of a block this size also does. A release run
+(`signoff run signoff/pnc.toml --release`) at commit 0dc3ff5 on the same layout also passed.
 
 **RTL freeze** is declared at commit bf20878, the last RTL change. The frozen netlist (41,367 logic cells) at 52% starting
 utilization gives a core of 2,328.48 x 1,164.24 um and a die of 2,388.96 x 1,194.48 um (2.854 mm2). An RTL change now
