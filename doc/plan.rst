@@ -6,8 +6,8 @@ two ADC pad groups and the phase demodulator. For every sweep it captures a 1,02
 reference window on lane B, estimates the sweep phase from the reference, builds a 32-tap complex replica from that estimate,
 compresses the trace against the replica, removes each range bin's residual phase and streams I and Q out.
 
-The block is one flat IHP SG13G2 level named ``pnc`` (top module ``pnc``) with seven SRAMs and about 31,000 logic cells. The
-core clock runs at 115 MHz. What is seen at the ports and registers is specified in the interface document
+The block is one flat IHP SG13G2 level named ``pnc`` (top module ``pnc``) with seven SRAMs and about 41,400 logic cells at
+four MAC lanes (see Size below). The core clock runs at 115 MHz. What is seen at the ports and registers is specified in the interface document
 (Sicamous-PNC interface), and the faults found in the plan are in the design review table (Sicamous-PNC design review).
 
 Clocks, resets and modes
@@ -488,13 +488,53 @@ every DOUT bit in a flop placed at the macro's pin edge.
 - An early macro clock branch would spend the skew limit (0.5 ns early with 5% derates over a 1.5 ns branch gives 0.62 ns
   against 0.6), so the macro clock pins are balanced with the flops.
 
+Size
+----
+
+The planned size is 41,400 logic cells, counting neither buffers nor ties nor the seven SRAMs, with ``LANES`` = 4. The first
+estimate was about 31,000. The first synthesis of the whole RTL gave 41,256 at four lanes, and the frozen netlist has 41,367.
+The ceiling stays at 62,000, twice the first estimate. Unit synthesis put the growth in five units:
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - first estimate
+     - first synthesis
+     - why
+   * - ``phase_track``
+     - 2,400
+     - about 5,400
+     - the four 8 x 24 deskew products take a third of it
+   * - ``rotator``
+     - 2,200
+     - about 5,000
+     - a 38-bit CORDIC stage of two iterations a cycle
+   * - ``sweep_ctrl``
+     - 1,100
+     - about 3,650
+     - the latched sweep settings, the record queue and the 32-bit lane counts
+   * - ``hilbert``
+     - 2,500
+     - about 3,200
+     - not broken down further
+   * - ``out_buf``
+     - 800
+     - about 2,000
+     - not broken down further
+
+These five add about 10,250 cells, which is the whole difference between the first estimate and the first synthesis. Five
+and six lanes gave 45,823 and 48,754, so four is the setting nearest the first estimate. The cell area grew in proportion:
+0.64 mm\ :sup:`2` before the scan swap and 0.750 mm\ :sup:`2` after it, against 0.57 in the first estimate.
+
 Floorplan
 ---------
 
 The outline is a 2:1 rectangle, long side east-west, at 52% starting utilization (cell area of the scan netlist plus macro area,
-over the core). The macros take 0.667 mm\ :sup:`2`. With the planned 0.57 mm\ :sup:`2` of cells, the core is
-(0.57 + 0.667)/0.52 = 2.38 mm\ :sup:`2`, or about 2,180 x 1,090 um. The die area is set from the synthesized scan netlist at RTL
-freeze.
+over the core). The macros take 0.667 mm\ :sup:`2`. The die area is set from the synthesized scan netlist at RTL freeze: with
+0.750 mm\ :sup:`2` of cells after the scan swap, the core is (0.750 + 0.667)/0.52 = 2.711 mm\ :sup:`2`, 2,328.48 x 1,164.24 um,
+and the die with its margins is 2,388.96 x 1,194.48 um (2.854 mm\ :sup:`2`). The first estimate of 0.57 mm\ :sup:`2` of cells
+gave a core of about 2,180 x 1,090 um.
 
 - South row, flush with the core edge, pins facing north. From the west: the lane A receiver region (about 180 um) beside its
   pins, ``u_trace_ram0``, an 80 um channel for the clock and test pins, ``u_trace_ram1``, the lane B receiver region (about

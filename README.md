@@ -32,7 +32,7 @@ on the layout that it rebuilt. The recorded run on the layout of commit 85cc419 
 | lane data-minus-clock spread, each corner, windows met | 0.35 ns | 0.019 / 0.025 ns slow, 0.011 / 0.013 ns fast (lane A / B) | own lane-spread check |
 | whole sweep (trigger to last stream word) | 11,500 cycles | 10,605 cycles | bench `workload`, sign-off goals |
 | kernel ready after the last reference sample | 200 cycles | 69 cycles | bench `workload`, sign-off goals |
-| logic cells (buffers, ties and SRAMs aside) | about 31,000 planned, 62,000 ceiling | 41,367 at four MAC lanes | sign-off, size |
+| logic cells (buffers, ties and SRAMs aside) | 41,400 planned (first estimate 31,000, growth in five units: Sicamous-PNC specification, Size), 62,000 ceiling | 41,367 at four MAC lanes | sign-off, size |
 | starting utilization | 52% | 52.4% (0.754 mm2 cells, 0.667 mm2 SRAMs, 2.711 mm2 core) | own floorplan check |
 | outline | 2:1 | 2,388.96 x 1,194.48 um die | own floorplan check |
 | scan chains | 8, flushed | 141, 141, 942 or 943 flops, pattern returned | own scan shift check on the routed netlist |
