@@ -299,8 +299,58 @@ check-lane-spread-bad: $(CHECKS)/bad/lane_spread.def
 check-clock-tree-bad: $(CHECKS)/bad/clock_tree.def
 	$(call check_bad,clock_tree_bad,scripts/clock_tree.tcl,slow,$<,^SKEW .* FAIL)
 
+# HAND-OFF SDC CHECK
+# Each hand-off SDC is read in a timer session of its own with the routed netlist and the typical
+# parasitics, and nothing else loaded but the kit's Liberty. The block's clock pins need no port
+# budget, and neither do ports under case analysis.
+STA_EXE ?= $(shell command -v sta)
+STA_TOOL = $(STA_EXE) -no_init -no_splash -threads 4 -exit
+BLOCK_CLOCK_PORTS = core_clk lane_a_clk lane_b_clk scan_clk
+
+.PHONY: check-sdc check-sdc-bad
+
+# sdc_check NAME SDC: reads SDC and keeps the log and the report in the checks folder
+define sdc_check
+rm -f $(CHECKS)/$(1).rpt && LIBS="$(CHECK_LIBS_typ)" NETLIST=$(VIEWS)/pnc.v SPEF=$(VIEWS)/pnc_typ.spef SDC=$(2) \
+	CLOCK_PORTS="$(BLOCK_CLOCK_PORTS)" REPORT=$(CHECKS)/$(1).rpt \
+	$(STA_TOOL) scripts/check_sdc.tcl > $(CHECKS)/$(1).log 2>&1
+endef
+
+# A warning on the parasitics means that they name a net or cell which the netlist lacks.
+check-sdc: check-sdc-bad $(VIEWS)/pnc.v $(VIEWS)/pnc_typ.spef $(foreach mode,$(MODE_LIST),$(VIEWS)/pnc_$(mode).sdc)
+	@mkdir -p $(CHECKS)
+	@for mode in $(MODE_LIST); do \
+	  $(call sdc_check,sdc_$$mode,$(VIEWS)/pnc_$$mode.sdc) \
+	    || { grep -v '^SET ASIDE' $(CHECKS)/sdc_$$mode.rpt; tail -3 $(CHECKS)/sdc_$$mode.log; exit 1; }; \
+	  if grep -E '^Warning [0-9]+: .*\.spef' $(CHECKS)/sdc_$$mode.log | head -3 | grep .; then \
+	    echo "check-sdc: the parasitics and the netlist disagree"; exit 1; \
+	  fi; \
+	  tail -1 $(CHECKS)/sdc_$$mode.log; \
+	done
+
+# Bad case: a copy of the functional SDC with a misspelt port, the sign-off's script sourced and
+# the input delays of stream_ready removed. Each must be reported.
+SDC_BAD_FAULTS = '^UNMATCHED .*get_ports reg_wdta\[3\]' '^UNKNOWN line [0-9]+: source ' '^UNCONSTRAINED input stream_ready:'
+
+$(CHECKS)/bad/pnc_func.sdc: $(VIEWS)/pnc_func.sdc
+	@mkdir -p $(@D)
+	@{ sed -e 's/^\(set_load .*\[get_ports {\)reg_wdata\[3\]}\]$$/\1reg_wdta[3]}]/' \
+	       -e '/^set_input_delay .*\[get_ports {stream_ready}\]$$/d' $<; \
+	   echo 'source /opt/signoff/sdc.tcl'; } > $@
+	@grep -q 'reg_wdta\[3\]' $@ && ! grep -q '^set_input_delay .*{stream_ready}' $@ \
+		|| { echo "$@: the faults were not planted"; rm $@; exit 1; }
+
+check-sdc-bad: $(CHECKS)/bad/pnc_func.sdc $(VIEWS)/pnc.v $(VIEWS)/pnc_typ.spef
+	@if $(call sdc_check,sdc_bad,$<); then echo "check-sdc-bad: the bad case passed"; exit 1; fi
+	@missed=0; for fault in $(SDC_BAD_FAULTS); do \
+	  grep -qE "$$fault" $(CHECKS)/sdc_bad.rpt || { echo "check-sdc-bad: not reported: $$fault"; missed=1; }; \
+	done; \
+	if [ $$missed -eq 0 ]; then echo "check-sdc-bad: every fault of the bad case was reported"; fi; \
+	exit $$missed
+
 # Each own check runs after its bad case, which must fail.
-checks: check-lane-spread check-clock-tree check-floorplan scan-shift-bad scan-shift reset-state-bad reset-state
+checks: check-lane-spread check-clock-tree check-floorplan scan-shift-bad scan-shift reset-state-bad reset-state \
+        check-sdc
 
 # SIGN-OFF
 # The whole flow to GDS, the sign-off run and then the project's own checks, which run even when
