@@ -348,9 +348,71 @@ check-sdc-bad: $(CHECKS)/bad/pnc_func.sdc $(VIEWS)/pnc.v $(VIEWS)/pnc_typ.spef
 	if [ $$missed -eq 0 ]; then echo "check-sdc-bad: every fault of the bad case was reported"; fi; \
 	exit $$missed
 
+# TIMING MODEL CHECK
+# At each corner the block's boundary is timed through its model alone, in a wrapper of one
+# instance, and through the routed netlist with that corner's parasitics, both under the functional
+# hand-off constraints. Every port's setup and hold slack must agree within the tolerance, which
+# the run record on the views derives.
+MODEL_TOLERANCE_NS = 0.025
+MODEL_CHECKS = $(CHECKS)/model
+
+.PHONY: check-model check-model-bad
+
+$(MODEL_CHECKS)/routed_%.txt: $(VIEWS)/pnc.v $(VIEWS)/pnc_%.spef $(VIEWS)/pnc_func.sdc \
+                              scripts/boundary_routed.tcl scripts/boundary_items.tcl
+	@mkdir -p $(@D)
+	@CORNER=$* LIBS="$(CHECK_LIBS_$*)" NETLIST=$(VIEWS)/pnc.v SPEF=$(VIEWS)/pnc_$*.spef SDC=$(VIEWS)/pnc_func.sdc \
+	TABLE=$@.new WRAPPER=$(MODEL_CHECKS)/wrapper_$*.v $(STA_TOOL) scripts/boundary_routed.tcl \
+		> $(MODEL_CHECKS)/routed_$*.log 2>&1 || { tail -5 $(MODEL_CHECKS)/routed_$*.log; exit 1; }
+	@mv $@.new $@
+	@tail -1 $(MODEL_CHECKS)/routed_$*.log
+
+# model_check NAME CORNER MODEL: times MODEL against the routed table of CORNER
+define model_check
+rm -f $(MODEL_CHECKS)/$(1).rpt && CORNER=$(2) LIBS=$(firstword $(CHECK_LIBS_$(2))) MODEL=$(3) WRAPPER=$(MODEL_CHECKS)/wrapper_$(2).v \
+	TABLE=$(MODEL_CHECKS)/routed_$(2).txt SDC=$(VIEWS)/pnc_func.sdc WRAPPER_SDC=$(MODEL_CHECKS)/$(1).sdc \
+	TOLERANCE_NS=$(MODEL_TOLERANCE_NS) REPORT=$(MODEL_CHECKS)/$(1).rpt \
+	$(STA_TOOL) scripts/boundary_model.tcl > $(MODEL_CHECKS)/$(1).log 2>&1
+endef
+
+define model_run
+	@$(call model_check,model_$(1),$(1),$(VIEWS)/pnc_$(1).lib) \
+		|| { grep '^FAIL' $(MODEL_CHECKS)/model_$(1).rpt | head; tail -1 $(MODEL_CHECKS)/model_$(1).log; exit 1; }
+	@tail -1 $(MODEL_CHECKS)/model_$(1).log
+
+endef
+
+check-model: check-model-bad $(foreach corner,$(CORNER_LIST),$(MODEL_CHECKS)/routed_$(corner).txt $(VIEWS)/pnc_$(corner).lib)
+	$(foreach corner,$(CORNER_LIST),$(call model_run,$(corner)))
+
+# Bad models: the fast model under the slow name, and the typical model without the setup arc
+# of lane_b_data[5] to the falling lane clock edge.
+$(MODEL_CHECKS)/bad/pnc_slow.lib: $(VIEWS)/pnc_fast.lib
+	@mkdir -p $(@D)
+	@sed 's/^library (pnc_fast)/library (pnc_slow)/' $< > $@
+	@grep -q '^library (pnc_slow)' $@ || { echo "$@: not renamed"; rm $@; exit 1; }
+
+$(MODEL_CHECKS)/bad/pnc_typ.lib: $(VIEWS)/pnc_typ.lib scripts/drop_arc.py
+	@mkdir -p $(@D)
+	@python3 scripts/drop_arc.py $< 'lane_b_data[5]' setup_falling $@
+
+check-model-bad: $(MODEL_CHECKS)/bad/pnc_slow.lib $(MODEL_CHECKS)/bad/pnc_typ.lib \
+                 $(MODEL_CHECKS)/routed_slow.txt $(MODEL_CHECKS)/routed_typ.txt
+	@if $(call model_check,model_bad_slow,slow,$(MODEL_CHECKS)/bad/pnc_slow.lib); then \
+	  echo "check-model-bad: the fast model passed as the slow one"; exit 1; \
+	fi
+	@grep -qE '^FAIL .*: model .*, routed .*ns$$' $(MODEL_CHECKS)/model_bad_slow.rpt \
+		|| { echo "check-model-bad: the fast model failed, but not on its slack"; exit 1; }
+	@if $(call model_check,model_bad_typ,typ,$(MODEL_CHECKS)/bad/pnc_typ.lib); then \
+	  echo "check-model-bad: the model with a dropped arc passed"; exit 1; \
+	fi
+	@grep -qE '^FAIL lane_b_fall lane_b_data\[5\] setup: no path through the model' $(MODEL_CHECKS)/model_bad_typ.rpt \
+		|| { echo "check-model-bad: the dropped arc was not reported"; exit 1; }
+	@echo "check-model-bad: the fast model under the slow name failed on $$(grep -c '^FAIL' $(MODEL_CHECKS)/model_bad_slow.rpt) slacks, and the dropped arc was reported"
+
 # Each own check runs after its bad case, which must fail.
 checks: check-lane-spread check-clock-tree check-floorplan scan-shift-bad scan-shift reset-state-bad reset-state \
-        check-sdc
+        check-sdc check-model
 
 # SIGN-OFF
 # The whole flow to GDS, the sign-off run and then the project's own checks, which run even when
