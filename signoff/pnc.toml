@@ -63,6 +63,19 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the layout flow replaces the flops by scan flops and stitches the eight chains after global placement"
 
+# HAND-OFF VIEWS
+[[rebuilt]]
+committed = "views/*.lef"
+built = "build/views/*.lef"
+
+[[rebuilt]]
+committed = "views/*.lib"
+built = "build/views/*.lib"
+
+[[rebuilt]]
+committed = "views/*.sdc"
+built = "build/views/*.sdc"
+
 # POWER
 [power]
 workload = "test=workload"
