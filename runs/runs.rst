@@ -67,3 +67,13 @@ at the worse of slow and fast. Area is the standard-cell area without fill.
      - 0
      - 0.805 mm\ :sup:`2`
      - First whole sign-off
+   * - hand-off views and their checks
+     - 384c4da (layout unchanged)
+     - views, SDC and model checks
+     - +0.93 ns (own read of the hand-off SDC)
+     - not read
+     - +0.04 ns (fast, own read)
+     - unchanged
+     - not run
+     - unchanged
+     - Hand-off views and their checks
