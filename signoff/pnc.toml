@@ -72,3 +72,31 @@ workload = "test=workload"
 # of a block this size leaves them out as well.
 [decks]
 extra_rules = false
+
+# PLANTED FAULTS
+[[fault]]
+patch = "tests/faults/lane_a_fall_on_rise.patch"
+fails = "bench:run/test=workload"
+
+[[fault]]
+patch = "tests/faults/passthrough_stage_removed.patch"
+fails = "bench:run/test=passthrough"
+
+# The crossing search needs no layout, so these two link the resynthesized netlist in place of the routed DEF.
+[[fault]]
+patch = "tests/faults/fifo_a_binary_pointer.patch"
+build = "make synth && openroad -no_init -no_splash -exit tests/faults/link_synth.tcl"
+fails = "crossings:unlisted/func"
+
+[[fault]]
+patch = "tests/faults/lane_b_reset_sync_bypassed.patch"
+build = "make synth && openroad -no_init -no_splash -exit tests/faults/link_synth.tcl"
+fails = "crossings:reset/core_rst_n"
+
+[[fault]]
+patch = "tests/faults/lane_b_window_widened.patch"
+fails = "sdc:input_delay/func"
+
+[[fault]]
+patch = "tests/faults/fifo_b_words_false_path.patch"
+fails = "constrained"
