@@ -67,3 +67,13 @@ at the worse of slow and fast. Area is the standard-cell area without fill.
      - 0
      - 0.805 mm\ :sup:`2`
      - First whole sign-off
+   * - planted faults
+     - 3c63ee3 (RTL of bf20878)
+     - faults check PASS, 6 of 6 caught
+     - not run
+     - not run
+     - not run
+     - n/a
+     - not run
+     - n/a
+     - Planted faults
