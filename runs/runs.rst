@@ -77,3 +77,13 @@ at the worse of slow and fast. Area is the standard-cell area without fill.
      - not run
      - unchanged
      - Hand-off views and their checks
+   * - planted faults
+     - 3c63ee3 (RTL of bf20878)
+     - faults check PASS, 6 of 6 caught
+     - not run
+     - not run
+     - not run
+     - n/a
+     - not run
+     - n/a
+     - Planted faults
