@@ -125,6 +125,7 @@ $(FLOW_WORK)/final.png: $(RESULTS)/6_final.def flow/image.tcl
 CORNER_LIST = slow fast
 CAP_FACTOR_slow = 1.12
 CAP_FACTOR_fast = 0.88
+CAP_FACTOR_typ = 1.00
 VIEW_FILES = $(VIEWS)/pnc.gds $(VIEWS)/pnc.lef $(VIEWS)/pnc.v $(VIEWS)/pnc.sdc \
              $(foreach corner,$(CORNER_LIST),$(VIEWS)/pnc_$(corner).lib $(VIEWS)/pnc_$(corner).spef)
 
@@ -200,6 +201,8 @@ CHECK_LIBS_slow = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08
                   $(foreach macro,$(SRAM_MACROS),$(KIT_LIB)/sg13g2_sram/lib/$(macro)_slow_1p08V_125C.lib)
 CHECK_LIBS_fast = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
                   $(foreach macro,$(SRAM_MACROS),$(KIT_LIB)/sg13g2_sram/lib/$(macro)_fast_1p32V_m55C.lib)
+CHECK_LIBS_typ = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+                 $(foreach macro,$(SRAM_MACROS),$(KIT_LIB)/sg13g2_sram/lib/$(macro)_typ_1p20V_25C.lib)
 CHECK_ENV = LEFS="$(CHECK_LEFS)" SDC=$(FLOW_SDC) RC_SCRIPT=$(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
 CHECK_TOOL = $(OPENROAD_OPEN) -no_init -no_splash -threads 4 -exit
 
@@ -222,8 +225,9 @@ define check_bad
 	@echo "$(1): the bad case failed as it must"
 endef
 
-check-lane-spread: check-lane-spread-bad $(RESULTS)/6_final.def $(VIEWS)/pnc_slow.spef $(VIEWS)/pnc_fast.spef
+check-lane-spread: check-lane-spread-bad $(RESULTS)/6_final.def $(VIEWS)/pnc_slow.spef $(VIEWS)/pnc_typ.spef $(VIEWS)/pnc_fast.spef
 	$(call check_run,lane_spread_slow,scripts/lane_spread.tcl,slow,$(RESULTS)/6_final.def,$(VIEWS)/pnc_slow.spef)
+	$(call check_run,lane_spread_typ,scripts/lane_spread.tcl,typ,$(RESULTS)/6_final.def,$(VIEWS)/pnc_typ.spef)
 	$(call check_run,lane_spread_fast,scripts/lane_spread.tcl,fast,$(RESULTS)/6_final.def,$(VIEWS)/pnc_fast.spef)
 
 check-clock-tree: check-clock-tree-bad $(RESULTS)/6_final.def $(VIEWS)/pnc_slow.spef
