@@ -25,7 +25,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 .PHONY: synth floorplan place cts grt route final gds views image signoff \
         check-floorplan check-floorplan-bad check-lane-spread check-lane-spread-bad \
-        check-clock-tree check-clock-tree-bad checks ci FORCE
+        check-clock-tree check-clock-tree-bad checks closure-paths ci FORCE
 
 synth: $(SYNTH_NETLIST)
 
@@ -267,6 +267,30 @@ check-clock-tree-bad: $(CHECKS)/bad/clock_tree.def
 
 # Each own check runs after its bad case, which must fail.
 checks: check-lane-spread check-clock-tree check-floorplan scan-shift-bad scan-shift reset-state-bad reset-state
+
+# CLOSURE PATHS
+# The worst setup and hold endpoints of each mode at each corner, with what their delay is made
+# of, for the closure record. Nothing is judged here.
+CLOSURE = $(CURDIR)/build/closure
+
+# closure_run MODE CORNER: one mode at one corner, in a session of its own
+define closure_run
+	@LEFS="$(CHECK_LEFS)" LIBS="$(CHECK_LIBS_$(2))" DEF=$(RESULTS)/6_final.def SPEF=$(VIEWS)/pnc_$(2).spef \
+	SDC=$(CURDIR)/constraints/pnc_$(1).sdc MODE=$(1) CORNER=$(2) REPORT=$(CLOSURE)/paths_$(1)_$(2).rpt \
+	$(CHECK_TOOL) scripts/closure_paths.tcl > $(CLOSURE)/paths_$(1)_$(2).log 2>&1 \
+		|| { tail -5 $(CLOSURE)/paths_$(1)_$(2).log; exit 1; }
+	@tail -1 $(CLOSURE)/paths_$(1)_$(2).log
+endef
+
+closure-paths: $(RESULTS)/6_final.def $(VIEWS)/pnc_slow.spef $(VIEWS)/pnc_typ.spef $(VIEWS)/pnc_fast.spef
+	@mkdir -p $(CLOSURE)
+	@sha256sum $(RESULTS)/6_final.def | tee $(CLOSURE)/layout.sha256
+	$(call closure_run,func,slow)
+	$(call closure_run,func,typ)
+	$(call closure_run,func,fast)
+	$(call closure_run,shift,slow)
+	$(call closure_run,shift,typ)
+	$(call closure_run,shift,fast)
 
 # SIGN-OFF
 # The whole flow to GDS, the sign-off run and then the project's own checks, which run even when
