@@ -219,13 +219,41 @@ proc pin_kind {pin} {
   return register
 }
 
+# The block of a start point: its port, its SRAM, or the top-level instance that holds it.
+proc start_block {pin} {
+  if {[$pin is_top_level_port]} {
+    return [regsub {\[[0-9]+\]$} [get_full_name $pin] {}]
+  }
+  set instance [$pin instance]
+  if {[is_memory $instance]} {
+    return [get_full_name $instance]
+  }
+  set name [get_full_name $instance]
+  if {[string first . $name] < 0} {
+    return top
+  }
+  return [lindex [split $name .] 0]
+}
+
 set ends [find_timing_paths -path_delay max -group_path_count 1000000 -endpoint_path_count 1 -sort_by_slack]
 set kinds {}
+set near {}
+set steps {0.1 0.3 0.6 1.2}
+set worst [get_property [lindex $ends 0] slack]
 foreach path_end $ends {
-  set kind "[pin_kind [get_property $path_end startpoint]]-[pin_kind [get_property $path_end endpoint]]"
-  set key [list $kind [$path_end check_role] [capture_clock $path_end]]
+  set start [get_property $path_end startpoint]
+  set kind "[pin_kind $start]-[pin_kind [get_property $path_end endpoint]]"
+  set role [$path_end check_role]
+  set clock [capture_clock $path_end]
+  set key [list $kind $role $clock]
   if {![dict exists $kinds $key]} {
     dict set kinds $key $path_end
+  }
+  set slack [get_property $path_end slack]
+  foreach step $steps {
+    if {$slack < $worst + $step} {
+      dict incr near [list $step [string map {" " _} $role] $clock [start_block $start]]
+    }
   }
 }
 puts $out ""
@@ -233,6 +261,14 @@ foreach data [lmap path_end [dict values $kinds] { path_data $path_end }] {
   puts $out [row_line KIND [path_row $data]]
 }
 puts $out "endpoints [llength $ends]"
+
+# SETUP ENDPOINTS NEAR THE WORST
+# Endpoints within each step of the worst setup slack, by the block of their worst path's start.
+puts $out ""
+puts $out [format "# worst %.3f ns" $worst]
+foreach key [lsort -index 0 -real [lsort -index 3 [dict keys $near]]] {
+  puts $out [format "NEAR   within %.1f ns %-12s %-10s %-30s %6d" {*}$key [dict get $near $key]]
+}
 
 # WORST SETUP OF EACH GROUP
 puts $out ""
