@@ -1,5 +1,10 @@
-include = ["signoff/pnc.limits.toml", "signoff/pnc.power.toml"]
+include = ["signoff/pnc.limits.toml", "$power_sources"]
 design = "design.json"
+
+# The chip grid's feed points on the block. The drop with a sparser grid is run from another
+# file of scripts/power_sources.py, with -D power_sources=FILE.
+[vars]
+power_sources = "signoff/pnc.power.toml"
 
 [files]
 synth = "build/synth/pnc.v"
