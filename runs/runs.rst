@@ -67,3 +67,13 @@ at the worse of slow and fast. Area is the standard-cell area without fill.
      - 0
      - 0.805 mm\ :sup:`2`
      - First whole sign-off
+   * - closure paths, both modes at three corners
+     - f7d46ba (layout of 85cc419)
+     - routed layout, timing only
+     - +0.926 ns, closes at 7.774 ns
+     - 0 ns
+     - +0.040 ns (fast)
+     - not judged
+     - not run
+     - not read
+     - Timing closure at 8.7 ns
