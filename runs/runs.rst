@@ -77,3 +77,13 @@ at the worse of slow and fast. Area is the standard-cell area without fill.
      - not run
      - not read
      - Timing closure at 8.7 ns
+   * - IR drop with sparser chip grids
+     - 7fcd828 (layout of 85cc419)
+     - sign-off ir check, four feed patterns
+     - not run
+     - not run
+     - not run
+     - not judged
+     - not run
+     - not read
+     - IR drop with sparser chip grids
