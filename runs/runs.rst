@@ -87,3 +87,23 @@ at the worse of slow and fast. Area is the standard-cell area without fill.
      - not run
      - n/a
      - Planted faults
+   * - closure paths, both modes at three corners
+     - f7d46ba (layout of 85cc419)
+     - routed layout, timing only
+     - +0.926 ns, closes at 7.774 ns
+     - 0 ns
+     - +0.040 ns (fast)
+     - not judged
+     - not run
+     - not read
+     - Timing closure at 8.7 ns
+   * - IR drop with sparser chip grids
+     - 7fcd828 (layout of 85cc419)
+     - sign-off ir check, four feed patterns
+     - not run
+     - not run
+     - not run
+     - not judged
+     - not run
+     - not read
+     - IR drop with sparser chip grids
