@@ -9,6 +9,12 @@ export GATESYN LAYPNR POPPY EQCHECK
 # The layout flow runs on laypnr in place of openroad.
 export OPENROAD_EXE ?= $(shell command -v $(LAYPNR))
 
+# POST-ROUTE ECO
+# laypnr's hold repair also pads ends that meet the margin by a little. On the routed layout that
+# took 560 buffers and 374 resized cells for 92 ends under 0.1 ns; leaving those ends alone took
+# 26 buffers and 69 resized cells.
+export ECO_HOLD_ARGS ?= -hold_missed_only
+
 RTL_FILES ?= $(sort $(wildcard rtl/*.v))
 SYNTH_DIR ?= build/synth
 SYNTH_NETLIST ?= $(SYNTH_DIR)/pnc.v
