@@ -10,6 +10,11 @@ STAMPS = $(FLOW_WORK)/stamps
 VIEWS = $(CURDIR)/build/views
 CHECKS = $(CURDIR)/build/checks
 
+# Extraction corners, with their factors on the capacitance of the nominal rules
+CORNER_LIST = slow fast
+CAP_FACTOR_slow = 1.12
+CAP_FACTOR_fast = 0.88
+
 # The tool include needs the folders above.
 include tools/tools.mk
 
@@ -23,7 +28,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
        SYNTH_NETLIST_FILES=$(abspath $(SYNTH_NETLIST)) \
        SDC_FILE=$(FLOW_SDC)
 
-.PHONY: synth floorplan place cts grt route final gds views image signoff \
+.PHONY: synth floorplan place cts grt route eco fill final gds views image signoff \
         check-floorplan check-floorplan-bad check-lane-spread check-lane-spread-bad \
         check-clock-tree check-clock-tree-bad checks ci FORCE
 
@@ -37,7 +42,11 @@ cts: $(RESULTS)/4_cts.odb
 
 grt: $(RESULTS)/5_1_grt.odb
 
-route: $(RESULTS)/5_route.odb
+route: $(RESULTS)/5_2_route.odb
+
+eco: $(RESULTS)/5_2_eco.odb
+
+fill: $(RESULTS)/5_route.odb
 
 final: $(RESULTS)/6_final.def
 
@@ -53,7 +62,9 @@ STAGE_INPUTS_place = flow/config.mk flow/scan_stitch.tcl
 STAGE_INPUTS_cts = flow/config.mk flow/setRC.tcl flow/cts.tcl flow/post_cts.tcl $(FLOW_SDC)
 STAGE_INPUTS_grt = flow/config.mk flow/setRC.tcl flow/pre_grt.tcl flow/post_grt.tcl
 STAGE_INPUTS_route = flow/config.mk
-STAGE_INPUTS_fill = flow/config.mk
+STAGE_INPUTS_eco = flow/config.mk flow/setRC.tcl flow/extract.tcl flow/eco.tcl $(FLOW_SDC) constraints/pnc_shift.sdc \
+                   tools/tools.mk
+STAGE_INPUTS_fill = flow/config.mk flow/fill.tcl
 STAGE_INPUTS_final = flow/config.mk
 STAGE_INPUTS_views = flow/views.tcl flow/abstract.tcl flow/extract.tcl
 
@@ -87,9 +98,44 @@ $(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb $(STAMPS)/grt.sum
 $(RESULTS)/5_2_route.odb: $(RESULTS)/5_1_grt.odb $(STAMPS)/route.sum
 	$(ORFS) do-5_2_route
 
+# POST-ROUTE ECO
+# Two rounds, each timed on its own extraction of the layout before it, as for the views. The
+# second one times the wires that the first one laid, so it reports the figures after the ECO,
+# and it repairs what those wires took.
+ECO_WORK = $(FLOW_WORK)/eco
+ECO_ENV = ECO_FUNC_SDC=$(FLOW_SDC) ECO_SHIFT_SDC=$(CURDIR)/constraints/pnc_shift.sdc
+
+# eco_parasitics CORNER: a routed DEF's parasitics at that corner
+define eco_parasitics
+$(ECO_WORK)/$(1)/%.spef: $(RESULTS)/%.def $(STAMPS)/eco.sum
+	@mkdir -p $$(@D)
+	EXTRACT_LEFS="$$(CHECK_LEFS)" EXTRACT_DEF=$$< EXTRACT_SPEF=$$@ EXTRACT_CAP_FACTOR=$(CAP_FACTOR_$(1)) \
+	RCX_RULES=$(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules \
+	$(OPENROAD_OPEN) -no_init -no_splash -threads $(NUM_CORES) -exit flow/extract.tcl \
+		> $$(@D)/$$*.log 2>&1 || { tail -5 $$(@D)/$$*.log; exit 1; }
+	test -s $$@
+endef
+$(foreach corner,$(CORNER_LIST),$(eval $(call eco_parasitics,$(corner))))
+
+# eco_round IN OUT: the ECO from one routed database to the next
+define eco_round
+	rm -f $(RESULTS)/$(2).odb
+	$(ECO_ENV) ECO_INPUT_DB=$(RESULTS)/$(1).odb ECO_OUTPUT_DB=$(RESULTS)/$(2).odb \
+	$(foreach corner,$(CORNER_LIST),ECO_SPEF_$(corner)=$(ECO_WORK)/$(corner)/$(1).spef) \
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=$(2)
+	test -s $(RESULTS)/$(2).odb
+endef
+
+$(RESULTS)/5_2_eco_1.odb: $(RESULTS)/5_2_route.odb $(STAMPS)/eco.sum $(foreach corner,$(CORNER_LIST),$(ECO_WORK)/$(corner)/5_2_route.spef)
+	$(call eco_round,5_2_route,5_2_eco_1)
+
+$(RESULTS)/5_2_eco.odb: $(RESULTS)/5_2_eco_1.odb $(STAMPS)/eco.sum $(foreach corner,$(CORNER_LIST),$(ECO_WORK)/$(corner)/5_2_eco_1.spef)
+	$(call eco_round,5_2_eco_1,5_2_eco)
+
 # FILL CELLS
-$(RESULTS)/5_route.odb: $(RESULTS)/5_2_route.odb $(STAMPS)/fill.sum
-	$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
+$(RESULTS)/5_route.odb: $(RESULTS)/5_2_eco.odb $(STAMPS)/fill.sum
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/fill.tcl RUN_LOG_NAME_STEM=5_3_fillcell
+	$(ORFS) do-5_route do-5_route.sdc
 
 # FINAL DATABASE
 # The final report writes the database, DEF, netlist and parasitics together.
@@ -122,9 +168,6 @@ $(FLOW_WORK)/final.png: $(RESULTS)/6_final.def flow/image.tcl
 # model from a session that loads that corner alone, so the fast model cannot take the slow
 # corner's delays. The models read the final constraints without the driving cells, which name
 # the slow library and would add the port driver to every arc.
-CORNER_LIST = slow fast
-CAP_FACTOR_slow = 1.12
-CAP_FACTOR_fast = 0.88
 VIEW_FILES = $(VIEWS)/pnc.gds $(VIEWS)/pnc.lef $(VIEWS)/pnc.v $(VIEWS)/pnc.sdc \
              $(foreach corner,$(CORNER_LIST),$(VIEWS)/pnc_$(corner).lib $(VIEWS)/pnc_$(corner).spef)
 
