@@ -67,3 +67,13 @@ at the worse of slow and fast. Area is the standard-cell area without fill.
      - 0
      - 0.805 mm\ :sup:`2`
      - First whole sign-off
+   * - post-route ECO, ``--only slack,electrical,routing,antenna``
+     - b932f1e
+     - GDS, 4 sign-off checks pass (SIGNOFF PARTIAL)
+     - +0.926 ns
+     - 0 ns
+     - +0.098 ns (fast, shift-mode ports), trace RAMs +0.102 ns
+     - not judged (incremental routes)
+     - 0 (router)
+     - 0.805 mm\ :sup:`2`
+     - Post-route ECO
