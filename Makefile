@@ -310,8 +310,12 @@ check-lane-spread: check-lane-spread-bad $(RESULTS)/6_final.def $(VIEWS)/pnc_slo
 	$(call check_run,lane_spread_typ,scripts/lane_spread.tcl,typ,$(RESULTS)/6_final.def,$(VIEWS)/pnc_typ.spef)
 	$(call check_run,lane_spread_fast,scripts/lane_spread.tcl,fast,$(RESULTS)/6_final.def,$(VIEWS)/pnc_fast.spef)
 
-check-clock-tree: check-clock-tree-bad $(RESULTS)/6_final.def $(VIEWS)/pnc_slow.spef
+# The limits are the slow corner's, and the other two corners give the insertion delay that the
+# chip's neighbours see.
+check-clock-tree: check-clock-tree-bad $(RESULTS)/6_final.def $(foreach corner,$(CORNER_LIST),$(VIEWS)/pnc_$(corner).spef)
 	$(call check_run,clock_tree_slow,scripts/clock_tree.tcl,slow,$(RESULTS)/6_final.def,$(VIEWS)/pnc_slow.spef)
+	$(call check_run,clock_tree_typ,scripts/clock_tree.tcl,typ,$(RESULTS)/6_final.def,$(VIEWS)/pnc_typ.spef)
+	$(call check_run,clock_tree_fast,scripts/clock_tree.tcl,fast,$(RESULTS)/6_final.def,$(VIEWS)/pnc_fast.spef)
 
 # Bad layouts: the first lane A data buffer moved 600 um from its pin, and an ungated leaf buffer
 # of the core tree moved 900 um from its flops. Their wires no longer reach the moved cells, so
