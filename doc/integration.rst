@@ -2,80 +2,234 @@ Sicamous-PNC integration notes
 ==============================
 
 ``pnc`` is delivered as a hard block for the interrogator chip. It sits between the two ADC pad groups on the south side and
-the phase demodulator and host interface to the north, west and east. These notes give what the chip team needs to place,
-connect, power and time it. Ports, registers and port timing are in the interface document (Sicamous-PNC interface).
+the phase demodulator and host interface to the north, west and east. These notes give what the chip must provide to place,
+connect, power, clock and test it. Ports, registers and port timing are in the interface document (Sicamous-PNC interface),
+and what release 1.0 delivers and left unrun is in the release notes (Sicamous-PNC release 1.0 notes).
+
+Unless a line says otherwise, the figures come from the release layout: the layout that ``make signoff`` rebuilds, with the
+post-route ECO, and its own checks run by ``make checks`` at commit a3eb000. The README names the commit and run of the
+sign-off figures.
 
 Views
 -----
 
-``make views`` builds the hand-off views under ``build/views/`` from the routed database.
+``make views`` builds the hand-off views under ``build/views/`` from the final database. The text views are also committed
+in ``views/``, and every whole sign-off checks that the committed ones equal the ones just built.
 
 .. list-table::
    :header-rows: 1
 
    * - view
      - file
-     - notes
+     - committed in ``views/``
+     - how it is made
    * - layout
      - ``pnc.gds``
-     - SRAMs and cells merged, fill included
+     - no
+     - the flow's merged GDS: cells, SRAMs and fill
    * - abstract
      - ``pnc.lef``
-     - pins, obstructions on Metal1 to Metal5 and TopMetal1
-   * - timing model
-     - ``pnc_slow.lib``, ``pnc_typ.lib``, ``pnc_fast.lib``
-     - each written in a session with one corner loaded, from constraints without the boundary driving cells
-   * - netlist
+     - yes
+     - pins and obstructions on Metal1 to Metal5 and TopMetal1, each layer in use closed over the block
+   * - routed netlist
      - ``pnc.v``
-     - the routed netlist, scan included
+     - no
+     - from the final database, scan chains and the 150 antenna diodes included
    * - parasitics
-     - ``pnc_slow.spef``, ``pnc_fast.spef``
-     - for flat timing of the chip
+     - ``pnc_slow.spef``, ``pnc_typ.spef``, ``pnc_fast.spef``
+     - no
+     - extracted from the final DEF with the kit's nominal rules, capacitance scaled by 1.12, 1.00 and 0.88
+   * - timing models
+     - ``pnc_slow.lib``, ``pnc_typ.lib``, ``pnc_fast.lib``
+     - yes
+     - each written in a session with its corner alone, so the fast model cannot take slow delays
    * - constraints
      - ``pnc_func.sdc``, ``pnc_shift.sdc``
-     - the block's own constraints by mode
+     - yes
+     - each mode's constraints read on the routed netlist and written out as plain SDC
+
+The hand-off SDCs need nothing but a timer: the port budgets stand as numbers against one reference register each
+(``-reference_pin``), taken nearest the mean clock arrival at the port registers at every corner. ``make check-sdc`` reads
+each one in a fresh timer session with only the kit's Liberty, ``pnc.v`` and the typical parasitics, and fails on an
+unknown command, an unmatched object or an unconstrained port. ``make check-model`` times every port through each corner's
+model alone and through ``pnc.v`` with that corner's parasitics, and the two agree within 25 ps. The register port's model
+is up to 14 ps optimistic on hold (its long port nets), which the chip's hold margin must absorb. Both checks were read only
+with OpenSTA; another timer's handling of ``-reference_pin`` with ``-clock_fall`` was not tried.
 
 Placement and pins
 ------------------
 
-- The block is a 2:1 rectangle with its long side east-west. Its size is set from the synthesized scan netlist at RTL freeze,
-  and the present figure is in the README.
-- Lane A pins sit on the south edge, west part, and lane B pins on the south edge, east part. The lane pads should be placed
-  right below their pins, because the lane windows are held inside the block and any skew between a lane's clock and data
-  routes on the chip adds to the window directly.
-- The clock, reset and test pins stand in an 80 um channel on the south edge near x = 840 um. The register port and stream
-  pins are on the north edge over the channel between the two output SRAMs. Scan pins are on the west edge.
-- The pass-through bus enters on the west edge and leaves on the east edge at the same height, above the kernel store.
-- TopMetal2 is free over the whole block. No chip signal should cross the block below TopMetal2.
+The block is 2,388.96 x 1,194.48 um (2.854 mm\ :sup:`2`), long side east-west. Pin positions below are the pin centres
+along their edge, from the block's south-west corner, as the abstract gives them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - pins
+     - layers
+     - position (um)
+   * - south
+     - ``lane_a_data[5:0]``, ``lane_a_clk``, ``lane_a_rst_n``
+     - Metal2
+     - x = 103.68 to 137.28, pitch 4.8, clock in the middle of the data pins
+   * - south
+     - ``scan_en``, ``test_mode``, ``core_clk``, ``scan_clk``, ``core_rst_n``
+     - Metal2
+     - x = 857.28 to 876.48, pitch 4.8
+   * - south
+     - ``lane_b_data[5:0]``, ``lane_b_clk``, ``lane_b_rst_n``
+     - Metal2
+     - x = 1,586.40 to 1,620.00, pitch 4.8
+   * - north
+     - register port (``reg_req``, ``reg_we``, ``reg_addr``, ``reg_wdata``, ``reg_ack``, ``reg_rdata``) and stream
+       (``stream_ready``, ``stream_valid``, ``stream_last``, ``stream_data``)
+     - Metal2 and Metal4 in turn
+     - x = 820.32 to 928.80, pitch 0.96
+   * - west
+     - ``pt_in_data[71:0]``, ``pt_in_valid``
+     - Metal3 and Metal5 in turn
+     - y = 762.72 to 853.44, pitch 1.26
+   * - east
+     - ``pt_out_data[71:0]``, ``pt_out_valid``
+     - Metal3 and Metal5 in turn
+     - y = 762.72 to 853.44, at the heights of the inputs
+   * - east
+     - ``sweep_trig``
+     - Metal3
+     - y = 597.24
+   * - west
+     - ``scan_in[7:0]``, ``scan_out[7:0]``
+     - Metal3
+     - y = 44.94 to 1,086.96: chains 0 and 1 low beside lane A, chains 2 to 7 each at the middle of its sixth of the core
+
+- Place the lane pads right below their pins: the lane windows are held inside the block, and any skew between a lane's
+  clock and data routes on the chip adds to the window directly (see Lane windows).
+- The block closes every layer it uses, Metal1 to Metal5 and TopMetal1, over its whole area. A chip signal may cross the
+  block only on TopMetal2.
 
 Power
 -----
 
 - The supply pins are the TopMetal1 straps (``VDD`` and ``VSS``), upright, 2.2 um wide, at a pitch of 75.6 um. There is no
   ring. The SRAM supplies (``VDD!``, ``VDDARRAY!``) are tied to ``VDD`` inside the block.
-- The chip is expected to cross the block with TopMetal2 straps, east-west, at a pitch of 151.2 um (two TopMetal1 pitches),
-  and to join every TopMetal1 strap where they cross. The block's static IR analysis feeds each strap at exactly those
-  crossings, so a coarser chip grid invalidates it.
-- The block's static drop is held to 3% of the supply per rail. In a chip where the top grid has its own drop, the chip team
-  must share its IR budget between the levels, because the two drops add.
+- The chip crosses the block with TopMetal2 straps, east-west, and joins every TopMetal1 strap where they cross. The
+  block's sign-off feeds each strap at those crossings with VDD and VSS straps at 151.2 um each (two TopMetal1 pitches).
+- The block's own static drop is held to 3% of the supply per rail. Its drop comes on top of the chip grid's own, so the
+  chip's IR budget must be shared between the two levels.
+
+The block's static drop with sparser chip grids, from the sign-off's own IR check with each feed pattern (runs/010, on the
+routed layout before the post-route ECO, which added 26 buffers; power of the workload at 8.7 ns):
+
+.. list-table::
+   :header-rows: 1
+
+   * - TopMetal2 feeds
+     - VDD drop
+     - VSS drop
+   * - 151.2 um a net (the sign-off's pattern)
+     - 0.097%
+     - 0.091%
+   * - 302.4 um a net
+     - 0.107%
+     - 0.091%
+   * - 604.8 um a net
+     - 0.139%
+     - 0.149%
+   * - north and south edges only
+     - 0.230%
+     - 0.189%
+
+Every pattern holds 3%. The sparsest run, feeds along the north and south edges alone, is the sparsest that holds it, at
+0.23%. A single edge, feeds at a few points, or another phase of the straps than the sign-off's was not run.
 
 Clocks and resets
 -----------------
 
-- ``core_clk`` (115 MHz) comes from the board oscillator pad. Its tree starts at the die centre, and its insertion delay at
-  the slow corner is reported in the README. The block's core-clock port budgets count from the mean clock arrival at its
-  port registers, so the chip's clocking of the host, the stream consumer and the pass-through neighbours must account for
-  that insertion delay.
-- ``lane_a_clk`` and ``lane_b_clk`` are forwarded by the ADCs with their data and are asynchronous to the core and to each
-  other. Their data are center-aligned, valid 1.8 ns before and after each edge at the block pins, at every corner.
-- ``scan_clk`` replaces all three in scan shift, through the clock multiplexers behind the clock pins, when ``test_mode`` is
-  high. ``test_mode`` must only change with the clocks stopped.
-- ``core_rst_n``, ``lane_a_rst_n`` and ``lane_b_rst_n`` are asserted asynchronously and released inside the block by reset
-  synchronizers. A reset of one domain alone is allowed at any time, and its effect is given in the specification.
+``core_clk`` (115 MHz) comes from the board oscillator pad. Its tree starts at the die centre. The own clock-tree check
+(``make check-clock-tree``, SRAM clock pins included) gives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - insertion delay, pin to latest register
+     - skew
+   * - slow (1.08 V, 125 C)
+     - 1.900 ns
+     - 0.171 ns
+   * - typical (1.20 V, 25 C)
+     - 1.197 ns
+     - 0.099 ns
+   * - fast (1.32 V, -40 C)
+     - 0.821 ns
+     - 0.084 ns
+
+The block's core-clock port budgets count from the clock arrival at its port registers, not from the ``core_clk`` pin.
+A neighbour that talks to the register port, the stream, the sweep trigger or the pass-through bus must therefore see its
+own clock arrive at the same time as the block's registers: the chip's tree reaches ``core_clk`` at the block's pin about
+the insertion delay above ahead of the neighbours' registers, at each corner. Without that, the difference comes off the
+neighbours' setup budget (block registers late) or their hold (block registers early). The hand-off SDCs and timing models
+carry the tree's own latency, so chip-level timing with them shows it.
+
+``lane_a_clk`` and ``lane_b_clk`` are forwarded by the ADCs with their data and are asynchronous to the core and to each
+other. ``scan_clk`` replaces all three in shift, through the clock multiplexers behind the clock pins, when ``test_mode``
+is high.
+
+``core_rst_n``, ``lane_a_rst_n`` and ``lane_b_rst_n`` are asserted asynchronously and released inside the block by reset
+synchronizers. A reset of one domain alone is allowed at any time, and its effect is given in the specification.
+
+Lane windows
+------------
+
+Each lane's data are center-aligned, valid 1.8 ns before and after each edge at the block pins. The own lane-spread check
+(``make check-lane-spread``) times all 12 capture flops of each lane on the routed layout with each corner's parasitics.
+The smallest window slack over the flops of a lane is the most skew that the chip's routing between the lane pads and the
+block pins may add on top of the ADC's window: as data later than clock against setup, or clock later than data against
+hold.
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - lane A: data late, clock late
+     - lane B: data late, clock late
+     - spread inside the block, A / B
+   * - slow
+     - 1.060, 1.684 ns
+     - 1.057, 1.684 ns
+     - 0.019 / 0.025 ns
+   * - typical
+     - 1.116, 1.708 ns
+     - 1.115, 1.708 ns
+     - 0.018 / 0.021 ns
+   * - fast
+     - 1.147, 1.723 ns
+     - 1.146, 1.723 ns
+     - 0.011 / 0.013 ns
+
+So the chip may add up to 1.05 ns of data delay over clock delay, or 1.68 ns of clock over data, on either lane at any
+corner. These slacks already hold the 0.6 ns of lane clock uncertainty of the constraints.
 
 Test
 ----
 
-Eight scan chains run from ``scan_in[7:0]`` to ``scan_out[7:0]`` on the west edge. Chains 0 and 1 hold the lane A and lane B
-domains. Chains 2 to 7 hold the core and are balanced. In shift mode (``test_mode`` = 1, ``scan_en`` = 1) only ``scan_clk``
-runs, at up to 25 MHz, with half a cycle of the tester's input and output delay at the scan ports.
+- Eight scan chains run from ``scan_in[7:0]`` to ``scan_out[7:0]`` on the west edge. Chain 0 holds the lane A domain (141
+  flops), chain 1 the lane B domain (141 flops), and chains 2 to 7 the core (942 or 943 flops each). The lane chains start
+  on falling-edge capture flops.
+- ``test_mode`` selects ``scan_clk`` for every domain and bypasses the reset synchronizers. It is static and must change
+  only with all clocks stopped.
+- Shift: ``test_mode`` = 1, ``scan_en`` = 1, ``scan_clk`` at up to 25 MHz (40 ns). The tester drives and samples every
+  port half a ``scan_clk`` cycle from the clock; the lane chain inputs count from the falling edge. The resets stay
+  released through shift.
+- The own scan-shift check (``make scan-shift``) shifts a pattern through every chain of the routed netlist, after a bad
+  case with one chain cut. No ATPG was run and no fault coverage is claimed.
+
+Not run for the release
+-----------------------
+
+- The kit's extra DRC rules: the sign-off runs the kit's DRC deck with ``extra_rules = false``. They run on one core and
+  had not ended after three hours on this block.
+- Glitch power: the power figure comes from a simulation of the workload without cell delays, so glitches are left out.
+- The IR drop of the chip's own grid and pads; the block's drop with the chip's grid is only the block's share.
+- Timing of the block inside the chip, and another timer than OpenSTA on the hand-off SDCs.

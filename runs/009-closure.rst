@@ -6,8 +6,8 @@ is made of, and the core clock period that the routed layout would close at. It 
 
 The figures come from the routed layout in the build cache, made from the flow inputs of commit abf6200, which are
 unchanged since 85cc419. Its DEF (``6_final.def``, SHA-256 ``1d0afa6b30a9819c...``) is the layout of the whole
-sign-off, whose slack check gave the same func figures. A post-route ECO stage that repairs hold near the trace
-RAMs comes after this layout, so the hold rows below will change and must be taken again on the final layout.
+sign-off, whose slack check gave the same func figures. The post-route ECO stage, which repairs hold, comes after this layout:
+the hold table below was taken again on the final layout, and the setup rows were read there too and did not change.
 
 The paths were reported with ``make NUM_CORES=4 closure-paths`` at commit f7d46ba. Each mode and corner runs in an
 OpenROAD session of its own, which reads the routed DEF with the LEFs and that corner's Liberty, the mode's
@@ -78,7 +78,7 @@ the rest of the data path. All delays carry the constraints' 5% derates.
 The worst true setup check in shift mode is ``core_rst_n`` into the enable of ``u_out_buf.u_clock_gate`` (+13.314,
 +15.403 and +16.602 ns at slow, typical and fast).
 
-.. list-table:: Three worst hold endpoints (shift mode gives the same endpoints and slacks)
+.. list-table:: Three worst hold endpoints on the final layout, after the post-route ECO
    :header-rows: 1
 
    * - corner
@@ -87,50 +87,57 @@ The worst true setup check in shift mode is ``core_rst_n`` into the enable of ``
      - endpoint
      - make-up of the path
    * - slow
-     - +0.131 ns
-     - ``u_trace_buf.write_data[31]``
-     - ``u_trace_ram0.u_sram/A_DIN[31]``
-     - SRAM hold time 0.977 ns, SRAM clock 0.228 ns after the flop's, two hold cells 0.829 ns and one buffer
+     - +0.193 ns
+     - ``u_trace_buf.write_data[30]``
+     - ``u_trace_ram0.u_sram/A_DIN[30]``
+     - SRAM hold time 0.969 ns, SRAM clock 0.228 ns after the flop's, two hold cells 0.865 ns and one buffer
    * - slow
-     - +0.167 ns
-     - ``u_trace_buf.write_data[24]``
-     - ``u_trace_ram0.u_sram/A_DIN[24]``
-     - hold time 0.974 ns, two hold cells 0.858 ns and one buffer
+     - +0.196 ns
+     - ``u_trace_buf.write_data[29]``
+     - ``u_trace_ram0.u_sram/A_DIN[29]``
+     - hold time 0.955 ns, SRAM clock 0.229 ns after, two hold cells 0.845 ns and one buffer
    * - slow
-     - +0.173 ns
-     - ``u_trace_buf.write_data[31]``
-     - ``u_trace_ram1.u_sram/A_DIN[31]``
-     - hold time 0.978 ns, SRAM clock 0.188 ns after, two hold cells 0.829 ns and one buffer
+     - +0.206 ns
+     - ``u_trace_buf.write_data[25]``
+     - ``u_trace_ram0.u_sram/A_DIN[25]``
+     - hold time 0.925 ns, SRAM clock 0.244 ns after, two hold cells 0.839 ns and one buffer
    * - typical
-     - +0.107 ns
-     - ``u_trace_buf.write_data[31]``
-     - ``u_trace_ram0.u_sram/A_DIN[31]``
-     - hold time 0.590 ns, SRAM clock 0.124 ns after, two hold cells 0.525 ns
+     - +0.142 ns
+     - ``u_out_buf.out_i_wdata[44]``
+     - ``u_out_i_ram.u_sram/A_DIN[44]``
+     - hold time 0.602 ns, SRAM clock 0.093 ns after, three hold cells 0.605 ns
    * - typical
-     - +0.108 ns
-     - ``u_phase_track.sweep_phase[19]``
-     - ``u_est_ram.u_sram/A_DIN[27]``
-     - hold time 0.510 ns, SRAM clock 0.095 ns after, one gate and two buffers, no hold cell
+     - +0.143 ns
+     - ``u_trace_buf.write_data[30]``
+     - ``u_trace_ram0.u_sram/A_DIN[30]``
+     - hold time 0.584 ns, SRAM clock 0.125 ns after, two hold cells 0.544 ns and one buffer
    * - typical
-     - +0.110 ns
-     - ``u_phase_track.sweep_phase[4]``
-     - ``u_est_ram.u_sram/A_DIN[12]``
-     - hold time 0.513 ns, one gate, two buffers and one hold cell of 0.077 ns
+     - +0.145 ns
+     - ``u_trace_buf.write_data[25]``
+     - ``u_trace_ram0.u_sram/A_DIN[25]``
+     - hold time 0.560 ns, SRAM clock 0.139 ns after, two hold cells 0.530 ns and one buffer
    * - fast
-     - +0.040 ns
-     - ``u_trace_buf.write_data[46]``
-     - ``u_trace_ram1.u_sram/A_DIN[46]``
-     - hold time 0.393 ns, SRAM clock 0.060 ns after, two hold cells 0.188 ns and two buffers
+     - +0.102 ns
+     - ``u_out_buf.out_i_wdata[44]``
+     - ``u_out_i_ram.u_sram/A_DIN[44]``
+     - hold time 0.389 ns, SRAM clock 0.051 ns after, three hold cells 0.406 ns
    * - fast
-     - +0.040 ns
-     - ``u_phase_track.sweep_phase[19]``
-     - ``u_est_ram.u_sram/A_DIN[27]``
-     - hold time 0.332 ns, SRAM clock 0.061 ns after, one gate and two buffers, no hold cell
+     - +0.102 ns
+     - ``u_trace_buf.write_data[18]``
+     - ``u_trace_ram0.u_sram/A_DIN[18]``
+     - hold time 0.392 ns, SRAM clock 0.069 ns after, one hold cell 0.139 ns and two buffers
    * - fast
-     - +0.045 ns
-     - ``u_phase_track.sweep_phase[4]``
-     - ``u_est_ram.u_sram/A_DIN[12]``
-     - hold time 0.334 ns, one gate, two buffers and one hold cell of 0.048 ns
+     - +0.102 ns
+     - ``u_lane_b_rx.rise_capture[2]``
+     - ``u_lane_b_rx.sample[8]``
+     - lane B clock 0.183 ns later at the capture flop, one hold cell 0.086 ns (shift: ``reg_wdata[26]`` into
+       ``u_reg_if.wdata_pin[26]``, +0.102 ns, the other two the same)
+
+Before the ECO, on the layout named above, the worst hold was +0.131 ns at slow (``u_trace_ram0`` ``A_DIN[31]``),
++0.107 ns at typical and +0.040 ns at fast, into ``u_trace_ram1`` ``A_DIN[46]`` (two hold cells 0.188 ns) and
+``u_est_ram`` ``A_DIN[27]`` (no hold cell). The hold rows above come from ``make NUM_CORES=4 closure-paths`` at commit
+a3eb000 on the layout after the ECO (``6_final.def``, SHA-256 ``8405818d6d61f723...``). Its setup rows are unchanged to
+the picosecond, and so is the shift recovery.
 
 Causes
 ------
@@ -151,8 +158,10 @@ takes past the synchronizers, through the reset buffer tree of 25 stages.
 
 Hold is worst into the SRAM data inputs. The SRAMs ask for 0.98 ns of hold at slow and 0.39 ns at fast, and their
 clocks arrive after those of the flops that feed them, most of all behind the ``u_trace_buf`` clock gate. The flow's
-hold repair (margin 0.1 ns) covered it with two hold cells on each trace RAM bit, and 40 ps remain at fast. The
-``u_est_ram`` inputs reach the same 40 ps with the delay of their own gate and buffers.
+hold repair (margin 0.1 ns) covered it with two hold cells on each trace RAM bit, and routing left 40 ps at fast. The
+``u_est_ram`` inputs reached the same 40 ps with the delay of their own gate and buffers. The post-route ECO
+(``runs/006-eco.rst``) timed the routed wires and brought every end back over the 0.1 ns margin, so the fast corner now
+has 102 ps at three ends of different kinds.
 
 Period
 ------
