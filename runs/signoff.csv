@@ -1,16 +1,16 @@
 name,figure,value
 pnc,bench_kernel_cycles,69
 pnc,bench_sweep_cycles,10605
-pnc,cell_area_um2,805118
+pnc,cell_area_um2,805436
 pnc,core_area_um2,2.71091e+06
 pnc,die_area_um2,2.85356e+06
 pnc,excepted_endpoints,140
 pnc,exceptions,19
-pnc,hold_slack_ns,0.039508
+pnc,hold_slack_ns,0.098077
 pnc,max_delays_ns,8.7
 pnc,period_ns,8.7
-pnc,power_mw,44.3036
-pnc,setup_slack_ns,0.92554
+pnc,power_mw,44.3055
+pnc,setup_slack_ns,0.925556
 pnc,synth_cells,43068
 pnc,timed_endpoints,31050
-pnc,wire_length_um,2.74655e+06
+pnc,wire_length_um,2.74691e+06
