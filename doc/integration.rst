@@ -6,9 +6,9 @@ the phase demodulator and host interface to the north, west and east. These note
 connect, power, clock and test it. Ports, registers and port timing are in the interface document (Sicamous-PNC interface),
 and what release 1.0 delivers and left unrun is in the release notes (Sicamous-PNC release 1.0 notes).
 
-Unless a line says otherwise, the figures come from the release layout: the layout that ``make signoff`` rebuilds, with the
-post-route ECO, and its own checks run by ``make checks`` at commit a3eb000. The README names the commit and run of the
-sign-off figures.
+Unless a line says otherwise, the figures come from the release layout, which ``make signoff`` rebuilds with the
+post-route ECO, and from the own checks that ``make signoff`` ran on it in the release run at commit 6b6bc7f (release
+record in ``runs/011-release.rst``). The README names the run of each sign-off figure.
 
 Views
 -----
@@ -229,7 +229,8 @@ Not run for the release
 -----------------------
 
 - The kit's extra DRC rules: the sign-off runs the kit's DRC deck with ``extra_rules = false``. They run on one core and
-  had not ended after three hours on this block.
+  had not ended after three hours on this block. The DRC check also leaves out the density rules, and takes the SRAMs
+  as the kit's black boxes.
 - Glitch power: the power figure comes from a simulation of the workload without cell delays, so glitches are left out.
 - The IR drop of the chip's own grid and pads; the block's drop with the chip's grid is only the block's share.
 - Timing of the block inside the chip, and another timer than OpenSTA on the hand-off SDCs.

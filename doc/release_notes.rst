@@ -104,6 +104,7 @@ Not run, not met, or resting on an estimate
 -------------------------------------------
 
 - The kit's extra DRC rules (``extra_rules = false``): they run on one core and had not ended after three hours.
+- DRC density rules, and DRC inside the SRAMs, which the deck takes as the kit's black boxes.
 - Glitch power: the power comes from a workload run without cell delays.
 - The IR drop rests on the chip's TopMetal2 feeds as the integration notes describe them. The drop with sparser grids
   was run on the layout before the post-route ECO.

@@ -117,3 +117,23 @@ at the worse of slow and fast. Area is the standard-cell area without fill.
      - 0 (router)
      - 0.805 mm\ :sup:`2`
      - Post-route ECO
+   * - whole sign-off with ``--record``, after the ECO
+     - a3eb000
+     - SIGNOFF PASS, 31 passed
+     - +0.926 ns
+     - 0 ns
+     - +0.098 ns (fast, shift-mode ports), func +0.102 ns
+     - not judged
+     - 0
+     - 0.805 mm\ :sup:`2`
+     - Release 1.0
+   * - release 1.0: ``make signoff`` from a clean checkout, then ``--release``
+     - 6b6bc7f
+     - SIGNOFF PASS twice, 32 passed, own checks pass
+     - +0.926 ns
+     - 0 ns
+     - +0.098 ns (fast, shift-mode ports), func +0.102 ns
+     - not judged
+     - 0
+     - 0.805 mm\ :sup:`2`
+     - Release 1.0
