@@ -255,8 +255,8 @@ Registers
    * - 0x000
      - ``ID``
      - RO
-     - 0x504E4301
-     - block identifier
+     - 0x504E4302
+     - [31:8] block identifier 0x504E43, [7:0] revision (0x02 for release 1.1, 0x01 for 1.0)
    * - 0x001
      - ``CTRL``
      - RW
@@ -339,6 +339,12 @@ Registers
      - 0
      - [15:0] core cycles from the pop of the last reference sample to the write of the last kernel tap, for the latest
        generated kernel (saturates at 0xFFFF)
+   * - 0x016
+     - ``SWEEP_CYCLES``
+     - RO
+     - 0
+     - [15:0] core cycles of the published sweep, from its trigger's sampling edge to the transfer of its last stream word
+       (saturates at 0xFFFF), [31:16] the largest value of [15:0] since reset
    * - 0x018
      - ``LAST_SWEEP``
      - RO
@@ -364,8 +370,8 @@ Registers
 Register writes take effect from the cycle after ``reg_ack``. ``TRACE_DELAY``, ``REF_DELAY``, ``KERNEL_OFFSET``, ``REF_MIN``,
 ``REF_LOW_LIMIT``, ``DESKEW``, ``GAIN``, ``NOM_RATE``, ``NOM_CURVE`` and ``CTRL.FORCE_NOMINAL`` are latched for a sweep in its
 trigger cycle, so a write during a sweep affects the next one. The published record changes only when a sweep's last word is
-accepted. To read it consistently, the host reads ``LAST_SWEEP`` before and after the two index registers and repeats if the
-sweep number changed.
+accepted, and ``SWEEP_CYCLES`` changes at the same edge. To read them consistently, the host reads ``LAST_SWEEP`` before and
+after the two index registers and ``SWEEP_CYCLES``, and repeats if the sweep number changed.
 
 Where requests meet
 -------------------

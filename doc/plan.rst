@@ -192,6 +192,18 @@ reference index, the flags ``TRACE_LOST``, ``REF_LOST``, ``REF_LOW``, ``FORCED``
 the last stream word of a sweep is accepted, its record is published in ``LAST_SWEEP``, ``LAST_TRACE_INDEX`` and
 ``LAST_REF_INDEX``, and it stays there until the next sweep's last word is accepted.
 
+The block also measures how long each sweep takes, so the host can see its margin to the 11,500-cycle budget in
+operation. A sweep's time is the number of core cycles from its trigger's sampling edge to the rising edge at which its
+last stream word is transferred (``stream_valid`` and ``stream_ready`` high), and it saturates at 65,535. A time is
+counted only for accepted triggers. It is published in ``SWEEP_CYCLES`` bits [15:0] at the same edge as the record, and
+bits [31:16] then take the larger of their old value and the new time, so they hold the longest published time since the
+core reset. Both fields reset to 0. A dropped trigger, and a sweep lost to a core reset, publish nothing.
+
+Each sweep in flight has its own saturating counter. A sweep is in flight from its trigger cycle until its last word is
+transferred, and the trigger rules keep at most four sweeps in flight (three records pending plus one sweep still in
+capture), so four counters, selected by the low two bits of the sweep number, are enough. A counter starts at 1 at the
+end of its trigger cycle and counts every core cycle until its sweep is published.
+
 Estimator
 ---------
 
@@ -597,6 +609,25 @@ delays are 0 ns. Every core-clock input and output is registered in a flop place
 
 The lane delay is written against the launching edge, so ``-max`` is 8.2 ns and ``-min`` 1.8 ns on both edges. The spread of
 data-minus-clock arrival over a lane's 12 capture flops is held to 0.35 ns at each corner.
+
+Revision and later changes
+--------------------------
+
+``ID`` bits [31:8] read 0x504E43 and bits [7:0] give the revision: 0x01 for release 1.0 and 0x02 for release 1.1. Each
+revision bit is driven by a tie cell of its own (``u_reg_if.u_revision``), and the layout places a spare tie cell of the
+other polarity beside each one. A metal-only change steps the revision by moving the bit's read net from its tie cell to
+the spare beside it. The RTL then takes the new value, and equivalence proves the rewired layout against it.
+
+Release 1.1 was made as an engineering change on the routed layout of release 1.0, and it adds clusters of spare cells for
+later metal-only changes. Each cluster holds two inverters, a NAND2, a NOR2, a MUX2, an AND-OR (a21o), a buffer and a scan
+flip-flop, with every input tied low by tie cells of the cluster and every output left open. The clusters stand on a
+grid of about 200 um over the standard-cell rows, so every row position, the lane receivers and the pass-through registers
+included, has a cluster within about 150 um. Together they are about 1.4% of the logic cells.
+
+A metal-only change uses a spare by cutting its inputs from the tie cells and wiring them and its output to the nets of the
+change. Only the metal layers and vias change, so the base layers of the block stay as released. A spare flip-flop is
+first clocked from the nearest leaf of its clock tree and put into a scan chain beside it. The spares and their tie cells
+are named ``spare_<column>_<row>_<cell>``, where ``<column>`` and ``<row>`` number the grid point of the cluster.
 
 Test
 ----
