@@ -18,6 +18,12 @@ CAP_FACTOR_fast = 0.88
 # The ECO repairs at the sign-off's corners.
 ECO_CORNERS = slow fast
 
+# Release 1.1 sources: the 1.0 sources with the patches of eco/
+R11 = build/r1_1
+R11_SRC = $(R11)/src
+R11_PATCHES = $(sort $(wildcard eco/*.patch))
+R11_RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("eco/design.json"))["files"]))')
+
 # The tool include needs the folders above.
 include tools/tools.mk
 
@@ -77,6 +83,21 @@ $(STAMPS)/%.sum: FORCE
 	@mkdir -p $(@D)
 	@sha256sum $(STAGE_INPUTS_$*) | cut -c1-64 > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# RELEASE 1.1 SOURCES
+# Release 1.1 is an engineering change on the 1.0 layout. Its RTL, model and bench changes stand as
+# patches in eco/, applied to a copy of the 1.0 sources, so rtl/, model/ and tb/ keep building 1.0.
+STAGE_INPUTS_sources = $(sort $(wildcard rtl/*.v model/* tb/*)) $(R11_PATCHES)
+
+.PHONY: eco-sources
+eco-sources: $(R11_SRC)/applied
+
+$(R11_SRC)/applied: $(STAMPS)/sources.sum
+	rm -rf $(R11_SRC)
+	mkdir -p $(R11_SRC)
+	cp -r rtl model tb $(R11_SRC)/
+	for patch in $(R11_PATCHES); do patch -d $(R11_SRC) -p1 --no-backup-if-mismatch -s < $$patch || exit 1; done
+	touch $@
 
 # FLOORPLAN
 $(RESULTS)/2_floorplan.odb: $(STAMPS)/floorplan.sum

@@ -1,5 +1,5 @@
 include = ["signoff/pnc.limits.toml", "$power_sources"]
-design = "design.json"
+design = "eco/design.json"
 
 # The chip grid's feed points on the block. The drop with a sparser grid is run from another
 # file of scripts/power_sources.py, with -D power_sources=FILE.
