@@ -33,6 +33,25 @@ $(SYNTH_NETLIST): $(STAMPS)/synth.sum
 .PHONY: synth
 synth: $(SYNTH_NETLIST)
 
+# RELEASE 1.1 SYNTHESIS
+# The patched sources of eco/, synthesized by the same script as 1.0, give the reference netlist of
+# the engineering change.
+R11_SYNTH_DIR = $(R11)/synth
+R11_SYNTH_NETLIST = $(R11_SYNTH_DIR)/pnc.v
+STAGE_INPUTS_r11_synth = $(R11_RTL_FILES) constraints/pnc_func.sdc tools/synth.tcl
+
+$(STAMPS)/r11_synth.sum: $(R11_SRC)/applied
+
+$(R11_SYNTH_NETLIST): $(STAMPS)/r11_synth.sum
+	rm -rf $(R11_SYNTH_DIR)/stages
+	mkdir -p $(R11_SYNTH_DIR)
+	$(GATESYN) tools/synth.tcl $(R11_SYNTH_DIR) $(TOOL_THREADS) $(R11_RTL_FILES) > $(R11_SYNTH_DIR)/synth.log 2>&1 \
+		|| { tail -20 $(R11_SYNTH_DIR)/synth.log; exit 1; }
+	grep -F "[FLOW-040]" $(R11_SYNTH_DIR)/synth.log
+
+.PHONY: r11-synth
+r11-synth: $(R11_SYNTH_NETLIST)
+
 # EQUIVALENCE
 # Any netlist of the flow against the RTL, with the synthesis stages as hints.
 EQUIV_NETLIST ?= $(SYNTH_NETLIST)
