@@ -5,7 +5,9 @@ OPENROAD_OPEN ?= $(shell command -v openroad)
 SYNTH_NETLIST ?= build/synth/pnc.v
 FLOW_SDC ?= $(CURDIR)/constraints/pnc_func.sdc
 FLOW_WORK ?= $(CURDIR)/build/flow
-RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/pnc/base
+FLOW_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/pnc
+BASE = $(FLOW_RESULTS)/base
+RESULTS = $(FLOW_RESULTS)/r1_1
 STAMPS = $(FLOW_WORK)/stamps
 VIEWS = $(CURDIR)/build/views
 CHECKS = $(CURDIR)/build/checks
@@ -37,21 +39,27 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
        SYNTH_NETLIST_FILES=$(abspath $(SYNTH_NETLIST)) \
        SDC_FILE=$(FLOW_SDC)
 
-.PHONY: synth floorplan place cts grt route eco fill final gds views image signoff \
+.PHONY: synth floorplan place cts grt route release-1.0 functional eco fill final gds views image signoff \
         check-floorplan check-floorplan-bad check-lane-spread check-lane-spread-bad \
         check-clock-tree check-clock-tree-bad checks closure-paths ci FORCE
 
 synth: $(SYNTH_NETLIST)
 
-floorplan: $(RESULTS)/2_floorplan.def
+# Release 1.0, from the floorplan to detailed routing and on to its own GDS
+floorplan: $(BASE)/2_floorplan.def
 
-place: $(RESULTS)/3_place.def
+place: $(BASE)/3_place.def
 
-cts: $(RESULTS)/4_cts.odb
+cts: $(BASE)/4_cts.odb
 
-grt: $(RESULTS)/5_1_grt.odb
+grt: $(BASE)/5_1_grt.odb
 
-route: $(RESULTS)/5_2_route.odb
+route: $(BASE)/5_2_route.odb
+
+release-1.0: $(BASE)/6_final.gds $(BASE)/release_1_0.ok
+
+# Release 1.1, the engineering change on the 1.0 layout
+functional: $(RESULTS)/5_2_route.odb
 
 eco: $(RESULTS)/5_2_eco.odb
 
@@ -100,83 +108,119 @@ $(R11_SRC)/applied: $(STAMPS)/sources.sum
 	touch $@
 
 # FLOORPLAN
-$(RESULTS)/2_floorplan.odb: $(STAMPS)/floorplan.sum
+$(BASE)/2_floorplan.odb: $(STAMPS)/floorplan.sum
 	$(ORFS) do-yosys do-1_synth do-floorplan
 
 # PLACEMENT
 # Global placement with the chains stitched, repair and detailed placement
-$(RESULTS)/3_place.odb: $(RESULTS)/2_floorplan.odb $(STAMPS)/place.sum
+$(BASE)/3_place.odb: $(BASE)/2_floorplan.odb $(STAMPS)/place.sum
 	$(ORFS) do-place
 
 # CLOCK TREES
 # The hooks build the trunk and the lane clusters, and repair at both corners after the tree.
-$(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb $(STAMPS)/cts.sum
+$(BASE)/4_cts.odb: $(BASE)/3_place.odb $(STAMPS)/cts.sum
 	$(ORFS) do-cts
 
 # GLOBAL ROUTE
 # Repair on routed estimates, antennas, and the congestion report to judge before going on
-$(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb $(STAMPS)/grt.sum
+$(BASE)/5_1_grt.odb: $(BASE)/4_cts.odb $(STAMPS)/grt.sum
 	$(ORFS) do-5_1_grt
 
 # DETAILED ROUTE
-$(RESULTS)/5_2_route.odb: $(RESULTS)/5_1_grt.odb $(STAMPS)/route.sum
+$(BASE)/5_2_route.odb: $(BASE)/5_1_grt.odb $(STAMPS)/route.sum
 	$(ORFS) do-5_2_route
 
 # POST-ROUTE ECO
 # Two rounds, each timed on its own extraction of the layout before it, as for the views. The
 # second one times the wires that the first one laid, so it reports the figures after the ECO,
-# and it repairs what those wires took.
+# and it repairs what those wires took. Both releases take these steps, and the fill, the final
+# report and the GDS below, from their own routed database.
 ECO_WORK = $(FLOW_WORK)/eco
 ECO_ENV = ECO_FUNC_SDC=$(FLOW_SDC) ECO_SHIFT_SDC=$(CURDIR)/constraints/pnc_shift.sdc
 
 # eco_parasitics CORNER: a routed DEF's parasitics at that corner
 define eco_parasitics
-$(ECO_WORK)/$(1)/%.spef: $(RESULTS)/%.def $(STAMPS)/eco.sum
+$(ECO_WORK)/%.$(1).spef: $(FLOW_RESULTS)/%.def $(STAMPS)/eco.sum
 	@mkdir -p $$(@D)
 	EXTRACT_LEFS="$$(CHECK_LEFS)" EXTRACT_DEF=$$< EXTRACT_SPEF=$$@ EXTRACT_CAP_FACTOR=$(CAP_FACTOR_$(1)) \
 	RCX_RULES=$(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules \
 	$(OPENROAD_OPEN) -no_init -no_splash -threads $(NUM_CORES) -exit flow/extract.tcl \
-		> $$(@D)/$$*.log 2>&1 || { tail -5 $$(@D)/$$*.log; exit 1; }
+		> $$(basename $$@).log 2>&1 || { tail -5 $$(basename $$@).log; exit 1; }
 	test -s $$@
 endef
 $(foreach corner,$(ECO_CORNERS),$(eval $(call eco_parasitics,$(corner))))
 
-# eco_round IN OUT: the ECO from one routed database to the next
+# eco_round VARIANT IN OUT: the ECO from one routed database to the next
 define eco_round
-	rm -f $(RESULTS)/$(2).odb
-	$(ECO_ENV) ECO_INPUT_DB=$(RESULTS)/$(1).odb ECO_OUTPUT_DB=$(RESULTS)/$(2).odb \
-	$(foreach corner,$(ECO_CORNERS),ECO_SPEF_$(corner)=$(ECO_WORK)/$(corner)/$(1).spef) \
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=$(2)
-	test -s $(RESULTS)/$(2).odb
+	rm -f $(FLOW_RESULTS)/$(1)/$(3).odb
+	$(ECO_ENV) $(ECO_ENV_$(1)) ECO_INPUT_DB=$(FLOW_RESULTS)/$(1)/$(2).odb ECO_OUTPUT_DB=$(FLOW_RESULTS)/$(1)/$(3).odb \
+	$(foreach corner,$(ECO_CORNERS),ECO_SPEF_$(corner)=$(ECO_WORK)/$(1)/$(2).$(corner).spef) \
+	$(ORFS) FLOW_VARIANT=$(1) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=$(3)
+	test -s $(FLOW_RESULTS)/$(1)/$(3).odb
 endef
 
-$(RESULTS)/5_2_eco_1.odb: $(RESULTS)/5_2_route.odb $(STAMPS)/eco.sum $(foreach corner,$(ECO_CORNERS),$(ECO_WORK)/$(corner)/5_2_route.spef)
-	$(call eco_round,5_2_route,5_2_eco_1)
+# finish_rules VARIANT: post-route ECO, fill, final database and GDS of one release
+define finish_rules
+$(FLOW_RESULTS)/$(1)/5_2_eco_1.odb: $(FLOW_RESULTS)/$(1)/5_2_route.odb $(STAMPS)/eco.sum \
+                                    $(foreach corner,$(ECO_CORNERS),$(ECO_WORK)/$(1)/5_2_route.$(corner).spef)
+	$$(call eco_round,$(1),5_2_route,5_2_eco_1)
 
-$(RESULTS)/5_2_eco.odb: $(RESULTS)/5_2_eco_1.odb $(STAMPS)/eco.sum $(foreach corner,$(ECO_CORNERS),$(ECO_WORK)/$(corner)/5_2_eco_1.spef)
-	$(call eco_round,5_2_eco_1,5_2_eco)
+$(FLOW_RESULTS)/$(1)/5_2_eco.odb: $(FLOW_RESULTS)/$(1)/5_2_eco_1.odb $(STAMPS)/eco.sum \
+                                  $(foreach corner,$(ECO_CORNERS),$(ECO_WORK)/$(1)/5_2_eco_1.$(corner).spef)
+	$$(call eco_round,$(1),5_2_eco_1,5_2_eco)
 
-# FILL CELLS
-$(RESULTS)/5_route.odb: $(RESULTS)/5_2_eco.odb $(STAMPS)/fill.sum
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/fill.tcl RUN_LOG_NAME_STEM=5_3_fillcell
-	$(ORFS) do-5_route do-5_route.sdc
+$(FLOW_RESULTS)/$(1)/5_route.odb: $(FLOW_RESULTS)/$(1)/5_2_eco.odb $(STAMPS)/fill.sum
+	$$(ORFS) FLOW_VARIANT=$(1) run RUN_SCRIPT=$(CURDIR)/flow/fill.tcl RUN_LOG_NAME_STEM=5_3_fillcell
+	$$(ORFS) FLOW_VARIANT=$(1) do-5_route do-5_route.sdc
 
-# FINAL DATABASE
 # The final report writes the database, DEF, netlist and parasitics together.
-$(RESULTS)/6_final.odb: $(RESULTS)/5_route.odb $(STAMPS)/final.sum
-	$(ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+$(FLOW_RESULTS)/$(1)/6_final.odb: $(FLOW_RESULTS)/$(1)/5_route.odb $(STAMPS)/final.sum
+	$$(ORFS) FLOW_VARIANT=$(1) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
 
-$(RESULTS)/6_final.def $(RESULTS)/6_final.v $(RESULTS)/6_final.sdc: $(RESULTS)/6_final.odb
-	@test -f $@
+$(FLOW_RESULTS)/$(1)/6_final.def $(FLOW_RESULTS)/$(1)/6_final.v $(FLOW_RESULTS)/$(1)/6_final.sdc: $(FLOW_RESULTS)/$(1)/6_final.odb
+	@test -f $$@
 
-# GDS
-$(RESULTS)/6_final.gds: $(RESULTS)/6_final.def
-	$(ORFS) do-gds
+$(FLOW_RESULTS)/$(1)/6_final.gds: $(FLOW_RESULTS)/$(1)/6_final.def
+	$$(ORFS) FLOW_VARIANT=$(1) do-gds
+endef
+$(eval $(call finish_rules,base))
+$(eval $(call finish_rules,r1_1))
 
 # DEF VIEWS
-# The sign-off's early run and the floorplan check read DEF.
-$(RESULTS)/%.def: $(RESULTS)/%.odb
-	ODB_FILE=$< DEF_FILE=$@ $(ORFS) run RUN_SCRIPT=$(FLOW_HOME)/scripts/write_def.tcl RUN_LOG_NAME_STEM=$*_def
+# The sign-off's early run, the floorplan check and the extraction read DEF.
+$(FLOW_RESULTS)/%.def: $(FLOW_RESULTS)/%.odb
+	ODB_FILE=$< DEF_FILE=$@ $(ORFS) FLOW_VARIANT=$(patsubst %/,%,$(dir $*)) \
+		run RUN_SCRIPT=$(FLOW_HOME)/scripts/write_def.tcl RUN_LOG_NAME_STEM=$(notdir $*)_def
+
+# RELEASE 1.0 CHECKSUM
+# Release 1.1 starts from the 1.0 routed database, so the build first shows that this checkout
+# still rebuilds release 1.0 to the routed DEF of its release record.
+RELEASE_1_0_DEF_SHA256 = 8405818d6d61f723
+$(BASE)/release_1_0.ok: $(BASE)/6_final.def
+	@sum=$$(sha256sum $< | cut -c1-64); \
+	case $$sum in $(RELEASE_1_0_DEF_SHA256)*) ;; \
+	  *) echo "release 1.0 does not rebuild: 6_final.def has SHA-256 $$sum"; exit 1;; esac
+	@echo "release 1.0 rebuilt: 6_final.def SHA-256 $(RELEASE_1_0_DEF_SHA256)..."
+	@touch $@
+
+# FUNCTIONAL ECO OF RELEASE 1.1
+# The change goes onto the 1.0 routed database before fill: the cones of the added registers from
+# the 1.1 synthesis, the read data selection, the revision ties and the spare cells, placed in the
+# gaps beside what they connect to, with only the touched nets routed again. The post-route ECO,
+# fill and the final steps then run on it as on 1.0.
+R11_CONES = $(R11)/eco/cones.tcl
+STAGE_INPUTS_functional = eco/functional.tcl flow/config.mk
+
+$(R11_CONES): $(SYNTH_NETLIST) $(R11_SYNTH_NETLIST) eco/cone_patch.py
+	@mkdir -p $(@D)
+	python3 eco/cone_patch.py $(SYNTH_NETLIST) $(R11_SYNTH_NETLIST) $@
+
+$(RESULTS)/5_2_route.odb: $(BASE)/5_2_eco.odb $(BASE)/release_1_0.ok $(R11_CONES) $(STAMPS)/functional.sum
+	@mkdir -p $(@D)
+	cp $(BASE)/5_1_grt.sdc $(@D)/
+	ECO_INPUT_DB=$(BASE)/5_2_eco.odb ECO_OUTPUT_DB=$@ ECO_CONES=$(abspath $(R11_CONES)) \
+	$(ORFS) FLOW_VARIANT=r1_1 run RUN_SCRIPT=$(CURDIR)/eco/functional.tcl RUN_LOG_NAME_STEM=5_2_functional
+	test -s $@
 
 # LAYOUT PICTURE
 image: $(FLOW_WORK)/final.png
@@ -201,7 +245,8 @@ STAGE_INPUTS_netlist = flow/netlist.tcl
 STAGE_INPUTS_handoff = flow/handoff_sdc.tcl constraints/pnc_func.sdc constraints/pnc_shift.sdc
 
 .PHONY: update-views
-.SECONDARY: $(foreach corner,$(CORNER_LIST),$(VIEW_WORK)/pnc_$(corner).lib) $(foreach mode,$(MODE_LIST),$(VIEW_WORK)/pnc_$(mode).sdc)
+# Intermediate files, the routed DEFs among them, are kept for the checks and records.
+.SECONDARY:
 
 views: $(VIEW_FILES)
 
@@ -268,8 +313,8 @@ $(VIEWS)/pnc_%.lib: $(VIEW_WORK)/pnc_%.lib
 
 # FLOORPLAN CHECK
 # The bad case runs first, so a check that has stopped catching faults cannot pass.
-check-floorplan: check-floorplan-bad $(RESULTS)/2_floorplan.def $(RESULTS)/3_place.def
-	CHECK_FLOORPLAN_DEF=$(RESULTS)/2_floorplan.def CHECK_PLACED_DEF=$(RESULTS)/3_place.def \
+check-floorplan: check-floorplan-bad $(BASE)/2_floorplan.def $(BASE)/3_place.def
+	CHECK_FLOORPLAN_DEF=$(BASE)/2_floorplan.def CHECK_PLACED_DEF=$(BASE)/3_place.def \
 	CHECK_CONFIG=$(CURDIR)/flow/config.mk \
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan
 

@@ -1,0 +1,574 @@
+source $::env(SCRIPTS_DIR)/util.tcl
+
+# LAYOUT AND ADDED LOGIC
+read_db $::env(ECO_INPUT_DB)
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+source $::env(ECO_CONES)
+
+proc microns {value} {
+  return [expr {$value / double($::dbu)}]
+}
+
+proc center {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc master {name} {
+  set found [$::db findMaster $name]
+  if {$found eq "NULL"} {
+    error "eco: no master $name"
+  }
+  return $found
+}
+
+proc find_inst {name} {
+  set inst [$::block findInst $name]
+  if {$inst eq "NULL"} {
+    error "eco: no instance $name in the released layout"
+  }
+  return $inst
+}
+
+proc pin_net {inst pin} {
+  set net [[$inst findITerm $pin] getNet]
+  if {$net eq "NULL"} {
+    error "eco: [$inst getName]/$pin is not connected"
+  }
+  return $net
+}
+
+# The database keeps the brackets of bus names escaped, as the netlist reader left them.
+proc db_name {name} {
+  return [string map [list "\\\[" "\\\[" "\\\]" "\\\]" "\[" "\\\[" "\]" "\\\]"] $name]
+}
+
+proc plain_name {name} {
+  return [string map [list "\\\[" "\[" "\\\]" "\]"] $name]
+}
+
+# Every cell and net that the change adds is recorded, so the routing and the summary know them.
+set added_insts {}
+set added_nets [dict create]
+set touched_nets [dict create]
+
+proc new_net {name} {
+  global block added_nets
+  set name [db_name $name]
+  if {[dict exists $added_nets $name]} {
+    return [dict get $added_nets $name]
+  }
+  if {[$block findNet $name] ne "NULL"} {
+    error "eco: net $name already stands in the released layout"
+  }
+  set net [odb::dbNet_create $block $name]
+  dict set added_nets $name $net
+  return $net
+}
+
+proc new_inst {master_name name connections} {
+  global block added_insts
+  set name [db_name $name]
+  if {[$block findInst $name] ne "NULL"} {
+    error "eco: instance $name already stands in the released layout"
+  }
+  set inst [odb::dbInst_create $block [master $master_name] $name]
+  foreach {pin net} $connections {
+    connect $inst $pin $net
+  }
+  lappend added_insts $inst
+  return $inst
+}
+
+proc connect {inst pin net} {
+  global touched_nets added_nets
+  set iterm [$inst findITerm $pin]
+  if {$iterm eq "NULL"} {
+    error "eco: [[$inst getMaster] getName] has no pin $pin"
+  }
+  $iterm connect $net
+  if {![dict exists $added_nets [$net getName]]} {
+    dict set touched_nets [$net getName] $net
+  }
+}
+
+proc disconnect {inst pin} {
+  global touched_nets
+  set iterm [$inst findITerm $pin]
+  set net [$iterm getNet]
+  $iterm disconnect
+  dict set touched_nets [$net getName] $net
+}
+
+# A cone's connection names a net of its own, a port, or the output of a released register.
+proc resolve {connection} {
+  lassign $connection kind name pin
+  switch $kind {
+    net {
+      return [new_net $name]
+    }
+    port {
+      return [[$::block findBTerm $name] getNet]
+    }
+    register {
+      return [pin_net [find_inst $name] $pin]
+    }
+  }
+  error "eco: unknown connection $connection"
+}
+
+global_route -start_incremental
+
+# ADDED REGISTERS AND THEIR CONES
+# The registers of the change take the scan twins of the synthesized flops, as the flow's scan
+# swap does. Clock, reset and scan pins are joined once the registers are placed.
+set scan_twins {sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1 sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2}
+set added_registers {}
+foreach register $cone_registers {
+  lassign $register name plain pins
+  set connections {}
+  foreach pin {D Q} {
+    lappend connections $pin [resolve [dict get $pins $pin]]
+  }
+  set inst [new_inst [dict get $scan_twins $plain] $name $connections]
+  lappend added_registers [list $inst [lindex [dict get $pins CLK] 1] [lindex [dict get $pins RESET_B] 1]]
+}
+
+foreach cell $cone_cells {
+  lassign $cell name cell_master pins
+  set connections {}
+  dict for {pin connection} $pins {
+    lappend connections $pin [resolve $connection]
+  }
+  new_inst $cell_master $name $connections
+}
+puts "eco: [llength $cone_registers] registers and [llength $cone_cells] cells of the synthesized cones"
+
+# REGISTER READ
+# The read data flops take SWEEP_CYCLES at address 0x016 and the revision byte at 0x000. In state
+# REGISTER the released logic reads 0 at 0x016, so an AND-OR ahead of each flop adds the new word.
+proc register_q {pattern} {
+  global block
+  set found {}
+  foreach inst [$block getInsts] {
+    if {[regexp "^u_reg_if\\.${pattern}\\\$_\[A-Z0-9_\]+_\$" [plain_name [$inst getName]]]} {
+      lappend found $inst
+    }
+  }
+  if {[llength $found] != 1} {
+    error "eco: [llength $found] registers match u_reg_if.$pattern"
+  }
+  return [pin_net [lindex $found 0] Q]
+}
+
+set address {}
+for {set bit 0} {$bit < 12} {incr bit} {
+  lappend address [register_q "cmd_addr\\\[$bit\\\]"]
+}
+set state [lmap bit {0 1 2} { register_q "state\\\[$bit\\\]" }]
+set write [register_q cmd_we]
+
+# Address decode: state REGISTER (1), a read, address bits [11:5] and [3] low
+new_inst sg13g2_nor4_1 eco11_read_high_a [list A [lindex $address 11] B [lindex $address 10] C [lindex $address 9] \
+  D [lindex $address 8] Y [new_net eco11_read_high_a]]
+new_inst sg13g2_nor4_1 eco11_read_high_b [list A [lindex $address 7] B [lindex $address 6] C [lindex $address 5] \
+  D [lindex $address 3] Y [new_net eco11_read_high_b]]
+new_inst sg13g2_nor3_1 eco11_read_state [list A [lindex $state 1] B [lindex $state 2] C $write Y [new_net eco11_read_state]]
+new_inst sg13g2_and4_1 eco11_read_base [list A [new_net eco11_read_high_a] B [new_net eco11_read_high_b] \
+  C [new_net eco11_read_state] D [lindex $state 0] X [new_net eco11_read_base]]
+
+# 0x016 has bits 1, 2 and 4 set; 0x000 has none
+new_inst sg13g2_inv_1 eco11_address_0_n [list A [lindex $address 0] Y [new_net eco11_address_0_n]]
+new_inst sg13g2_and4_1 eco11_select_016_low [list A [new_net eco11_address_0_n] B [lindex $address 1] \
+  C [lindex $address 2] D [lindex $address 4] X [new_net eco11_select_016_low]]
+new_inst sg13g2_and2_1 eco11_select_016 [list A [new_net eco11_read_base] B [new_net eco11_select_016_low] \
+  X [new_net eco11_select_016]]
+new_inst sg13g2_nor4_1 eco11_select_000_low [list A [lindex $address 0] B [lindex $address 1] C [lindex $address 2] \
+  D [lindex $address 4] Y [new_net eco11_select_000_low]]
+new_inst sg13g2_and2_1 eco11_select_000 [list A [new_net eco11_read_base] B [new_net eco11_select_000_low] \
+  X [new_net eco11_select_000]]
+
+# Revision ties, each with a spare of the other polarity beside it for a metal-only step
+set revision 0x02
+for {set bit 0} {$bit < 8} {incr bit} {
+  set base "u_reg_if.u_revision.g_bit\[$bit\]"
+  if {($revision >> $bit) & 1} {
+    new_inst sg13g2_tiehi $base.g_tie.u_cell [list L_HI [new_net "$base.value"]]
+    new_inst sg13g2_tielo $base.u_spare {}
+  } else {
+    new_inst sg13g2_tielo $base.g_tie.u_cell [list L_LO [new_net "$base.value"]]
+    new_inst sg13g2_tiehi $base.u_spare {}
+  }
+}
+
+set read_flops [dict create]
+foreach inst [$block getInsts] {
+  if {[regexp {^u_reg_if\.reg_rdata\[(\d+)\]\$_[A-Z0-9_]+_$} [plain_name [$inst getName]] -> bit]} {
+    dict set read_flops $bit $inst
+  }
+}
+if {[dict size $read_flops] != 32} {
+  error "eco: found [dict size $read_flops] read data flops, not 32"
+}
+for {set bit 0} {$bit < 32} {incr bit} {
+  set flop [dict get $read_flops $bit]
+  set released [pin_net $flop D]
+  set cycles [expr {$bit < 16 ? "u_sweep_ctrl.u_sweep_timer.last_cycles\[$bit\]" \
+                                : "u_sweep_ctrl.u_sweep_timer.most_cycles\[[expr {$bit - 16}]\]"}]
+  set cycles [db_name $cycles]
+  if {![dict exists $added_nets $cycles]} {
+    error "eco: the cones hold no net $cycles"
+  }
+  disconnect $flop D
+  new_inst sg13g2_a21o_1 "eco11_read_cycles\[$bit\]" [list A1 [new_net eco11_select_016] \
+    A2 [dict get $added_nets $cycles] B1 $released X [new_net "eco11_read_cycles\[$bit\]"]]
+  if {$bit < 8} {
+    new_inst sg13g2_mux2_1 "eco11_read_revision\[$bit\]" [list A0 [new_net "eco11_read_cycles\[$bit\]"] \
+      A1 [new_net "u_reg_if.u_revision.g_bit\[$bit\].value"] S [new_net eco11_select_000] \
+      X [new_net "eco11_read_revision\[$bit\]"]]
+    connect $flop D [new_net "eco11_read_revision\[$bit\]"]
+  } else {
+    connect $flop D [new_net "eco11_read_cycles\[$bit\]"]
+  }
+}
+set functional_count [llength $added_insts]
+
+# PLACEMENT
+# The global placer places the added cells alone, with every released cell fixed where it stands,
+# so the new logic lands in the gaps beside what it connects to. The density target lets it fill
+# the gaps of the surrounding rows rather than spread out.
+set core [$block getCoreArea]
+set released_placed {}
+foreach inst [$block getInsts] {
+  if {$inst ni $added_insts && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus FIRM
+    lappend released_placed $inst
+  }
+}
+foreach inst $added_insts {
+  $inst setLocation [expr {([$core xMin] + [$core xMax]) / 2}] [expr {([$core yMin] + [$core yMax]) / 2}]
+  $inst setPlacementStatus PLACED
+}
+global_placement -density 0.85 -skip_initial_place
+foreach inst $released_placed {
+  $inst setPlacementStatus PLACED
+}
+
+# SPARE CELLS
+# Clusters on a 200 um grid over the core. A grid point under an SRAM or its halo moves to just
+# outside the blockage, so the rows along every macro keep a cluster nearby.
+set spare_kinds {
+  inv0 sg13g2_inv_1 inv1 sg13g2_inv_1 nand2 sg13g2_nand2_1 nor2 sg13g2_nor2_1
+  mux2 sg13g2_mux2_1 a21o sg13g2_a21o_1 buf sg13g2_buf_1 sdff sg13g2_sdfrbpq_1
+}
+set spare_pitch [expr {200 * $dbu}]
+set blocked {}
+foreach blockage [$block getBlockages] {
+  set box [$blockage getBBox]
+  lappend blocked [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend blocked [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+
+proc outside_blockages {x y} {
+  global blocked core dbu
+  set step [expr {5 * $dbu}]
+  foreach box $blocked {
+    lassign $box x0 y0 x1 y1
+    if {$x <= $x0 || $x >= $x1 || $y <= $y0 || $y >= $y1} {
+      continue
+    }
+    set moves [list [list [expr {$x0 - $step}] $y] [list [expr {$x1 + $step}] $y] \
+                    [list $x [expr {$y0 - $step}]] [list $x [expr {$y1 + $step}]]]
+    set best ""
+    foreach move $moves {
+      lassign $move mx my
+      if {$mx < [$core xMin] || $mx > [$core xMax] || $my < [$core yMin] || $my > [$core yMax]} {
+        continue
+      }
+      set distance [expr {abs($mx - $x) + abs($my - $y)}]
+      if {$best eq "" || $distance < [lindex $best 0]} {
+        set best [list $distance $mx $my]
+      }
+    }
+    if {$best ne ""} {
+      return [outside_blockages [lindex $best 1] [lindex $best 2]]
+    }
+  }
+  return [list $x $y]
+}
+
+set spare_insts {}
+set columns [expr {int(ceil(([$core xMax] - [$core xMin]) / double($spare_pitch)))}]
+set rows [expr {int(ceil(([$core yMax] - [$core yMin]) / double($spare_pitch)))}]
+for {set column 0} {$column < $columns} {incr column} {
+  for {set row 0} {$row < $rows} {incr row} {
+    set x [expr {[$core xMin] + int(($column + 0.5) * ([$core xMax] - [$core xMin]) / $columns)}]
+    set y [expr {[$core yMin] + int(($row + 0.5) * ([$core yMax] - [$core yMin]) / $rows)}]
+    lassign [outside_blockages $x $y] x y
+    set prefix [format "spare_x%02d_y%02d" $column $row]
+
+    # Three ties of six inputs each keep every tie net within the fanout limit.
+    set ties {}
+    foreach index {0 1 2} {
+      set tie [new_inst sg13g2_tielo ${prefix}_tie$index {}]
+      set net [new_net ${prefix}_tie$index]
+      connect $tie L_LO $net
+      lappend ties $net
+      lappend spare_insts $tie
+    }
+    set inputs 0
+    set offset 0
+    foreach {kind cell_master} $spare_kinds {
+      set inst [new_inst $cell_master ${prefix}_$kind {}]
+      foreach mterm [[$inst getMaster] getMTerms] {
+        if {[$mterm getIoType] eq "INPUT" && [$mterm getSigType] ni {POWER GROUND}} {
+          connect $inst [$mterm getName] [lindex $ties [expr {$inputs / 6}]]
+          incr inputs
+        }
+      }
+      lappend spare_insts $inst
+    }
+    foreach inst [lrange $spare_insts end-[expr {[llength $spare_kinds] / 2 + 2}] end] {
+      $inst setLocation [expr {$x + $offset}] $y
+      $inst setPlacementStatus PLACED
+      incr offset [[$inst getMaster] getWidth]
+    }
+  }
+}
+foreach inst $spare_insts {
+  $inst setDoNotTouch 1
+}
+puts "eco: [llength $spare_insts] spare cells in [expr {$columns * $rows}] clusters"
+
+# LEGALIZATION
+# Released cells are locked, so the legalizer moves only the added ones.
+set locations [dict create]
+set locked {}
+foreach inst [$block getInsts] {
+  dict set locations [$inst getName] [$inst getLocation]
+  if {$inst ni $added_insts && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {$inst ni $added_insts && [dict get $locations $name] ne [$inst getLocation]} {
+    error "eco: released cell $name moved"
+  }
+}
+
+# CLOCK, RESET AND SCAN ENABLE
+# Each added register joins the nearest net of its own kind that has room under the fanout limit
+# of 8: a clock leaf that drives registers of its clock, the reset net of such a register, and
+# a scan enable net.
+proc load_count {net} {
+  set count 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      incr count
+    }
+  }
+  return $count
+}
+
+proc candidates {names pin} {
+  set nets [dict create]
+  foreach name $names {
+    set net [pin_net [find_inst $name] $pin]
+    if {![dict exists $nets [$net getName]]} {
+      set driver [$net getFirstOutput]
+      set at [expr {$driver ne "NULL" ? [center [$driver getInst]] : [center [find_inst $name]]}]
+      dict set nets [$net getName] [list $net $at [load_count $net]]
+    }
+  }
+  return $nets
+}
+
+proc nearest {candidates_var inst} {
+  upvar $candidates_var nets
+  lassign [center $inst] x y
+  set best ""
+  dict for {name item} $nets {
+    lassign $item net at loads
+    if {$loads >= 8} {
+      continue
+    }
+    lassign $at nx ny
+    set distance [expr {abs($nx - $x) + abs($ny - $y)}]
+    if {$best eq "" || $distance < [lindex $best 0]} {
+      set best [list $distance $name]
+    }
+  }
+  if {$best eq ""} {
+    error "eco: no net with room for [$inst getName]"
+  }
+  set name [lindex $best 1]
+  lassign [dict get $nets $name] net at loads
+  dict set nets $name [list $net $at [expr {$loads + 1}]]
+  return $net
+}
+
+set clock_nets [dict create]
+set reset_nets [dict create]
+set enable_nets [dict create]
+foreach {net names} $clock_peers {
+  dict set clock_nets $net [candidates $names CLK]
+  dict set enable_nets $net [candidates $names SCE]
+}
+foreach {net names} $reset_peers {
+  dict set reset_nets $net [candidates $names RESET_B]
+}
+foreach register $added_registers {
+  lassign $register inst clock reset
+  set nets [dict get $clock_nets $clock]
+  connect $inst CLK [nearest nets $inst]
+  dict set clock_nets $clock $nets
+  set nets [dict get $enable_nets $clock]
+  connect $inst SCE [nearest nets $inst]
+  dict set enable_nets $clock $nets
+  set nets [dict get $reset_nets $reset]
+  connect $inst RESET_B [nearest nets $inst]
+  dict set reset_nets $reset $nets
+}
+
+# SCAN CHAINS
+# The added registers are cut into six runs along a nearest-neighbour path, and each run goes
+# into one core chain (scan_in[2] to scan_in[7]) between the two released flops nearest to it.
+# A chain runs from flop to flop, through the port buffers, hold delay cells and inverter pairs
+# that the flow put into some links.
+proc next_scan_flop {net depth inverted} {
+  if {!$inverted} {
+    foreach iterm [$net getITerms] {
+      if {[[$iterm getMTerm] getName] eq "SCD"} {
+        return [list $net [$iterm getInst]]
+      }
+    }
+  }
+  if {$depth < 6} {
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isOutputSignal] || ![regexp {^sg13g2_(buf|dlygate|inv)} [[$inst getMaster] getName] -> kind]} {
+        continue
+      }
+      set output [[$inst findITerm [expr {$kind eq "inv" ? "Y" : "X"}]] getNet]
+      set found [next_scan_flop $output [expr {$depth + 1}] [expr {$kind eq "inv" ? !$inverted : $inverted}]]
+      if {[llength $found]} {
+        return $found
+      }
+    }
+  }
+  return {}
+}
+
+proc chain_links {port} {
+  global block
+  set links {}
+  set link [next_scan_flop [[$block findBTerm $port] getNet] 0 0]
+  while {[llength $link]} {
+    lappend links $link
+    set link [next_scan_flop [pin_net [lindex $link 1] Q] 0 0]
+  }
+  if {[llength $links] < 100} {
+    error "eco: the chain of $port has only [llength $links] flops"
+  }
+  return $links
+}
+
+set path {}
+set left [lmap register $added_registers { lindex $register 0 }]
+lassign [center [lindex $left 0]] x y
+while {[llength $left] > 0} {
+  set best 0
+  set best_distance inf
+  set index 0
+  foreach inst $left {
+    lassign [center $inst] ix iy
+    set distance [expr {abs($ix - $x) + abs($iy - $y)}]
+    if {$distance < $best_distance} {
+      set best $index
+      set best_distance $distance
+    }
+    incr index
+  }
+  set inst [lindex $left $best]
+  set left [lreplace $left $best $best]
+  lappend path $inst
+  lassign [center $inst] x y
+}
+
+set chains 6
+set run_length [expr {int(ceil([llength $path] / double($chains)))}]
+for {set chain 0} {$chain < $chains} {incr chain} {
+  set run [lrange $path [expr {$chain * $run_length}] [expr {($chain + 1) * $run_length - 1}]]
+  if {![llength $run]} {
+    continue
+  }
+  lassign [center [lindex $run 0]] x y
+  set best ""
+  foreach link [chain_links "scan_in\[[expr {$chain + 2}]\]"] {
+    lassign $link net next
+    lassign [center $next] nx ny
+    set distance [expr {abs($nx - $x) + abs($ny - $y)}]
+    if {$best eq "" || $distance < [lindex $best 0]} {
+      set best [list $distance $net $next]
+    }
+  }
+  lassign $best distance net next
+  disconnect $next SCD
+  foreach inst $run {
+    connect $inst SCD $net
+    set net [pin_net $inst Q]
+  }
+  connect $next SCD $net
+  puts [format "eco: %d registers into the chain of scan_in\[%d\] ahead of %s, %.0f um from its first" \
+          [llength $run] [expr {$chain + 2}] [$next getName] [microns $distance]]
+}
+
+# ROUTING
+# Only nets that the change added or whose pins it changed lose their wires.
+global_connect
+foreach name [lsort [dict keys $touched_nets]] {
+  set wire [[dict get $touched_nets $name] getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+global_route -end_incremental
+set drc_report $::env(REPORTS_DIR)/[file rootname [file tail $::env(ECO_OUTPUT_DB)]]_drc.rpt
+detailed_route -output_drc $drc_report -verbose 1
+
+set antenna_repairs 0
+while {[check_antennas] > 0} {
+  if {[incr antenna_repairs] > 3} {
+    error "eco: antenna violations remain after three repairs"
+  }
+  repair_antennas
+  detailed_route -output_drc $drc_report -verbose 1
+}
+if {[file exists $drc_report] && [file size $drc_report] > 0} {
+  error "eco: detailed routing left violations, see $drc_report"
+}
+if {![design_is_routed]} {
+  error "eco: the design has unrouted nets"
+}
+
+# SUMMARY
+puts "eco: $functional_count cells of the change, [llength $spare_insts] spare cells,\
+      [dict size $added_nets] nets added, [dict size $touched_nets] released nets rerouted, $antenna_repairs antenna repairs"
+foreach name [lsort [dict keys $touched_nets]] {
+  puts "eco: rerouted $name"
+}
+write_db $::env(ECO_OUTPUT_DB)
