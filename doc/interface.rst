@@ -371,7 +371,8 @@ Register writes take effect from the cycle after ``reg_ack``. ``TRACE_DELAY``, `
 ``REF_LOW_LIMIT``, ``DESKEW``, ``GAIN``, ``NOM_RATE``, ``NOM_CURVE`` and ``CTRL.FORCE_NOMINAL`` are latched for a sweep in its
 trigger cycle, so a write during a sweep affects the next one. The published record changes only when a sweep's last word is
 accepted, and ``SWEEP_CYCLES`` changes at the same edge. To read them consistently, the host reads ``LAST_SWEEP`` before and
-after the two index registers and ``SWEEP_CYCLES``, and repeats if the sweep number changed.
+after the two index registers and ``SWEEP_CYCLES``, and repeats if any bit of ``LAST_SWEEP`` changed. While
+``LAST_SWEEP`` bit 31 is 0 no record has been published since the core reset.
 
 Where requests meet
 -------------------
@@ -415,6 +416,10 @@ Where requests meet
    * - sweep trigger
      - a trigger while a window is open or the estimator is busy
      - dropped and counted
+   * - any register
+     - a register read and a change of that register (a publication, a count, a write) meet
+     - the read returns the register as it stands in the cycle before ``reg_ack``, wholly old or wholly new. Between
+       registers the order is free, hence the consistent-read rule above
    * - register port
      - a request during a core reset
      - not served while the core is in reset. A request held across the release is served after it

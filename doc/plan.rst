@@ -193,16 +193,21 @@ the last stream word of a sweep is accepted, its record is published in ``LAST_S
 ``LAST_REF_INDEX``, and it stays there until the next sweep's last word is accepted.
 
 The block also measures how long each sweep takes, so the host can see its margin to the 11,500-cycle budget in
-operation. A sweep's time is the number of core cycles from its trigger's sampling edge to the rising edge at which its
-last stream word is transferred (``stream_valid`` and ``stream_ready`` high), and it saturates at 65,535. A time is
-counted only for accepted triggers. It is published in ``SWEEP_CYCLES`` bits [15:0] at the same edge as the record, and
-bits [31:16] then take the larger of their old value and the new time, so they hold the longest published time since the
-core reset. Both fields reset to 0. A dropped trigger, and a sweep lost to a core reset, publish nothing.
+operation. Let *E*\ :sub:`0` be a sweep's trigger sampling edge and *E*\ :sub:`n` the rising edge at which its last
+stream word is transferred (``stream_valid`` and ``stream_ready`` high in the cycle before it). The sweep's time is *n*,
+saturated at 65,535. Only accepted triggers are timed. The stream's skid buffer registers the transfer, so the record is
+published at *E*\ :sub:`n+1`, and at that same edge ``SWEEP_CYCLES`` bits [15:0] take the sweep's time and bits [31:16]
+take the larger of their old value and the new time. Bits [31:16] therefore hold the longest published time since the core
+reset. Both fields reset to 0. A dropped trigger, and a sweep lost to a core reset, publish nothing. A lane reset does not
+stop the count, since its sweep still produces all its words.
 
-Each sweep in flight has its own saturating counter. A sweep is in flight from its trigger cycle until its last word is
-transferred, and the trigger rules keep at most four sweeps in flight (three records pending plus one sweep still in
-capture), so four counters, selected by the low two bits of the sweep number, are enough. A counter starts at 1 at the
-end of its trigger cycle and counts every core cycle until its sweep is published.
+Each sweep in flight has its own saturating counter, which holds 1 after *E*\ :sub:`1` (the end of the trigger cycle)
+and *k* after *E*\ :sub:`k`, so it holds *n* in the cycle of publication. A sweep is in flight from its trigger cycle until
+it is published. With the stream stalled, at most four sweeps are in flight: sweep *m* - 1 with its last words in the skid
+buffer, *m* in the output SRAMs, *m* + 1 in compression and holding a bank, and *m* + 2 captured and holding the other
+bank. Sweep *m* + 3 is dropped by the bank rule until the compression of *m* + 1 ends, which needs the drain to have read
+nearly all of *m*, so *m* - 1 is published by then. Four counters, selected by the low two bits of the sweep number, are
+therefore enough, and none is reused while its sweep is in flight.
 
 Estimator
 ---------
@@ -622,12 +627,19 @@ Release 1.1 was made as an engineering change on the routed layout of release 1.
 later metal-only changes. Each cluster holds two inverters, a NAND2, a NOR2, a MUX2, an AND-OR (a21o), a buffer and a scan
 flip-flop, with every input tied low by tie cells of the cluster and every output left open. The clusters stand on a
 grid of about 200 um over the standard-cell rows, so every row position, the lane receivers and the pass-through registers
-included, has a cluster within about 150 um. Together they are about 1.4% of the logic cells.
+included, has a cluster within about 150 um. The 72 clusters add 504 logic cells (seven a cluster, buffers and ties aside),
+1.2% of the logic cells.
 
 A metal-only change uses a spare by cutting its inputs from the tie cells and wiring them and its output to the nets of the
-change. Only the metal layers and vias change, so the base layers of the block stay as released. A spare flip-flop is
-first clocked from the nearest leaf of its clock tree and put into a scan chain beside it. The spares and their tie cells
-are named ``spare_<column>_<row>_<cell>``, where ``<column>`` and ``<row>`` number the grid point of the cluster.
+change. Only the metal layers and vias change, so the base layers of the block stay as released. A spare flip-flop takes
+its clock from the nearest ungated leaf of its own domain's tree that has fewer than 8 loads (never a lane capture
+branch), its reset from that domain's synchronized reset net, and its scan input and output from a chain of the same
+domain. The lane-spread and clock-tree checks are run again after every such change. The spares and their tie cells are
+named ``spare_x<column>_y<row>_<cell>``, where ``<column>`` and ``<row>`` number the grid point of the cluster.
+
+The registers that release 1.1 added follow the same rules. They are clocked from ungated leaves of the core tree with room
+under the fanout limit, reset from the core's synchronized reset, and stitched as six runs of about 17 into the six core
+chains, so the core chains still differ by at most three flops.
 
 Test
 ----
