@@ -111,7 +111,7 @@ def main():
     # meets one of the routed database.
     def new_net(net):
         if re.fullmatch(r"_\d+_", net):
-            return arguments.prefix + net.strip("_")
+            return arguments.prefix + "net" + net.strip("_")
         return net
 
     def token(net):
@@ -167,7 +167,7 @@ def main():
             connections = []
             for pin, net in sorted(pins.items()):
                 connections += [pin, tcl_list([tcl_word(part) for part in token(net)])]
-            cell = arguments.prefix + name.strip("_") if re.fullmatch(r"_\d+_", name) else arguments.prefix + name
+            cell = arguments.prefix + "cell" + name.strip("_") if re.fullmatch(r"_\d+_", name) else arguments.prefix + name
             out.write(f"  {tcl_list([tcl_word(cell), master, tcl_list(connections)])}\n")
         out.write("}\n")
         for title, groups in (("clock_peers", clocks), ("reset_peers", resets)):

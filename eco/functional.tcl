@@ -172,23 +172,23 @@ set write [register_q cmd_we]
 
 # Address decode: state REGISTER (1), a read, address bits [11:5] and [3] low
 new_inst sg13g2_nor4_1 eco11_read_high_a [list A [lindex $address 11] B [lindex $address 10] C [lindex $address 9] \
-  D [lindex $address 8] Y [new_net eco11_read_high_a]]
+  D [lindex $address 8] Y [new_net eco11_read_high_a_net]]
 new_inst sg13g2_nor4_1 eco11_read_high_b [list A [lindex $address 7] B [lindex $address 6] C [lindex $address 5] \
-  D [lindex $address 3] Y [new_net eco11_read_high_b]]
-new_inst sg13g2_nor3_1 eco11_read_state [list A [lindex $state 1] B [lindex $state 2] C $write Y [new_net eco11_read_state]]
-new_inst sg13g2_and4_1 eco11_read_base [list A [new_net eco11_read_high_a] B [new_net eco11_read_high_b] \
-  C [new_net eco11_read_state] D [lindex $state 0] X [new_net eco11_read_base]]
+  D [lindex $address 3] Y [new_net eco11_read_high_b_net]]
+new_inst sg13g2_nor3_1 eco11_read_state [list A [lindex $state 1] B [lindex $state 2] C $write Y [new_net eco11_read_state_net]]
+new_inst sg13g2_and4_1 eco11_read_base [list A [new_net eco11_read_high_a_net] B [new_net eco11_read_high_b_net] \
+  C [new_net eco11_read_state_net] D [lindex $state 0] X [new_net eco11_read_base_net]]
 
 # 0x016 has bits 1, 2 and 4 set; 0x000 has none
-new_inst sg13g2_inv_1 eco11_address_0_n [list A [lindex $address 0] Y [new_net eco11_address_0_n]]
-new_inst sg13g2_and4_1 eco11_select_016_low [list A [new_net eco11_address_0_n] B [lindex $address 1] \
-  C [lindex $address 2] D [lindex $address 4] X [new_net eco11_select_016_low]]
-new_inst sg13g2_and2_1 eco11_select_016 [list A [new_net eco11_read_base] B [new_net eco11_select_016_low] \
-  X [new_net eco11_select_016]]
+new_inst sg13g2_inv_1 eco11_address_0_n [list A [lindex $address 0] Y [new_net eco11_address_0_n_net]]
+new_inst sg13g2_and4_1 eco11_select_016_low [list A [new_net eco11_address_0_n_net] B [lindex $address 1] \
+  C [lindex $address 2] D [lindex $address 4] X [new_net eco11_select_016_low_net]]
+new_inst sg13g2_and2_1 eco11_select_016 [list A [new_net eco11_read_base_net] B [new_net eco11_select_016_low_net] \
+  X [new_net eco11_select_016_net]]
 new_inst sg13g2_nor4_1 eco11_select_000_low [list A [lindex $address 0] B [lindex $address 1] C [lindex $address 2] \
-  D [lindex $address 4] Y [new_net eco11_select_000_low]]
-new_inst sg13g2_and2_1 eco11_select_000 [list A [new_net eco11_read_base] B [new_net eco11_select_000_low] \
-  X [new_net eco11_select_000]]
+  D [lindex $address 4] Y [new_net eco11_select_000_low_net]]
+new_inst sg13g2_and2_1 eco11_select_000 [list A [new_net eco11_read_base_net] B [new_net eco11_select_000_low_net] \
+  X [new_net eco11_select_000_net]]
 
 # Revision ties, each with a spare of the other polarity beside it for a metal-only step
 set revision 0x02
@@ -222,15 +222,15 @@ for {set bit 0} {$bit < 32} {incr bit} {
     error "eco: the cones hold no net $cycles"
   }
   disconnect $flop D
-  new_inst sg13g2_a21o_1 "eco11_read_cycles\[$bit\]" [list A1 [new_net eco11_select_016] \
-    A2 [dict get $added_nets $cycles] B1 $released X [new_net "eco11_read_cycles\[$bit\]"]]
+  new_inst sg13g2_a21o_1 "eco11_read_cycles\[$bit\]" [list A1 [new_net eco11_select_016_net] \
+    A2 [dict get $added_nets $cycles] B1 $released X [new_net "eco11_read_cycles_net\[$bit\]"]]
   if {$bit < 8} {
-    new_inst sg13g2_mux2_1 "eco11_read_revision\[$bit\]" [list A0 [new_net "eco11_read_cycles\[$bit\]"] \
-      A1 [new_net "u_reg_if.u_revision.g_bit\[$bit\].value"] S [new_net eco11_select_000] \
-      X [new_net "eco11_read_revision\[$bit\]"]]
-    connect $flop D [new_net "eco11_read_revision\[$bit\]"]
+    new_inst sg13g2_mux2_1 "eco11_read_revision\[$bit\]" [list A0 [new_net "eco11_read_cycles_net\[$bit\]"] \
+      A1 [new_net "u_reg_if.u_revision.g_bit\[$bit\].value"] S [new_net eco11_select_000_net] \
+      X [new_net "eco11_read_revision_net\[$bit\]"]]
+    connect $flop D [new_net "eco11_read_revision_net\[$bit\]"]
   } else {
-    connect $flop D [new_net "eco11_read_cycles\[$bit\]"]
+    connect $flop D [new_net "eco11_read_cycles_net\[$bit\]"]
   }
 }
 set functional_count [llength $added_insts]
@@ -318,7 +318,7 @@ for {set column 0} {$column < $columns} {incr column} {
     set ties {}
     foreach index {0 1 2} {
       set tie [new_inst sg13g2_tielo ${prefix}_tie$index {}]
-      set net [new_net ${prefix}_tie$index]
+      set net [new_net ${prefix}_tie${index}_net]
       connect $tie L_LO $net
       lappend ties $net
       lappend spare_insts $tie
@@ -566,6 +566,12 @@ if {![design_is_routed]} {
 }
 
 # SUMMARY
+# A net and a cell of one name stop some netlist readers.
+dict for {name net} $added_nets {
+  if {[$block findInst $name] ne "NULL"} {
+    error "eco: net $name has the name of a cell"
+  }
+}
 puts "eco: $functional_count cells of the change, [llength $spare_insts] spare cells,\
       [dict size $added_nets] nets added, [dict size $touched_nets] released nets rerouted, $antenna_repairs antenna repairs"
 foreach name [lsort [dict keys $touched_nets]] {
