@@ -1,15 +1,27 @@
-include = ["signoff/pnc.limits.toml", "$power_sources"]
+include = ["signoff/pnc.limits.toml", "$power_sources", "$decks"]
 design = "eco/design.json"
 
 # The chip grid's feed points on the block. The drop with a sparser grid is run from another
-# file of scripts/power_sources.py, with -D power_sources=FILE.
+# file of scripts/power_sources.py, with -D power_sources=FILE. The deck settings come from a file
+# of their own, so the kit's extra rules can be run alone with -D decks=signoff/pnc.decks_extra.toml,
+# and a copy of the layout with -D layout=FOLDER.
 [vars]
 power_sources = "signoff/pnc.power.toml"
+decks = "signoff/pnc.decks.toml"
+layout = "build/flow/results/ihp-sg13g2/pnc/r1_1"
 
 [files]
-synth = "build/synth/pnc.v"
-def = "build/flow/results/ihp-sg13g2/pnc/base/6_final.def"
-gds = "build/flow/results/ihp-sg13g2/pnc/base/6_final.gds"
+synth = "build/r1_1/synth/pnc.v"
+def = "$layout/6_final.def"
+gds = "$layout/6_final.gds"
+
+# ENGINEERING CHANGE
+# Release 1.1 is made on the routed 1.0 database before fill, which the build rebuilds from rtl/ and
+# checks against the 1.0 release checksum. The boundary that the chip has integrated stays.
+[frozen]
+start = "build/flow/results/ihp-sg13g2/pnc/base/5_2_eco.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement"]
+reason = "release 1.1 is an engineering change on the released 1.0 layout, whose outline, pins and cell places the chip has integrated"
 
 # MODES
 [[mode]]
@@ -84,12 +96,6 @@ built = "build/views/*.sdc"
 # POWER
 [power]
 workload = "test=workload"
-
-# DECKS
-# The kit's extra rules run on one core each and had not ended after three hours here. A release run
-# of a block this size leaves them out as well.
-[decks]
-extra_rules = false
 
 # PLANTED FAULTS
 [[fault]]
