@@ -75,6 +75,13 @@ $(PLACED_NETLIST): $(PLACED_DB)
 equiv-place: $(PLACED_NETLIST) $(SYNTH_NETLIST)
 	tools/equiv.sh $(PLACED_NETLIST) $(SYNTH_DIR)/equiv_place $(SYNTH_DIR)/stages $(TOOL_THREADS) $(RTL_FILES)
 
+# The routed netlist of release 1.1 against the patched RTL, with the 1.1 synthesis stages as hints.
+R11_ROUTED_NETLIST ?= build/flow/results/ihp-sg13g2/pnc/r1_1/6_final.v
+
+.PHONY: equiv-r11
+equiv-r11: $(R11_SYNTH_NETLIST)
+	tools/equiv.sh $(R11_ROUTED_NETLIST) $(R11_SYNTH_DIR)/equiv_routed $(R11_SYNTH_DIR)/stages $(TOOL_THREADS) $(R11_RTL_FILES)
+
 # RESET STATE
 # Four-state runs of the RTL and of the synthesis netlist from an unknown start.
 .PHONY: reset-state
@@ -96,7 +103,7 @@ reset-state-bad:
 # SCAN SHIFT
 # Every chain of the routed netlist must return a pattern in shift mode, and a copy with one
 # chain cut must fail.
-ROUTED_NETLIST ?= build/flow/results/ihp-sg13g2/pnc/base/6_final.v
+ROUTED_NETLIST ?= build/flow/results/ihp-sg13g2/pnc/r1_1/6_final.v
 
 .PHONY: scan-shift scan-shift-bad
 scan-shift:
