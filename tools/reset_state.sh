@@ -20,7 +20,7 @@ mkdir -p "$work"
         echo "-v $kit/sg13g2_sram/verilog/$model.v"
     done
     printf '%s\n' "$@"
-    echo "tests/reset_state_tb.v"
+    echo "${RESET_STATE_TB:-tests/reset_state_tb.v}"
 } > "$work/files.f"
 
 # RUN

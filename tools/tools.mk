@@ -83,20 +83,20 @@ equiv-r11: $(R11_SYNTH_NETLIST)
 	tools/equiv.sh $(R11_ROUTED_NETLIST) $(R11_SYNTH_DIR)/equiv_routed $(R11_SYNTH_DIR)/stages $(TOOL_THREADS) $(R11_RTL_FILES)
 
 # RESET STATE
-# Four-state runs of the RTL and of the synthesis netlist from an unknown start.
+# Four-state runs of the release 1.1 RTL and of its synthesis netlist from an unknown start.
 .PHONY: reset-state
-reset-state: $(SYNTH_NETLIST)
-	tools/reset_state.sh $(SYNTH_DIR)/reset_state_rtl $(TOOL_THREADS) $(RTL_FILES)
-	tools/reset_state.sh $(SYNTH_DIR)/reset_state_netlist $(TOOL_THREADS) $(SYNTH_NETLIST)
+reset-state: $(R11_SYNTH_NETLIST)
+	RESET_STATE_TB=$(R11_SRC)/tests/reset_state_tb.v tools/reset_state.sh $(R11_SYNTH_DIR)/reset_state_rtl $(TOOL_THREADS) $(R11_RTL_FILES)
+	RESET_STATE_TB=$(R11_SRC)/tests/reset_state_tb.v tools/reset_state.sh $(R11_SYNTH_DIR)/reset_state_netlist $(TOOL_THREADS) $(R11_SYNTH_NETLIST)
 
 # A copy of the RTL whose stream_valid register has lost its reset must fail the same run.
 .PHONY: reset-state-bad
-reset-state-bad:
-	python3 scripts/drop_reset.py rtl stream_valid $(SYNTH_DIR)/reset_state_bad/rtl
-	if tools/reset_state.sh $(SYNTH_DIR)/reset_state_bad/run $(TOOL_THREADS) $(SYNTH_DIR)/reset_state_bad/rtl/*.v; then \
+reset-state-bad: $(R11_SRC)/applied
+	python3 scripts/drop_reset.py $(R11_SRC)/rtl stream_valid $(R11_SYNTH_DIR)/reset_state_bad/rtl
+	if RESET_STATE_TB=$(R11_SRC)/tests/reset_state_tb.v tools/reset_state.sh $(R11_SYNTH_DIR)/reset_state_bad/run $(TOOL_THREADS) $(R11_SYNTH_DIR)/reset_state_bad/rtl/*.v; then \
 	  echo "reset-state-bad: the RTL with a lost reset passed"; exit 1; \
 	fi
-	grep -q "control output unknown" $(SYNTH_DIR)/reset_state_bad/run/sim.log \
+	grep -q "control output unknown" $(R11_SYNTH_DIR)/reset_state_bad/run/sim.log \
 		|| { echo "reset-state-bad: failed, but not on an unknown output"; exit 1; }
 	@echo "reset-state-bad: the lost reset was caught"
 
