@@ -95,7 +95,7 @@ $(STAMPS)/%.sum: FORCE
 # RELEASE 1.1 SOURCES
 # Release 1.1 is an engineering change on the 1.0 layout. Its RTL, model and bench changes stand as
 # patches in eco/, applied to a copy of the 1.0 sources, so rtl/, model/ and tb/ keep building 1.0.
-STAGE_INPUTS_sources = $(sort $(wildcard rtl/*.v model/* tb/*)) $(R11_PATCHES)
+STAGE_INPUTS_sources = $(sort $(wildcard rtl/*.v model/* tb/* tests/*.v)) $(R11_PATCHES)
 
 .PHONY: eco-sources
 eco-sources: $(R11_SRC)/applied
@@ -103,7 +103,9 @@ eco-sources: $(R11_SRC)/applied
 $(R11_SRC)/applied: $(STAMPS)/sources.sum
 	rm -rf $(R11_SRC)
 	mkdir -p $(R11_SRC)
+	mkdir -p $(R11_SRC)/tests
 	cp -r rtl model tb $(R11_SRC)/
+	cp tests/*.v $(R11_SRC)/tests/
 	for patch in $(R11_PATCHES); do patch -d $(R11_SRC) -p1 --no-backup-if-mismatch -s < $$patch || exit 1; done
 	touch $@
 
