@@ -3,6 +3,8 @@ Sicamous-PNC design review
 
 The plan was reviewed before design work, from the requirements and the plan alone, by working concrete cases through it.
 A second review of the plan added four cases (R2-1 to R2-4), and writing the specification and the RTL turned up seven more (S-1 to S-7).
+The release 1.1 change (``SWEEP_CYCLES``, the revision ties and the spare cells) had the same review, from the requirements
+and the changed plan alone, which gave E-1 to E-6.
 Each row gives the failing case, its severity, the fix now in the specification (Sicamous-PNC specification and
 Sicamous-PNC interface), and the bench run or flow run that covers it. Bench runs are named by their ``+test`` argument.
 
@@ -149,3 +151,41 @@ Sicamous-PNC interface), and the bench run or flow run that covers it. Bench run
      - The rotator read goes first, and the write waits in a two-entry buffer for the next free cycle. Only written words
        count toward the rotator's limit, and an assertion fires if the buffer overflows.
      - bench ``dr4_backpressure`` (back-to-back sweeps), checked bit for bit
+   * - E-1
+     - The sweep time was given as trigger to last word, but the record publishes one edge after the transfer, so the count
+       could be read at that edge (*n* + 1), at the transfer (*n*) or one before (*n* - 1), and a bench and an RTL of
+       different authors could differ by one.
+     - moderate
+     - The specification names the publication edge (*E*\ :sub:`n+1`) and the counter's value at each edge, so the
+       published time is exactly *n*.
+     - every bench run that publishes a sweep, against the bench's own measure and the model
+   * - E-2
+     - The consistent-read rule compared only the sweep number. A read across the first publication after a reset (number
+       0, valid 0 then 1), or across a core reset, passed with mixed records.
+     - moderate
+     - The host repeats if any bit of ``LAST_SWEEP`` changed, and valid 0 means no record.
+     - interface rule; bench reads ``SWEEP_CYCLES`` between two ``LAST_SWEEP`` reads
+   * - E-3
+     - A register read that meets a publication had no stated outcome.
+     - minor
+     - A read returns the register as it stands in the cycle before ``reg_ack``. Between registers the order is free.
+     - interface table of requests that meet
+   * - E-4
+     - The 100 added registers had no clock, reset or scan plan: a leaf at 8 loads would break the fanout limit, and one
+       chain taking all of them would be 100 flops longer than the others.
+     - moderate
+     - Each added register takes the nearest ungated core leaf with room, the core's synchronized reset, and one of six
+       runs of about 17 into the six core chains.
+     - functional ECO run record; sign-off clocks and electrical; scan shift check (core chains 958 to 960 flops)
+   * - E-5
+     - "The nearest leaf" for a used spare flop could be a gated leaf, a lane capture branch (a crossing, and load on the
+       lane spread) or a full leaf, and its chain could be another domain's.
+     - moderate
+     - The rule names the nearest ungated leaf of the flop's own domain with fewer than 8 loads, never a capture branch,
+       a chain of the same domain, and a rerun of the lane-spread and clock-tree checks.
+     - specification, Revision and later changes (no spare is used in 1.1)
+   * - E-6
+     - A spare flop is held in reset by its tied reset pin, and the cluster has no net that could release it.
+     - moderate
+     - A used spare flop takes its domain's synchronized reset net.
+     - specification, Revision and later changes (no spare is used in 1.1)

@@ -192,15 +192,17 @@ new_inst sg13g2_and2_1 eco11_select_000 [list A [new_net eco11_read_base_net] B 
 
 # Revision ties, each with a spare of the other polarity beside it for a metal-only step
 set revision 0x02
+set revision_pairs {}
 for {set bit 0} {$bit < 8} {incr bit} {
   set base "u_reg_if.u_revision.g_bit\[$bit\]"
   if {($revision >> $bit) & 1} {
-    new_inst sg13g2_tiehi $base.g_tie.u_cell [list L_HI [new_net "$base.value"]]
-    new_inst sg13g2_tielo $base.u_spare {}
+    set tie [new_inst sg13g2_tiehi $base.g_tie.u_cell [list L_HI [new_net "$base.value"]]]
+    set spare [new_inst sg13g2_tielo $base.u_spare {}]
   } else {
-    new_inst sg13g2_tielo $base.g_tie.u_cell [list L_LO [new_net "$base.value"]]
-    new_inst sg13g2_tiehi $base.u_spare {}
+    set tie [new_inst sg13g2_tielo $base.g_tie.u_cell [list L_LO [new_net "$base.value"]]]
+    set spare [new_inst sg13g2_tiehi $base.u_spare {}]
   }
+  lappend revision_pairs [list $tie $spare]
 }
 
 set read_flops [dict create]
@@ -256,14 +258,22 @@ foreach inst $released_placed {
   $inst setPlacementStatus PLACED
 }
 
+# Each revision spare connects to nothing, so the placer has no pull on it: it stands beside its tie.
+foreach pair $revision_pairs {
+  lassign $pair tie spare
+  lassign [$tie getLocation] x y
+  $spare setLocation [expr {$x + [[$tie getMaster] getWidth]}] $y
+}
+
 # SPARE CELLS
-# Clusters on a 200 um grid over the core. A grid point under an SRAM or its halo moves to just
-# outside the blockage, so the rows along every macro keep a cluster nearby.
+# Clusters on a grid of about 180 um over the core, so no row position lies more than about 130 um
+# from one. A grid point under an SRAM or its halo moves to just outside the blockage, so the rows
+# along every macro keep a cluster nearby.
 set spare_kinds {
   inv0 sg13g2_inv_1 inv1 sg13g2_inv_1 nand2 sg13g2_nand2_1 nor2 sg13g2_nor2_1
   mux2 sg13g2_mux2_1 a21o sg13g2_a21o_1 buf sg13g2_buf_1 sdff sg13g2_sdfrbpq_1
 }
-set spare_pitch [expr {200 * $dbu}]
+set spare_pitch [expr {180 * $dbu}]
 set blocked {}
 foreach blockage [$block getBlockages] {
   set box [$blockage getBBox]
