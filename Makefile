@@ -373,7 +373,8 @@ check-clock-tree-bad: $(CHECKS)/bad/clock_tree.def
 # HAND-OFF SDC CHECK
 # Each hand-off SDC is read in a timer session of its own with the routed netlist and the typical
 # parasitics, and nothing else loaded but the kit's Liberty. The block's clock pins need no port
-# budget, and neither do ports under case analysis.
+# budget, and neither do ports under case analysis. Every other budget needs a min and a max delay
+# on both data edges for each clock edge that it names.
 STA_EXE ?= $(shell command -v sta)
 STA_TOOL = $(STA_EXE) -no_init -no_splash -threads 4 -exit
 BLOCK_CLOCK_PORTS = core_clk lane_a_clk lane_b_clk scan_clk
@@ -399,16 +400,21 @@ check-sdc: check-sdc-bad $(VIEWS)/pnc.v $(VIEWS)/pnc_typ.spef $(foreach mode,$(M
 	  tail -1 $(CHECKS)/sdc_$$mode.log; \
 	done
 
-# Bad case: a copy of the functional SDC with a misspelt port, the sign-off's script sourced and
-# the input delays of stream_ready removed. Each must be reported.
-SDC_BAD_FAULTS = '^UNMATCHED .*get_ports reg_wdta\[3\]' '^UNKNOWN line [0-9]+: source ' '^UNCONSTRAINED input stream_ready:'
+# Bad case: a copy of the functional SDC with a misspelt port, the sign-off's script sourced, the
+# input delays of stream_ready removed and the min delay of lane_b_data[3] to the falling lane
+# clock removed. Each must be reported.
+SDC_BAD_FAULTS = '^UNMATCHED .*get_ports reg_wdta\[3\]' '^UNKNOWN line [0-9]+: source ' '^UNCONSTRAINED input stream_ready:' \
+                 '^ONE-SIDED input lane_b_data\[3\]: no -min delay \(rise, fall\) to lane_b_clk falling edge$$'
 
 $(CHECKS)/bad/pnc_func.sdc: $(VIEWS)/pnc_func.sdc
 	@mkdir -p $(@D)
 	@{ sed -e 's/^\(set_load .*\[get_ports {\)reg_wdata\[3\]}\]$$/\1reg_wdta[3]}]/' \
-	       -e '/^set_input_delay .*\[get_ports {stream_ready}\]$$/d' $<; \
+	       -e '/^set_input_delay .*\[get_ports {stream_ready}\]$$/d' \
+	       -e '/^set_input_delay .* -clock_fall -min .*\[get_ports {lane_b_data\[3\]}\]$$/d' $<; \
 	   echo 'source /opt/signoff/sdc.tcl'; } > $@
 	@grep -q 'reg_wdta\[3\]' $@ && ! grep -q '^set_input_delay .*{stream_ready}' $@ \
+	  && ! grep -q '^set_input_delay .* -clock_fall -min .*{lane_b_data\[3\]}' $@ \
+	  && grep -q '^set_input_delay .* -clock_fall -max .*{lane_b_data\[3\]}' $@ \
 		|| { echo "$@: the faults were not planted"; rm $@; exit 1; }
 
 check-sdc-bad: $(CHECKS)/bad/pnc_func.sdc $(VIEWS)/pnc.v $(VIEWS)/pnc_typ.spef

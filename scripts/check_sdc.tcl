@@ -167,6 +167,67 @@ foreach line [split $text \n] {
     error "check_sdc: unread line of check_setup: $line"
   }
 }
+
+# MIN AND MAX DELAYS
+# The delays are read back from the timer's own state, written out as SDC, because a delay set
+# without -add_delay replaces the ones before it. A line without -min or -max sets both, and one
+# without -rise or -fall sets both data edges. Every port, clock and clock edge with a delay must
+# have all four.
+set written [file rootname $::env(REPORT)].written.sdc
+write_sdc -no_timestamp $written
+set file [open $written]
+set written_lines [split [read $file] \n]
+close $file
+array set delays {}
+foreach line $written_lines {
+  if {![regexp {^set_(input|output)_delay \S+ (.*)$} $line -> direction rest]} {
+    continue
+  }
+  if {[regexp {^(.*) \[get_pins \{[^\}]*\}\]$} $rest]} {
+    continue
+  }
+  if {![regexp {^(.*) \[get_ports \{([^\}]*)\}\]$} $rest -> options name]} {
+    error "check_sdc: unread line of the written constraints: $line"
+  }
+  set clock "no clock"
+  regexp {\-clock \[get_clocks \{([^\}]*)\}\]} $options -> clock
+  set words [regsub -all {\[get_\w+ \{[^\}]*\}\]} $options ""]
+  if {"-clock_fall" in $words} {
+    append clock " falling edge"
+  }
+  set limits [lmap limit {min max} { if {"-$limit" in $words} { set limit } else { continue } }]
+  set edges [lmap edge {rise fall} { if {"-$edge" in $words} { set edge } else { continue } }]
+  if {$limits eq ""} {
+    set limits {min max}
+  }
+  if {$edges eq ""} {
+    set edges {rise fall}
+  }
+  foreach limit $limits {
+    foreach edge $edges {
+      lappend delays([list $direction $name $clock]) "$limit $edge"
+    }
+  }
+}
+if {[array size delays] == 0} {
+  fail ERROR "no port delay read back from the timer"
+}
+set complete 0
+foreach key [lsort -dictionary [array names delays]] {
+  lassign $key direction name clock
+  set missing 0
+  foreach limit {min max} {
+    set edges [lmap edge {rise fall} { if {"$limit $edge" in $delays($key)} { continue } else { set edge } }]
+    if {$edges ne ""} {
+      fail ONE-SIDED "$direction $name: no -$limit delay ([join $edges {, }]) to $clock"
+      set missing 1
+    }
+  }
+  if {!$missing} {
+    incr complete
+  }
+}
+puts $out "port delays: [array size delays] by port and clock edge, $complete with min and max on both data edges"
 puts $out "ports: [llength [all_inputs]] inputs, [llength [all_outputs]] outputs"
 close $out
 
@@ -174,4 +235,4 @@ if {$failures > 0} {
   puts "check sdc: $failures failures in [file tail $::env(SDC)], see $::env(REPORT)"
   exit 1
 }
-puts "check sdc: [file tail $::env(SDC)] reads cleanly, every port constrained"
+puts "check sdc: [file tail $::env(SDC)] reads cleanly, every port constrained with min and max delays"
