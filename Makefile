@@ -385,6 +385,55 @@ check-lane-spread-bad: $(CHECKS)/bad/lane_spread.def
 check-clock-tree-bad: $(CHECKS)/bad/clock_tree.def
 	$(call check_bad,clock_tree_bad,scripts/clock_tree.tcl,slow,$<,^SKEW .* FAIL)
 
+# SPARE CELLS
+# The spare clusters and the revision tie cells of release 1.1, read from its routed DEF with the
+# kit's LEFs alone. Another layout can be checked with SPARES_DEF.
+SPARES_DEF ?= $(FLOW_WORK)/results/ihp-sg13g2/pnc/r1_1/6_final.def
+SPARES_TOOL = LEFS="$(CHECK_LEFS)" $(CHECK_TOOL)
+
+.PHONY: check-spares check-spares-bad
+
+check-spares: check-spares-bad $(SPARES_DEF)
+	@mkdir -p $(CHECKS)
+	@DEF=$(SPARES_DEF) REPORT=$(CHECKS)/spares.rpt $(SPARES_TOOL) scripts/check_spares.tcl > $(CHECKS)/spares.log 2>&1 \
+		|| { grep '^FAIL' $(CHECKS)/spares.rpt | head; tail -1 $(CHECKS)/spares.log; exit 1; }
+	@tail -1 $(CHECKS)/spares.log
+
+# Bad case: a copy of the layout with the cluster that leaves the largest hole deleted, a cluster
+# without its mux2, a spare NAND2 of the wrong size, a spare input cut from its tie cell, a spare
+# output wired to lane_a_data[0] and the spare of revision bit 3 set 30 um from its tie cell. Each
+# must be reported. The layout may have a smaller hole of its own, so the row distance reported
+# must reach the deleted cluster's distance to its neighbours, less the 10 um that the row samples
+# can miss.
+SPARES_BAD_FAULTS = '^FAIL cluster x[0-9]{2}_y[0-9]{2}: no mux2$$' \
+                    '^FAIL master spare_x[0-9]{2}_y[0-9]{2}_nand2: sg13g2_nand2_2, not sg13g2_nand2_1$$' \
+                    '^FAIL input spare_x[0-9]{2}_y[0-9]{2}_a21o/B1: open$$' \
+                    '^FAIL output spare_x[0-9]{2}_y[0-9]{2}_buf/X: drives lane_a_data\[0\]$$' \
+                    '^FAIL revision bit 3: the spare stands 30\.0 um from the tie cell, over 10 um$$'
+
+$(CHECKS)/bad/spares.def: $(SPARES_DEF) scripts/spare_faults.tcl
+	@mkdir -p $(@D)
+	@DEF=$< BAD_DEF=$@.new $(SPARES_TOOL) scripts/spare_faults.tcl > $(CHECKS)/bad/spares.log 2>&1 \
+		|| { tail -5 $(CHECKS)/bad/spares.log; rm -f $@.new; exit 1; }
+	@mv $@.new $@
+	@grep '^planted' $(CHECKS)/bad/spares.log
+
+check-spares-bad: $(CHECKS)/bad/spares.def
+	@mkdir -p $(CHECKS)
+	@if DEF=$< REPORT=$(CHECKS)/spares_bad.rpt $(SPARES_TOOL) scripts/check_spares.tcl > $(CHECKS)/spares_bad.log 2>&1; then \
+	  echo "check-spares-bad: the bad case passed"; exit 1; \
+	fi
+	@missed=0; for fault in $(SPARES_BAD_FAULTS); do \
+	  grep -qE "$$fault" $(CHECKS)/spares_bad.rpt || { echo "check-spares-bad: not reported: $$fault"; missed=1; }; \
+	done; \
+	hole=$$(sed -n 's/^planted: cluster .* deleted, \([0-9.]*\) um .*/\1/p' $(CHECKS)/bad/spares.log); \
+	worst=$$(sed -n 's/^FAIL rows: .* is \([0-9.]*\) um from .*/\1/p' $(CHECKS)/spares_bad.rpt); \
+	if [ -z "$$hole" ] || [ -z "$$worst" ] || ! awk -v hole=$$hole -v worst=$$worst 'BEGIN { exit !(worst >= hole - 10) }'; then \
+	  echo "check-spares-bad: not reported: the hole of the deleted cluster, $$hole um"; missed=1; \
+	fi; \
+	if [ $$missed -eq 0 ]; then echo "check-spares-bad: every fault of the bad case was reported"; fi; \
+	exit $$missed
+
 # HAND-OFF SDC CHECK
 # Each hand-off SDC is read in a timer session of its own with the routed netlist and the typical
 # parasitics, and nothing else loaded but the kit's Liberty. The block's clock pins need no port
@@ -504,7 +553,7 @@ check-model-bad: $(MODEL_CHECKS)/bad/pnc_slow.lib $(MODEL_CHECKS)/bad/pnc_typ.li
 
 # Each own check runs after its bad case, which must fail.
 checks: check-lane-spread check-clock-tree check-floorplan scan-shift-bad scan-shift reset-state-bad reset-state \
-        check-sdc check-model
+        check-sdc check-model check-spares-bad check-spares
 
 # CLOSURE PATHS
 # The worst setup and hold endpoints of each mode at each corner, with what their delay is made

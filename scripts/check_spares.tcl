@@ -1,0 +1,402 @@
+# DESIGN
+foreach lef $::env(LEFS) {
+  read_lef $lef
+}
+read_def $::env(DEF)
+set block [ord::get_db_block]
+set dbu [expr {double([$block getDbUnitsPerMicron])}]
+
+# LIMITS
+set reach 150.0         ;# um from a row position or a listed register to the nearest cluster
+set revision_reach 10.0 ;# um from a revision tie cell to its spare
+set step 10.0           ;# um between row samples
+
+set spare_masters {
+  inv0 sg13g2_inv_1
+  inv1 sg13g2_inv_1
+  nand2 sg13g2_nand2_1
+  nor2 sg13g2_nor2_1
+  mux2 sg13g2_mux2_1
+  a21o sg13g2_a21o_1
+  buf sg13g2_buf_1
+  sdff sg13g2_sdfrbpq_1
+  tie sg13g2_tielo
+}
+set register_groups {
+  lane_a_capture {u_lane_a_rx.rise_capture* u_lane_a_rx.fall_capture*}
+  lane_b_capture {u_lane_b_rx.rise_capture* u_lane_b_rx.fall_capture*}
+  pass_through {u_pt_pipe.*}
+}
+
+set failures 0
+set out [open $::env(REPORT) w]
+puts $out "spare cells of [file tail $::env(DEF)]"
+proc fail {text} {
+  puts $::out "FAIL $text"
+  incr ::failures
+}
+
+# The DEF escapes the brackets of bus names, and the report leaves them plain.
+proc plain {name} {
+  return [string map {\\ ""} $name]
+}
+
+proc center {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $::dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $::dbu}]]
+}
+
+proc find_cell {name} {
+  set inst [$::block findInst [string map {[ \\[ ] \\]} $name]]
+  if {$inst eq "NULL"} {
+    set inst [$::block findInst $name]
+  }
+  return $inst
+}
+
+proc is_register {inst} {
+  return [expr {[$inst findITerm CLK] ne "NULL"}]
+}
+
+proc signal_pins {inst direction} {
+  return [lmap iterm [$inst getITerms] {
+    set mterm [$iterm getMTerm]
+    if {[$mterm getSigType] in {POWER GROUND} || [$mterm getIoType] ne $direction} {
+      continue
+    }
+    set iterm
+  }]
+}
+
+# Pins on the net of an output, other than the output itself
+proc loads {iterm} {
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    return 0
+  }
+  return [expr {[llength [$net getITerms]] - 1 + [llength [$net getBTerms]]}]
+}
+
+# CELLS
+set clusters [dict create]
+set counts [dict create]
+set registers [dict create]
+set srams {}
+set logic_cells 0
+foreach inst [$block getInsts] {
+  set type [[$inst getMaster] getType]
+  if {$type eq "CORE_SPACER"} {
+    continue
+  }
+  set name [$inst getName]
+  set master [[$inst getMaster] getName]
+  if {$type eq "BLOCK"} {
+    set box [$inst getBBox]
+    lappend srams [list [expr {[$box xMin] / $dbu}] [expr {[$box yMin] / $dbu}] [expr {[$box xMax] / $dbu}] [expr {[$box yMax] / $dbu}]]
+    continue
+  }
+  if {[string match spare_* $name]} {
+    if {![regexp {^spare_x([0-9]{2})_y([0-9]{2})_(inv0|inv1|nand2|nor2|mux2|a21o|buf|sdff|tie[0-9]+)$} $name -> column row kind]} {
+      fail "name $name: not the name of a spare cell"
+      continue
+    }
+    regsub {^tie[0-9]+$} $kind tie kind
+    dict lappend clusters x${column}_y${row} [list $inst $kind]
+    dict incr counts [list $kind $master]
+    if {$master ne [dict get $spare_masters $kind]} {
+      fail "master $name: $master, not [dict get $spare_masters $kind]"
+    }
+    continue
+  }
+  foreach {group patterns} $register_groups {
+    foreach pattern $patterns {
+      if {[string match $pattern $name] && [is_register $inst]} {
+        dict lappend registers $group $inst
+        break
+      }
+    }
+  }
+  if {$type eq "CORE" && ![string match *.u_revision.*u_spare $name]
+      && ![regexp {^sg13g2_(tiehi|tielo|buf_|dlygate)} $master]} {
+    incr logic_cells
+  }
+}
+
+puts $out [format "%-6s %-18s %6s" kind master cells]
+set spare_cells 0
+set tie_cells 0
+foreach key [lsort -dictionary [dict keys $counts]] {
+  lassign $key kind master
+  puts $out [format "%-6s %-18s %6d" $kind $master [dict get $counts $key]]
+  if {$kind eq "tie"} {
+    incr tie_cells [dict get $counts $key]
+  } else {
+    incr spare_cells [dict get $counts $key]
+  }
+}
+if {[dict size $clusters] == 0} {
+  fail "clusters: no spare cell in the layout"
+}
+
+# CLUSTERS
+# A cluster stands at the middle of the box around its cells.
+set places {}
+puts $out [format "%-8s %8s %8s %6s %5s" cluster x_um y_um spares ties]
+foreach cluster [lsort [dict keys $clusters]] {
+  set kinds {}
+  set x0 1e9
+  set y0 1e9
+  set x1 -1e9
+  set y1 -1e9
+  foreach member [dict get $clusters $cluster] {
+    lassign $member inst kind
+    lappend kinds $kind
+    set box [$inst getBBox]
+    set x0 [expr {min($x0, [$box xMin] / $dbu)}]
+    set y0 [expr {min($y0, [$box yMin] / $dbu)}]
+    set x1 [expr {max($x1, [$box xMax] / $dbu)}]
+    set y1 [expr {max($y1, [$box yMax] / $dbu)}]
+  }
+  set x [expr {($x0 + $x1) / 2.0}]
+  set y [expr {($y0 + $y1) / 2.0}]
+  lappend places $cluster $x $y
+  set ties [llength [lsearch -all $kinds tie]]
+  puts $out [format "%-8s %8.1f %8.1f %6d %5d" $cluster $x $y [expr {[llength $kinds] - $ties}] $ties]
+  foreach kind [dict keys $spare_masters] {
+    if {$kind ni $kinds} {
+      fail "cluster $cluster: no $kind"
+    }
+  }
+}
+
+# TIES AND OPEN OUTPUTS
+# Every spare input is held by a tie cell of its own cluster, and no spare output drives anything.
+foreach cluster [lsort [dict keys $clusters]] {
+  foreach member [dict get $clusters $cluster] {
+    lassign $member inst kind
+    if {$kind eq "tie"} {
+      continue
+    }
+    set name [$inst getName]
+    foreach iterm [signal_pins $inst INPUT] {
+      set pin $name/[[$iterm getMTerm] getName]
+      set net [$iterm getNet]
+      if {$net eq "NULL"} {
+        fail "input $pin: open"
+        continue
+      }
+      set drivers [lmap other [$net getITerms] {
+        if {[[$other getMTerm] getIoType] ne "OUTPUT"} {
+          continue
+        }
+        [$other getInst] getName
+      }]
+      if {[llength $drivers] != 1 || [llength [$net getBTerms]] > 0 || ![string match spare_${cluster}_tie* [lindex $drivers 0]]} {
+        fail "input $pin: on net [plain [$net getName]], not tied to a tie cell of $cluster"
+      }
+    }
+    foreach iterm [signal_pins $inst OUTPUT] {
+      if {[loads $iterm] > 0} {
+        fail "output $name/[[$iterm getMTerm] getName]: drives [plain [[$iterm getNet] getName]]"
+      }
+    }
+  }
+}
+
+# DISTANCES
+# Straight-line distance to the middle of the nearest cluster
+proc nearest {x y} {
+  set best 1e18
+  set best_cluster none
+  foreach {cluster cx cy} $::places {
+    set squared [expr {($x - $cx) * ($x - $cx) + ($y - $cy) * ($y - $cy)}]
+    if {$squared < $best} {
+      set best $squared
+      set best_cluster $cluster
+    }
+  }
+  return [list [expr {sqrt($best)}] $best_cluster]
+}
+
+proc under_sram {x y} {
+  foreach box $::srams {
+    lassign $box x0 y0 x1 y1
+    if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# ROW COVER
+# Each row is sampled along its middle line, every step and at its end. Without a cluster there is
+# nothing to measure, and the cluster count has failed already.
+set worst -1.0
+set samples 0
+set rows 0
+set uncovered 0
+foreach row [expr {[llength $places] ? [$block getRows] : {}}] {
+  incr rows
+  set box [$row getBBox]
+  set x0 [expr {[$box xMin] / $dbu}]
+  set x1 [expr {[$box xMax] / $dbu}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+  set count [expr {int(ceil(($x1 - $x0) / $step))}]
+  for {set index 0} {$index <= $count} {incr index} {
+    set x [expr {min($x0 + $index * $step, $x1)}]
+    if {[under_sram $x $y]} {
+      continue
+    }
+    incr samples
+    lassign [nearest $x $y] distance cluster
+    if {$distance > $reach} {
+      incr uncovered
+    }
+    if {$distance > $worst} {
+      set worst $distance
+      set worst_place [format "(%.1f, %.1f)" $x $y]
+      set worst_cluster $cluster
+    }
+  }
+}
+if {$samples > 0} {
+  puts $out [format "rows: %d positions on %d rows, every %.0f um, largest distance %.1f um at %s, to %s" \
+             $samples $rows $step $worst $worst_place $worst_cluster]
+  if {$worst > $reach} {
+    fail [format "rows: %s is %.1f um from the nearest cluster %s, over %.0f um (%d of the positions)" \
+          $worst_place $worst $worst_cluster $reach $uncovered]
+  }
+} elseif {[llength $places] > 0} {
+  fail "rows: no row position sampled"
+}
+
+# REGISTERS
+set register_worst {}
+foreach group [expr {[llength $places] ? [dict keys $register_groups] : {}}] {
+  if {![dict exists $registers $group]} {
+    fail "registers $group: none found"
+    continue
+  }
+  set group_worst -1.0
+  foreach inst [dict get $registers $group] {
+    lassign [center $inst] x y
+    lassign [nearest $x $y] distance cluster
+    set name [plain [$inst getName]]
+    if {$distance > $reach} {
+      fail [format "register %s: %.1f um from the nearest cluster %s, over %.0f um" $name $distance $cluster $reach]
+    }
+    if {$distance > $group_worst} {
+      set group_worst $distance
+      set group_line [format "%s at (%.1f, %.1f), to %s" $name $x $y $cluster]
+    }
+  }
+  puts $out [format "%s: %d registers, largest distance %.1f um, %s" \
+             $group [llength [dict get $registers $group]] $group_worst $group_line]
+  lappend register_worst $group_worst
+}
+
+# REVISION BITS
+# Each bit's tie cell must reach the bit's read data register through logic alone, and its spare of
+# the other polarity must stand beside it with its output open.
+proc reached_registers {net} {
+  set found {}
+  set seen [dict create]
+  set nets [list $net]
+  for {set depth 0} {$depth < 64 && [llength $nets] > 0} {incr depth} {
+    set next {}
+    foreach net $nets {
+      foreach iterm [$net getITerms] {
+        if {[[$iterm getMTerm] getIoType] ne "INPUT"} {
+          continue
+        }
+        set inst [$iterm getInst]
+        if {[is_register $inst] || [[$inst getMaster] isBlock]} {
+          lappend found [$inst getName]/[[$iterm getMTerm] getName]
+          continue
+        }
+        if {[dict exists $seen $inst]} {
+          continue
+        }
+        dict set seen $inst 1
+        foreach output [signal_pins $inst OUTPUT] {
+          if {[$output getNet] ne "NULL"} {
+            lappend next [$output getNet]
+          }
+        }
+      }
+    }
+    set nets $next
+  }
+  return $found
+}
+
+set revision 0
+for {set bit 0} {$bit < 8} {incr bit} {
+  set tie [find_cell u_reg_if.u_revision.g_bit\[$bit\].g_tie.u_cell]
+  set spare [find_cell u_reg_if.u_revision.g_bit\[$bit\].u_spare]
+  if {$tie eq "NULL"} {
+    fail "revision bit $bit: no tie cell u_reg_if.u_revision.g_bit\[$bit\].g_tie.u_cell"
+    continue
+  }
+  set master [[$tie getMaster] getName]
+  switch $master {
+    sg13g2_tiehi { set other sg13g2_tielo; set revision [expr {$revision | (1 << $bit)}] }
+    sg13g2_tielo { set other sg13g2_tiehi }
+    default {
+      fail "revision bit $bit: the tie cell is a $master"
+      continue
+    }
+  }
+  set output [lindex [signal_pins $tie OUTPUT] 0]
+  set reached {}
+  if {$output ne "" && [$output getNet] ne "NULL"} {
+    set reached [reached_registers [$output getNet]]
+  }
+  set target ""
+  foreach pin $reached {
+    set pin [plain $pin]
+    if {[string first "u_reg_if.reg_rdata\[$bit\]" $pin] == 0 && [string match */D $pin]} {
+      set target $pin
+    }
+  }
+  if {$target eq ""} {
+    fail "revision bit $bit: the tie cell does not reach u_reg_if.reg_rdata\[$bit\] (reaches [llength $reached] register pins)"
+  }
+  if {$spare eq "NULL"} {
+    fail "revision bit $bit: no spare u_reg_if.u_revision.g_bit\[$bit\].u_spare"
+    continue
+  }
+  set spare_master [[$spare getMaster] getName]
+  if {$spare_master ne $other} {
+    fail "revision bit $bit: the spare is a $spare_master, not a $other"
+  }
+  lassign [center $tie] x y
+  lassign [center $spare] spare_x spare_y
+  set distance [expr {hypot($spare_x - $x, $spare_y - $y)}]
+  if {$distance > $revision_reach} {
+    fail [format "revision bit %d: the spare stands %.1f um from the tie cell, over %.0f um" $bit $distance $revision_reach]
+  }
+  set spare_output [lindex [signal_pins $spare OUTPUT] 0]
+  set spare_loads [expr {$spare_output eq "" ? 0 : [loads $spare_output]}]
+  if {$spare_loads > 0} {
+    fail "revision bit $bit: the spare drives [plain [[$spare_output getNet] getName]]"
+  }
+  puts $out [format "revision bit %d: %s at (%.1f, %.1f) reaches %s, spare %s %.1f um away, %s" $bit $master $x $y \
+             [expr {$target eq "" ? "nothing" : [plain [lindex [split $target /] 0]]}] $spare_master $distance \
+             [expr {$spare_loads ? "connected" : "open"}]]
+}
+puts $out [format "revision byte 0x%02X from the tie cells" $revision]
+
+# SUMMARY
+puts $out [format "spare cells: %d clusters, %d spares and %d tie cells, %.2f%% of %d logic cells (%.2f%% with the ties)" \
+           [dict size $clusters] $spare_cells $tie_cells [expr {100.0 * $spare_cells / max($logic_cells, 1)}] $logic_cells \
+           [expr {100.0 * ($spare_cells + $tie_cells) / max($logic_cells, 1)}]]
+puts $out "logic cells: standard cells other than buffers, delay cells, tie cells, fill, decap, antenna diodes and spares"
+close $out
+
+if {$failures > 0} {
+  puts "check spares: $failures failures, see $::env(REPORT)"
+  exit 1
+}
+puts [format "check spares: %d clusters, row positions within %.1f um and registers within %.1f um of a cluster, revision 0x%02X" \
+      [dict size $clusters] $worst [tcl::mathfunc::max {*}$register_worst] $revision]

@@ -92,7 +92,7 @@ versions and the step each one runs are listed in [tools/README.rst](tools/READM
 | `model/`, `tb/` | the reference model and the top-level testbench |
 | `constraints/` | constraints for the `func` and `shift` modes |
 | `flow/` | floorplan, pins, power grid, fences, scan, clock tree, routing, post-route ECO and view scripts and settings |
-| `scripts/` | the project's own checks (floorplan, lane spread, clock tree, hand-off SDC, timing model), their bad cases, and the closure and power-source reports |
+| `scripts/` | the project's own checks (floorplan, lane spread, clock tree, hand-off SDC, timing model, spare cells), their bad cases, and the closure and power-source reports |
 | `views/` | the committed text views: abstract, timing models at three corners, hand-off SDC of both modes |
 | `tests/` | the floorplan check's bad case, the reset-state and scan-shift benches, and the planted faults |
 | `signoff/` | sign-off configuration, locked limits and the power sources |
