@@ -435,7 +435,7 @@ check-clock-tree-bad: $(CHECKS)/bad/clock_tree.def
 # SPARE CELLS
 # The spare clusters and the revision tie cells of release 1.1, read from its routed DEF with the
 # kit's LEFs alone. Another layout can be checked with SPARES_DEF.
-SPARES_DEF ?= $(FLOW_WORK)/results/ihp-sg13g2/pnc/r1_1/6_final.def
+SPARES_DEF ?= $(RESULTS)/6_final.def
 SPARES_TOOL = LEFS="$(CHECK_LEFS)" $(CHECK_TOOL)
 
 .PHONY: check-spares check-spares-bad
