@@ -526,9 +526,86 @@ check-model-bad: $(MODEL_CHECKS)/bad/pnc_slow.lib $(MODEL_CHECKS)/bad/pnc_typ.li
 		|| { echo "check-model-bad: the dropped arc was not reported"; exit 1; }
 	@echo "check-model-bad: the fast model under the slow name failed on $$(grep -c '^FAIL' $(MODEL_CHECKS)/model_bad_slow.rpt) slacks, and the dropped arc was reported"
 
+# BOUNDARY AGAINST RELEASE 1.0
+# The chip integrated the boundary of release 1.0, and release 1.1 must keep it. At each corner the
+# new model is compared with the released one table by table, within the model tolerance, and the
+# core clock insertion delay of the clock-tree check with the released figure.
+RELEASED_VIEWS = views/release-1.0
+INSERTION_TOLERANCE_NS = 0.020
+BOUNDARY_CHECKS = $(CHECKS)/boundary
+BOUNDARY_BAD = $(BOUNDARY_CHECKS)/bad
+
+.PHONY: check-boundary check-boundary-bad
+
+# boundary_models NAME RELEASED NEW: compares two models and keeps the report
+define boundary_models
+python3 scripts/compare_models.py --tolerance $(MODEL_TOLERANCE_NS) $(2) $(3) > $(BOUNDARY_CHECKS)/$(1).rpt 2>&1
+endef
+
+# boundary_insertion NAME CORNER REPORT: compares the insertion delay of a clock-tree report
+define boundary_insertion
+python3 scripts/compare_insertion.py --tolerance $(INSERTION_TOLERANCE_NS) $(RELEASED_VIEWS)/clock_insertion.txt \
+	$(2) $(3) > $(BOUNDARY_CHECKS)/$(1).rpt 2>&1
+endef
+
+# The clock-tree reports are written by "make check-clock-tree", which this target does not run. A
+# report older than the model of its corner may come from an earlier layout, so it fails.
+check-boundary: check-boundary-bad $(foreach corner,$(CORNER_LIST),$(VIEWS)/pnc_$(corner).lib)
+	@mkdir -p $(BOUNDARY_CHECKS)
+	@status=0; for corner in $(CORNER_LIST); do \
+	  report=$(CHECKS)/clock_tree_$$corner.rpt; \
+	  $(call boundary_models,models_$$corner,$(RELEASED_VIEWS)/pnc_$$corner.lib,$(VIEWS)/pnc_$$corner.lib) || status=1; \
+	  if [ -f $$report ] && [ ! $$report -nt $(VIEWS)/pnc_$$corner.lib ]; then \
+	    echo "insertion FAIL: $$report is older than pnc_$$corner.lib, run make check-clock-tree" \
+	      > $(BOUNDARY_CHECKS)/insertion_$$corner.rpt; \
+	    status=1; \
+	  else \
+	    $(call boundary_insertion,insertion_$$corner,$$corner,$$report) || status=1; \
+	  fi; \
+	  echo "boundary $$corner: $$(tail -1 $(BOUNDARY_CHECKS)/models_$$corner.rpt); $$(tail -1 $(BOUNDARY_CHECKS)/insertion_$$corner.rpt)"; \
+	done; \
+	if [ $$status -ne 0 ]; then grep '^FAIL' $(BOUNDARY_CHECKS)/models_*.rpt | head -20; fi; \
+	exit $$status
+
+# Bad cases: the released fast model under the slow name, the released slow model with the setup
+# arc of sweep_trig 30 ps later, and a slow clock-tree report 25 ps off the released insertion delay.
+$(BOUNDARY_BAD)/pnc_slow.lib: $(RELEASED_VIEWS)/pnc_fast.lib
+	@mkdir -p $(@D)
+	@sed 's/^library (pnc_fast)/library (pnc_slow)/' $< > $@
+	@grep -q '^library (pnc_slow)' $@ || { echo "$@: not renamed"; rm $@; exit 1; }
+
+$(BOUNDARY_BAD)/pnc_slow_shifted.lib: $(RELEASED_VIEWS)/pnc_slow.lib scripts/shift_arc.py
+	@mkdir -p $(@D)
+	@python3 scripts/shift_arc.py $< sweep_trig setup_rising 0.030 $@
+
+$(BOUNDARY_BAD)/clock_tree_slow.rpt: $(RELEASED_VIEWS)/clock_insertion.txt
+	@mkdir -p $(@D)
+	@awk '$$1 == "slow" { printf "corner slow\nINSERTION %.3f ns limit 2.700 PASS\n", $$2 + 0.025 }' $< > $@
+	@grep -q '^INSERTION' $@ || { echo "$@: no slow figure in $<"; rm $@; exit 1; }
+
+check-boundary-bad: $(BOUNDARY_BAD)/pnc_slow.lib $(BOUNDARY_BAD)/pnc_slow_shifted.lib $(BOUNDARY_BAD)/clock_tree_slow.rpt
+	@mkdir -p $(BOUNDARY_CHECKS)
+	@if $(call boundary_models,bad_corner,$(RELEASED_VIEWS)/pnc_slow.lib,$(BOUNDARY_BAD)/pnc_slow.lib); then \
+	  echo "check-boundary-bad: the fast model passed as the slow one"; exit 1; \
+	fi
+	@grep -qE '^FAIL [a-z_]+ [a-z_]+ [0-9.]+ ns at ' $(BOUNDARY_CHECKS)/bad_corner.rpt \
+		|| { echo "check-boundary-bad: the fast model failed, but not on its values"; tail -3 $(BOUNDARY_CHECKS)/bad_corner.rpt; exit 1; }
+	@if $(call boundary_models,bad_arc,$(RELEASED_VIEWS)/pnc_slow.lib,$(BOUNDARY_BAD)/pnc_slow_shifted.lib); then \
+	  echo "check-boundary-bad: the shifted arc passed"; exit 1; \
+	fi
+	@grep -qE '^FAIL sweep_trig setup 0\.0300 ns at sweep_trig from core_clk setup_rising ' $(BOUNDARY_CHECKS)/bad_arc.rpt \
+		&& [ $$(grep -c '^FAIL' $(BOUNDARY_CHECKS)/bad_arc.rpt) -eq 1 ] \
+		|| { echo "check-boundary-bad: the shifted arc was not reported alone"; grep '^FAIL' $(BOUNDARY_CHECKS)/bad_arc.rpt | head; exit 1; }
+	@if $(call boundary_insertion,bad_insertion,slow,$(BOUNDARY_BAD)/clock_tree_slow.rpt); then \
+	  echo "check-boundary-bad: the insertion delay 25 ps off passed"; exit 1; \
+	fi
+	@grep -qE '^insertion FAIL: .* difference 0\.025 ns' $(BOUNDARY_CHECKS)/bad_insertion.rpt \
+		|| { echo "check-boundary-bad: the insertion delay failed, but not on its difference"; cat $(BOUNDARY_CHECKS)/bad_insertion.rpt; exit 1; }
+	@echo "check-boundary-bad: every bad case failed: the fast model under the slow name on $$(grep -cE '^FAIL [a-z_]+ [a-z_]+ [0-9.]+ ns at ' $(BOUNDARY_CHECKS)/bad_corner.rpt) of $$(grep -cE '^(PASS|FAIL) [a-z_]+ [a-z_]+ [0-9.]+ ns at ' $(BOUNDARY_CHECKS)/bad_corner.rpt) group and check rows, the slow model on its sweep_trig setup arc moved by 0.030 ns, and the insertion delay on its 0.025 ns difference"
+
 # Each own check runs after its bad case, which must fail.
 checks: check-lane-spread check-clock-tree check-floorplan scan-shift-bad scan-shift reset-state-bad reset-state \
-        check-sdc check-model
+        check-sdc check-model check-boundary-bad check-boundary
 
 # CLOSURE PATHS
 # The worst setup and hold endpoints of each mode at each corner, with what their delay is made
