@@ -100,6 +100,25 @@ reset-state-bad: $(R11_SRC)/applied
 		|| { echo "reset-state-bad: failed, but not on an unknown output"; exit 1; }
 	@echo "reset-state-bad: the lost reset was caught"
 
+# GRAY POINTERS
+# Every run of the 1.1 bench with a checker of the FIFO pointer crossings bound into async_fifo,
+# which the sign-off's bench may not hold. A copy of the RTL whose FIFO A write pointer crosses in
+# binary must fail it.
+.PHONY: check-gray check-gray-bad
+check-gray: $(R11_SRC)/applied
+	tools/gray_bench.sh build/checks/gray $(TOOL_THREADS) $(R11_SRC)/rtl
+
+check-gray-bad: $(R11_SRC)/applied
+	rm -rf build/checks/gray_bad && mkdir -p build/checks/gray_bad
+	cp -r $(R11_SRC)/rtl $(R11_SRC)/tb build/checks/gray_bad/
+	patch -d build/checks/gray_bad -p1 -s < tests/faults/fifo_a_binary_pointer.patch
+	if tools/gray_bench.sh build/checks/gray_bad/run $(TOOL_THREADS) build/checks/gray_bad/rtl > build/checks/gray_bad.log; then \
+	  echo "check-gray-bad: the binary pointer passed"; exit 1; \
+	fi
+	grep -q "FIFO write pointer crossing not Gray coded" build/checks/gray_bad/run/run_1.log \
+		|| { echo "check-gray-bad: failed, but not on the pointer"; exit 1; }
+	@echo "check-gray-bad: the binary write pointer of FIFO A was caught"
+
 # SCAN SHIFT
 # Every chain of the routed netlist must return a pattern in shift mode, and a copy with one
 # chain cut must fail.
