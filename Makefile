@@ -677,7 +677,7 @@ check-boundary-bad: $(BOUNDARY_BAD)/pnc_slow.lib $(BOUNDARY_BAD)/pnc_slow_shifte
 
 # Each own check runs after its bad case, which must fail.
 checks: check-lane-spread check-clock-tree check-floorplan scan-shift-bad scan-shift reset-state-bad reset-state \
-        check-sdc check-model check-boundary-bad check-boundary check-spares-bad check-spares
+        check-gray-bad check-gray check-sdc check-model check-boundary-bad check-boundary check-spares-bad check-spares
 
 # CLOSURE PATHS
 # The worst setup and hold endpoints of each mode at each corner, with what their delay is made

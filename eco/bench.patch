@@ -1,22 +1,12 @@
 diff --git a/tb/pnc_fifo_gray.sv b/tb/pnc_fifo_gray.sv
 new file mode 100644
-index 0000000..c2c5189
+index 0000000..761de2d
 --- /dev/null
 +++ b/tb/pnc_fifo_gray.sv
-@@ -0,0 +1,77 @@
-+// GRAY POINTERS AT THE FIFO CROSSINGS
-+// Each FIFO pointer crosses into the other clock domain through one sync_2ff a bit, so at the synchronizers' inputs
-+// at most one bit may change in a clock of the domain that writes the pointer: the write pointer on the lane clock,
-+// the read pointer on the core clock. More bits may change only while a reset is asserted on either side of the
-+// crossing (a lane or core reset, or the read side's lane clear, which acts only while the lane's write side and so
-+// the read pointer's synchronizers are held in reset).
-+//
-+// This file is not one of the bench files of eco/design.json. It binds into the RTL's async_fifo and names signals
-+// inside it, which the sign-off's bench rules forbid (design: bench/inside flags any bind). It is built together
-+// with the bench for runs of their own, by adding it after the bench files on the build's command line.
-+// In a flat netlist, or in the sign-off's mutant runs, which simulate the design flattened, async_fifo does not
-+// exist and Verilator drops the binds without a word.
-+
+@@ -0,0 +1,71 @@
++// At most one bit of a pointer may change in a clock of the domain that writes it. A reset on either
++// side of the crossing (a lane reset, a core reset, or the lane clear that holds the other side's
++// synchronizers in reset) may move more bits at once.
 +module pnc_fifo_gray_check #(
 +    parameter string WHAT = "pointer"
 +) (
@@ -62,6 +52,10 @@ index 0000000..c2c5189
 +
 +endmodule
 +
++// BINDS
++// The checkers read the synchronizers' inputs inside async_fifo, so they are built beside the bench
++// for runs of their own: the sign-off's bench may not name signals inside the design. A flat netlist
++// has no async_fifo, and the binds then come to nothing.
 +bind async_fifo pnc_fifo_gray_check #(
 +    .WHAT ("write pointer")
 +) u_wr_gray_check (

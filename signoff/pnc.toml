@@ -98,23 +98,35 @@ built = "build/views/*.sdc"
 workload = "test=workload"
 
 # PLANTED FAULTS
+# Each fault patches the 1.0 sources, so the 1.1 sources are made again from them with the patches of eco/.
 [[fault]]
 patch = "tests/faults/lane_a_fall_on_rise.patch"
+build = "make eco-sources"
 fails = "bench:run/test=workload"
 
 [[fault]]
 patch = "tests/faults/passthrough_stage_removed.patch"
+build = "make eco-sources"
 fails = "bench:run/test=passthrough"
+
+# The pointer checker of the bench binds into async_fifo, which the sign-off's own bench may not do,
+# so it runs as the project's own check.
+[[fault]]
+name = "fifo_a_binary_pointer_bench"
+patch = "tests/faults/fifo_a_binary_pointer.patch"
+build = "make eco-sources"
+command = "make check-gray"
+says = "FIFO write pointer crossing not Gray coded"
 
 # The crossing search needs no layout, so these two link the resynthesized netlist in place of the routed DEF.
 [[fault]]
 patch = "tests/faults/fifo_a_binary_pointer.patch"
-build = "make synth && openroad -no_init -no_splash -exit tests/faults/link_synth.tcl"
+build = "make r11-synth && openroad -no_init -no_splash -exit tests/faults/link_synth.tcl"
 fails = "crossings:unlisted/func"
 
 [[fault]]
 patch = "tests/faults/lane_b_reset_sync_bypassed.patch"
-build = "make synth && openroad -no_init -no_splash -exit tests/faults/link_synth.tcl"
+build = "make r11-synth && openroad -no_init -no_splash -exit tests/faults/link_synth.tcl"
 fails = "crossings:reset/core_rst_n"
 
 [[fault]]
