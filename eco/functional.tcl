@@ -237,6 +237,29 @@ for {set bit 0} {$bit < 32} {incr bit} {
 }
 set functional_count [llength $added_insts]
 
+# PORT NETS
+# The nets from each port to its register, through the port buffer, keep the timing that the chip
+# integrated, so the router routes them first and they give way last.
+set port_nets {}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+    continue
+  }
+  lappend port_nets [$net getName]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[regexp {^sg13g2_(buf|dlygate)} [[$inst getMaster] getName]]} {
+      foreach pin {A X} {
+        set other [[$inst findITerm $pin] getNet]
+        if {$other ne "NULL" && $other ne $net} {
+          lappend port_nets [$other getName]
+        }
+      }
+    }
+  }
+}
+set port_nets [lsort -unique $port_nets]
 # PLACEMENT
 # The global placer places the added cells alone, with every released cell fixed where it stands,
 # so the new logic lands in the gaps beside what it connects to. The density target lets it fill
@@ -253,6 +276,7 @@ foreach inst $added_insts {
   $inst setLocation [expr {([$core xMin] + [$core xMax]) / 2}] [expr {([$core yMin] + [$core yMax]) / 2}]
   $inst setPlacementStatus PLACED
 }
+
 global_placement -density 0.85 -skip_initial_place
 foreach inst $released_placed {
   $inst setPlacementStatus PLACED
@@ -266,8 +290,8 @@ foreach pair $revision_pairs {
 }
 
 # SPARE CELLS
-# Clusters on a grid of about 180 um over the core, so no row position lies more than about 130 um
-# from one. A grid point under an SRAM or its halo moves to just outside the blockage, so the rows
+# Clusters on a grid of about 180 um over the core, the outer ones about 55 um from the core edge,
+# so no row position lies more than about 130 um from one. A grid point under an SRAM or its halo moves to just outside the blockage, so the rows
 # along every macro keep a cluster nearby.
 set spare_kinds {
   inv0 sg13g2_inv_1 inv1 sg13g2_inv_1 nand2 sg13g2_nand2_1 nor2 sg13g2_nor2_1
@@ -315,47 +339,52 @@ proc outside_blockages {x y} {
 }
 
 set spare_insts {}
+set clusters {}
+
+# Three ties of six inputs each keep every tie net within the fanout limit.
+proc spare_cluster {prefix x y} {
+  global spare_kinds spare_insts clusters
+  set members {}
+  set ties {}
+  foreach index {0 1 2} {
+    set tie [new_inst sg13g2_tielo ${prefix}_tie$index {}]
+    set net [new_net ${prefix}_tie${index}_net]
+    connect $tie L_LO $net
+    lappend ties $net
+    lappend members $tie
+  }
+  set inputs 0
+  foreach {kind cell_master} $spare_kinds {
+    set inst [new_inst $cell_master ${prefix}_$kind {}]
+    foreach mterm [[$inst getMaster] getMTerms] {
+      if {[$mterm getIoType] eq "INPUT" && [$mterm getSigType] ni {POWER GROUND}} {
+        connect $inst [$mterm getName] [lindex $ties [expr {$inputs / 6}]]
+        incr inputs
+      }
+    }
+    lappend members $inst
+  }
+  set offset 0
+  foreach inst $members {
+    $inst setLocation [expr {$x + $offset}] $y
+    $inst setPlacementStatus PLACED
+    $inst setDoNotTouch 1
+    incr offset [[$inst getMaster] getWidth]
+  }
+  lappend clusters $members
+  set spare_insts [concat $spare_insts $members]
+}
+
 set columns [expr {int(ceil(([$core xMax] - [$core xMin]) / double($spare_pitch)))}]
 set rows [expr {int(ceil(([$core yMax] - [$core yMin]) / double($spare_pitch)))}]
 for {set column 0} {$column < $columns} {incr column} {
   for {set row 0} {$row < $rows} {incr row} {
-    set x [expr {[$core xMin] + int(($column + 0.5) * ([$core xMax] - [$core xMin]) / $columns)}]
-    set y [expr {[$core yMin] + int(($row + 0.5) * ([$core yMax] - [$core yMin]) / $rows)}]
+    set x [expr {[$core xMin] + int(($column + 0.3) * ([$core xMax] - [$core xMin]) / ($columns - 0.4))}]
+    set y [expr {[$core yMin] + int(($row + 0.3) * ([$core yMax] - [$core yMin]) / ($rows - 0.4))}]
     lassign [outside_blockages $x $y] x y
-    set prefix [format "spare_x%02d_y%02d" $column $row]
-
-    # Three ties of six inputs each keep every tie net within the fanout limit.
-    set ties {}
-    foreach index {0 1 2} {
-      set tie [new_inst sg13g2_tielo ${prefix}_tie$index {}]
-      set net [new_net ${prefix}_tie${index}_net]
-      connect $tie L_LO $net
-      lappend ties $net
-      lappend spare_insts $tie
-    }
-    set inputs 0
-    set offset 0
-    foreach {kind cell_master} $spare_kinds {
-      set inst [new_inst $cell_master ${prefix}_$kind {}]
-      foreach mterm [[$inst getMaster] getMTerms] {
-        if {[$mterm getIoType] eq "INPUT" && [$mterm getSigType] ni {POWER GROUND}} {
-          connect $inst [$mterm getName] [lindex $ties [expr {$inputs / 6}]]
-          incr inputs
-        }
-      }
-      lappend spare_insts $inst
-    }
-    foreach inst [lrange $spare_insts end-[expr {[llength $spare_kinds] / 2 + 2}] end] {
-      $inst setLocation [expr {$x + $offset}] $y
-      $inst setPlacementStatus PLACED
-      incr offset [[$inst getMaster] getWidth]
-    }
+    spare_cluster [format "spare_x%02d_y%02d" $column $row] $x $y
   }
 }
-foreach inst $spare_insts {
-  $inst setDoNotTouch 1
-}
-puts "eco: [llength $spare_insts] spare cells in [expr {$columns * $rows}] clusters"
 
 # LEGALIZATION
 # Released cells are locked, so the legalizer moves only the added ones.
@@ -380,10 +409,110 @@ foreach inst [$block getInsts] {
   }
 }
 
-# CLOCK, RESET AND SCAN ENABLE
+# SPARE COVER
+# Where the legalizer moved a cluster away from its grid point, a row position can end up over
+# 140 um from every cluster. Such a hole gets a cluster of its own, up to five times.
+proc cluster_centers {} {
+  global clusters
+  return [lmap members $clusters {
+    set sum_x 0
+    set sum_y 0
+    foreach inst $members {
+      lassign [center $inst] x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    list [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]
+  }]
+}
+
+proc worst_hole {} {
+  global block dbu
+  set macros [lmap inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    list [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+  }]
+  set centers [cluster_centers]
+  set worst {0 0 0}
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    for {set x [$box xMin]} {$x <= [$box xMax]} {incr x [expr {20 * $dbu}]} {
+      set under 0
+      foreach macro $macros {
+        lassign $macro x0 y0 x1 y1
+        if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
+          set under 1
+          break
+        }
+      }
+      if {$under} {
+        continue
+      }
+      set nearest inf
+      foreach point $centers {
+        lassign $point cx cy
+        set nearest [expr {min($nearest, hypot($cx - $x, $cy - $y))}]
+      }
+      if {$nearest > [lindex $worst 0]} {
+        set worst [list $nearest $x $y]
+      }
+    }
+  }
+  return $worst
+}
+
+proc legalize_added {} {
+  global block
+  set held {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && ![string match "spare_*" [$inst getName]]} {
+      $inst setPlacementStatus LOCKED
+      lappend held $inst
+    }
+  }
+  detailed_placement
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
+  }
+}
+
+set filled 0
+lassign [worst_hole] distance x y
+while {$distance > 140 * $dbu && $filled < 5} {
+  spare_cluster [format "spare_x%02d_y%02d" [expr {$columns + $filled}] 0] [expr {int($x)}] [expr {int($y)}]
+  legalize_added
+  incr filled
+  lassign [worst_hole] distance x y
+}
+puts [format "eco: %d spare cells in %d clusters, %d of them filling holes; the farthest row position %.0f um from one" \
+        [llength $spare_insts] [llength $clusters] $filled [microns $distance]]
+
+# The legalizer can part a revision spare from its tie, so each spare is legalized again beside
+# its tie with every other cell locked.
+set held {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend held $inst
+  }
+}
+foreach pair $revision_pairs {
+  lassign $pair tie spare
+  lassign [$tie getLocation] x y
+  $spare setPlacementStatus PLACED
+  $spare setLocation [expr {$x + [[$tie getMaster] getWidth]}] $y
+}
+detailed_placement
+foreach inst $held {
+  $inst setPlacementStatus PLACED
+}
+check_placement
+
+# RESET AND SCAN ENABLE
 # Each added register joins the nearest net of its own kind that has room under the fanout limit
-# of 8: a clock leaf that drives registers of its clock, the reset net of such a register, and
-# a scan enable net.
+# of 8: the reset net of a register of its reset, and a scan enable net.
 proc load_count {net} {
   set count 0
   foreach iterm [$net getITerms] {
@@ -394,14 +523,49 @@ proc load_count {net} {
   return $count
 }
 
+# A register at a port: its output reaches an output port, or an input port reaches its data pin,
+# directly or through up to three port buffers and hold delay cells.
+proc reaches_port {net depth} {
+  if {[$net getBTermCount] > 0} {
+    return 1
+  }
+  if {$depth >= 3} {
+    return 0
+  }
+  foreach iterm [$net getITerms] {
+    set other [$iterm getInst]
+    if {![regexp {^sg13g2_(buf|dlygate)} [[$other getMaster] getName]]} {
+      continue
+    }
+    foreach buffer_pin {A X} {
+      set buffer_net [[$other findITerm $buffer_pin] getNet]
+      if {$buffer_net ne "NULL" && $buffer_net ne $net && [reaches_port $buffer_net [expr {$depth + 1}]]} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
+proc at_port {inst} {
+  foreach pin {Q D} {
+    set net [[$inst findITerm $pin] getNet]
+    if {$net ne "NULL" && [reaches_port $net 0]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 proc candidates {names pin} {
   set nets [dict create]
   foreach name $names {
-    set net [pin_net [find_inst $name] $pin]
+    set inst [find_inst $name]
+    set net [pin_net $inst $pin]
     if {![dict exists $nets [$net getName]]} {
       set driver [$net getFirstOutput]
-      set at [expr {$driver ne "NULL" ? [center [$driver getInst]] : [center [find_inst $name]]}]
-      dict set nets [$net getName] [list $net $at [load_count $net]]
+      set at [expr {$driver ne "NULL" ? [center [$driver getInst]] : [center $inst]}]
+      dict set nets [$net getName] [list $net $at [load_count $net] 8]
     }
   }
   return $nets
@@ -412,8 +576,8 @@ proc nearest {candidates_var inst} {
   lassign [center $inst] x y
   set best ""
   dict for {name item} $nets {
-    lassign $item net at loads
-    if {$loads >= 8} {
+    lassign $item net at loads limit
+    if {$loads >= $limit} {
       continue
     }
     lassign $at nx ny
@@ -426,16 +590,14 @@ proc nearest {candidates_var inst} {
     error "eco: no net with room for [$inst getName]"
   }
   set name [lindex $best 1]
-  lassign [dict get $nets $name] net at loads
-  dict set nets $name [list $net $at [expr {$loads + 1}]]
+  lassign [dict get $nets $name] net at loads limit
+  dict set nets $name [list $net $at [expr {$loads + 1}] $limit]
   return $net
 }
 
-set clock_nets [dict create]
 set reset_nets [dict create]
 set enable_nets [dict create]
 foreach {net names} $clock_peers {
-  dict set clock_nets $net [candidates $names CLK]
   dict set enable_nets $net [candidates $names SCE]
 }
 foreach {net names} $reset_peers {
@@ -443,9 +605,6 @@ foreach {net names} $reset_peers {
 }
 foreach register $added_registers {
   lassign $register inst clock reset
-  set nets [dict get $clock_nets $clock]
-  connect $inst CLK [nearest nets $inst]
-  dict set clock_nets $clock $nets
   set nets [dict get $enable_nets $clock]
   connect $inst SCE [nearest nets $inst]
   dict set enable_nets $clock $nets
@@ -454,9 +613,94 @@ foreach register $added_registers {
   dict set reset_nets $reset $nets
 }
 
+# NEAREST-NEIGHBOUR ORDER
+# The clock leaves and the scan runs below both follow this path through the added registers.
+set path {}
+set left [lmap register $added_registers { lindex $register 0 }]
+lassign [center [lindex $left 0]] x y
+while {[llength $left] > 0} {
+  set best 0
+  set best_distance inf
+  set index 0
+  foreach inst $left {
+    lassign [center $inst] ix iy
+    set distance [expr {abs($ix - $x) + abs($iy - $y)}]
+    if {$distance < $best_distance} {
+      set best $index
+      set best_distance $distance
+    }
+    incr index
+  }
+  set inst [lindex $left $best]
+  set left [lreplace $left $best $best]
+  lappend path $inst
+  lassign [center $inst] x y
+}
+
+# CLOCK LEAVES
+# Each added register joins the released clock leaf with room under the fanout limit whose driver
+# or nearest sink stands closest to it, so the leaf's wire grows least. A leaf that clocks a
+# register at a port takes none, so the clock arrival at the port registers, and with it the port
+# timing that the chip has integrated, stays as released.
+if {[llength $clock_peers] != 2} {
+  error "eco: the added registers use [expr {[llength $clock_peers] / 2}] clocks, and the leaves are chosen for one"
+}
+set leaves [dict create]
+foreach name [lindex $clock_peers 1] {
+  set net [pin_net [find_inst $name] CLK]
+  if {[dict exists $leaves [$net getName]]} {
+    continue
+  }
+  set points {}
+  set loads 0
+  set at_a_port 0
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    lappend points [center $inst]
+    if {![$iterm isOutputSignal]} {
+      incr loads
+      if {[$inst findITerm Q] ne "NULL" && [at_port $inst]} {
+        set at_a_port 1
+      }
+    }
+  }
+  if {!$at_a_port && $loads < 8} {
+    dict set leaves [$net getName] [list $net $points $loads]
+  }
+}
+set leaf_wire 0
+foreach inst $path {
+  lassign [center $inst] x y
+  set best ""
+  dict for {name item} $leaves {
+    lassign $item net points loads
+    if {$loads >= 8} {
+      continue
+    }
+    foreach point $points {
+      lassign $point px py
+      set distance [expr {abs($px - $x) + abs($py - $y)}]
+      if {$best eq "" || $distance < [lindex $best 0]} {
+        set best [list $distance $name]
+      }
+    }
+  }
+  if {$best eq ""} {
+    error "eco: no clock leaf with room for [$inst getName]"
+  }
+  lassign $best distance name
+  lassign [dict get $leaves $name] net points loads
+  connect $inst CLK $net
+  dict set leaves $name [list $net [concat $points [list [center $inst]]] [expr {$loads + 1}]]
+  set leaf_wire [expr {$leaf_wire + $distance}]
+}
+puts [format "eco: %d added registers on released clock leaves, %.0f um from their nearest leaf pins in all" \
+        [llength $path] [microns $leaf_wire]]
+
 # SCAN CHAINS
 # The added registers are cut into six runs along a nearest-neighbour path, and each run goes
-# into one core chain (scan_in[2] to scan_in[7]) between the two released flops nearest to it.
+# into one core chain (scan_in[2] to scan_in[7]) between the two released flops nearest to it,
+# neither of them at a port, so no port register drives a longer scan wire.
 # A chain runs from flop to flop, through the port buffers, hold delay cells and inverter pairs
 # that the flow put into some links.
 proc next_scan_flop {net depth inverted} {
@@ -497,28 +741,6 @@ proc chain_links {port} {
   return $links
 }
 
-set path {}
-set left [lmap register $added_registers { lindex $register 0 }]
-lassign [center [lindex $left 0]] x y
-while {[llength $left] > 0} {
-  set best 0
-  set best_distance inf
-  set index 0
-  foreach inst $left {
-    lassign [center $inst] ix iy
-    set distance [expr {abs($ix - $x) + abs($iy - $y)}]
-    if {$distance < $best_distance} {
-      set best $index
-      set best_distance $distance
-    }
-    incr index
-  }
-  set inst [lindex $left $best]
-  set left [lreplace $left $best $best]
-  lappend path $inst
-  lassign [center $inst] x y
-}
-
 set chains 6
 set run_length [expr {int(ceil([llength $path] / double($chains)))}]
 for {set chain 0} {$chain < $chains} {incr chain} {
@@ -528,8 +750,14 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   }
   lassign [center [lindex $run 0]] x y
   set best ""
+  set previous ""
   foreach link [chain_links "scan_in\[[expr {$chain + 2}]\]"] {
     lassign $link net next
+    set from $previous
+    set previous $next
+    if {[at_port $next] || ($from ne "" && [at_port $from])} {
+      continue
+    }
     lassign [center $next] nx ny
     set distance [expr {abs($nx - $x) + abs($ny - $y)}]
     if {$best eq "" || $distance < [lindex $best 0]} {
@@ -547,6 +775,75 @@ for {set chain 0} {$chain < $chains} {incr chain} {
           [llength $run] [expr {$chain + 2}] [$next getName] [microns $distance]]
 }
 
+# FANOUT
+# A net of the change that drives more than 8 pins gets a buffer for each group of 8 nearby loads,
+# so the post-route ECO finds no fanout to repair. Its design repair would also buffer nets that
+# meet every limit, the reset and test nets at the ports among them.
+proc split_fanout {net} {
+  global dbu
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      lassign [center [$iterm getInst]] x y
+      lappend loads [list $x $y $iterm]
+    }
+  }
+  if {[llength $loads] + [$net getBTermCount] <= 8} {
+    return 0
+  }
+  set loads [lsort -real -index 0 $loads]
+  set group 0
+  for {set first 0} {$first < [llength $loads]} {incr first 8} {
+    set members [lrange $loads $first [expr {$first + 7}]]
+    set name [plain_name [$net getName]]_fanout$group
+    set output [new_net ${name}_net]
+    set sum_x 0
+    set sum_y 0
+    foreach member $members {
+      lassign $member x y iterm
+      set inst [$iterm getInst]
+      set pin [[$iterm getMTerm] getName]
+      disconnect $inst $pin
+      connect $inst $pin $output
+      incr sum_x $x
+      incr sum_y $y
+    }
+    set buffer [new_inst sg13g2_buf_2 $name [list A $net X $output]]
+    $buffer setLocation [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]
+    $buffer setPlacementStatus PLACED
+    incr group
+  }
+  return $group
+}
+
+set buffered 0
+set split_nets 0
+foreach name [lsort [concat [dict keys $added_nets] [dict keys $touched_nets]]] {
+  set net [$block findNet $name]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [string match "spare_*" $name]} {
+    continue
+  }
+  set groups [split_fanout $net]
+  if {$groups > 0} {
+    incr buffered $groups
+    incr split_nets
+  }
+}
+puts "eco: $buffered buffers on $split_nets nets over the fanout limit"
+
+set locked {}
+foreach inst [$block getInsts] {
+  if {$inst ni $added_insts && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement
+
 # ROUTING
 # Only nets that the change added or whose pins it changed lose their wires.
 global_connect
@@ -558,7 +855,9 @@ foreach name [lsort [dict keys $touched_nets]] {
 }
 global_route -end_incremental
 set drc_report $::env(REPORTS_DIR)/[file rootname [file tail $::env(ECO_OUTPUT_DB)]]_drc.rpt
-detailed_route -output_drc $drc_report -verbose 1
+
+# The port nets are routed first and give way last, so the new wires keep off them.
+detailed_route -output_drc $drc_report -verbose 1 -first_nets $port_nets
 
 set antenna_repairs 0
 while {[check_antennas] > 0} {
