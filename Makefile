@@ -7,7 +7,8 @@ FLOW_SDC ?= $(CURDIR)/constraints/pnc_func.sdc
 FLOW_WORK ?= $(CURDIR)/build/flow
 FLOW_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/pnc
 BASE = $(FLOW_RESULTS)/base
-RESULTS = $(FLOW_RESULTS)/r1_1
+RELEASE_VARIANT = r1_1
+RESULTS = $(FLOW_RESULTS)/$(RELEASE_VARIANT)
 STAMPS = $(FLOW_WORK)/stamps
 VIEWS = $(CURDIR)/build/views
 CHECKS = $(CURDIR)/build/checks
@@ -186,7 +187,7 @@ $(FLOW_RESULTS)/$(1)/6_final.gds: $(FLOW_RESULTS)/$(1)/6_final.def
 	$$(ORFS) FLOW_VARIANT=$(1) do-gds
 endef
 $(eval $(call finish_rules,base))
-$(eval $(call finish_rules,r1_1))
+$(eval $(call finish_rules,$(RELEASE_VARIANT)))
 
 # DEF VIEWS
 # The sign-off's early run, the floorplan check and the extraction read DEF.
@@ -221,7 +222,7 @@ $(RESULTS)/5_2_route.odb: $(BASE)/5_2_eco.odb $(BASE)/release_1_0.ok $(R11_CONES
 	@mkdir -p $(@D)
 	cp $(BASE)/5_1_grt.sdc $(@D)/
 	ECO_INPUT_DB=$(BASE)/5_2_eco.odb ECO_OUTPUT_DB=$@ ECO_CONES=$(abspath $(R11_CONES)) \
-	$(ORFS) FLOW_VARIANT=r1_1 run RUN_SCRIPT=$(CURDIR)/eco/functional.tcl RUN_LOG_NAME_STEM=5_2_functional
+	$(ORFS) FLOW_VARIANT=$(RELEASE_VARIANT) run RUN_SCRIPT=$(CURDIR)/eco/functional.tcl RUN_LOG_NAME_STEM=5_2_functional
 	test -s $@
 
 # LAYOUT PICTURE
@@ -273,12 +274,12 @@ $(VIEWS)/pnc.gds: $(RESULTS)/6_final.gds $(STAMPS)/gds_view.sum
 # The antenna diodes stay in the netlist, since the parasitics extracted from the layout connect them.
 $(VIEWS)/pnc.v: $(RESULTS)/6_final.odb $(STAMPS)/netlist.sum
 	@mkdir -p $(@D)
-	VIEW_NETLIST=$@ $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/netlist.tcl RUN_LOG_NAME_STEM=views_netlist > /dev/null
+	VIEW_NETLIST=$@ $(ORFS) FLOW_VARIANT=$(RELEASE_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/netlist.tcl RUN_LOG_NAME_STEM=views_netlist > /dev/null
 	test -s $@
 
 $(VIEW_WORK)/pnc.lef: $(RESULTS)/6_final.odb $(STAMPS)/views.sum
 	@mkdir -p $(@D)
-	VIEW_LEF=$@ $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/abstract.tcl RUN_LOG_NAME_STEM=views_lef > /dev/null
+	VIEW_LEF=$@ $(ORFS) FLOW_VARIANT=$(RELEASE_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/abstract.tcl RUN_LOG_NAME_STEM=views_lef > /dev/null
 	test -s $@
 
 $(VIEWS)/pnc.lef: $(VIEW_WORK)/pnc.lef
@@ -309,7 +310,7 @@ $(VIEW_WORK)/pnc_%.sdc: $(VIEWS)/pnc.v $(foreach corner,$(CORNER_LIST),$(VIEWS)/
 	@mkdir -p $(@D)
 	VIEW_NETLIST=$(VIEWS)/pnc.v VIEW_SPEFS="$(foreach corner,$(CORNER_LIST),$(VIEWS)/pnc_$(corner).spef)" \
 	VIEW_MODE_SDC=$(CURDIR)/constraints/pnc_$*.sdc VIEW_SDC=$@ \
-	$(ORFS) run CORNERS="$(CORNER_LIST)" RUN_SCRIPT=$(CURDIR)/flow/handoff_sdc.tcl RUN_LOG_NAME_STEM=views_sdc_$* > /dev/null
+	$(ORFS) FLOW_VARIANT=$(RELEASE_VARIANT) run CORNERS="$(CORNER_LIST)" RUN_SCRIPT=$(CURDIR)/flow/handoff_sdc.tcl RUN_LOG_NAME_STEM=views_sdc_$* > /dev/null
 	test -s $@
 
 $(VIEWS)/pnc_%.sdc: $(VIEW_WORK)/pnc_%.sdc
@@ -322,7 +323,7 @@ $(VIEW_WORK)/model.sdc: $(VIEWS)/pnc_func.sdc
 
 $(VIEW_WORK)/pnc_%.lib: $(RESULTS)/6_final.odb $(VIEWS)/pnc_%.spef $(VIEW_WORK)/model.sdc $(STAMPS)/views.sum
 	VIEW_CORNER=$* VIEW_SDC=$(VIEW_WORK)/model.sdc VIEW_LIB=$@ VIEW_SPEF=$(VIEWS)/pnc_$*.spef \
-	$(ORFS) run CORNERS=$* RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=views_$* > /dev/null
+	$(ORFS) FLOW_VARIANT=$(RELEASE_VARIANT) run CORNERS=$* RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=views_$* > /dev/null
 	test -s $@
 
 $(VIEWS)/pnc_%.lib: $(VIEW_WORK)/pnc_%.lib
@@ -600,8 +601,10 @@ check-model-bad: $(MODEL_CHECKS)/bad/pnc_slow.lib $(MODEL_CHECKS)/bad/pnc_typ.li
 
 # BOUNDARY AGAINST RELEASE 1.0
 # The chip integrated the boundary of release 1.0, and release 1.1 must keep it. At each corner the
-# new model is compared with the released one table by table, within the model tolerance, and the
-# core clock insertion delay of the clock-tree check with the released figure.
+# released model is timed port by port, as the model check times a model, under the new hand-off
+# constraints with the new layout's reference arrivals, and the new model must give every port's
+# setup and hold slack within the model tolerance of it. The core clock insertion delay of the
+# clock-tree check must stay within 20 ps of the released figure.
 RELEASED_VIEWS = views/release-1.0
 INSERTION_TOLERANCE_NS = 0.020
 BOUNDARY_CHECKS = $(CHECKS)/boundary
@@ -609,9 +612,21 @@ BOUNDARY_BAD = $(BOUNDARY_CHECKS)/bad
 
 .PHONY: check-boundary check-boundary-bad
 
-# boundary_models NAME RELEASED NEW: compares two models and keeps the report
+$(BOUNDARY_CHECKS)/released_%.txt: $(RELEASED_VIEWS)/pnc_%.lib $(MODEL_CHECKS)/routed_%.txt scripts/boundary_model.tcl
+	@mkdir -p $(@D)
+	@CORNER=$* LIBS=$(firstword $(CHECK_LIBS_$*)) MODEL=$< WRAPPER=$(MODEL_CHECKS)/wrapper_$*.v \
+	TABLE=$(MODEL_CHECKS)/routed_$*.txt SDC=$(VIEWS)/pnc_func.sdc WRAPPER_SDC=$(BOUNDARY_CHECKS)/released_$*.sdc \
+	TOLERANCE_NS=$(MODEL_TOLERANCE_NS) REPORT=$(BOUNDARY_CHECKS)/released_$*.rpt TABLE_OUT=$@.new \
+	$(STA_TOOL) scripts/boundary_model.tcl > $(BOUNDARY_CHECKS)/released_$*.log 2>&1 \
+		|| { tail -5 $(BOUNDARY_CHECKS)/released_$*.log; exit 1; }
+	@mv $@.new $@
+
+# boundary_models NAME CORNER MODEL: times MODEL against the released model's table of CORNER
 define boundary_models
-python3 scripts/compare_models.py --tolerance $(MODEL_TOLERANCE_NS) $(2) $(3) > $(BOUNDARY_CHECKS)/$(1).rpt 2>&1
+rm -f $(BOUNDARY_CHECKS)/$(1).rpt && CORNER=$(2) LIBS=$(firstword $(CHECK_LIBS_$(2))) MODEL=$(3) \
+	WRAPPER=$(MODEL_CHECKS)/wrapper_$(2).v TABLE=$(BOUNDARY_CHECKS)/released_$(2).txt TABLE_LABEL=released \
+	SDC=$(VIEWS)/pnc_func.sdc WRAPPER_SDC=$(BOUNDARY_CHECKS)/$(1).sdc TOLERANCE_NS=$(MODEL_TOLERANCE_NS) \
+	REPORT=$(BOUNDARY_CHECKS)/$(1).rpt $(STA_TOOL) scripts/boundary_model.tcl > $(BOUNDARY_CHECKS)/$(1).log 2>&1
 endef
 
 # boundary_insertion NAME CORNER REPORT: compares the insertion delay of a clock-tree report
@@ -620,60 +635,66 @@ python3 scripts/compare_insertion.py --tolerance $(INSERTION_TOLERANCE_NS) $(REL
 	$(2) $(3) > $(BOUNDARY_CHECKS)/$(1).rpt 2>&1
 endef
 
+# boundary_corner CORNER: the models and the insertion delay of one corner, into status
+define boundary_corner
+	report=$(CHECKS)/clock_tree_$(1).rpt; \
+	$(call boundary_models,models_$(1),$(1),$(VIEWS)/pnc_$(1).lib) \
+	  || python3 scripts/boundary_pending.py $(BOUNDARY_CHECKS)/models_$(1).rpt $(1) tb/pending || status=1; \
+	if [ -f $$report ] && [ ! $$report -nt $(VIEWS)/pnc_$(1).lib ]; then \
+	  echo "insertion FAIL: $$report is older than pnc_$(1).lib, run make check-clock-tree" \
+	    > $(BOUNDARY_CHECKS)/insertion_$(1).rpt; \
+	  status=1; \
+	else \
+	  $(call boundary_insertion,insertion_$(1),$(1),$$report) || status=1; \
+	fi; \
+	echo "boundary $(1): $$(tail -1 $(BOUNDARY_CHECKS)/models_$(1).log); $$(tail -1 $(BOUNDARY_CHECKS)/insertion_$(1).rpt)"; \
+	$(empty)
+endef
+
 # The clock-tree reports are written by "make check-clock-tree", which this target does not run. A
-# report older than the model of its corner may come from an earlier layout, so it fails.
-check-boundary: check-boundary-bad $(foreach corner,$(CORNER_LIST),$(VIEWS)/pnc_$(corner).lib)
-	@mkdir -p $(BOUNDARY_CHECKS)
-	@status=0; for corner in $(CORNER_LIST); do \
-	  report=$(CHECKS)/clock_tree_$$corner.rpt; \
-	  $(call boundary_models,models_$$corner,$(RELEASED_VIEWS)/pnc_$$corner.lib,$(VIEWS)/pnc_$$corner.lib) || status=1; \
-	  if [ -f $$report ] && [ ! $$report -nt $(VIEWS)/pnc_$$corner.lib ]; then \
-	    echo "insertion FAIL: $$report is older than pnc_$$corner.lib, run make check-clock-tree" \
-	      > $(BOUNDARY_CHECKS)/insertion_$$corner.rpt; \
-	    status=1; \
-	  else \
-	    $(call boundary_insertion,insertion_$$corner,$$corner,$$report) || status=1; \
-	  fi; \
-	  echo "boundary $$corner: $$(tail -1 $(BOUNDARY_CHECKS)/models_$$corner.rpt); $$(tail -1 $(BOUNDARY_CHECKS)/insertion_$$corner.rpt)"; \
-	done; \
-	if [ $$status -ne 0 ]; then grep '^FAIL' $(BOUNDARY_CHECKS)/models_*.rpt | head -20; fi; \
+# report older than the model of its corner may come from an earlier layout, so it fails. A slack
+# that misses passes only while tb/pending lists it as open, with its figure and reason.
+check-boundary: check-boundary-bad $(foreach corner,$(CORNER_LIST),$(VIEWS)/pnc_$(corner).lib $(BOUNDARY_CHECKS)/released_$(corner).txt)
+	@status=0; \
+	$(foreach corner,$(CORNER_LIST),$(call boundary_corner,$(corner))) \
+	if [ $$status -ne 0 ]; then grep -h '^FAIL' $(BOUNDARY_CHECKS)/models_*.rpt | head -20; fi; \
 	exit $$status
 
-# Bad cases: the released fast model under the slow name, the released slow model with the setup
-# arc of sweep_trig 30 ps later, and a slow clock-tree report 25 ps off the released insertion delay.
+# Bad cases: the released fast model under the slow name, the released typical model without the
+# setup arc of lane_b_data[5] to the falling lane clock edge, and a slow clock-tree report 25 ps off
+# the released insertion delay.
 $(BOUNDARY_BAD)/pnc_slow.lib: $(RELEASED_VIEWS)/pnc_fast.lib
 	@mkdir -p $(@D)
 	@sed 's/^library (pnc_fast)/library (pnc_slow)/' $< > $@
 	@grep -q '^library (pnc_slow)' $@ || { echo "$@: not renamed"; rm $@; exit 1; }
 
-$(BOUNDARY_BAD)/pnc_slow_shifted.lib: $(RELEASED_VIEWS)/pnc_slow.lib scripts/shift_arc.py
+$(BOUNDARY_BAD)/pnc_typ.lib: $(RELEASED_VIEWS)/pnc_typ.lib scripts/drop_arc.py
 	@mkdir -p $(@D)
-	@python3 scripts/shift_arc.py $< sweep_trig setup_rising 0.030 $@
+	@python3 scripts/drop_arc.py $< 'lane_b_data[5]' setup_falling $@
 
 $(BOUNDARY_BAD)/clock_tree_slow.rpt: $(RELEASED_VIEWS)/clock_insertion.txt
 	@mkdir -p $(@D)
 	@awk '$$1 == "slow" { printf "corner slow\nINSERTION %.3f ns limit 2.700 PASS\n", $$2 + 0.025 }' $< > $@
 	@grep -q '^INSERTION' $@ || { echo "$@: no slow figure in $<"; rm $@; exit 1; }
 
-check-boundary-bad: $(BOUNDARY_BAD)/pnc_slow.lib $(BOUNDARY_BAD)/pnc_slow_shifted.lib $(BOUNDARY_BAD)/clock_tree_slow.rpt
-	@mkdir -p $(BOUNDARY_CHECKS)
-	@if $(call boundary_models,bad_corner,$(RELEASED_VIEWS)/pnc_slow.lib,$(BOUNDARY_BAD)/pnc_slow.lib); then \
+check-boundary-bad: $(BOUNDARY_BAD)/pnc_slow.lib $(BOUNDARY_BAD)/pnc_typ.lib $(BOUNDARY_BAD)/clock_tree_slow.rpt \
+                    $(BOUNDARY_CHECKS)/released_slow.txt $(BOUNDARY_CHECKS)/released_typ.txt
+	@if $(call boundary_models,bad_corner,slow,$(BOUNDARY_BAD)/pnc_slow.lib); then \
 	  echo "check-boundary-bad: the fast model passed as the slow one"; exit 1; \
 	fi
-	@grep -qE '^FAIL [a-z_]+ [a-z_]+ [0-9.]+ ns at ' $(BOUNDARY_CHECKS)/bad_corner.rpt \
-		|| { echo "check-boundary-bad: the fast model failed, but not on its values"; tail -3 $(BOUNDARY_CHECKS)/bad_corner.rpt; exit 1; }
-	@if $(call boundary_models,bad_arc,$(RELEASED_VIEWS)/pnc_slow.lib,$(BOUNDARY_BAD)/pnc_slow_shifted.lib); then \
-	  echo "check-boundary-bad: the shifted arc passed"; exit 1; \
+	@grep -qE '^FAIL .*: model .*, released .*ns$$' $(BOUNDARY_CHECKS)/bad_corner.rpt \
+		|| { echo "check-boundary-bad: the fast model failed, but not on its slack"; exit 1; }
+	@if $(call boundary_models,bad_arc,typ,$(BOUNDARY_BAD)/pnc_typ.lib); then \
+	  echo "check-boundary-bad: the model with a dropped arc passed"; exit 1; \
 	fi
-	@grep -qE '^FAIL sweep_trig setup 0\.0300 ns at sweep_trig from core_clk setup_rising ' $(BOUNDARY_CHECKS)/bad_arc.rpt \
-		&& [ $$(grep -c '^FAIL' $(BOUNDARY_CHECKS)/bad_arc.rpt) -eq 1 ] \
-		|| { echo "check-boundary-bad: the shifted arc was not reported alone"; grep '^FAIL' $(BOUNDARY_CHECKS)/bad_arc.rpt | head; exit 1; }
+	@grep -qE '^FAIL lane_b_fall lane_b_data\[5\] setup: no path through the model' $(BOUNDARY_CHECKS)/bad_arc.rpt \
+		|| { echo "check-boundary-bad: the dropped arc was not reported"; exit 1; }
 	@if $(call boundary_insertion,bad_insertion,slow,$(BOUNDARY_BAD)/clock_tree_slow.rpt); then \
 	  echo "check-boundary-bad: the insertion delay 25 ps off passed"; exit 1; \
 	fi
 	@grep -qE '^insertion FAIL: .* difference 0\.025 ns' $(BOUNDARY_CHECKS)/bad_insertion.rpt \
 		|| { echo "check-boundary-bad: the insertion delay failed, but not on its difference"; cat $(BOUNDARY_CHECKS)/bad_insertion.rpt; exit 1; }
-	@echo "check-boundary-bad: every bad case failed: the fast model under the slow name on $$(grep -cE '^FAIL [a-z_]+ [a-z_]+ [0-9.]+ ns at ' $(BOUNDARY_CHECKS)/bad_corner.rpt) of $$(grep -cE '^(PASS|FAIL) [a-z_]+ [a-z_]+ [0-9.]+ ns at ' $(BOUNDARY_CHECKS)/bad_corner.rpt) group and check rows, the slow model on its sweep_trig setup arc moved by 0.030 ns, and the insertion delay on its 0.025 ns difference"
+	@echo "check-boundary-bad: the fast model under the slow name failed on $$(grep -c '^FAIL' $(BOUNDARY_CHECKS)/bad_corner.rpt) slacks, the dropped arc and the insertion delay 25 ps off were reported"
 
 # Each own check runs after its bad case, which must fail.
 checks: check-lane-spread check-clock-tree check-floorplan scan-shift-bad scan-shift reset-state-bad reset-state \

@@ -106,6 +106,25 @@ puts $out "corner $corner, model [file tail $::env(MODEL)], tolerance $tolerance
 puts $out "budgets resolved from reference pins: $resolved"
 puts $out "left out, naming inner objects: [join [lmap {verb count} $left_out { string cat $verb " " $count }] {, }]"
 
+# TABLE OF THIS MODEL
+# The released model's slacks under the new layout's budgets become the table that the new model
+# is compared with.
+if {[info exists ::env(TABLE_OUT)]} {
+  set table [open $::env(TABLE_OUT) w]
+  puts $table "CORNER $corner"
+  dict for {pin latencies} $references {
+    puts $table "REFERENCE $pin $latencies"
+  }
+  foreach row [boundary_slacks] {
+    puts $table "SLACK $row"
+  }
+  close $table
+  close $out
+  puts "boundary: [file tail $::env(MODEL)] timed at $corner into [file tail $::env(TABLE_OUT)]"
+  exit 0
+}
+set label [expr {[info exists ::env(TABLE_LABEL)] ? $::env(TABLE_LABEL) : "routed"}]
+
 # COMPARISON
 # Every port's setup and hold slack through the model against the routed netlist's, then the
 # worst of each item on either side.
@@ -116,7 +135,7 @@ foreach row [boundary_slacks] {
   lassign $row item port check model
   set key [list $item $port $check]
   if {![dict exists $routed $key]} {
-    fail "$item $port $check: not in the routed table"
+    fail "$item $port $check: not in the $label table"
     continue
   }
   set netlist [dict get $routed $key]
@@ -126,16 +145,16 @@ foreach row [boundary_slacks] {
     continue
   }
   if {$model eq "none"} {
-    fail "$item $port $check: no path through the model (arc missing), routed slack $netlist"
+    fail "$item $port $check: no path through the model (arc missing), $label slack $netlist"
     continue
   }
   if {$netlist eq "none"} {
-    fail "$item $port $check: no path on the routed netlist, model slack [format %.4f $model]"
+    fail "$item $port $check: no path on the $label side, model slack [format %.4f $model]"
     continue
   }
   set difference [expr {$model - $netlist}]
   if {abs($difference) > $tolerance} {
-    fail [format "%s %s %s: model %.4f, routed %.4f, %+.4f ns" $item $port $check $model $netlist $difference]
+    fail [format "%s %s %s: model %.4f, %s %.4f, %+.4f ns" $item $port $check $model $label $netlist $difference]
   }
   lappend port_rows [format "%-6s %-16s %-18s %-5s %10.4f %10.4f %+9.4f" $corner $item $port $check $netlist $model $difference]
   set key [list $item $check]
@@ -148,10 +167,10 @@ foreach row [boundary_slacks] {
   dict set spread $key [expr {max([dict get $spread $key], abs($difference))}]
 }
 foreach key [dict keys $routed] {
-  fail "$key: in the routed table, but no such port and check here"
+  fail "$key: in the $label table, but no such port and check here"
 }
 
-puts $out [format "%-6s %-16s %-5s %10s %10s %9s %9s" corner item check routed model difference port_max]
+puts $out [format "%-6s %-16s %-5s %10s %10s %9s %9s" corner item check $label model difference port_max]
 dict for {key values} $worst {
   lassign $key item check
   lassign $values netlist model
@@ -159,7 +178,7 @@ dict for {key values} $worst {
              [expr {$model - $netlist}] [dict get $spread $key]]
 }
 puts $out ""
-puts $out [format "%-6s %-16s %-18s %-5s %10s %10s %9s" corner item port check routed model difference]
+puts $out [format "%-6s %-16s %-18s %-5s %10s %10s %9s" corner item port check $label model difference]
 puts $out [join $port_rows \n]
 close $out
 
@@ -167,4 +186,4 @@ if {$failures > 0} {
   puts "boundary: $failures failures at $corner, see $::env(REPORT)"
   exit 1
 }
-puts "boundary: the model matches the routed netlist within $tolerance ns at $corner"
+puts "boundary: the model matches the $label side within $tolerance ns at $corner"

@@ -56,6 +56,7 @@ proc is_memory {cell} {
 # the registers behind them are.
 set sinks {}
 set macro_sinks {}
+set unclocked_spares 0
 foreach pin [get_pins -hierarchical *] {
   set port_name [get_property $pin lib_pin_name]
   set is_macro_clock [expr {$port_name in $macro_clock_pins && [is_memory [get_cells -of_objects $pin]]}]
@@ -65,7 +66,16 @@ foreach pin [get_pins -hierarchical *] {
   if {[drives_clock [get_cells -of_objects $pin]]} {
     continue
   }
-  if {"core_clk" ni [get_property [get_property $pin clocks] full_name]} {
+  # Spare flops have their clock pins tied low until a metal-only change uses them.
+  set clocks [get_property $pin clocks]
+  if {![llength $clocks]} {
+    if {![string match "spare_*" [get_full_name [get_cells -of_objects $pin]]]} {
+      error "clock tree: [get_full_name $pin] has no clock"
+    }
+    incr unclocked_spares
+    continue
+  }
+  if {"core_clk" ni [get_property $clocks full_name]} {
     continue
   }
   set latency [get_property $pin arrival_max_rise]
@@ -89,7 +99,8 @@ foreach cell [get_cells -hierarchical *] {
   }
 }
 
-puts $out [format "sinks %d, of which SRAM clock pins %d of %d" [llength $sinks] [llength $macro_sinks] $macro_count]
+puts $out [format "sinks %d, of which SRAM clock pins %d of %d; %d spare flops unclocked" [llength $sinks] \
+           [llength $macro_sinks] $macro_count $unclocked_spares]
 puts $out [format "SRAMS %d of %d SRAM clock pins on core_clk %s" [llength $macro_sinks] $macro_count \
            [verdict [expr {$macro_count > 0 && [llength $macro_sinks] == $macro_count}]]]
 if {[llength $sinks] == 0} {
