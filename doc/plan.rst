@@ -627,8 +627,9 @@ Release 1.1 was made as an engineering change on the routed layout of release 1.
 later metal-only changes. Each cluster holds two inverters, a NAND2, a NOR2, a MUX2, an AND-OR (a21o), a buffer and a scan
 flip-flop, with every input tied low by tie cells of the cluster and every output left open. The clusters stand on a
 grid of about 180 um over the standard-cell rows, so every row position, the lane receivers and the pass-through registers
-included, has a cluster within 150 um. The 91 clusters (13 columns by 7 rows) add 637 logic cells (seven a cluster, buffers
-and ties aside), 1.5% of the logic cells.
+included, has a cluster within 150 um. A grid of 13 columns by 7 rows gives 91 clusters, and a cluster more stands wherever the
+legalizer left a row position over 140 um from every cluster (four in release 1.1). The 95 clusters add 665 logic cells
+(seven a cluster, buffers and ties aside), about 1.5% of the logic cells.
 
 A metal-only change uses a spare by cutting its inputs from the tie cells and wiring them and its output to the nets of the
 change. Only the metal layers and vias change, so the base layers of the block stay as released. A spare flip-flop takes

@@ -127,3 +127,25 @@ Weak catches and what went unchecked
 - The widened lane B window is caught by the comparison of the SDC with the specification's budgets. The slack check
   was not run on it, and it could only show more margin there.
 - The false path on FIFO B's words was judged by ``constrained`` alone. The ``exceptions`` check was not run on it.
+
+Release 1.1
+-----------
+
+The 1.1 sign-off plants the same six faults in the 1.0 sources and makes the 1.1 sources again from them with the
+patches of ``eco/`` (``build = "make eco-sources"``). The crossing faults link the 1.1 synthesis in place of the routed
+DEF (``make r11-synth``). The binary write pointer of FIFO A now has a second entry, caught by the bench: the 1.1 testbench
+binds a checker into ``async_fifo`` (``tb/pnc_fifo_gray.sv``), which requires at most one changed bit per clock of the
+writing domain at the inputs of the pointer synchronizers of both FIFOs, write and read pointers alike, except while a
+reset is asserted on either side. A bind names signals inside the design, which the sign-off's own bench may not do
+(its design check fails ``bench/inside`` on it), so the checker runs in every one of the twelve bench runs as the
+project's own check ``make check-gray``, and the fault entry names that command and its message.
+
+On a copy with the fault, every run stops at about 270 ns, for example in ``workload``::
+
+    FIFO write pointer crossing not Gray coded: the synchronizers' inputs went from 0001 to 0010 in one clock
+
+``make check-gray-bad`` plants the same fault in a copy of the 1.1 RTL on every CI run and must see this message. The
+sign-off's own figures for the seven entries are in the release record of 1.1 (``runs/015-release-1-1.rst``).
+
+The crossing entry for this fault still rests on the register name, and the checker sees the pointer only in RTL runs:
+in a flat netlist, and in the sign-off's mutant runs, ``async_fifo`` does not exist and the bind comes to nothing.
