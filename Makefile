@@ -218,7 +218,8 @@ $(R11_CONES): $(SYNTH_NETLIST) $(R11_SYNTH_NETLIST) eco/cone_patch.py
 	@mkdir -p $(@D)
 	python3 eco/cone_patch.py $(SYNTH_NETLIST) $(R11_SYNTH_NETLIST) $@
 
-$(RESULTS)/5_2_route.odb: $(BASE)/5_2_eco.odb $(BASE)/release_1_0.ok $(R11_CONES) $(STAMPS)/functional.sum
+# The DEF of the start is the frozen layout that the sign-off compares the change with.
+$(RESULTS)/5_2_route.odb: $(BASE)/5_2_eco.odb $(BASE)/5_2_eco.def $(BASE)/release_1_0.ok $(R11_CONES) $(STAMPS)/functional.sum
 	@mkdir -p $(@D)
 	cp $(BASE)/5_1_grt.sdc $(@D)/
 	ECO_INPUT_DB=$(BASE)/5_2_eco.odb ECO_OUTPUT_DB=$@ ECO_CONES=$(abspath $(R11_CONES)) \
