@@ -1,16 +1,16 @@
 name,figure,value
 pnc,bench_kernel_cycles,69
 pnc,bench_sweep_cycles,10605
-pnc,cell_area_um2,805436
+pnc,cell_area_um2,830489
 pnc,core_area_um2,2.71091e+06
 pnc,die_area_um2,2.85356e+06
 pnc,excepted_endpoints,140
 pnc,exceptions,19
-pnc,hold_slack_ns,0.098077
+pnc,hold_slack_ns,0.09843
 pnc,max_delays_ns,8.7
 pnc,period_ns,8.7
-pnc,power_mw,44.3055
-pnc,setup_slack_ns,0.925556
-pnc,synth_cells,43068
-pnc,timed_endpoints,31050
-pnc,wire_length_um,2.74691e+06
+pnc,power_mw,44.9849
+pnc,setup_slack_ns,0.925491
+pnc,synth_cells,43457
+pnc,timed_endpoints,31650
+pnc,wire_length_um,2.80333e+06
