@@ -85,3 +85,37 @@ What was not run
 - A single edge, or feeds at a few points, was not run.
 - The power is that of the 8.7 ns clock. At the 7.774 ns period of the closure record the dynamic power would be up to
   12% higher, and the drop with it.
+
+Release 1.1
+-----------
+
+The same three feed patterns were written from the routed DEF of release 1.1 (commit 1599616, SHA-256 ``3d6eb2f4...``) and
+run in turn with ``signoff run signoff/pnc.toml --only ir -j 4 -D layout=build/drc-extra/layout -D
+power_sources=build/ir/pnc.power.NAME.toml``, on a copy of that layout. The main run is the whole run with ``--record``
+on the same layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - feeds
+     - VDD
+     - VSS
+     - 1.0, VDD / VSS
+   * - every crossing (151.2 um), main run
+     - 0.097%
+     - 0.089%
+     - 0.097% / 0.094%
+   * - every second crossing
+     - 0.107%
+     - 0.089%
+     - 0.107% / 0.091%
+   * - every fourth crossing
+     - 0.142%
+     - 0.150%
+     - 0.139% / 0.149%
+   * - north and south edges only
+     - 0.230%
+     - 0.191%
+     - 0.230% / 0.189%
+
+The 1.1 change adds 0.7 mW (45.0 against 44.3 mW) spread over the core, and every pattern still holds 3%.

@@ -1,0 +1,33 @@
+The kit's extra DRC rules
+=========================
+
+The sign-off leaves the kit's extra DRC rules out of a block of this size (``extra_rules = false``), and a run of them on
+the first 1.0 layout had not ended after three hours. For release 1.1 they were run alone, on their own output folder,
+from the deck settings of their own file::
+
+    timeout 18000 signoff run signoff/pnc.toml --only drc -D decks=signoff/pnc.decks_extra.toml \
+        -D layout=build/drc-extra/layout --out build/drc-extra/signoff
+
+``signoff/pnc.decks_extra.toml`` sets ``extra_rules = true`` and a patience of 8, so the sign-off's own time-out of each
+tool is eight times the usual, and the run as a whole had a time-out of five hours. The layout was a copy of the 1.1
+routed DEF and GDS of commit 06c723f (DEF SHA-256 ``298d8d57...``, GDS ``ad812c86...``), the first 1.1 layout, so later
+rebuilds could not change it under the run.
+
+Result
+------
+
+Started 2026-12-22 23:30 UTC, ended 00:54 UTC (5,022 s)::
+
+    PASS  drc          3 of 3 items passed, 5022 s
+            note: black boxes, not checked inside: RM_IHPSG13_1P_256x32_c2_bm_bist, ... (the kit's)
+            note: density was not checked
+
+The deck item reads "ran 862 KLayout rules", with no marker, and the GDS matched the database in every wire and cell.
+
+That layout had 72 spare clusters on a 200 um grid and the first placement of the change. The release layout differs by
+the spare grid of 180 um with four more clusters, the clock leaves and scan links of the added registers and the port
+routing order (``runs/012-functional-eco.rst``). A second run on the release layout (commit 1599616, DEF SHA-256
+``3d6eb2f4...``) was started at 03:00 UTC with a time-out of three hours, on its own copy. Its outcome is in the release
+record of 1.1 if it ended before the release, and is otherwise open.
+
+Not run: the density rules, and DRC inside the SRAMs, which the deck takes as the kit's black boxes.
