@@ -4,11 +4,52 @@ Sicamous-PNC integration notes
 ``pnc`` is delivered as a hard block for the interrogator chip. It sits between the two ADC pad groups on the south side and
 the phase demodulator and host interface to the north, west and east. These notes give what the chip must provide to place,
 connect, power, clock and test it. Ports, registers and port timing are in the interface document (Sicamous-PNC interface),
-and what release 1.0 delivers and left unrun is in the release notes (Sicamous-PNC release 1.0 notes).
+and what each release delivers and left unrun is in the release notes (Sicamous-PNC release notes).
 
-Unless a line says otherwise, the figures come from the release layout, which ``make signoff`` rebuilds with the
-post-route ECO, and from the own checks that ``make signoff`` ran on it in the release run at commit 6b6bc7f (release
-record in ``runs/011-release.rst``). The README names the run of each sign-off figure.
+The current release is 1.1, an engineering change on the 1.0 layout that keeps its outline, pins, cell places and port
+timing. The section below gives what moved against 1.0, from the whole sign-off run with ``--record`` at commit 1599616
+and the own checks on the same layout. The other sections give the 1.0 figures of the release run at commit 6b6bc7f
+(``runs/011-release.rst``) unless a line names 1.1, since the change left them within the figures stated there.
+
+Release 1.1 against 1.0
+-----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - 1.1
+     - 1.0
+   * - outline, pins, pin order, cell places
+     - unchanged (sign-off, frozen: 0 changes)
+     - 
+   * - core clock insertion, slow / typical / fast
+     - 1.901 / 1.197 / 0.822 ns
+     - 1.900 / 1.197 / 0.821 ns
+   * - core clock skew, slow / typical / fast
+     - 0.172 / 0.099 / 0.084 ns
+     - 0.171 / 0.099 / 0.084 ns
+   * - port slacks through the timing model against 1.0
+     - within 25 ps at typical and fast; at slow ``reg_rdata[25]`` setup 29.7 and hold 25.3 ps, ``reg_rdata[29]``
+       setup 28.5 ps and ``pt_out_data[7]`` setup 25.5 ps later
+     - 
+   * - lane spread, lane A / B at slow
+     - 0.019 / 0.025 ns
+     - 0.019 / 0.025 ns
+   * - core scan chains
+     - 958 to 960 flops
+     - 942 or 943 flops
+   * - power, workload at typical
+     - 45.0 mW
+     - 44.3 mW
+   * - static IR drop, feeds at every crossing / edges only
+     - 0.097 / 0.230% VDD
+     - 0.097 / 0.230% VDD
+
+A chip timed on the 1.0 models must take the 1.1 models (``views/pnc_CORNER.lib``) for the four slow-corner slacks
+above, and the 1.1 SDCs for its own checks of the block's budgets. The reference registers of the budgets follow the new
+clock tree, so the 1.1 SDCs name other registers than 1.0's, with the same budgets. The tester must shift 960 cycles to
+flush the core chains.
 
 Views
 -----

@@ -1,5 +1,54 @@
-Sicamous-PNC release 1.0 notes
-==============================
+Sicamous-PNC release notes
+==========================
+
+Release 1.1
+-----------
+
+Release 1.1 (commit 2adbb9e) is the 1.0 layout with one functional change made as an engineering change on it, and spare
+cells for later metal-only changes. Its release record (``runs/015-release-1-1.rst``) gives the two sign-off runs, excerpts
+of their reports and the checksums of the views that are not committed. The run record of the change is
+``runs/012-functional-eco.rst``.
+
+- ``SWEEP_CYCLES`` (0x016, read only) gives the published sweep's time in core cycles, from its trigger's sampling edge to
+  the transfer of its last stream word, saturating at 0xFFFF, and in bits [31:16] the longest since the core reset. It is
+  published with ``LAST_SWEEP`` and read under the same rule (Sicamous-PNC interface, Registers).
+- ``ID`` reads 0x504E4302. The revision byte comes from eight tie cells with a spare tie of the other polarity beside each,
+  so a metal-only change can step it.
+- 95 clusters of spare cells (two inverters, NAND2, NOR2, MUX2, AND-OR, buffer and scan flip-flop each, inputs tied low,
+  outputs open) stand within 140 um of every row position (Sicamous-PNC specification, Revision and later changes).
+- The core scan chains are 958 to 960 flops long (942 or 943 in 1.0), since the 100 added registers are stitched into
+  them. The lane chains are unchanged at 141.
+
+What the chip keeps from 1.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The sign-off's frozen check found no change of ports, pin shapes, pin order, outline or the place of any released cell
+(1,616 cells added, none removed, resized or moved). The core clock insertion delay is 1.901, 1.197 and 0.822 ns at slow,
+typical and fast, against 1.900, 1.197 and 0.821 ns. Every port's setup and hold slack through the 1.1 timing model is
+within 25 ps of the 1.0 model's at the typical and fast corners. At the slow corner four slacks are 25.5 to 29.7 ps away:
+``reg_rdata[25]`` setup and hold, ``reg_rdata[29]`` setup and ``pt_out_data[7]`` setup, each slower by that much and
+with over 1.6 ns of setup slack left against its budget. A chip timed on the 1.0 models should take the 1.1 models for
+these outputs. The 1.0 views stay in ``views/release-1.0/``.
+
+What is new in the views
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The committed views in ``views/`` are those of 1.1. ``build/views/pnc.gds`` is now written by KLayout without time stamps
+and each SPEF with a fixed ``*DATE``, so a rebuild gives the same bytes and the checksums of the release record can be
+checked. The hand-off SDC check now requires a minimum and a maximum delay on every constrained port.
+
+Not run or open for 1.1
+~~~~~~~~~~~~~~~~~~~~~~~
+
+- The four slow-corner port slacks above, over the 25 ps of the boundary.
+- Shift-mode hold at the fast corner stays at +0.098 ns at five tester-port ends, under the flow's own 0.1 ns margin,
+  because the only repair moves those ports by 37 to 93 ps (``runs/013-port-reference.rst``).
+- The kit's extra DRC rules passed on an earlier 1.1 layout; their run on the release layout is in the release record
+  (``runs/014-extra-drc.rst``).
+- No metal-only change was tried on the spares.
+
+Release 1.0
+-----------
 
 Release 1.0 hands the ``pnc`` block to chip integration: the frozen RTL (RTL freeze at commit bf20878), the layout that
 the flow rebuilds from it, the hand-off views and the sign-off of both modes at every corner. The release record
@@ -8,7 +57,7 @@ checksums of the views that are not committed. What the chip must provide is in 
 integration notes).
 
 What is delivered
------------------
+~~~~~~~~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -57,7 +106,7 @@ Each committed view starts with a comment that names the command that made it. `
 built into ``views/``, and every whole sign-off and CI compare the two.
 
 What the checks covered
------------------------
+~~~~~~~~~~~~~~~~~~~~~~~
 
 The sign-off (the installed ``signoff`` command, configured in ``signoff/pnc.toml``) ran every check of a block in both
 modes at its corners: the bench on the RTL and the netlists, coverage, mutants, size, equivalence, the RTL comparison,
@@ -101,7 +150,7 @@ The binary FIFO pointer is caught because its register name is not listed, not b
 (``runs/008-faults.rst``).
 
 Not run, not met, or resting on an estimate
--------------------------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 - The kit's extra DRC rules (``extra_rules = false``): they run on one core and had not ended after three hours.
 - DRC density rules, and DRC inside the SRAMs, which the deck takes as the kit's black boxes.
