@@ -137,3 +137,43 @@ at the worse of slow and fast. Area is the standard-cell area without fill.
      - 0
      - 0.805 mm\ :sup:`2`
      - Release 1.0
+   * - first functional ECO of 1.1: cells at the mean of their neighbours
+     - 06c723f
+     - routed, post-route ECO stopped (DPL-0033)
+     - -24.4 ns (ECO's own timing)
+     - not read
+     - not read
+     - not judged
+     - 0 (router)
+     - not read
+     - Functional ECO of release 1.1
+   * - functional ECO with the added cells placed by the global placer
+     - 06c723f
+     - GDS; frozen, equiv, rtl, structure, crossings, constrained, slack, clocks, electrical pass
+     - +0.908 ns
+     - 0 ns
+     - +0.0975 ns (fast, shift-mode ports)
+     - not judged
+     - 0 (router)
+     - not read
+     - Functional ECO of release 1.1
+   * - whole sign-off with ``--record`` of the 1.1 release layout
+     - 1599616
+     - SIGNOFF PASS, 32 passed
+     - +0.925 ns
+     - 0 ns
+     - +0.098 ns (fast, shift-mode ports), func +0.102 ns
+     - not judged
+     - 0
+     - 0.830 mm\ :sup:`2`
+     - Functional ECO of release 1.1, Release 1.1
+   * - kit's extra DRC rules on the first 1.1 layout
+     - 06c723f
+     - drc PASS, 862 rules, 5,022 s
+     - not run
+     - not run
+     - not run
+     - not judged
+     - 0
+     - not read
+     - The kit's extra DRC rules
