@@ -92,8 +92,8 @@ The test command is `make ci`, which runs what CI runs: the 1.1 sources from the
 netlist with the RTL, the early sign-off of the placed layout, the floorplan check, the flow to the 1.0 GDS and on through
 the 1.1 change to its GDS and hand-off views, equivalence of the routed 1.1 netlist with its RTL, every own check after
 its bad case, and the sign-off of the routed layout's slack, clocks, electrical limits, committed views and frozen
-boundary. It took 16 minutes 31 seconds on a clean clone with an empty home folder at commit dbf6c70, under the load of
-other runs. `make signoff` rebuilds the block from a clean checkout to GDS and runs the whole sign-off and then the
+boundary. It took 19 minutes 48 seconds on a clean clone with an empty home folder at commit 2adbb9e (10 steps passed),
+while the release run went on beside it. `make signoff` rebuilds the block from a clean checkout to GDS and runs the whole sign-off and then the
 project's own checks, each after a bad case that it must fail. `make views` builds the hand-off views and `make
 update-views` copies the text views into `views/`.
 
