@@ -6,7 +6,8 @@ Release 1.1
 
 Release 1.1 (commit 2adbb9e) is the 1.0 layout with one functional change made as an engineering change on it, and spare
 cells for later metal-only changes. Its release record (``runs/015-release-1-1.rst``) gives the two sign-off runs, excerpts
-of their reports and the checksums of the views that are not committed. The run record of the change is
+of their reports and the checksums of the views that are not committed. ``make signoff`` and the ``--release`` run both gave SIGNOFF PASS, and
+the kit's extra DRC rules, run alone, passed on the same layout. The run record of the change is
 ``runs/012-functional-eco.rst``.
 
 - ``SWEEP_CYCLES`` (0x016, read only) gives the published sweep's time in core cycles, from its trigger's sampling edge to
@@ -43,8 +44,6 @@ Not run or open for 1.1
 - The four slow-corner port slacks above, over the 25 ps of the boundary.
 - Shift-mode hold at the fast corner stays at +0.098 ns at five tester-port ends, under the flow's own 0.1 ns margin,
   because the only repair moves those ports by 37 to 93 ps (``runs/013-port-reference.rst``).
-- The kit's extra DRC rules passed on an earlier 1.1 layout; their run on the release layout is in the release record
-  (``runs/014-extra-drc.rst``).
 - No metal-only change was tried on the spares.
 
 Release 1.0

@@ -26,8 +26,12 @@ The deck item reads "ran 862 KLayout rules", with no marker, and the GDS matched
 
 That layout had 72 spare clusters on a 200 um grid and the first placement of the change. The release layout differs by
 the spare grid of 180 um with four more clusters, the clock leaves and scan links of the added registers and the port
-routing order (``runs/012-functional-eco.rst``). A second run on the release layout (commit 1599616, DEF SHA-256
-``3d6eb2f4...``) was started at 03:00 UTC with a time-out of three hours, on its own copy. Its outcome is in the release
-record of 1.1 if it ended before the release, and is otherwise open.
+routing order (``runs/012-functional-eco.rst``). A second run on the release layout (commit 1599616, DEF SHA-256 ``3d6eb2f4...``, GDS ``0ae11f56...``, the same DEF as
+the release run's) was started at 03:00 UTC on its own copy with a time-out of three hours (``timeout 10800``) and
+ended at 04:24 UTC::
+
+    PASS  drc          3 of 3 items passed, 5014 s
+
+It also ran 862 KLayout rules with no marker, and the GDS matched the database.
 
 Not run: the density rules, and DRC inside the SRAMs, which the deck takes as the kit's black boxes.

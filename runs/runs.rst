@@ -177,3 +177,23 @@ at the worse of slow and fast. Area is the standard-cell area without fill.
      - 0
      - not read
      - The kit's extra DRC rules
+   * - kit's extra DRC rules on the 1.1 release layout
+     - 1599616
+     - drc PASS, 862 rules, 5,014 s
+     - not run
+     - not run
+     - not run
+     - not judged
+     - 0
+     - not read
+     - The kit's extra DRC rules
+   * - release 1.1: ``make signoff`` from a clean checkout, then ``--release``
+     - 2adbb9e
+     - SIGNOFF PASS twice, 32 passed, own checks pass (4 boundary slacks listed open)
+     - +0.925 ns
+     - 0 ns
+     - +0.098 ns (fast, shift-mode ports), func +0.102 ns
+     - not judged
+     - 0
+     - 0.830 mm\ :sup:`2`
+     - Release 1.1

@@ -15,7 +15,8 @@ Release 1.1 is the current release: the 1.0 layout with one functional change ma
 
 The sign-off figures come from the whole run with `--record` at commit 1599616 on the release 1.1 layout (SIGNOFF PASS,
 32 passed, `runs/signoff.csv`). The release run at commit 2adbb9e rebuilt the same layout from a clean checkout with
-`make signoff` and ran `signoff run signoff/pnc.toml --release` on it (`runs/015-release-1-1.rst`). Figures of the
+`make signoff` (SIGNOFF PASS, every own check passed) and then ran `signoff run signoff/pnc.toml --release` on it
+(SIGNOFF PASS), with the same figures (`runs/015-release-1-1.rst`). Figures of the
 project's own checks come from `make checks` on the same layout. The 1.0 figure stands in brackets where it moved.
 
 | target | limit | result | source |
@@ -42,14 +43,16 @@ project's own checks come from `make checks` on the same layout. The 1.0 figure 
 | mutants caught | 85% of 30, 70% of 20 | 29 of 30, 17 of 20 | sign-off, mutants |
 | planted faults of this block | each caught | 7 of 7, the binary FIFO pointer by the bench's pointer checker too | sign-off, faults |
 | static IR drop per rail | 3% | 0.097% VDD, 0.089% VSS; 0.230% with feeds at the north and south edges only | sign-off, ir; `runs/010-ir-sensitivity.rst` |
-| DRC, LVS, antennas | clean | clean; the kit's extra rules clean on an earlier 1.1 layout, see below | sign-off, drc, lvs, antenna |
+| DRC, LVS, antennas | clean | clean; the kit's extra rules clean too (862 rules, run alone) | sign-off, drc, lvs, antenna; `runs/014-extra-drc.rst` |
 | power, workload at typical | not bounded | 45.0 mW (44.3) | sign-off, power |
 | hand-off views | read alone, match the block | both SDCs read cleanly with min and max on every port; models within 25 ps of the routed netlist at three corners; committed views equal the rebuilt ones; GDS and SPEF rebuild to the same bytes | own SDC and model checks; sign-off, rebuilt |
 
 ## Release 1.1
 
-Release 1.1 is declared at commit 2adbb9e. Its RTL, model and bench changes stand as patches in `eco/` on a copy of the
-1.0 sources, so `rtl/`, `model/` and `tb/` stay those of 1.0. **RTL freeze** of 1.1 is at commit 6b97ec7, which added
+Release 1.1 is declared at commit 2adbb9e: from a clean checkout with `build/` empty, `make signoff` and
+`signoff run signoff/pnc.toml --release` both gave SIGNOFF PASS, with `[frozen]`, `equiv` and `rtl` among the 32
+checks passed, and the kit's extra DRC rules passed alone on the same layout. Its RTL, model and bench changes stand as
+patches in `eco/` on a copy of the 1.0 sources, so `rtl/`, `model/` and `tb/` stay those of 1.0. **RTL freeze** of 1.1 is at commit 6b97ec7, which added
 `eco/rtl.patch`; the reason for the change is the release job itself (the host could not see how close a sweep comes to
 its 11,500-cycle budget).
 
@@ -76,9 +79,6 @@ Open, with reasons:
 - Shift-mode hold at the fast corner is +0.098 ns at five tester-port ends, met but under the flow's own 0.1 ns margin.
   Reaching the margin needs a delay-cell step of 37 to 93 ps at those ports, which the boundary does not allow
   (`runs/013-port-reference.rst`).
-- The kit's extra DRC rules passed (862 rules, no marker, 84 minutes) on the 1.1 layout of commit 06c723f, before the
-  spare grid and the boundary work. A run on the release layout was started at 03:00 UTC with a time-out of three hours
-  (`runs/014-extra-drc.rst`).
 - The DRC check leaves out the density rules and takes the SRAMs as the kit's black boxes. Glitch power is not estimated.
 - The pointer checker of the FIFO crossings runs as an own check, because the sign-off's bench may not bind into the
   design; it sees the RTL only.
