@@ -4,13 +4,13 @@ set -euo pipefail
 work=$1
 threads=$2
 rtl=$3
-design=eco/design.json
+design=design.json
 kit=$PDK_ROOT/ihp-sg13g2/libs.ref
 rm -rf "$work"
 mkdir -p "$work"
 
 # SOURCES
-# The 1.1 bench with the pointer checker bound into async_fifo, on the RTL of the given folder. The
+# The bench with the pointer checker bound into async_fifo, on the RTL of the given folder. The
 # design starts from random two-state values, since the RTL's assertions would read its unknown
 # start before reset.
 {

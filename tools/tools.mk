@@ -15,41 +15,41 @@ export OPENROAD_EXE ?= $(shell command -v $(LAYPNR))
 # 26 buffers and 69 resized cells.
 export ECO_HOLD_ARGS ?= -hold_missed_only
 
-RTL_FILES ?= $(sort $(wildcard rtl/*.v))
 SYNTH_DIR ?= build/synth
 SYNTH_NETLIST ?= $(SYNTH_DIR)/pnc.v
-
-# SYNTHESIS
-# Redone when the content of its inputs changes, through the stage checksum of the including Makefile.
-SYNTH_INPUTS = $(RTL_FILES) constraints/pnc_func.sdc tools/synth.tcl
-
-$(SYNTH_NETLIST): $(STAMPS)/synth.sum
-	rm -rf $(SYNTH_DIR)/stages
-	mkdir -p $(SYNTH_DIR)
-	$(GATESYN) tools/synth.tcl $(SYNTH_DIR) $(TOOL_THREADS) > $(SYNTH_DIR)/synth.log 2>&1 \
-		|| { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
-	grep -F "[FLOW-040]" $(SYNTH_DIR)/synth.log
-
-.PHONY: synth
-synth: $(SYNTH_NETLIST)
-
-# RELEASE 1.1 SYNTHESIS
-# The patched sources of eco/, synthesized by the same script as 1.0, give the reference netlist of
-# the engineering change.
+R10_SYNTH_DIR = $(R10)/synth
+R10_SYNTH_NETLIST = $(R10_SYNTH_DIR)/pnc.v
 R11_SYNTH_DIR = $(R11)/synth
 R11_SYNTH_NETLIST = $(R11_SYNTH_DIR)/pnc.v
+
+# SYNTHESIS
+# The sources of each release are synthesized by the same script: the current sources, the
+# reference of the sign-off's equivalence, into build/synth, and those of 1.0 and 1.1, from which
+# their layouts rebuild, into build/r1_0/synth and build/r1_1/synth. Each is redone when the content
+# of its inputs changes, through the stage checksums of the including Makefile.
+STAGE_INPUTS_synth = $(RTL_FILES) constraints/pnc_func.sdc tools/synth.tcl
+STAGE_INPUTS_r10_synth = $(R10_RTL_FILES) constraints/pnc_func.sdc tools/synth.tcl
 STAGE_INPUTS_r11_synth = $(R11_RTL_FILES) constraints/pnc_func.sdc tools/synth.tcl
 
+$(STAMPS)/r10_synth.sum: $(R10_SRC)/applied
 $(STAMPS)/r11_synth.sum: $(R11_SRC)/applied
 
-$(R11_SYNTH_NETLIST): $(STAMPS)/r11_synth.sum
-	rm -rf $(R11_SYNTH_DIR)/stages
-	mkdir -p $(R11_SYNTH_DIR)
-	$(GATESYN) tools/synth.tcl $(R11_SYNTH_DIR) $(TOOL_THREADS) $(R11_RTL_FILES) > $(R11_SYNTH_DIR)/synth.log 2>&1 \
-		|| { tail -20 $(R11_SYNTH_DIR)/synth.log; exit 1; }
-	grep -F "[FLOW-040]" $(R11_SYNTH_DIR)/synth.log
+# synth_rule DIR STAGE FILES: the netlist of one release
+define synth_rule
+$(1)/pnc.v: $(STAMPS)/$(2).sum
+	rm -rf $(1)/stages
+	mkdir -p $(1)
+	$$(GATESYN) tools/synth.tcl $(1) $$(TOOL_THREADS) $(3) > $(1)/synth.log 2>&1 \
+		|| { tail -20 $(1)/synth.log; exit 1; }
+	grep -F "[FLOW-040]" $(1)/synth.log
+endef
+$(eval $(call synth_rule,$(SYNTH_DIR),synth,$$(RTL_FILES)))
+$(eval $(call synth_rule,$(R10_SYNTH_DIR),r10_synth,$$(R10_RTL_FILES)))
+$(eval $(call synth_rule,$(R11_SYNTH_DIR),r11_synth,$$(R11_RTL_FILES)))
 
-.PHONY: r11-synth
+.PHONY: synth r10-synth r11-synth
+synth: $(SYNTH_NETLIST)
+r10-synth: $(R10_SYNTH_NETLIST)
 r11-synth: $(R11_SYNTH_NETLIST)
 
 # EQUIVALENCE
@@ -62,8 +62,8 @@ equiv: $(SYNTH_NETLIST)
 	tools/equiv.sh $(EQUIV_NETLIST) $(EQUIV_DIR) $(SYNTH_DIR)/stages $(TOOL_THREADS) $(RTL_FILES)
 
 # The placed layout, written as Verilog by the router that made it.
-PLACED_DB ?= $(CURDIR)/build/flow/results/ihp-sg13g2/pnc/base/3_place.odb
-PLACED_NETLIST ?= $(SYNTH_DIR)/place/pnc.v
+PLACED_DB ?= $(BASE)/3_place.odb
+PLACED_NETLIST ?= $(R10_SYNTH_DIR)/place/pnc.v
 
 $(PLACED_NETLIST): $(PLACED_DB)
 	mkdir -p $(@D)
@@ -72,45 +72,45 @@ $(PLACED_NETLIST): $(PLACED_DB)
 		|| { tail -20 $(@D)/write_netlist.log; exit 1; }
 
 .PHONY: equiv-place
-equiv-place: $(PLACED_NETLIST) $(SYNTH_NETLIST)
-	tools/equiv.sh $(PLACED_NETLIST) $(SYNTH_DIR)/equiv_place $(SYNTH_DIR)/stages $(TOOL_THREADS) $(RTL_FILES)
+equiv-place: $(PLACED_NETLIST) $(R10_SYNTH_NETLIST)
+	tools/equiv.sh $(PLACED_NETLIST) $(R10_SYNTH_DIR)/equiv_place $(R10_SYNTH_DIR)/stages $(TOOL_THREADS) $(R10_RTL_FILES)
 
-# The routed netlist of release 1.1 against the patched RTL, with the 1.1 synthesis stages as hints.
-R11_ROUTED_NETLIST ?= build/flow/results/ihp-sg13g2/pnc/r1_1/6_final.v
+# The routed netlist of the current release against its RTL, with its synthesis stages as hints.
+ROUTED_NETLIST ?= $(RESULTS)/6_final.v
 
-.PHONY: equiv-r11
-equiv-r11: $(R11_SYNTH_NETLIST)
-	tools/equiv.sh $(R11_ROUTED_NETLIST) $(R11_SYNTH_DIR)/equiv_routed $(R11_SYNTH_DIR)/stages $(TOOL_THREADS) $(R11_RTL_FILES)
+.PHONY: equiv-routed
+equiv-routed: $(SYNTH_NETLIST)
+	tools/equiv.sh $(ROUTED_NETLIST) $(SYNTH_DIR)/equiv_routed $(SYNTH_DIR)/stages $(TOOL_THREADS) $(RTL_FILES)
 
 # RESET STATE
-# Four-state runs of the release 1.1 RTL and of its synthesis netlist from an unknown start.
+# Four-state runs of the current RTL and of its synthesis netlist from an unknown start.
 .PHONY: reset-state
-reset-state: $(R11_SYNTH_NETLIST)
-	RESET_STATE_TB=$(R11_SRC)/tests/reset_state_tb.v tools/reset_state.sh $(R11_SYNTH_DIR)/reset_state_rtl $(TOOL_THREADS) $(R11_RTL_FILES)
-	RESET_STATE_TB=$(R11_SRC)/tests/reset_state_tb.v tools/reset_state.sh $(R11_SYNTH_DIR)/reset_state_netlist $(TOOL_THREADS) $(R11_SYNTH_NETLIST)
+reset-state: $(SYNTH_NETLIST)
+	tools/reset_state.sh $(SYNTH_DIR)/reset_state_rtl $(TOOL_THREADS) $(RTL_FILES)
+	tools/reset_state.sh $(SYNTH_DIR)/reset_state_netlist $(TOOL_THREADS) $(SYNTH_NETLIST)
 
 # A copy of the RTL whose stream_valid register has lost its reset must fail the same run.
 .PHONY: reset-state-bad
-reset-state-bad: $(R11_SRC)/applied
-	python3 scripts/drop_reset.py $(R11_SRC)/rtl stream_valid $(R11_SYNTH_DIR)/reset_state_bad/rtl
-	if RESET_STATE_TB=$(R11_SRC)/tests/reset_state_tb.v tools/reset_state.sh $(R11_SYNTH_DIR)/reset_state_bad/run $(TOOL_THREADS) $(R11_SYNTH_DIR)/reset_state_bad/rtl/*.v; then \
+reset-state-bad:
+	python3 scripts/drop_reset.py rtl stream_valid $(SYNTH_DIR)/reset_state_bad/rtl
+	if tools/reset_state.sh $(SYNTH_DIR)/reset_state_bad/run $(TOOL_THREADS) $(SYNTH_DIR)/reset_state_bad/rtl/*.v; then \
 	  echo "reset-state-bad: the RTL with a lost reset passed"; exit 1; \
 	fi
-	grep -q "control output unknown" $(R11_SYNTH_DIR)/reset_state_bad/run/sim.log \
+	grep -q "control output unknown" $(SYNTH_DIR)/reset_state_bad/run/sim.log \
 		|| { echo "reset-state-bad: failed, but not on an unknown output"; exit 1; }
 	@echo "reset-state-bad: the lost reset was caught"
 
 # GRAY POINTERS
-# Every run of the 1.1 bench with a checker of the FIFO pointer crossings bound into async_fifo,
-# which the sign-off's bench may not hold. A copy of the RTL whose FIFO A write pointer crosses in
-# binary must fail it.
+# Every run of the bench with a checker of the FIFO pointer crossings bound into async_fifo, which
+# the sign-off's bench may not hold. A copy of the RTL whose FIFO A write pointer crosses in binary
+# must fail it.
 .PHONY: check-gray check-gray-bad
-check-gray: $(R11_SRC)/applied
-	tools/gray_bench.sh build/checks/gray $(TOOL_THREADS) $(R11_SRC)/rtl
+check-gray:
+	tools/gray_bench.sh build/checks/gray $(TOOL_THREADS) rtl
 
-check-gray-bad: $(R11_SRC)/applied
+check-gray-bad:
 	rm -rf build/checks/gray_bad && mkdir -p build/checks/gray_bad
-	cp -r $(R11_SRC)/rtl $(R11_SRC)/tb build/checks/gray_bad/
+	cp -r rtl tb build/checks/gray_bad/
 	patch -d build/checks/gray_bad -p1 -s < tests/faults/fifo_a_binary_pointer.patch
 	if tools/gray_bench.sh build/checks/gray_bad/run $(TOOL_THREADS) build/checks/gray_bad/rtl > build/checks/gray_bad.log; then \
 	  echo "check-gray-bad: the binary pointer passed"; exit 1; \
@@ -122,8 +122,6 @@ check-gray-bad: $(R11_SRC)/applied
 # SCAN SHIFT
 # Every chain of the routed netlist must return a pattern in shift mode, and a copy with one
 # chain cut must fail.
-ROUTED_NETLIST ?= build/flow/results/ihp-sg13g2/pnc/r1_1/6_final.v
-
 .PHONY: scan-shift scan-shift-bad
 scan-shift:
 	tools/scan_shift.sh $(ROUTED_NETLIST) build/checks/scan_shift $(TOOL_THREADS)
