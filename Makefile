@@ -2,11 +2,11 @@ FLOW_HOME ?= /opt/orfs/flow
 NUM_CORES ?= 8
 YOSYS_EXE ?= $(shell command -v yosys)
 OPENROAD_OPEN ?= $(shell command -v openroad)
-SYNTH_NETLIST ?= build/synth/pnc.v
 FLOW_SDC ?= $(CURDIR)/constraints/pnc_func.sdc
 FLOW_WORK ?= $(CURDIR)/build/flow
 FLOW_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/pnc
 BASE = $(FLOW_RESULTS)/base
+R11_RESULTS = $(FLOW_RESULTS)/r1_1
 RELEASE_VARIANT = r1_1
 RESULTS = $(FLOW_RESULTS)/$(RELEASE_VARIANT)
 STAMPS = $(FLOW_WORK)/stamps
@@ -21,11 +21,22 @@ CAP_FACTOR_fast = 0.88
 # The ECO repairs at the sign-off's corners.
 ECO_CORNERS = slow fast
 
-# Release 1.1 sources: the 1.0 sources with the patches of eco/
+# SOURCES OF EACH RELEASE
+# rtl/, model/, tb/ and tests/ hold the sources of the current release. Each later release's change
+# stands in eco/RELEASE/ as patches from the release before it, so the earlier sources are derived
+# by taking the patches off again, newest first: 1.1 from the current sources, 1.0 from 1.1.
+RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 R11 = build/r1_1
 R11_SRC = $(R11)/src
-R11_PATCHES = $(sort $(wildcard eco/*.patch))
-R11_RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("eco/design.json"))["files"]))')
+R11_PATCHES = $(sort $(wildcard eco/r1_1/*.patch))
+R12_PATCHES = $(sort $(wildcard eco/r1_2/*.patch))
+R10 = build/r1_0
+R10_SRC = $(R10)/src
+# added_files PATCHES: the files that the patches create
+added_files = $(shell sed -n '/^--- \/dev\/null/{n;s|^+++ b/\([^\t ]*\).*|\1|p}' $(1) /dev/null)
+R11_RTL_FILES = $(patsubst rtl/%,$(R11_SRC)/rtl/%,$(filter-out $(call added_files,$(R12_PATCHES)),$(RTL_FILES)))
+R10_RTL_FILES = $(patsubst $(R11_SRC)/rtl/%,$(R10_SRC)/rtl/%, \
+                  $(filter-out $(addprefix $(R11_SRC)/,$(call added_files,$(R11_PATCHES))),$(R11_RTL_FILES)))
 
 # The tool include needs the folders above.
 include tools/tools.mk
@@ -37,7 +48,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
        NUM_CORES=$(NUM_CORES) \
        OPENROAD_EXE=$(OPENROAD_EXE) \
        YOSYS_EXE=$(YOSYS_EXE) \
-       SYNTH_NETLIST_FILES=$(abspath $(SYNTH_NETLIST)) \
+       SYNTH_NETLIST_FILES=$(abspath $(R10_SYNTH_NETLIST)) \
        SDC_FILE=$(FLOW_SDC)
 
 .PHONY: synth floorplan place cts grt route release-1.0 functional eco fill final gds views image signoff \
@@ -60,7 +71,7 @@ route: $(BASE)/5_2_route.odb
 release-1.0: $(BASE)/6_final.gds $(BASE)/release_1_0.ok
 
 # Release 1.1, the engineering change on the 1.0 layout
-functional: $(RESULTS)/5_2_route.odb
+functional: $(R11_RESULTS)/5_2_route.odb
 
 eco: $(RESULTS)/5_2_eco.odb
 
@@ -73,8 +84,7 @@ gds: $(RESULTS)/6_final.gds
 # STAGE INPUTS
 # A stage is redone when the content of its inputs changes. Each stage's checksum file holds the
 # checksums alone, without paths, and is rewritten only then, so its date stands for the content.
-STAGE_INPUTS_synth = $(SYNTH_INPUTS)
-STAGE_INPUTS_floorplan = $(SYNTH_NETLIST) $(FLOW_SDC) flow/config.mk flow/setRC.tcl flow/tracks.tcl flow/fastroute.tcl \
+STAGE_INPUTS_floorplan = $(R10_SYNTH_NETLIST) $(FLOW_SDC) flow/config.mk flow/setRC.tcl flow/tracks.tcl flow/fastroute.tcl \
                          flow/scan_swap.tcl flow/floorplan.tcl flow/pins.tcl flow/fences.tcl flow/pdn.tcl
 STAGE_INPUTS_place = flow/config.mk flow/scan_stitch.tcl
 STAGE_INPUTS_cts = flow/config.mk flow/setRC.tcl flow/cts.tcl flow/post_cts.tcl $(FLOW_SDC)
@@ -86,28 +96,41 @@ STAGE_INPUTS_fill = flow/config.mk flow/fill.tcl
 STAGE_INPUTS_final = flow/config.mk
 STAGE_INPUTS_views = flow/views.tcl flow/abstract.tcl flow/extract.tcl
 
-$(STAMPS)/floorplan.sum: $(SYNTH_NETLIST)
+$(STAMPS)/floorplan.sum: $(R10_SYNTH_NETLIST)
 
 $(STAMPS)/%.sum: FORCE
 	@mkdir -p $(@D)
 	@sha256sum $(STAGE_INPUTS_$*) | cut -c1-64 > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-# RELEASE 1.1 SOURCES
-# Release 1.1 is an engineering change on the 1.0 layout. Its RTL, model and bench changes stand as
-# patches in eco/, applied to a copy of the 1.0 sources, so rtl/, model/ and tb/ keep building 1.0.
-STAGE_INPUTS_sources = $(sort $(wildcard rtl/*.v model/* tb/* tests/*.v)) $(R11_PATCHES)
+# EARLIER SOURCES
+# Release 1.1 is the current sources without the patches of eco/r1_2, and release 1.0 is 1.1
+# without those of eco/r1_1. A patch that no longer comes off cleanly stops the build.
+STAGE_INPUTS_sources = $(sort $(wildcard rtl/*.v model/* tb/* tests/*.v)) $(R11_PATCHES) $(R12_PATCHES)
 
-.PHONY: eco-sources
-eco-sources: $(R11_SRC)/applied
+.PHONY: release-sources
+release-sources: $(R11_SRC)/applied $(R10_SRC)/applied
+
+# unpatch PATCHES: takes the patches off the sources in the target's folder, the last one first
+define unpatch
+	for patch in $(shell printf '%s\n' $(1) | sort -r); do \
+	  patch -R -d $(@D) -p1 --no-backup-if-mismatch -s < $$patch || { echo "$$patch does not come off"; exit 1; }; \
+	done
+endef
 
 $(R11_SRC)/applied: $(STAMPS)/sources.sum
-	rm -rf $(R11_SRC)
-	mkdir -p $(R11_SRC)
-	mkdir -p $(R11_SRC)/tests
-	cp -r rtl model tb $(R11_SRC)/
-	cp tests/*.v $(R11_SRC)/tests/
-	for patch in $(R11_PATCHES); do patch -d $(R11_SRC) -p1 --no-backup-if-mismatch -s < $$patch || exit 1; done
+	rm -rf $(@D)
+	mkdir -p $(@D)/tests
+	cp -r rtl model tb $(@D)/
+	cp tests/*.v $(@D)/tests/
+	$(call unpatch,$(R12_PATCHES))
+	touch $@
+
+$(R10_SRC)/applied: $(R11_SRC)/applied
+	rm -rf $(@D)
+	mkdir -p $(@D)
+	cp -r $(R11_SRC)/rtl $(R11_SRC)/model $(R11_SRC)/tb $(R11_SRC)/tests $(@D)/
+	$(call unpatch,$(R11_PATCHES))
 	touch $@
 
 # FLOORPLAN
@@ -187,7 +210,7 @@ $(FLOW_RESULTS)/$(1)/6_final.gds: $(FLOW_RESULTS)/$(1)/6_final.def
 	$$(ORFS) FLOW_VARIANT=$(1) do-gds
 endef
 $(eval $(call finish_rules,base))
-$(eval $(call finish_rules,$(RELEASE_VARIANT)))
+$(eval $(call finish_rules,r1_1))
 
 # DEF VIEWS
 # The sign-off's early run, the floorplan check and the extraction read DEF.
@@ -206,24 +229,36 @@ $(BASE)/release_1_0.ok: $(BASE)/6_final.def
 	@echo "release 1.0 rebuilt: 6_final.def SHA-256 $(RELEASE_1_0_DEF_SHA256)..."
 	@touch $@
 
+# RELEASE 1.1 CHECKSUM
+RELEASE_1_1_DEF_SHA256 = 3d6eb2f49b085c56
+$(R11_RESULTS)/release_1_1.ok: $(R11_RESULTS)/6_final.def
+	@sum=$$(sha256sum $< | cut -c1-64); \
+	case $$sum in $(RELEASE_1_1_DEF_SHA256)*) ;; \
+	  *) echo "release 1.1 does not rebuild: 6_final.def has SHA-256 $$sum"; exit 1;; esac
+	@echo "release 1.1 rebuilt: 6_final.def SHA-256 $(RELEASE_1_1_DEF_SHA256)..."
+	@touch $@
+
+.PHONY: release-1.1
+release-1.1: $(R11_RESULTS)/6_final.gds $(R11_RESULTS)/release_1_1.ok
+
 # FUNCTIONAL ECO OF RELEASE 1.1
 # The change goes onto the 1.0 routed database before fill: the cones of the added registers from
 # the 1.1 synthesis, the read data selection, the revision ties and the spare cells, placed in the
 # gaps beside what they connect to, with only the touched nets routed again. The post-route ECO,
 # fill and the final steps then run on it as on 1.0.
 R11_CONES = $(R11)/eco/cones.tcl
-STAGE_INPUTS_functional = eco/functional.tcl flow/config.mk
+STAGE_INPUTS_functional = eco/r1_1/functional.tcl flow/config.mk
 
-$(R11_CONES): $(SYNTH_NETLIST) $(R11_SYNTH_NETLIST) eco/cone_patch.py
+$(R11_CONES): $(R10_SYNTH_NETLIST) $(R11_SYNTH_NETLIST) eco/r1_1/cone_patch.py
 	@mkdir -p $(@D)
-	python3 eco/cone_patch.py $(SYNTH_NETLIST) $(R11_SYNTH_NETLIST) $@
+	python3 eco/r1_1/cone_patch.py $(R10_SYNTH_NETLIST) $(R11_SYNTH_NETLIST) $@
 
 # The DEF of the start is the frozen layout that the sign-off compares the change with.
-$(RESULTS)/5_2_route.odb: $(BASE)/5_2_eco.odb $(BASE)/5_2_eco.def $(BASE)/release_1_0.ok $(R11_CONES) $(STAMPS)/functional.sum
+$(R11_RESULTS)/5_2_route.odb: $(BASE)/5_2_eco.odb $(BASE)/5_2_eco.def $(BASE)/release_1_0.ok $(R11_CONES) $(STAMPS)/functional.sum
 	@mkdir -p $(@D)
 	cp $(BASE)/5_1_grt.sdc $(@D)/
 	ECO_INPUT_DB=$(BASE)/5_2_eco.odb ECO_OUTPUT_DB=$@ ECO_CONES=$(abspath $(R11_CONES)) \
-	$(ORFS) FLOW_VARIANT=$(RELEASE_VARIANT) run RUN_SCRIPT=$(CURDIR)/eco/functional.tcl RUN_LOG_NAME_STEM=5_2_functional
+	$(ORFS) FLOW_VARIANT=r1_1 run RUN_SCRIPT=$(CURDIR)/eco/r1_1/functional.tcl RUN_LOG_NAME_STEM=5_2_functional
 	test -s $@
 
 # LAYOUT PICTURE

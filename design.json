@@ -5,6 +5,7 @@
     "rtl/lane_rx.v",
     "rtl/async_fifo.v",
     "rtl/sweep_ctrl.v",
+    "rtl/sweep_timer.v",
     "rtl/trace_buf.v",
     "rtl/hilbert.v",
     "rtl/cordic.v",
@@ -15,6 +16,7 @@
     "rtl/rotator.v",
     "rtl/out_buf.v",
     "rtl/reg_if.v",
+    "rtl/revision.v",
     "rtl/pt_pipe.v",
     "rtl/sram_256x48.v",
     "rtl/sram_256x32.v",

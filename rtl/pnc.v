@@ -257,6 +257,7 @@ module pnc #(
     wire [31:0] lane_b_count;
     wire [15:0] kernel_latency;
     wire [31:0] last_sweep;
+    wire [31:0] sweep_cycles;
     wire [31:0] last_trace_index;
     wire [31:0] last_ref_index;
 
@@ -328,6 +329,7 @@ module pnc #(
         .lane_b_count        (lane_b_count),
         .kernel_latency      (kernel_latency),
         .last_sweep          (last_sweep),
+        .sweep_cycles        (sweep_cycles),
         .last_trace_index    (last_trace_index),
         .last_ref_index      (last_ref_index)
     );
@@ -675,6 +677,7 @@ module pnc #(
         .lane_b_count      (lane_b_count),
         .kernel_latency    (kernel_latency),
         .last_sweep        (last_sweep),
+        .sweep_cycles      (sweep_cycles),
         .last_trace_index  (last_trace_index),
         .last_ref_index    (last_ref_index),
         .kernel_wr_en      (kernel_wr_en),

@@ -37,6 +37,7 @@ module reg_if (
     input  wire [31:0] lane_b_count,
     input  wire [15:0] kernel_latency,
     input  wire [31:0] last_sweep,
+    input  wire [31:0] sweep_cycles,
     input  wire [31:0] last_trace_index,
     input  wire [31:0] last_ref_index,
 
@@ -115,7 +116,8 @@ module reg_if (
     input  wire [63:0] out_q_ram_rdata
 );
 
-    localparam [31:0] BLOCK_ID = 32'h504E4301;
+    localparam [23:0] BLOCK_ID = 24'h504E43;
+    localparam [7:0]  REVISION = 8'h02;
 
     // Host access targets
     localparam [2:0] TARGET_REGISTER = 3'd0;
@@ -372,6 +374,15 @@ module reg_if (
     wire window_has_high = (cmd_target == TARGET_BANK0) | (cmd_target == TARGET_BANK1)
                          | (cmd_target == TARGET_OUT_I) | (cmd_target == TARGET_OUT_Q);
 
+    // REVISION
+    wire [7:0] revision_value;
+
+    revision #(
+        .VALUE (REVISION)
+    ) u_revision (
+        .value (revision_value)
+    );
+
     // REGISTER READ
     reg [31:0] read_high;
     reg [2:0]  nominal_active;
@@ -382,7 +393,7 @@ module reg_if (
         register_word = 32'd0;
         if (cmd_addr[11:8] == 4'h0) begin
             case (cmd_addr[7:0])
-                8'h00: register_word = BLOCK_ID;
+                8'h00: register_word = {BLOCK_ID, revision_value};
                 8'h01: register_word = {25'd0, cfg_nominal_slot, 3'd0, cfg_force_nominal};
                 8'h02: register_word = {16'd0, cfg_trace_delay};
                 8'h03: register_word = {16'd0, cfg_ref_delay};
@@ -400,6 +411,7 @@ module reg_if (
                 8'h13: register_word = lane_a_count;
                 8'h14: register_word = lane_b_count;
                 8'h15: register_word = {16'd0, kernel_latency};
+                8'h16: register_word = sweep_cycles;
                 8'h18: register_word = last_sweep;
                 8'h19: register_word = last_trace_index;
                 8'h1A: register_word = last_ref_index;

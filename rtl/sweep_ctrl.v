@@ -91,6 +91,7 @@ module sweep_ctrl (
     output reg  [31:0] lane_b_count,
     output reg  [15:0] kernel_latency,
     output wire [31:0] last_sweep,
+    output wire [31:0] sweep_cycles,
     output wire [31:0] last_trace_index,
     output wire [31:0] last_ref_index
 );
@@ -584,6 +585,15 @@ module sweep_ctrl (
     assign last_ref_index   = record_ref[record_last];
 
     assign stream_draining = (comp_started_count != record_read);
+
+    // SWEEP TIME
+    sweep_timer u_sweep_timer (
+        .clk           (clk),
+        .rst_n         (rst_n),
+        .trig_accept   (trig_accept),
+        .last_accepted (last_accepted),
+        .sweep_cycles  (sweep_cycles)
+    );
 
     always @(posedge clk) begin
         assert (!rst_n || !(comp_go && (comp_started_count - record_read) == 2'd3))

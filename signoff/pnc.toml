@@ -1,5 +1,5 @@
 include = ["signoff/pnc.limits.toml", "$power_sources", "$decks"]
-design = "eco/design.json"
+design = "design.json"
 
 # The chip grid's feed points on the block. The drop with a sparser grid is run from another
 # file of scripts/power_sources.py, with -D power_sources=FILE. The deck settings come from a file
@@ -11,7 +11,7 @@ decks = "signoff/pnc.decks.toml"
 layout = "build/flow/results/ihp-sg13g2/pnc/r1_1"
 
 [files]
-synth = "build/r1_1/synth/pnc.v"
+synth = "build/synth/pnc.v"
 def = "$layout/6_final.def"
 gds = "$layout/6_final.gds"
 
@@ -98,15 +98,13 @@ built = "build/views/*.sdc"
 workload = "test=workload"
 
 # PLANTED FAULTS
-# Each fault patches the 1.0 sources, so the 1.1 sources are made again from them with the patches of eco/.
+# Each fault patches the current sources, which the bench reads as they stand.
 [[fault]]
 patch = "tests/faults/lane_a_fall_on_rise.patch"
-build = "make eco-sources"
 fails = "bench:run/test=workload"
 
 [[fault]]
 patch = "tests/faults/passthrough_stage_removed.patch"
-build = "make eco-sources"
 fails = "bench:run/test=passthrough"
 
 # The pointer checker of the bench binds into async_fifo, which the sign-off's own bench may not do,
@@ -114,19 +112,18 @@ fails = "bench:run/test=passthrough"
 [[fault]]
 name = "fifo_a_binary_pointer_bench"
 patch = "tests/faults/fifo_a_binary_pointer.patch"
-build = "make eco-sources"
 command = "make check-gray"
 says = "FIFO write pointer crossing not Gray coded"
 
 # The crossing search needs no layout, so these two link the resynthesized netlist in place of the routed DEF.
 [[fault]]
 patch = "tests/faults/fifo_a_binary_pointer.patch"
-build = "make r11-synth && openroad -no_init -no_splash -exit tests/faults/link_synth.tcl"
+build = "make synth && openroad -no_init -no_splash -exit tests/faults/link_synth.tcl"
 fails = "crossings:unlisted/func"
 
 [[fault]]
 patch = "tests/faults/lane_b_reset_sync_bypassed.patch"
-build = "make r11-synth && openroad -no_init -no_splash -exit tests/faults/link_synth.tcl"
+build = "make synth && openroad -no_init -no_splash -exit tests/faults/link_synth.tcl"
 fails = "crossings:reset/core_rst_n"
 
 [[fault]]
