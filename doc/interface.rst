@@ -255,8 +255,8 @@ Registers
    * - 0x000
      - ``ID``
      - RO
-     - 0x504E4302
-     - [31:8] block identifier 0x504E43, [7:0] revision (0x02 for release 1.1, 0x01 for 1.0)
+     - 0x504E4303
+     - [31:8] block identifier 0x504E43, [7:0] revision (0x03 for release 1.2, 0x02 for 1.1, 0x01 for 1.0)
    * - 0x001
      - ``CTRL``
      - RW
@@ -309,10 +309,11 @@ Registers
      - [31:0] nominal sweep phase, step increment
    * - 0x010
      - ``STATUS``
-     - RO, bit 8 write one to clear
+     - RO, bits 8 and 9 write one to clear
      - 0
      - [0] trace window open, [1] reference window open, [2] estimator busy, [3] compression running,
-       [4] stream draining, [7:5] ``NOMINAL_ACTIVE``, [8] ``KERNEL_WRITE_DROPPED`` (sticky)
+       [4] stream draining, [7:5] ``NOMINAL_ACTIVE``, [8] ``KERNEL_WRITE_DROPPED`` (sticky), [9] ``TRIGGER_DROPPED``
+       (sticky, from release 1.2: set when ``TRIG_DROPPED`` counts, a drop at the clearing edge wins)
    * - 0x011
      - ``TRIG_ACCEPTED``
      - RO

@@ -160,6 +160,19 @@ cycle:
 Otherwise it is accepted and counted in ``TRIG_ACCEPTED``, and the sweep takes the next sweep number. Sweep numbers are 16 bits
 and start at 0 after a core reset. Sweep *m* uses trace bank *m* mod 2 and generated kernel slot 1 + (*m* mod 2).
 
+``TRIG_DROPPED`` is a 16-bit count that wraps, so a host that polls it sees a drop only by comparing two reads. The sticky
+flag ``STATUS.TRIGGER_DROPPED`` (bit 9, from release 1.2) tells it without a comparison:
+
+- It is set at the edge that ends a dropped trigger's trigger cycle, the edge at which ``TRIG_DROPPED`` counts the drop, so
+  a read of ``STATUS`` whose register cycle follows that edge shows it.
+- A register write to ``STATUS`` with bit 9 of the write data at 1 clears it, at the edge that ends the write's acknowledge
+  cycle, where every register write lands. If a drop is counted at that same edge, the flag stays set, so no drop is lost.
+  A write with bit 9 at 0 leaves it as it is. Bit 8 (``KERNEL_WRITE_DROPPED``) is cleared by bit 8 alone, as before, and
+  the other bits of ``STATUS`` ignore writes.
+- A core reset clears it, as it clears ``TRIG_DROPPED``. It is a core register like any other: reset through the core's
+  reset synchronizer, or straight from ``core_rst_n`` in test mode, and a scan flop of a core chain.
+- A read of ``STATUS`` returns the flag as it stands in the read's register cycle, and does not clear it.
+
 Windows
 ~~~~~~~
 
@@ -618,7 +631,8 @@ data-minus-clock arrival over a lane's 12 capture flops is held to 0.35 ns at ea
 Revision and later changes
 --------------------------
 
-``ID`` bits [31:8] read 0x504E43 and bits [7:0] give the revision: 0x01 for release 1.0 and 0x02 for release 1.1. Each
+``ID`` bits [31:8] read 0x504E43 and bits [7:0] give the revision: 0x01 for release 1.0, 0x02 for release 1.1 and 0x03 for
+release 1.2. Each
 revision bit is driven by a tie cell of its own (``u_reg_if.u_revision``), and the layout places a spare tie cell of the
 other polarity beside each one. A metal-only change steps the revision by moving the bit's read net from its tie cell to
 the spare beside it. The RTL then takes the new value, and equivalence proves the rewired layout against it.
