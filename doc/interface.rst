@@ -413,10 +413,16 @@ Where requests meet
      - a word is written only after the drain read it. The MAC array stalls while the drain is behind
    * - trace banks
      - a trigger while no bank is free
-     - dropped and counted
+     - dropped, counted and ``TRIGGER_DROPPED`` set
    * - sweep trigger
      - a trigger while a window is open or the estimator is busy
-     - dropped and counted
+     - dropped, counted and ``TRIGGER_DROPPED`` set
+   * - ``STATUS.TRIGGER_DROPPED``
+     - a drop counted at the edge at which a write of one to bit 9 lands
+     - the flag stays set, and ``TRIG_DROPPED`` counts the drop
+   * - ``STATUS.TRIGGER_DROPPED``
+     - a drop counted in the cycle in which ``STATUS`` is read
+     - the read returns the flag as it stands in its register cycle, and the flag stays set for the next read
    * - any register
      - a register read and a change of that register (a publication, a count, a write) meet
      - the read returns the register as it stands in the cycle before ``reg_ack``, wholly old or wholly new. Between
