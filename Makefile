@@ -7,7 +7,7 @@ FLOW_WORK ?= $(CURDIR)/build/flow
 FLOW_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/pnc
 BASE = $(FLOW_RESULTS)/base
 R11_RESULTS = $(FLOW_RESULTS)/r1_1
-RELEASE_VARIANT = r1_1
+RELEASE_VARIANT = r1_2
 RESULTS = $(FLOW_RESULTS)/$(RELEASE_VARIANT)
 STAMPS = $(FLOW_WORK)/stamps
 VIEWS = $(CURDIR)/build/views
@@ -51,7 +51,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
        SYNTH_NETLIST_FILES=$(abspath $(R10_SYNTH_NETLIST)) \
        SDC_FILE=$(FLOW_SDC)
 
-.PHONY: synth floorplan place cts grt route release-1.0 functional eco fill final gds views image signoff \
+.PHONY: synth floorplan place cts grt route release-1.0 functional eco fill final gds views image image-change signoff \
         check-floorplan check-floorplan-bad check-lane-spread check-lane-spread-bad \
         check-clock-tree check-clock-tree-bad checks closure-paths ci FORCE
 
@@ -73,10 +73,11 @@ release-1.0: $(BASE)/6_final.gds $(BASE)/release_1_0.ok
 # Release 1.1, the engineering change on the 1.0 layout
 functional: $(R11_RESULTS)/5_2_route.odb
 
-eco: $(RESULTS)/5_2_eco.odb
+eco: $(R11_RESULTS)/5_2_eco.odb
 
-fill: $(RESULTS)/5_route.odb
+fill: $(R11_RESULTS)/5_route.odb
 
+# Release 1.2, the metal-only change on the 1.1 layout
 final: $(RESULTS)/6_final.def
 
 gds: $(RESULTS)/6_final.gds
@@ -114,7 +115,7 @@ release-sources: $(R11_SRC)/applied $(R10_SRC)/applied
 # unpatch PATCHES: takes the patches off the sources in the target's folder, the last one first
 define unpatch
 	for patch in $(shell printf '%s\n' $(1) | sort -r); do \
-	  patch -R -d $(@D) -p1 --no-backup-if-mismatch -s < $$patch || { echo "$$patch does not come off"; exit 1; }; \
+	  patch -R -F0 -d $(@D) -p1 --no-backup-if-mismatch -s < $$patch || { echo "$$patch does not come off"; exit 1; }; \
 	done
 endef
 
@@ -261,6 +262,54 @@ $(R11_RESULTS)/5_2_route.odb: $(BASE)/5_2_eco.odb $(BASE)/5_2_eco.def $(BASE)/re
 	$(ORFS) FLOW_VARIANT=r1_1 run RUN_SCRIPT=$(CURDIR)/eco/r1_1/functional.tcl RUN_LOG_NAME_STEM=5_2_functional
 	test -s $@
 
+# METAL-ONLY CHANGE OF RELEASE 1.2
+# The change goes onto the 1.1 final layout, after fill, which the build first checks against the
+# 1.1 release checksum. The nets that it needs are found by function in the 1.1 netlist, and the
+# logic is wired from spare cells of the nearest clusters. The router routes the changed nets
+# alone, with every other wire held as it stands, and their wiring is spliced into the released
+# DEF. The final report, parasitics and GDS then run on it as on the earlier releases.
+R12 = build/r1_2
+R12_QUERY = $(R12)/eco/nets.tcl
+R12_ROUTED = $(R12)/eco/routed.def
+R12_CHANGED = $(R12)/eco/changed.txt
+STAGE_INPUTS_metal = eco/r1_2/metal.tcl eco/r1_2/splice_def.py flow/config.mk flow/fastroute.tcl
+
+$(R12_QUERY): $(R11_RESULTS)/6_final.v $(R11_RESULTS)/release_1_1.ok eco/r1_2/net_query.py
+	@mkdir -p $(@D)
+	python3 eco/r1_2/net_query.py $< $(firstword $(CHECK_LIBS_typ)) $@ > $(@D)/nets.log || { cat $(@D)/nets.log; exit 1; }
+	cat $(@D)/nets.log
+
+$(R12_ROUTED) $(R12_CHANGED): $(R11_RESULTS)/6_final.def $(R11_RESULTS)/release_1_1.ok $(R12_QUERY) $(STAMPS)/metal.sum
+	@mkdir -p $(@D)
+	rm -f $(R12_ROUTED) $(R12_CHANGED)
+	METAL_DEF_IN=$(R11_RESULTS)/6_final.def METAL_QUERY=$(abspath $(R12_QUERY)) METAL_ROUTED_DEF=$(abspath $(R12_ROUTED)) \
+	METAL_CHANGED=$(abspath $(R12_CHANGED)) METAL_DRC_REPORT=$(abspath $(R12)/eco/drc.rpt) \
+	$(ORFS) FLOW_VARIANT=$(RELEASE_VARIANT) run RUN_SCRIPT=$(CURDIR)/eco/r1_2/metal.tcl RUN_LOG_NAME_STEM=6_1_metal
+	test -s $(R12_ROUTED) && test -s $(R12_CHANGED)
+
+# The spliced DEF becomes the filled database of the release, which the final report takes.
+$(RESULTS)/6_1_fill.def: $(R11_RESULTS)/6_final.def $(R12_ROUTED) $(R12_CHANGED)
+	@mkdir -p $(@D)
+	python3 eco/r1_2/splice_def.py $(R11_RESULTS)/6_final.def $(R12_ROUTED) $(R12_CHANGED) $@
+
+$(RESULTS)/6_1_fill.odb: $(RESULTS)/6_1_fill.def
+	cp $(R11_RESULTS)/5_route.sdc $(R11_RESULTS)/6_1_fill.sdc $(@D)/
+	METAL_DEF_IN=$(abspath $<) METAL_DB_OUT=$@ \
+	$(ORFS) FLOW_VARIANT=$(RELEASE_VARIANT) run RUN_SCRIPT=$(CURDIR)/eco/r1_2/load_def.tcl RUN_LOG_NAME_STEM=6_1_load
+	test -s $@
+
+$(RESULTS)/6_final.odb: $(RESULTS)/6_1_fill.odb $(STAMPS)/final.sum
+	$(ORFS) FLOW_VARIANT=$(RELEASE_VARIANT) do-6_final.sdc do-6_report
+
+$(RESULTS)/6_final.def $(RESULTS)/6_final.v $(RESULTS)/6_final.sdc: $(RESULTS)/6_final.odb
+	@test -f $@
+
+$(RESULTS)/6_final.gds: $(RESULTS)/6_final.def
+	$(ORFS) FLOW_VARIANT=$(RELEASE_VARIANT) do-gds
+
+.PHONY: metal
+metal: $(RESULTS)/6_1_fill.odb
+
 # LAYOUT PICTURE
 image: $(FLOW_WORK)/final.png
 
@@ -268,6 +317,15 @@ $(FLOW_WORK)/final.png: $(RESULTS)/6_final.def flow/image.tcl
 	FLOW_HOME=$(FLOW_HOME) IMAGE_DEF=$< IMAGE_PNG=$@ QT_QPA_PLATFORM=offscreen \
 	$(OPENROAD_OPEN) -no_init -no_splash -exit flow/image.tcl > $(FLOW_WORK)/image.log 2>&1 \
 		|| { tail -20 $(FLOW_WORK)/image.log; exit 1; }
+	test -s $@
+
+# The nets of the metal-only change, highlighted over the cells around them
+image-change: $(FLOW_WORK)/change.png
+
+$(FLOW_WORK)/change.png: $(RESULTS)/6_final.def $(R12_CHANGED) flow/image_change.tcl
+	FLOW_HOME=$(FLOW_HOME) IMAGE_DEF=$< IMAGE_NETS=$(R12_CHANGED) IMAGE_PNG=$@ QT_QPA_PLATFORM=offscreen \
+	$(OPENROAD_OPEN) -no_init -no_splash -exit flow/image_change.tcl > $(FLOW_WORK)/image_change.log 2>&1 \
+		|| { tail -20 $(FLOW_WORK)/image_change.log; exit 1; }
 	test -s $@
 
 # HAND-OFF VIEWS
@@ -635,13 +693,13 @@ check-model-bad: $(MODEL_CHECKS)/bad/pnc_slow.lib $(MODEL_CHECKS)/bad/pnc_typ.li
 		|| { echo "check-model-bad: the dropped arc was not reported"; exit 1; }
 	@echo "check-model-bad: the fast model under the slow name failed on $$(grep -c '^FAIL' $(MODEL_CHECKS)/model_bad_slow.rpt) slacks, and the dropped arc was reported"
 
-# BOUNDARY AGAINST RELEASE 1.0
-# The chip integrated the boundary of release 1.0, and release 1.1 must keep it. At each corner the
+# BOUNDARY AGAINST THE RELEASED VIEWS
+# The chip holds the views of release 1.1, and release 1.2 must keep its boundary. At each corner the
 # released model is timed port by port, as the model check times a model, under the new hand-off
 # constraints with the new layout's reference arrivals, and the new model must give every port's
 # setup and hold slack within the model tolerance of it. The core clock insertion delay of the
 # clock-tree check must stay within 20 ps of the released figure.
-RELEASED_VIEWS = views/release-1.0
+RELEASED_VIEWS = views/release-1.1
 INSERTION_TOLERANCE_NS = 0.020
 BOUNDARY_CHECKS = $(CHECKS)/boundary
 BOUNDARY_BAD = $(BOUNDARY_CHECKS)/bad

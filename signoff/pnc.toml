@@ -8,20 +8,22 @@ design = "design.json"
 [vars]
 power_sources = "signoff/pnc.power.toml"
 decks = "signoff/pnc.decks.toml"
-layout = "build/flow/results/ihp-sg13g2/pnc/r1_1"
+layout = "build/flow/results/ihp-sg13g2/pnc/r1_2"
 
 [files]
 synth = "build/synth/pnc.v"
 def = "$layout/6_final.def"
 gds = "$layout/6_final.gds"
 
-# ENGINEERING CHANGE
-# Release 1.1 is made on the routed 1.0 database before fill, which the build rebuilds from rtl/ and
-# checks against the 1.0 release checksum. The boundary that the chip has integrated stays.
+# METAL-ONLY CHANGE
+# Release 1.2 is made on the final 1.1 layout, after fill, which the build rebuilds from the
+# derived 1.1 sources and checks against the 1.1 release checksum. Only metal and vias change, so
+# every cell, fill included, stays where 1.1 placed it, and the boundary that the chip integrated
+# stays.
 [frozen]
-start = "build/flow/results/ihp-sg13g2/pnc/base/5_2_eco.def"
-keep = ["ports", "pins", "pin_order", "outline", "placement"]
-reason = "release 1.1 is an engineering change on the released 1.0 layout, whose outline, pins and cell places the chip has integrated"
+start = "build/flow/results/ihp-sg13g2/pnc/r1_1/6_final.def"
+keep = ["ports", "pins", "pin_order", "outline", "base_layers"]
+reason = "release 1.2 is a metal-only change of the released 1.1 layout, whose base layers are in the fab and whose outline, pins and port timing the chip has integrated"
 
 # MODES
 [[mode]]
