@@ -492,7 +492,7 @@ check-spares: check-spares-bad $(SPARES_DEF)
 SPARES_BAD_FAULTS = '^FAIL cluster x[0-9]{2}_y[0-9]{2}: no mux2$$' \
                     '^FAIL master spare_x[0-9]{2}_y[0-9]{2}_nand2: sg13g2_nand2_2, not sg13g2_nand2_1$$' \
                     '^FAIL input spare_x[0-9]{2}_y[0-9]{2}_a21o/B1: open$$' \
-                    '^FAIL output spare_x[0-9]{2}_y[0-9]{2}_buf/X: drives lane_a_data\[0\]$$' \
+                    '^FAIL output spare_x[0-9]{2}_y[0-9]{2}_buf/X: short on lane_a_data\[0\] with port lane_a_data\[0\]$$' \
                     '^FAIL revision bit 3: the spare stands 30\.0 um from the tie cell, over 10 um$$'
 
 $(CHECKS)/bad/spares.def: $(SPARES_DEF) scripts/spare_faults.tcl

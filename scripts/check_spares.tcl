@@ -169,38 +169,99 @@ foreach cluster [lsort [dict keys $clusters]] {
   }
 }
 
-# TIES AND OPEN OUTPUTS
-# Every spare input is held by a tie cell of its own cluster, and no spare output drives anything.
+# SPARE USE
+# A spare is free while its inputs sit on the ties of its own cluster and its output is open. Once
+# its output drives a net it is used, and it may keep some inputs on that tie, as a MUX2 serving as
+# an AND keeps A0 low.
+proc drivers {net} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getIoType] in {OUTPUT INOUT}} {
+      lappend found [plain [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] in {INPUT INOUT}} {
+      lappend found "port [plain [$bterm getName]]"
+    }
+  }
+  return $found
+}
+
+set groups {inv nand2 nor2 mux2 a21o buf sdff}
+set free [dict create]
+set used [dict create]
+foreach group $groups {
+  dict set free $group {}
+  dict set used $group 0
+}
+set used_lines {}
 foreach cluster [lsort [dict keys $clusters]] {
   foreach member [dict get $clusters $cluster] {
     lassign $member inst kind
     if {$kind eq "tie"} {
       continue
     }
+    regsub {^inv[01]$} $kind inv group
     set name [$inst getName]
-    foreach iterm [signal_pins $inst INPUT] {
-      set pin $name/[[$iterm getMTerm] getName]
+    set inputs {}
+    set loose {}
+    set pins [lmap iterm [signal_pins $inst INPUT] {list [[$iterm getMTerm] getName] $iterm}]
+    foreach pair [lsort -index 0 -dictionary $pins] {
+      lassign $pair pin iterm
       set net [$iterm getNet]
       if {$net eq "NULL"} {
-        fail "input $pin: open"
+        fail "input $name/$pin: open"
+        lappend inputs "$pin open"
+        lappend loose "$pin open"
         continue
       }
-      set drivers [lmap other [$net getITerms] {
-        if {[[$other getMTerm] getIoType] ne "OUTPUT"} {
+      set net_name [plain [$net getName]]
+      set sources [drivers $net]
+      if {[llength $sources] == 1 && [regexp {^spare_(x[0-9]{2}_y[0-9]{2})_tie[0-9]+/} [lindex $sources 0] -> owner]} {
+        if {$owner eq $cluster} {
+          lappend inputs "$pin <- $net_name (tie)"
           continue
         }
-        [$other getInst] getName
-      }]
-      if {[llength $drivers] != 1 || [llength [$net getBTerms]] > 0 || ![string match spare_${cluster}_tie* [lindex $drivers 0]]} {
-        fail "input $pin: on net [plain [$net getName]], not tied to a tie cell of $cluster"
+        fail "input $name/$pin: on $net_name, a tie of cluster $owner"
+      } elseif {[llength $sources] == 0} {
+        fail "input $name/$pin: on $net_name, which nothing drives"
+      } elseif {[llength $sources] > 1} {
+        fail "input $name/$pin: on $net_name, which [join $sources { and }] drive"
       }
+      lappend inputs "$pin <- $net_name"
+      lappend loose "$pin <- $net_name"
     }
-    foreach iterm [signal_pins $inst OUTPUT] {
-      if {[loads $iterm] > 0} {
-        fail "output $name/[[$iterm getMTerm] getName]: drives [plain [[$iterm getNet] getName]]"
+
+    set output [lindex [signal_pins $inst OUTPUT] 0]
+    set pin [[$output getMTerm] getName]
+    if {[loads $output] == 0} {
+      if {[llength $loose] > 0} {
+        fail "half-wired $name: $pin open, [join $loose {, }]"
+      } else {
+        dict lappend free $group $cluster
       }
+      continue
     }
+    dict incr used $group
+    set net_name [plain [[$output getNet] getName]]
+    set others [lsearch -all -inline -not -exact [drivers [$output getNet]] $name/$pin]
+    if {[llength $others] > 0} {
+      fail "output $name/$pin: short on $net_name with [join $others {, }]"
+    }
+    lappend used_lines "used $name [[$inst getMaster] getName]: $pin -> $net_name, [join $inputs {, }]"
   }
+}
+
+if {[llength $used_lines] == 0} {
+  puts $out "used spares: none"
+}
+foreach line $used_lines {
+  puts $out $line
+}
+puts $out [format "%-6s %5s %5s" kind free used]
+foreach group $groups {
+  puts $out [format "%-6s %5d %5d" $group [llength [dict get $free $group]] [dict get $used $group]]
 }
 
 # DISTANCES
