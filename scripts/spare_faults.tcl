@@ -81,8 +81,37 @@ foreach inst [dict get $clusters $hole] {
 puts [format "planted: cluster %s deleted, %.1f um from its nearest neighbour" $hole $hole_distance]
 
 # CLUSTER FAULTS
-# One fault a cluster, in clusters other than the deleted one
-set others [lsearch -all -inline -not [lsort [dict keys $clusters]] $hole]
+# One fault a cluster, in clusters other than the deleted one. Clusters that a metal-only change has
+# used are passed over, so that each fault stands alone.
+proc untouched {cells cluster} {
+  foreach inst $cells {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {[$iterm isOutputSignal]} {
+        if {$net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1
+            && ![string match spare_${cluster}_tie* [$inst getName]]} {
+          return 0
+        }
+      } elseif {[$iterm isInputSignal]} {
+        if {$net eq "NULL" || [$net getFirstOutput] eq "NULL"
+            || ![string match spare_${cluster}_tie* [[[$net getFirstOutput] getInst] getName]]} {
+          return 0
+        }
+      }
+    }
+  }
+  return 1
+}
+
+set others {}
+foreach cluster [lsort [dict keys $clusters]] {
+  if {$cluster ne $hole && [untouched [dict get $clusters $cluster] $cluster]} {
+    lappend others $cluster
+  }
+}
+if {[llength $others] < 5} {
+  error "spare faults: [llength $others] untouched spare clusters, too few to plant the faults"
+}
 
 set cluster [lindex $others 0]
 odb::dbInst_destroy [find_spare $cluster mux2]
@@ -104,6 +133,16 @@ if {$net eq "NULL"} {
 }
 [[find_spare $cluster buf] findITerm X] connect $net
 puts "planted: spare_${cluster}_buf/X wired to lane_a_data\[0\]"
+
+set cluster [lindex $others 4]
+set net [$block findNet {lane_b_data[0]}]
+if {$net eq "NULL"} {
+  error "spare faults: no net lane_b_data\[0\]"
+}
+set iterm [[find_spare $cluster nor2] findITerm B]
+$iterm disconnect
+$iterm connect $net
+puts "planted: spare_${cluster}_nor2/B moved from its tie cell to lane_b_data\[0\], its output left open"
 
 # REVISION SPARE
 # The spare of bit 3 is set 30 um beside its tie cell, whatever its place was.
