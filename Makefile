@@ -497,7 +497,13 @@ SPARES_BAD_FAULTS = '^FAIL cluster x[0-9]{2}_y[0-9]{2}: no mux2$$' \
                     '^FAIL half-wired spare_x[0-9]{2}_y[0-9]{2}_nor2: Y open, B <- lane_b_data\[0\]$$' \
                     '^FAIL revision bit 3: the spare stands 30\.0 um from the tie cell, over 10 um$$'
 
-$(CHECKS)/bad/spares.def: $(SPARES_DEF) scripts/spare_faults.tcl
+# The bad copy is made again whenever SPARES_DEF names another layout, which may be older.
+$(CHECKS)/bad/spares.source: FORCE
+	@mkdir -p $(@D)
+	@echo $(abspath $(SPARES_DEF)) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(CHECKS)/bad/spares.def: $(SPARES_DEF) scripts/spare_faults.tcl $(CHECKS)/bad/spares.source
 	@mkdir -p $(@D)
 	@DEF=$< BAD_DEF=$@.new $(SPARES_TOOL) scripts/spare_faults.tcl > $(CHECKS)/bad/spares.log 2>&1 \
 		|| { tail -5 $(CHECKS)/bad/spares.log; rm -f $@.new; exit 1; }
