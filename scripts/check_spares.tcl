@@ -259,17 +259,13 @@ if {[llength $used_lines] == 0} {
 foreach line $used_lines {
   puts $out $line
 }
-puts $out [format "%-6s %5s %5s" kind free used]
-foreach group $groups {
-  puts $out [format "%-6s %5d %5d" $group [llength [dict get $free $group]] [dict get $used $group]]
-}
 
 # DISTANCES
-# Straight-line distance to the middle of the nearest cluster
-proc nearest {x y} {
+# Straight-line distance to the middle of the nearest of the clusters given with their places
+proc nearest {places x y} {
   set best 1e18
   set best_cluster none
-  foreach {cluster cx cy} $::places {
+  foreach {cluster cx cy} $places {
     set squared [expr {($x - $cx) * ($x - $cx) + ($y - $cy) * ($y - $cy)}]
     if {$squared < $best} {
       set best $squared
@@ -289,9 +285,26 @@ proc under_sram {x y} {
   return 0
 }
 
+# Kinds whose free cells stand in the same clusters share one search.
+set place_of [dict create]
+foreach {cluster x y} $places {
+  dict set place_of $cluster [list $cluster $x $y]
+}
+set all_clusters [lsort [dict keys $place_of]]
+set searches [dict create]
+foreach group $groups {
+  dict lappend searches [lsort -unique [dict get $free $group]] $group
+}
+foreach key [dict keys $searches] {
+  set search_places($key) [concat {*}[lmap cluster $key {dict get $place_of $cluster}]]
+  set search_worst($key) -1.0
+  set search_uncovered($key) 0
+}
+
 # ROW COVER
-# Each row is sampled along its middle line, every step and at its end. Without a cluster there is
-# nothing to measure, and the cluster count has failed already.
+# Each row is sampled along its middle line, every step and at its end, and measured to the nearest
+# cluster and to the nearest free cell of each kind. Without a cluster there is nothing to measure,
+# and the cluster count has failed already.
 set worst -1.0
 set samples 0
 set rows 0
@@ -309,7 +322,7 @@ foreach row [expr {[llength $places] ? [$block getRows] : {}}] {
       continue
     }
     incr samples
-    lassign [nearest $x $y] distance cluster
+    lassign [nearest $places $x $y] distance cluster
     if {$distance > $reach} {
       incr uncovered
     }
@@ -317,6 +330,24 @@ foreach row [expr {[llength $places] ? [$block getRows] : {}}] {
       set worst $distance
       set worst_place [format "(%.1f, %.1f)" $x $y]
       set worst_cluster $cluster
+    }
+    foreach key [dict keys $searches] {
+      if {$key eq $all_clusters} {
+        set search_distance $distance
+        set search_cluster $cluster
+      } elseif {[llength $key] > 0} {
+        lassign [nearest $search_places($key) $x $y] search_distance search_cluster
+      } else {
+        continue
+      }
+      if {$search_distance > $reach} {
+        incr search_uncovered($key)
+      }
+      if {$search_distance > $search_worst($key)} {
+        set search_worst($key) $search_distance
+        set search_place($key) [format "(%.1f, %.1f)" $x $y]
+        set search_cluster_of($key) $search_cluster
+      }
     }
   }
 }
@@ -331,6 +362,32 @@ if {$samples > 0} {
   fail "rows: no row position sampled"
 }
 
+# FREE SPARES
+# Each kind is judged against the cluster reach, but only as a warning. The reach is a rule on the
+# clusters, which a metal-only change is meant to draw on.
+puts $out [format "%-6s %5s %5s %10s %-18s %s" kind free used largest_um position cluster]
+set warnings {}
+foreach group $groups {
+  set key [lsort -unique [dict get $free $group]]
+  if {$samples == 0 || [llength $key] == 0} {
+    puts $out [format "%-6s %5d %5d %10s %-18s %s" $group [llength [dict get $free $group]] [dict get $used $group] - - -]
+    if {[llength $key] == 0} {
+      lappend warnings "WARN free $group: none left in any cluster"
+    }
+    continue
+  }
+  puts $out [format "%-6s %5d %5d %10.1f %-18s %s" $group [llength [dict get $free $group]] [dict get $used $group] \
+             $search_worst($key) $search_place($key) $search_cluster_of($key)]
+  if {$search_worst($key) > $reach} {
+    lappend warnings [format "WARN free %s: %s is %.1f um from the nearest free %s in %s, over %.0f um (%d of the positions)" \
+                      $group $search_place($key) $search_worst($key) $group $search_cluster_of($key) $reach \
+                      $search_uncovered($key)]
+  }
+}
+foreach line $warnings {
+  puts $out $line
+}
+
 # REGISTERS
 set register_worst {}
 foreach group [expr {[llength $places] ? [dict keys $register_groups] : {}}] {
@@ -341,7 +398,7 @@ foreach group [expr {[llength $places] ? [dict keys $register_groups] : {}}] {
   set group_worst -1.0
   foreach inst [dict get $registers $group] {
     lassign [center $inst] x y
-    lassign [nearest $x $y] distance cluster
+    lassign [nearest $places $x $y] distance cluster
     set name [plain [$inst getName]]
     if {$distance > $reach} {
       fail [format "register %s: %.1f um from the nearest cluster %s, over %.0f um" $name $distance $cluster $reach]
