@@ -414,8 +414,9 @@ foreach group [expr {[llength $places] ? [dict keys $register_groups] : {}}] {
 }
 
 # REVISION BITS
-# Each bit's tie cell must reach the bit's read data register through logic alone, and its spare of
-# the other polarity must stand beside it with its output open.
+# Each bit has a tie cell and, beside it, a spare tie cell of the other polarity. A metal-only change
+# steps the bit by moving its net from one to the other, so exactly one of the two drives the bit's
+# read data register through logic, and the other stays open.
 proc reached_registers {net} {
   set found {}
   set seen [dict create]
@@ -449,27 +450,85 @@ proc reached_registers {net} {
 }
 
 set revision 0
+set unread {}
 for {set bit 0} {$bit < 8} {incr bit} {
-  set tie [find_cell u_reg_if.u_revision.g_bit\[$bit\].g_tie.u_cell]
-  set spare [find_cell u_reg_if.u_revision.g_bit\[$bit\].u_spare]
+  set prefix u_reg_if.u_revision.g_bit\[$bit\]
+  set tie [find_cell $prefix.g_tie.u_cell]
+  set spare [find_cell $prefix.u_spare]
+  set cells {}
+  foreach {role inst name} [list "tie cell" $tie $prefix.g_tie.u_cell spare $spare $prefix.u_spare] {
+    if {$inst eq "NULL"} {
+      fail "revision bit $bit: no $role $name"
+    } else {
+      lappend cells $role $inst
+    }
+  }
   if {$tie eq "NULL"} {
-    fail "revision bit $bit: no tie cell u_reg_if.u_revision.g_bit\[$bit\].g_tie.u_cell"
+    lappend unread $bit
     continue
   }
   set master [[$tie getMaster] getName]
   switch $master {
-    sg13g2_tiehi { set other sg13g2_tielo; set revision [expr {$revision | (1 << $bit)}] }
+    sg13g2_tiehi { set other sg13g2_tielo }
     sg13g2_tielo { set other sg13g2_tiehi }
     default {
       fail "revision bit $bit: the tie cell is a $master"
+      lappend unread $bit
       continue
     }
   }
-  set output [lindex [signal_pins $tie OUTPUT] 0]
-  set reached {}
-  if {$output ne "" && [$output getNet] ne "NULL"} {
-    set reached [reached_registers [$output getNet]]
+  lassign [center $tie] x y
+  set place [format "tie cell %s at (%.1f, %.1f)" $master $x $y]
+  if {$spare ne "NULL"} {
+    set spare_master [[$spare getMaster] getName]
+    if {$spare_master ne $other} {
+      fail "revision bit $bit: the spare is a $spare_master, not a $other"
+    }
+    lassign [center $spare] spare_x spare_y
+    set distance [expr {hypot($spare_x - $x, $spare_y - $y)}]
+    if {$distance > $revision_reach} {
+      fail [format "revision bit %d: the spare stands %.1f um from the tie cell, over %.0f um" $bit $distance $revision_reach]
+    }
+    append place [format ", spare %s %.1f um from it" $spare_master $distance]
   }
+
+  # Driving cell
+  set driving {}
+  foreach {role inst} $cells {
+    set output [lindex [signal_pins $inst OUTPUT] 0]
+    if {$output ne "" && [loads $output] > 0} {
+      lappend driving $role $inst [$output getNet]
+    }
+  }
+  if {[llength $driving] == 0} {
+    fail "revision bit $bit: neither the tie cell nor its spare drives the bit"
+    lappend unread $bit
+    puts $out "revision bit $bit: no driver, $place"
+    continue
+  }
+  if {[llength $driving] > 3} {
+    set nets [lsort -unique [lmap {role inst net} $driving {plain [$net getName]}]]
+    fail "revision bit $bit: both the tie cell and its spare drive, on [join $nets { and }]"
+    lappend unread $bit
+    puts $out "revision bit $bit: two drivers, $place"
+    continue
+  }
+  lassign $driving role inst net
+  set driver_master [[$inst getMaster] getName]
+  switch $driver_master {
+    sg13g2_tiehi {
+      set value 1
+      set revision [expr {$revision | (1 << $bit)}]
+    }
+    sg13g2_tielo {
+      set value 0
+    }
+    default {
+      set value ?
+      lappend unread $bit
+    }
+  }
+  set reached [reached_registers $net]
   set target ""
   foreach pin $reached {
     set pin [plain $pin]
@@ -478,37 +537,24 @@ for {set bit 0} {$bit < 8} {incr bit} {
     }
   }
   if {$target eq ""} {
-    fail "revision bit $bit: the tie cell does not reach u_reg_if.reg_rdata\[$bit\] (reaches [llength $reached] register pins)"
+    fail "revision bit $bit: the $role does not reach u_reg_if.reg_rdata\[$bit\] (reaches [llength $reached] register pins)"
+    lappend unread $bit
   }
-  if {$spare eq "NULL"} {
-    fail "revision bit $bit: no spare u_reg_if.u_revision.g_bit\[$bit\].u_spare"
-    continue
-  }
-  set spare_master [[$spare getMaster] getName]
-  if {$spare_master ne $other} {
-    fail "revision bit $bit: the spare is a $spare_master, not a $other"
-  }
-  lassign [center $tie] x y
-  lassign [center $spare] spare_x spare_y
-  set distance [expr {hypot($spare_x - $x, $spare_y - $y)}]
-  if {$distance > $revision_reach} {
-    fail [format "revision bit %d: the spare stands %.1f um from the tie cell, over %.0f um" $bit $distance $revision_reach]
-  }
-  set spare_output [lindex [signal_pins $spare OUTPUT] 0]
-  set spare_loads [expr {$spare_output eq "" ? 0 : [loads $spare_output]}]
-  if {$spare_loads > 0} {
-    fail "revision bit $bit: the spare drives [plain [[$spare_output getNet] getName]]"
-  }
-  puts $out [format "revision bit %d: %s at (%.1f, %.1f) reaches %s, spare %s %.1f um away, %s" $bit $master $x $y \
-             [expr {$target eq "" ? "nothing" : [plain [lindex [split $target /] 0]]}] $spare_master $distance \
-             [expr {$spare_loads ? "connected" : "open"}]]
+  puts $out "revision bit $bit: $value from the $role, [plain [$net getName]] to\
+             [expr {$target eq "" ? "nothing" : [plain [lindex [split $target /] 0]]}], $place"
 }
-puts $out [format "revision byte 0x%02X from the tie cells" $revision]
+if {[llength $unread] == 0} {
+  puts $out [format "revision byte 0x%02X from the cells that drive the bits" $revision]
+} else {
+  puts $out "revision byte not read, no single driver that reaches the register for bits [join [lsort -unique $unread] {, }]"
+}
 
 # SUMMARY
-puts $out [format "spare cells: %d clusters, %d spares and %d tie cells, %.2f%% of %d logic cells (%.2f%% with the ties)" \
-           [dict size $clusters] $spare_cells $tie_cells [expr {100.0 * $spare_cells / max($logic_cells, 1)}] $logic_cells \
-           [expr {100.0 * ($spare_cells + $tie_cells) / max($logic_cells, 1)}]]
+set used_cells [tcl::mathop::+ {*}[dict values $used]]
+set free_cells [tcl::mathop::+ {*}[lmap group $groups {llength [dict get $free $group]}]]
+puts $out [format "spare cells: %d clusters, %d spares (%d used, %d free) and %d tie cells, %.2f%% of %d logic cells (%.2f%% with the ties)" \
+           [dict size $clusters] $spare_cells $used_cells $free_cells $tie_cells [expr {100.0 * $spare_cells / max($logic_cells, 1)}] \
+           $logic_cells [expr {100.0 * ($spare_cells + $tie_cells) / max($logic_cells, 1)}]]
 puts $out "logic cells: standard cells other than buffers, delay cells, tie cells, fill, decap, antenna diodes and spares"
 close $out
 
@@ -516,5 +562,5 @@ if {$failures > 0} {
   puts "check spares: $failures failures, see $::env(REPORT)"
   exit 1
 }
-puts [format "check spares: %d clusters, row positions within %.1f um and registers within %.1f um of a cluster, revision 0x%02X" \
-      [dict size $clusters] $worst [tcl::mathfunc::max {*}$register_worst] $revision]
+puts [format "check spares: %d clusters, %d spares used and %d free, row positions within %.1f um and registers within %.1f um of a cluster, revision 0x%02X" \
+      [dict size $clusters] $used_cells $free_cells $worst [tcl::mathfunc::max {*}$register_worst] $revision]
