@@ -486,16 +486,18 @@ check-spares: check-spares-bad $(SPARES_DEF)
 # Bad case: a copy of the layout with the cluster that leaves the largest hole deleted, a cluster
 # without its mux2, a spare NAND2 of the wrong size, a spare input cut from its tie cell, a spare
 # buffer driving lane_a_data[0] against its port, a spare NOR2 with one input moved to a signal net
-# and its output left open, and the spare of revision bit 3 set 30 um from its tie cell. Each must
-# be reported. The layout may have a smaller hole of its own, so the row distance reported must
-# reach the deleted cluster's distance to its neighbours, less the 10 um that the row samples can
-# miss.
+# and its output left open, the spare of revision bit 3 set 30 um from its tie cell, both cells of
+# revision bit 5 driving the bit and neither cell of bit 6. Each must be reported. The layout may
+# have a smaller hole of its own, so the row distance reported must reach the deleted cluster's
+# distance to its neighbours, less the 10 um that the row samples can miss.
 SPARES_BAD_FAULTS = '^FAIL cluster x[0-9]{2}_y[0-9]{2}: no mux2$$' \
                     '^FAIL master spare_x[0-9]{2}_y[0-9]{2}_nand2: sg13g2_nand2_2, not sg13g2_nand2_1$$' \
                     '^FAIL input spare_x[0-9]{2}_y[0-9]{2}_a21o/B1: open$$' \
                     '^FAIL output spare_x[0-9]{2}_y[0-9]{2}_buf/X: short on lane_a_data\[0\] with port lane_a_data\[0\]$$' \
                     '^FAIL half-wired spare_x[0-9]{2}_y[0-9]{2}_nor2: Y open, B <- lane_b_data\[0\]$$' \
-                    '^FAIL revision bit 3: the spare stands 30\.0 um from the tie cell, over 10 um$$'
+                    '^FAIL revision bit 3: the spare stands 30\.0 um from the tie cell, over 10 um$$' \
+                    '^FAIL revision bit 5: both the tie cell and its spare drive, on u_reg_if\.u_revision\.g_bit\[5\]\.value$$' \
+                    '^FAIL revision bit 6: neither the tie cell nor its spare drives the bit$$'
 
 # The bad copy is made again whenever SPARES_DEF names another layout, which may be older.
 $(CHECKS)/bad/spares.source: FORCE

@@ -154,4 +154,37 @@ $spare setOrient [$tie getOrient]
 $spare setLocation [expr {$x + int(30 * $dbu)}] $y
 puts "planted: the spare of revision bit 3 set 30 um from its tie cell"
 
+# REVISION DRIVERS
+# Bit 5 gets its open cell wired onto the bit's net beside the driving one, and bit 6 loses its
+# driver.
+proc revision_outputs {bit} {
+  set outputs {}
+  foreach name [list "u_reg_if.u_revision.g_bit\[$bit\].g_tie.u_cell" "u_reg_if.u_revision.g_bit\[$bit\].u_spare"] {
+    foreach iterm [[find_revision_cell $name] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        lappend outputs $iterm
+      }
+    }
+  }
+  set driving [lmap iterm $outputs {
+    if {[$iterm getNet] eq "NULL" || [llength [[$iterm getNet] getITerms]] < 2} {
+      continue
+    }
+    set iterm
+  }]
+  if {[llength $outputs] != 2 || [llength $driving] != 1} {
+    error "spare faults: revision bit $bit has no single driver to start from"
+  }
+  set open [lsearch -inline -not -exact $outputs [lindex $driving 0]]
+  return [list [lindex $driving 0] $open]
+}
+
+lassign [revision_outputs 5] driving open
+$open connect [$driving getNet]
+puts "planted: both cells of revision bit 5 drive its net"
+
+lassign [revision_outputs 6] driving open
+$driving disconnect
+puts "planted: the driver of revision bit 6 cut from its net"
+
 write_def $::env(BAD_DEF)
