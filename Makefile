@@ -471,7 +471,8 @@ check-clock-tree-bad: $(CHECKS)/bad/clock_tree.def
 
 # SPARE CELLS
 # The spare clusters and the revision tie cells of release 1.1, read from its routed DEF with the
-# kit's LEFs alone. Another layout can be checked with SPARES_DEF.
+# kit's LEFs alone. Another layout can be checked with SPARES_DEF, such as that of a metal-only
+# change, whose used spares are listed with their nets.
 SPARES_DEF ?= $(RESULTS)/6_final.def
 SPARES_TOOL = LEFS="$(CHECK_LEFS)" $(CHECK_TOOL)
 
@@ -481,7 +482,7 @@ check-spares: check-spares-bad $(SPARES_DEF)
 	@mkdir -p $(CHECKS)
 	@DEF=$(SPARES_DEF) REPORT=$(CHECKS)/spares.rpt $(SPARES_TOOL) scripts/check_spares.tcl > $(CHECKS)/spares.log 2>&1 \
 		|| { grep '^FAIL' $(CHECKS)/spares.rpt | head; tail -1 $(CHECKS)/spares.log; exit 1; }
-	@tail -1 $(CHECKS)/spares.log
+	@grep -E '^(used |WARN |revision byte)' $(CHECKS)/spares.rpt; tail -1 $(CHECKS)/spares.log
 
 # Bad case: a copy of the layout with the cluster that leaves the largest hole deleted, a cluster
 # without its mux2, a spare NAND2 of the wrong size, a spare input cut from its tie cell, a spare
