@@ -363,8 +363,8 @@ if {$samples > 0} {
 }
 
 # FREE SPARES
-# Each kind is judged against the cluster reach, but only as a warning. The reach is a rule on the
-# clusters, which a metal-only change is meant to draw on.
+# A kind whose free cells stand past the reach only warns, since the reach binds the clusters and not
+# what a change has left in them.
 puts $out [format "%-6s %5s %5s %10s %-18s %s" kind free used largest_um position cluster]
 set warnings {}
 foreach group $groups {
