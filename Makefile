@@ -529,7 +529,8 @@ check-clock-tree-bad: $(CHECKS)/bad/clock_tree.def
 
 # SPARE CELLS
 # The spare clusters and the revision tie cells of release 1.1, read from its routed DEF with the
-# kit's LEFs alone. Another layout can be checked with SPARES_DEF.
+# kit's LEFs alone. Another layout can be checked with SPARES_DEF, such as that of a metal-only
+# change, whose used spares are listed with their nets.
 SPARES_DEF ?= $(RESULTS)/6_final.def
 SPARES_TOOL = LEFS="$(CHECK_LEFS)" $(CHECK_TOOL)
 
@@ -539,21 +540,31 @@ check-spares: check-spares-bad $(SPARES_DEF)
 	@mkdir -p $(CHECKS)
 	@DEF=$(SPARES_DEF) REPORT=$(CHECKS)/spares.rpt $(SPARES_TOOL) scripts/check_spares.tcl > $(CHECKS)/spares.log 2>&1 \
 		|| { grep '^FAIL' $(CHECKS)/spares.rpt | head; tail -1 $(CHECKS)/spares.log; exit 1; }
-	@tail -1 $(CHECKS)/spares.log
+	@grep -E '^(used |WARN |revision byte)' $(CHECKS)/spares.rpt; tail -1 $(CHECKS)/spares.log
 
 # Bad case: a copy of the layout with the cluster that leaves the largest hole deleted, a cluster
 # without its mux2, a spare NAND2 of the wrong size, a spare input cut from its tie cell, a spare
-# output wired to lane_a_data[0] and the spare of revision bit 3 set 30 um from its tie cell. Each
-# must be reported. The layout may have a smaller hole of its own, so the row distance reported
-# must reach the deleted cluster's distance to its neighbours, less the 10 um that the row samples
-# can miss.
+# buffer driving lane_a_data[0] against its port, a spare NOR2 with one input moved to a signal net
+# and its output left open, the spare of revision bit 3 set 30 um from its tie cell, both cells of
+# revision bit 5 driving the bit and neither cell of bit 6. Each must be reported. The layout may
+# have a smaller hole of its own, so the row distance reported must reach the deleted cluster's
+# distance to its neighbours, less the 10 um that the row samples can miss.
 SPARES_BAD_FAULTS = '^FAIL cluster x[0-9]{2}_y[0-9]{2}: no mux2$$' \
                     '^FAIL master spare_x[0-9]{2}_y[0-9]{2}_nand2: sg13g2_nand2_2, not sg13g2_nand2_1$$' \
                     '^FAIL input spare_x[0-9]{2}_y[0-9]{2}_a21o/B1: open$$' \
-                    '^FAIL output spare_x[0-9]{2}_y[0-9]{2}_buf/X: drives lane_a_data\[0\]$$' \
-                    '^FAIL revision bit 3: the spare stands 30\.0 um from the tie cell, over 10 um$$'
+                    '^FAIL output spare_x[0-9]{2}_y[0-9]{2}_buf/X: short on lane_a_data\[0\] with port lane_a_data\[0\]$$' \
+                    '^FAIL half-wired spare_x[0-9]{2}_y[0-9]{2}_nor2: Y open, B <- lane_b_data\[0\]$$' \
+                    '^FAIL revision bit 3: the spare stands 30\.0 um from the tie cell, over 10 um$$' \
+                    '^FAIL revision bit 5: both the tie cell and its spare drive, on u_reg_if\.u_revision\.g_bit\[5\]\.value$$' \
+                    '^FAIL revision bit 6: neither the tie cell nor its spare drives the bit$$'
 
-$(CHECKS)/bad/spares.def: $(SPARES_DEF) scripts/spare_faults.tcl
+# The bad copy is made again whenever SPARES_DEF names another layout, which may be older.
+$(CHECKS)/bad/spares.source: FORCE
+	@mkdir -p $(@D)
+	@echo $(abspath $(SPARES_DEF)) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(CHECKS)/bad/spares.def: $(SPARES_DEF) scripts/spare_faults.tcl $(CHECKS)/bad/spares.source
 	@mkdir -p $(@D)
 	@DEF=$< BAD_DEF=$@.new $(SPARES_TOOL) scripts/spare_faults.tcl > $(CHECKS)/bad/spares.log 2>&1 \
 		|| { tail -5 $(CHECKS)/bad/spares.log; rm -f $@.new; exit 1; }

@@ -169,46 +169,103 @@ foreach cluster [lsort [dict keys $clusters]] {
   }
 }
 
-# TIES AND OPEN OUTPUTS
-# Every spare input is held by a tie cell of its own cluster, and no spare output drives anything.
+# SPARE USE
+# A spare is free while its inputs sit on the ties of its own cluster and its output is open. Once
+# its output drives a net it is used, and it may keep some inputs on that tie, as a MUX2 serving as
+# an AND keeps A0 low.
+proc drivers {net} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getIoType] in {OUTPUT INOUT}} {
+      lappend found [plain [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] in {INPUT INOUT}} {
+      lappend found "port [plain [$bterm getName]]"
+    }
+  }
+  return $found
+}
+
+set groups {inv nand2 nor2 mux2 a21o buf sdff}
+set free [dict create]
+set used [dict create]
+foreach group $groups {
+  dict set free $group {}
+  dict set used $group 0
+}
+set used_lines {}
 foreach cluster [lsort [dict keys $clusters]] {
   foreach member [dict get $clusters $cluster] {
     lassign $member inst kind
     if {$kind eq "tie"} {
       continue
     }
+    regsub {^inv[01]$} $kind inv group
     set name [$inst getName]
-    foreach iterm [signal_pins $inst INPUT] {
-      set pin $name/[[$iterm getMTerm] getName]
+    set inputs {}
+    set loose {}
+    set pins [lmap iterm [signal_pins $inst INPUT] {list [[$iterm getMTerm] getName] $iterm}]
+    foreach pair [lsort -index 0 -dictionary $pins] {
+      lassign $pair pin iterm
       set net [$iterm getNet]
       if {$net eq "NULL"} {
-        fail "input $pin: open"
+        fail "input $name/$pin: open"
+        lappend inputs "$pin open"
+        lappend loose "$pin open"
         continue
       }
-      set drivers [lmap other [$net getITerms] {
-        if {[[$other getMTerm] getIoType] ne "OUTPUT"} {
+      set net_name [plain [$net getName]]
+      set sources [drivers $net]
+      if {[llength $sources] == 1 && [regexp {^spare_(x[0-9]{2}_y[0-9]{2})_tie[0-9]+/} [lindex $sources 0] -> owner]} {
+        if {$owner eq $cluster} {
+          lappend inputs "$pin <- $net_name (tie)"
           continue
         }
-        [$other getInst] getName
-      }]
-      if {[llength $drivers] != 1 || [llength [$net getBTerms]] > 0 || ![string match spare_${cluster}_tie* [lindex $drivers 0]]} {
-        fail "input $pin: on net [plain [$net getName]], not tied to a tie cell of $cluster"
+        fail "input $name/$pin: on $net_name, a tie of cluster $owner"
+      } elseif {[llength $sources] == 0} {
+        fail "input $name/$pin: on $net_name, which nothing drives"
+      } elseif {[llength $sources] > 1} {
+        fail "input $name/$pin: on $net_name, which [join $sources { and }] drive"
       }
+      lappend inputs "$pin <- $net_name"
+      lappend loose "$pin <- $net_name"
     }
-    foreach iterm [signal_pins $inst OUTPUT] {
-      if {[loads $iterm] > 0} {
-        fail "output $name/[[$iterm getMTerm] getName]: drives [plain [[$iterm getNet] getName]]"
+
+    set output [lindex [signal_pins $inst OUTPUT] 0]
+    set pin [[$output getMTerm] getName]
+    if {[loads $output] == 0} {
+      if {[llength $loose] > 0} {
+        fail "half-wired $name: $pin open, [join $loose {, }]"
+      } else {
+        dict lappend free $group $cluster
       }
+      continue
     }
+    dict incr used $group
+    set net_name [plain [[$output getNet] getName]]
+    set others [lsearch -all -inline -not -exact [drivers [$output getNet]] $name/$pin]
+    if {[llength $others] > 0} {
+      fail "output $name/$pin: short on $net_name with [join $others {, }]"
+    }
+    lappend used_lines "used $name [[$inst getMaster] getName]: $pin -> $net_name, [join $inputs {, }]"
   }
 }
 
+if {[llength $used_lines] == 0} {
+  puts $out "used spares: none"
+}
+foreach line $used_lines {
+  puts $out $line
+}
+
 # DISTANCES
-# Straight-line distance to the middle of the nearest cluster
-proc nearest {x y} {
+# Straight-line distance to the middle of the nearest of the clusters given with their places
+proc nearest {places x y} {
   set best 1e18
   set best_cluster none
-  foreach {cluster cx cy} $::places {
+  foreach {cluster cx cy} $places {
     set squared [expr {($x - $cx) * ($x - $cx) + ($y - $cy) * ($y - $cy)}]
     if {$squared < $best} {
       set best $squared
@@ -228,9 +285,26 @@ proc under_sram {x y} {
   return 0
 }
 
+# Kinds whose free cells stand in the same clusters share one search.
+set place_of [dict create]
+foreach {cluster x y} $places {
+  dict set place_of $cluster [list $cluster $x $y]
+}
+set all_clusters [lsort [dict keys $place_of]]
+set searches [dict create]
+foreach group $groups {
+  dict lappend searches [lsort -unique [dict get $free $group]] $group
+}
+foreach key [dict keys $searches] {
+  set search_places($key) [concat {*}[lmap cluster $key {dict get $place_of $cluster}]]
+  set search_worst($key) -1.0
+  set search_uncovered($key) 0
+}
+
 # ROW COVER
-# Each row is sampled along its middle line, every step and at its end. Without a cluster there is
-# nothing to measure, and the cluster count has failed already.
+# Each row is sampled along its middle line, every step and at its end, and measured to the nearest
+# cluster and to the nearest free cell of each kind. Without a cluster there is nothing to measure,
+# and the cluster count has failed already.
 set worst -1.0
 set samples 0
 set rows 0
@@ -248,7 +322,7 @@ foreach row [expr {[llength $places] ? [$block getRows] : {}}] {
       continue
     }
     incr samples
-    lassign [nearest $x $y] distance cluster
+    lassign [nearest $places $x $y] distance cluster
     if {$distance > $reach} {
       incr uncovered
     }
@@ -256,6 +330,24 @@ foreach row [expr {[llength $places] ? [$block getRows] : {}}] {
       set worst $distance
       set worst_place [format "(%.1f, %.1f)" $x $y]
       set worst_cluster $cluster
+    }
+    foreach key [dict keys $searches] {
+      if {$key eq $all_clusters} {
+        set search_distance $distance
+        set search_cluster $cluster
+      } elseif {[llength $key] > 0} {
+        lassign [nearest $search_places($key) $x $y] search_distance search_cluster
+      } else {
+        continue
+      }
+      if {$search_distance > $reach} {
+        incr search_uncovered($key)
+      }
+      if {$search_distance > $search_worst($key)} {
+        set search_worst($key) $search_distance
+        set search_place($key) [format "(%.1f, %.1f)" $x $y]
+        set search_cluster_of($key) $search_cluster
+      }
     }
   }
 }
@@ -270,6 +362,32 @@ if {$samples > 0} {
   fail "rows: no row position sampled"
 }
 
+# FREE SPARES
+# A kind whose free cells stand past the reach only warns, since the reach binds the clusters and not
+# what a change has left in them.
+puts $out [format "%-6s %5s %5s %10s %-18s %s" kind free used largest_um position cluster]
+set warnings {}
+foreach group $groups {
+  set key [lsort -unique [dict get $free $group]]
+  if {$samples == 0 || [llength $key] == 0} {
+    puts $out [format "%-6s %5d %5d %10s %-18s %s" $group [llength [dict get $free $group]] [dict get $used $group] - - -]
+    if {[llength $key] == 0} {
+      lappend warnings "WARN free $group: none left in any cluster"
+    }
+    continue
+  }
+  puts $out [format "%-6s %5d %5d %10.1f %-18s %s" $group [llength [dict get $free $group]] [dict get $used $group] \
+             $search_worst($key) $search_place($key) $search_cluster_of($key)]
+  if {$search_worst($key) > $reach} {
+    lappend warnings [format "WARN free %s: %s is %.1f um from the nearest free %s in %s, over %.0f um (%d of the positions)" \
+                      $group $search_place($key) $search_worst($key) $group $search_cluster_of($key) $reach \
+                      $search_uncovered($key)]
+  }
+}
+foreach line $warnings {
+  puts $out $line
+}
+
 # REGISTERS
 set register_worst {}
 foreach group [expr {[llength $places] ? [dict keys $register_groups] : {}}] {
@@ -280,7 +398,7 @@ foreach group [expr {[llength $places] ? [dict keys $register_groups] : {}}] {
   set group_worst -1.0
   foreach inst [dict get $registers $group] {
     lassign [center $inst] x y
-    lassign [nearest $x $y] distance cluster
+    lassign [nearest $places $x $y] distance cluster
     set name [plain [$inst getName]]
     if {$distance > $reach} {
       fail [format "register %s: %.1f um from the nearest cluster %s, over %.0f um" $name $distance $cluster $reach]
@@ -296,8 +414,9 @@ foreach group [expr {[llength $places] ? [dict keys $register_groups] : {}}] {
 }
 
 # REVISION BITS
-# Each bit's tie cell must reach the bit's read data register through logic alone, and its spare of
-# the other polarity must stand beside it with its output open.
+# Each bit has a tie cell and, beside it, a spare tie cell of the other polarity. A metal-only change
+# steps the bit by moving its net from one to the other, so exactly one of the two drives the bit's
+# read data register through logic, and the other stays open.
 proc reached_registers {net} {
   set found {}
   set seen [dict create]
@@ -331,27 +450,85 @@ proc reached_registers {net} {
 }
 
 set revision 0
+set unread {}
 for {set bit 0} {$bit < 8} {incr bit} {
-  set tie [find_cell u_reg_if.u_revision.g_bit\[$bit\].g_tie.u_cell]
-  set spare [find_cell u_reg_if.u_revision.g_bit\[$bit\].u_spare]
+  set prefix u_reg_if.u_revision.g_bit\[$bit\]
+  set tie [find_cell $prefix.g_tie.u_cell]
+  set spare [find_cell $prefix.u_spare]
+  set cells {}
+  foreach {role inst name} [list "tie cell" $tie $prefix.g_tie.u_cell spare $spare $prefix.u_spare] {
+    if {$inst eq "NULL"} {
+      fail "revision bit $bit: no $role $name"
+    } else {
+      lappend cells $role $inst
+    }
+  }
   if {$tie eq "NULL"} {
-    fail "revision bit $bit: no tie cell u_reg_if.u_revision.g_bit\[$bit\].g_tie.u_cell"
+    lappend unread $bit
     continue
   }
   set master [[$tie getMaster] getName]
   switch $master {
-    sg13g2_tiehi { set other sg13g2_tielo; set revision [expr {$revision | (1 << $bit)}] }
+    sg13g2_tiehi { set other sg13g2_tielo }
     sg13g2_tielo { set other sg13g2_tiehi }
     default {
       fail "revision bit $bit: the tie cell is a $master"
+      lappend unread $bit
       continue
     }
   }
-  set output [lindex [signal_pins $tie OUTPUT] 0]
-  set reached {}
-  if {$output ne "" && [$output getNet] ne "NULL"} {
-    set reached [reached_registers [$output getNet]]
+  lassign [center $tie] x y
+  set place [format "tie cell %s at (%.1f, %.1f)" $master $x $y]
+  if {$spare ne "NULL"} {
+    set spare_master [[$spare getMaster] getName]
+    if {$spare_master ne $other} {
+      fail "revision bit $bit: the spare is a $spare_master, not a $other"
+    }
+    lassign [center $spare] spare_x spare_y
+    set distance [expr {hypot($spare_x - $x, $spare_y - $y)}]
+    if {$distance > $revision_reach} {
+      fail [format "revision bit %d: the spare stands %.1f um from the tie cell, over %.0f um" $bit $distance $revision_reach]
+    }
+    append place [format ", spare %s %.1f um from it" $spare_master $distance]
   }
+
+  # Driving cell
+  set driving {}
+  foreach {role inst} $cells {
+    set output [lindex [signal_pins $inst OUTPUT] 0]
+    if {$output ne "" && [loads $output] > 0} {
+      lappend driving $role $inst [$output getNet]
+    }
+  }
+  if {[llength $driving] == 0} {
+    fail "revision bit $bit: neither the tie cell nor its spare drives the bit"
+    lappend unread $bit
+    puts $out "revision bit $bit: no driver, $place"
+    continue
+  }
+  if {[llength $driving] > 3} {
+    set nets [lsort -unique [lmap {role inst net} $driving {plain [$net getName]}]]
+    fail "revision bit $bit: both the tie cell and its spare drive, on [join $nets { and }]"
+    lappend unread $bit
+    puts $out "revision bit $bit: two drivers, $place"
+    continue
+  }
+  lassign $driving role inst net
+  set driver_master [[$inst getMaster] getName]
+  switch $driver_master {
+    sg13g2_tiehi {
+      set value 1
+      set revision [expr {$revision | (1 << $bit)}]
+    }
+    sg13g2_tielo {
+      set value 0
+    }
+    default {
+      set value ?
+      lappend unread $bit
+    }
+  }
+  set reached [reached_registers $net]
   set target ""
   foreach pin $reached {
     set pin [plain $pin]
@@ -360,37 +537,24 @@ for {set bit 0} {$bit < 8} {incr bit} {
     }
   }
   if {$target eq ""} {
-    fail "revision bit $bit: the tie cell does not reach u_reg_if.reg_rdata\[$bit\] (reaches [llength $reached] register pins)"
+    fail "revision bit $bit: the $role does not reach u_reg_if.reg_rdata\[$bit\] (reaches [llength $reached] register pins)"
+    lappend unread $bit
   }
-  if {$spare eq "NULL"} {
-    fail "revision bit $bit: no spare u_reg_if.u_revision.g_bit\[$bit\].u_spare"
-    continue
-  }
-  set spare_master [[$spare getMaster] getName]
-  if {$spare_master ne $other} {
-    fail "revision bit $bit: the spare is a $spare_master, not a $other"
-  }
-  lassign [center $tie] x y
-  lassign [center $spare] spare_x spare_y
-  set distance [expr {hypot($spare_x - $x, $spare_y - $y)}]
-  if {$distance > $revision_reach} {
-    fail [format "revision bit %d: the spare stands %.1f um from the tie cell, over %.0f um" $bit $distance $revision_reach]
-  }
-  set spare_output [lindex [signal_pins $spare OUTPUT] 0]
-  set spare_loads [expr {$spare_output eq "" ? 0 : [loads $spare_output]}]
-  if {$spare_loads > 0} {
-    fail "revision bit $bit: the spare drives [plain [[$spare_output getNet] getName]]"
-  }
-  puts $out [format "revision bit %d: %s at (%.1f, %.1f) reaches %s, spare %s %.1f um away, %s" $bit $master $x $y \
-             [expr {$target eq "" ? "nothing" : [plain [lindex [split $target /] 0]]}] $spare_master $distance \
-             [expr {$spare_loads ? "connected" : "open"}]]
+  puts $out "revision bit $bit: $value from the $role, [plain [$net getName]] to\
+             [expr {$target eq "" ? "nothing" : [plain [lindex [split $target /] 0]]}], $place"
 }
-puts $out [format "revision byte 0x%02X from the tie cells" $revision]
+if {[llength $unread] == 0} {
+  puts $out [format "revision byte 0x%02X from the cells that drive the bits" $revision]
+} else {
+  puts $out "revision byte not read, no single driver that reaches the register for bits [join [lsort -unique $unread] {, }]"
+}
 
 # SUMMARY
-puts $out [format "spare cells: %d clusters, %d spares and %d tie cells, %.2f%% of %d logic cells (%.2f%% with the ties)" \
-           [dict size $clusters] $spare_cells $tie_cells [expr {100.0 * $spare_cells / max($logic_cells, 1)}] $logic_cells \
-           [expr {100.0 * ($spare_cells + $tie_cells) / max($logic_cells, 1)}]]
+set used_cells [tcl::mathop::+ {*}[dict values $used]]
+set free_cells [tcl::mathop::+ {*}[lmap group $groups {llength [dict get $free $group]}]]
+puts $out [format "spare cells: %d clusters, %d spares (%d used, %d free) and %d tie cells, %.2f%% of %d logic cells (%.2f%% with the ties)" \
+           [dict size $clusters] $spare_cells $used_cells $free_cells $tie_cells [expr {100.0 * $spare_cells / max($logic_cells, 1)}] \
+           $logic_cells [expr {100.0 * ($spare_cells + $tie_cells) / max($logic_cells, 1)}]]
 puts $out "logic cells: standard cells other than buffers, delay cells, tie cells, fill, decap, antenna diodes and spares"
 close $out
 
@@ -398,5 +562,5 @@ if {$failures > 0} {
   puts "check spares: $failures failures, see $::env(REPORT)"
   exit 1
 }
-puts [format "check spares: %d clusters, row positions within %.1f um and registers within %.1f um of a cluster, revision 0x%02X" \
-      [dict size $clusters] $worst [tcl::mathfunc::max {*}$register_worst] $revision]
+puts [format "check spares: %d clusters, %d spares used and %d free, row positions within %.1f um and registers within %.1f um of a cluster, revision 0x%02X" \
+      [dict size $clusters] $used_cells $free_cells $worst [tcl::mathfunc::max {*}$register_worst] $revision]
