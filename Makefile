@@ -528,17 +528,19 @@ check-clock-tree-bad: $(CHECKS)/bad/clock_tree.def
 	$(call check_bad,clock_tree_bad,scripts/clock_tree.tcl,slow,$<,^SKEW .* FAIL)
 
 # SPARE CELLS
-# The spare clusters and the revision tie cells of release 1.1, read from its routed DEF with the
-# kit's LEFs alone. Another layout can be checked with SPARES_DEF, such as that of a metal-only
-# change, whose used spares are listed with their nets.
+# The spare clusters and the revision tie cells of the release, read from its routed DEF with the
+# kit's LEFs alone, and the spares that a metal-only change used, listed with their nets. Another
+# layout can be checked with SPARES_DEF, and SPARES_REVISION gives the revision byte it must read.
 SPARES_DEF ?= $(RESULTS)/6_final.def
+SPARES_REVISION ?= 0x03
 SPARES_TOOL = LEFS="$(CHECK_LEFS)" $(CHECK_TOOL)
 
 .PHONY: check-spares check-spares-bad
 
 check-spares: check-spares-bad $(SPARES_DEF)
 	@mkdir -p $(CHECKS)
-	@DEF=$(SPARES_DEF) REPORT=$(CHECKS)/spares.rpt $(SPARES_TOOL) scripts/check_spares.tcl > $(CHECKS)/spares.log 2>&1 \
+	@DEF=$(SPARES_DEF) REVISION=$(SPARES_REVISION) REPORT=$(CHECKS)/spares.rpt $(SPARES_TOOL) scripts/check_spares.tcl \
+		> $(CHECKS)/spares.log 2>&1 \
 		|| { grep '^FAIL' $(CHECKS)/spares.rpt | head; tail -1 $(CHECKS)/spares.log; exit 1; }
 	@grep -E '^(used |WARN |revision byte)' $(CHECKS)/spares.rpt; tail -1 $(CHECKS)/spares.log
 

@@ -545,6 +545,9 @@ for {set bit 0} {$bit < 8} {incr bit} {
 }
 if {[llength $unread] == 0} {
   puts $out [format "revision byte 0x%02X from the cells that drive the bits" $revision]
+  if {[info exists ::env(REVISION)] && $revision != $::env(REVISION)} {
+    fail [format "revision byte: 0x%02X, not the release's 0x%02X" $revision $::env(REVISION)]
+  }
 } else {
   puts $out "revision byte not read, no single driver that reaches the register for bits [join [lsort -unique $unread] {, }]"
 }
