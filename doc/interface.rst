@@ -421,8 +421,9 @@ Where requests meet
      - a drop counted at the edge at which a write of one to bit 9 lands
      - the flag stays set, and ``TRIG_DROPPED`` counts the drop
    * - ``STATUS.TRIGGER_DROPPED``
-     - a drop counted in the cycle in which ``STATUS`` is read
-     - the read returns the flag as it stands in its register cycle, and the flag stays set for the next read
+     - a drop counted while ``STATUS`` is read
+     - the read returns the flag as it stands in the cycle before ``reg_ack``. A drop counted at a later edge shows at the
+       next read, since a read does not clear the flag
    * - any register
      - a register read and a change of that register (a publication, a count, a write) meet
      - the read returns the register as it stands in the cycle before ``reg_ack``, wholly old or wholly new. Between

@@ -163,15 +163,18 @@ and start at 0 after a core reset. Sweep *m* uses trace bank *m* mod 2 and gener
 ``TRIG_DROPPED`` is a 16-bit count that wraps, so a host that polls it sees a drop only by comparing two reads. The sticky
 flag ``STATUS.TRIGGER_DROPPED`` (bit 9, from release 1.2) tells it without a comparison:
 
-- It is set at the edge that ends a dropped trigger's trigger cycle, the edge at which ``TRIG_DROPPED`` counts the drop, so
-  a read of ``STATUS`` whose register cycle follows that edge shows it.
+- It is set at the edge that ends a dropped trigger's trigger cycle, the edge at which ``TRIG_DROPPED`` counts the drop. A
+  read returns ``STATUS`` as it stands in the cycle before ``reg_ack``, so a read shows a drop counted at or before the
+  edge that starts that cycle, and a drop counted later shows at the next read.
 - A register write to ``STATUS`` with bit 9 of the write data at 1 clears it, at the edge that ends the write's acknowledge
   cycle, where every register write lands. If a drop is counted at that same edge, the flag stays set, so no drop is lost.
   A write with bit 9 at 0 leaves it as it is. Bit 8 (``KERNEL_WRITE_DROPPED``) is cleared by bit 8 alone, as before, and
   the other bits of ``STATUS`` ignore writes.
 - A core reset clears it, as it clears ``TRIG_DROPPED``. It is a core register like any other: reset through the core's
   reset synchronizer, or straight from ``core_rst_n`` in test mode, and a scan flop of a core chain.
-- A read of ``STATUS`` returns the flag as it stands in the read's register cycle, and does not clear it.
+- A read of ``STATUS`` does not clear the flag. A drop counted between a read and a clear that lands later is cleared
+  with the flag and shows only in ``TRIG_DROPPED``, so a host that must see every drop reads ``TRIG_DROPPED`` after its
+  clear has been acknowledged.
 
 Windows
 ~~~~~~~
