@@ -253,6 +253,7 @@ module pnc #(
     wire        stream_draining;
     wire [15:0] trig_accepted;
     wire [15:0] trig_dropped;
+    wire        trig_drop_counted;
     wire [31:0] lane_a_count;
     wire [31:0] lane_b_count;
     wire [15:0] kernel_latency;
@@ -325,6 +326,7 @@ module pnc #(
         .stream_draining     (stream_draining),
         .trig_accepted       (trig_accepted),
         .trig_dropped        (trig_dropped),
+        .trig_drop_counted   (trig_drop_counted),
         .lane_a_count        (lane_a_count),
         .lane_b_count        (lane_b_count),
         .kernel_latency      (kernel_latency),
@@ -673,6 +675,7 @@ module pnc #(
         .stream_draining   (stream_draining),
         .trig_accepted     (trig_accepted),
         .trig_dropped      (trig_dropped),
+        .trig_drop_counted (trig_drop_counted),
         .lane_a_count      (lane_a_count),
         .lane_b_count      (lane_b_count),
         .kernel_latency    (kernel_latency),

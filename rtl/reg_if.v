@@ -33,6 +33,7 @@ module reg_if (
     input  wire        stream_draining,
     input  wire [15:0] trig_accepted,
     input  wire [15:0] trig_dropped,
+    input  wire        trig_drop_counted,
     input  wire [31:0] lane_a_count,
     input  wire [31:0] lane_b_count,
     input  wire [15:0] kernel_latency,
@@ -117,7 +118,7 @@ module reg_if (
 );
 
     localparam [23:0] BLOCK_ID = 24'h504E43;
-    localparam [7:0]  REVISION = 8'h02;
+    localparam [7:0]  REVISION = 8'h03;
 
     // Host access targets
     localparam [2:0] TARGET_REGISTER = 3'd0;
@@ -387,6 +388,7 @@ module reg_if (
     reg [31:0] read_high;
     reg [2:0]  nominal_active;
     reg        kernel_write_dropped;
+    reg        trigger_dropped;
     reg [31:0] register_word;
 
     always @(*) begin
@@ -404,7 +406,7 @@ module reg_if (
                 8'h08: register_word = {16'd0, cfg_gain};
                 8'h09: register_word = cfg_nom_rate;
                 8'h0A: register_word = cfg_nom_curve;
-                8'h10: register_word = {23'd0, kernel_write_dropped, nominal_active, stream_draining,
+                8'h10: register_word = {22'd0, trigger_dropped, kernel_write_dropped, nominal_active, stream_draining,
                                         comp_running, est_busy, ref_open, trace_open};
                 8'h11: register_word = {16'd0, trig_accepted};
                 8'h12: register_word = {16'd0, trig_dropped};
@@ -495,10 +497,15 @@ module reg_if (
     // keeps the slot it latched at its start.
     wire dropped_clear = register_write & (cmd_addr[7:0] == 8'h10) & cmd_wdata[8];
 
+    // TRIGGER_DROPPED is set by the pulse at which TRIG_DROPPED counts, and a write of one to bit 9
+    // clears it. A drop at the clearing edge wins, so no drop is lost.
+    wire trigger_clear = register_write & (cmd_addr[7:0] == 8'h10) & cmd_wdata[9];
+
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             nominal_active       <= 3'd0;
             kernel_write_dropped <= 1'b0;
+            trigger_dropped      <= 1'b0;
         end else begin
             if (!comp_running) begin
                 nominal_active <= cfg_nominal_slot;
@@ -508,6 +515,12 @@ module reg_if (
                 kernel_write_dropped <= 1'b1;
             end else if (dropped_clear) begin
                 kernel_write_dropped <= 1'b0;
+            end
+
+            if (trig_drop_counted) begin
+                trigger_dropped <= 1'b1;
+            end else if (trigger_clear) begin
+                trigger_dropped <= 1'b0;
             end
         end
     end

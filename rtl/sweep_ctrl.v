@@ -87,6 +87,7 @@ module sweep_ctrl (
     output wire        stream_draining,
     output reg  [15:0] trig_accepted,
     output reg  [15:0] trig_dropped,
+    output wire        trig_drop_counted,
     output reg  [31:0] lane_a_count,
     output reg  [31:0] lane_b_count,
     output reg  [15:0] kernel_latency,
@@ -122,6 +123,10 @@ module sweep_ctrl (
     wire        trig_drop   = trace_open | ref_open | est_busy | bank_busy[sweep_number[0]];
     wire        trig_accept = trig_cycle & ~trig_drop;
 
+    // A dropped trigger is counted at the edge that ends its trigger cycle, and the same pulse sets
+    // the sticky STATUS.TRIGGER_DROPPED.
+    assign trig_drop_counted = trig_cycle & trig_drop;
+
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             sweep_number  <= 16'd0;
@@ -133,7 +138,7 @@ module sweep_ctrl (
                 trig_accepted <= trig_accepted + 16'd1;
             end
 
-            if (trig_cycle && trig_drop) begin
+            if (trig_drop_counted) begin
                 trig_dropped <= trig_dropped + 16'd1;
             end
         end
