@@ -17,4 +17,4 @@ foreach macro {
 # The synthesized netlist stands in for the routed one, which is enough for the crossing search.
 read_verilog build/synth/pnc.v
 link_design pnc
-write_def build/flow/results/ihp-sg13g2/pnc/r1_1/6_final.def
+write_def build/flow/results/ihp-sg13g2/pnc/r1_2/6_final.def
