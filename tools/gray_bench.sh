@@ -22,7 +22,7 @@ mkdir -p "$work"
         echo "-v $kit/sg13g2_sram/verilog/$model.v"
     done
     python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' "$design" \
-        | sed "s|^.*/rtl/|$rtl/|"
+        | sed -E "s|^(.*/)?rtl/|$rtl/|"
     python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["bench"]["files"]))' "$design"
     echo "$(dirname "$rtl")/tb/pnc_fifo_gray.sv"
 } > "$work/files.f"
