@@ -736,6 +736,50 @@ check-boundary-bad: $(BOUNDARY_BAD)/pnc_slow.lib $(BOUNDARY_BAD)/pnc_typ.lib $(B
 checks: check-lane-spread check-clock-tree check-floorplan scan-shift-bad scan-shift reset-state-bad reset-state \
         check-gray-bad check-gray check-sdc check-model check-boundary-bad check-boundary check-spares-bad check-spares
 
+# MASKS
+# A metal-only change of the released layout may touch the routing metals and vias alone: every
+# base layer must stay identical. The comparison XORs the two GDS files layer by layer and names
+# the masks that differ. It fails on a base layer that differs, on a layer that the kit's layer
+# table does not name and on files that it cannot compare. Another pair of files can be compared
+# with MASKS_OLD and MASKS_NEW.
+MASKS_OLD ?= $(R11_RESULTS)/6_final.gds
+MASKS_NEW ?= $(RESULTS)/6_final.gds
+MASKS = $(CHECKS)/masks
+MASKS_TOOL = $(PYTHON_EXE) scripts/mask_diff.py --layers $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp
+MASKS_BAD_CELL = sg13g2_inv_1
+STAGE_INPUTS_masks_bad = $(MASKS_NEW) scripts/move_instance.py
+
+.PHONY: check-masks check-masks-bad
+
+check-masks: check-masks-bad $(MASKS_OLD) $(MASKS_NEW) scripts/mask_diff.py
+	@mkdir -p $(MASKS)
+	@rm -f $(MASKS)/masks.rpt && $(MASKS_TOOL) $(MASKS_OLD) $(MASKS_NEW) $(MASKS)/masks.rpt > $(MASKS)/masks.log 2>&1 \
+		|| { grep -sE '^(MASK|SUMMARY) ' $(MASKS)/masks.rpt || tail -5 $(MASKS)/masks.log; exit 1; }
+	@grep -E '^(MASK|SUMMARY) ' $(MASKS)/masks.rpt
+
+# Bad case: a copy of the new layout with the first sg13g2_inv_1 of the top cell, the lowest and
+# then the leftmost, moved 5 um to the right. The comparison must fail on it, with Activ and
+# GatPoly among the layers that differ.
+$(STAMPS)/masks_bad.sum: $(MASKS_NEW)
+
+$(MASKS)/bad/moved.gds: $(STAMPS)/masks_bad.sum
+	@mkdir -p $(@D)
+	@$(PYTHON_EXE) scripts/move_instance.py $(MASKS_NEW) $@.new $(MASKS_BAD_CELL) 5 0 > $(MASKS)/bad/moved.log 2>&1 \
+		|| { tail -5 $(MASKS)/bad/moved.log; rm -f $@.new; exit 1; }
+	@mv $@.new $@
+	@cat $(MASKS)/bad/moved.log
+
+check-masks-bad: $(MASKS)/bad/moved.gds $(MASKS_OLD) scripts/mask_diff.py
+	@rm -f $(MASKS)/bad.rpt
+	@if $(MASKS_TOOL) $(MASKS_OLD) $< $(MASKS)/bad.rpt > $(MASKS)/bad.log 2>&1; then \
+	  echo "check-masks-bad: the copy with a moved cell passed"; exit 1; \
+	fi
+	@grep -qsE '^LAYER 1/0 Activ\.drawing: differs, .*, base ' $(MASKS)/bad.rpt \
+	  && grep -qE '^LAYER 5/0 GatPoly\.drawing: differs, .*, base ' $(MASKS)/bad.rpt \
+	  && grep -qE '^SUMMARY FAIL: .*; base masks that differ: [^;]*Activ' $(MASKS)/bad.rpt \
+		|| { echo "check-masks-bad: failed, but not on Activ and GatPoly"; grep -s '^SUMMARY' $(MASKS)/bad.rpt || tail -5 $(MASKS)/bad.log; exit 1; }
+	@echo "check-masks-bad: the moved cell failed the check, base masks $$(sed -n 's/^SUMMARY FAIL: .*; base masks that differ: \([^;]*\);.*/\1/p' $(MASKS)/bad.rpt) differ"
+
 # CLOSURE PATHS
 # The worst setup and hold endpoints of each mode at each corner, with what their delay is made
 # of, for the closure record. Nothing is judged here.
