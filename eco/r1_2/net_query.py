@@ -130,6 +130,7 @@ def read_liberty(path):
 
 def python_expression(function):
     text = function.replace("!", "~").replace("*", "&").replace("+", "|")
+    text = re.sub(r"\b1\b", "(-1)", text)
     text = re.sub(r"(\w+)'", r"~\1", text)
     return re.sub(r"\b([A-Za-z_]\w*)\b", r"pins['\1']", text)
 
@@ -138,13 +139,6 @@ def python_expression(function):
 def read_netlist(path):
     text = open(path).read()
     body = text[text.index(");") + 2:]
-    ports = re.findall(r"^\s*input\s+(?:\[\d+:\d+\]\s*)?([^;]+);", body, re.M)
-    inputs = []
-    for group in ports:
-        width = None
-        for name in group.split(","):
-            inputs.append(name.strip())
-    buses = dict(re.findall(r"^\s*input\s+\[(\d+):0\]\s*([^;\s]+)\s*;", body, re.M)[::-1])
     instances = []
     pattern = re.compile(r"^\s*(\w+)\s+(\\\S+|\w+)\s*\((.*?)\);", re.M | re.S)
     for cell, name, connections in pattern.findall(body):
@@ -155,7 +149,7 @@ def read_netlist(path):
             if net.strip():
                 pins[pin] = net.strip()
         instances.append((cell, name.strip().lstrip("\\"), pins))
-    return inputs, buses, instances
+    return instances
 
 
 def plain(name):
@@ -186,7 +180,7 @@ def main():
     arguments = parser.parse_args()
 
     cells = read_liberty(arguments.liberty)
-    inputs, buses, instances = read_netlist(arguments.netlist)
+    instances = read_netlist(arguments.netlist)
     rng = random.Random(arguments.seed)
 
     # FREE VARIABLES
@@ -220,28 +214,24 @@ def main():
         nets[register_q[REGISTERS[name]]] = values[name]
 
     # EVALUATION
+    # Flip-flops and latches start free, and so does every net that no library cell drives: input
+    # ports, macro outputs and clock gate outputs.
     drivers = {}
     for index, (cell, name, pins) in enumerate(instances):
         library = cells.get(cell)
-        if library is None or library["sequential"] or not library["outputs"]:
-            for pin, net in pins.items():
-                if library is None or pin in library["outputs"]:
-                    nets.setdefault(plain(net), rng.getrandbits(PATTERNS))
+        if library is None:
             continue
         for pin in library["outputs"]:
-            if pin in pins:
+            if pin not in pins:
+                continue
+            if library["sequential"]:
+                nets.setdefault(plain(pins[pin]), rng.getrandbits(PATTERNS))
+            else:
                 drivers[plain(pins[pin])] = index
 
     compiled = {}
 
-    def evaluate(net, depth=0):
-        if net in nets:
-            return nets[net]
-        if net not in drivers:
-            nets[net] = rng.getrandbits(PATTERNS)
-            return nets[net]
-        cell, name, pins = instances[drivers[net]]
-        library = cells[cell]
+    def evaluate(net):
         stack = [net]
         while stack:
             current = stack[-1]
