@@ -4,7 +4,9 @@ Sicamous-PNC design review
 The plan was reviewed before design work, from the requirements and the plan alone, by working concrete cases through it.
 A second review of the plan added four cases (R2-1 to R2-4), and writing the specification and the RTL turned up seven more (S-1 to S-7).
 The release 1.1 change (``SWEEP_CYCLES``, the revision ties and the spare cells) had the same review, from the requirements
-and the changed plan alone, which gave E-1 to E-6.
+and the changed plan alone, which gave E-1 to E-6. The release 1.2 change (``STATUS.TRIGGER_DROPPED`` and revision 0x03, made
+in metal from the spare cells) was reviewed from the requirements and the change's specification alone, which gave M-1 to
+M-12.
 Each row gives the failing case, its severity, the fix now in the specification (Sicamous-PNC specification and
 Sicamous-PNC interface), and the bench run or flow run that covers it. Bench runs are named by their ``+test`` argument.
 
@@ -189,3 +191,78 @@ Sicamous-PNC interface), and the bench run or flow run that covers it. Bench run
      - moderate
      - A used spare flop takes its domain's synchronized reset net.
      - specification, Revision and later changes (no spare is used in 1.1)
+   * - M-1
+     - "The register cycle" was not defined. A drop counted at the edge that starts the cycle before ``reg_ack`` reads 1 if
+       that is the register cycle and 0 if the first cycle of the access is, so a bench and the RTL could differ by an edge.
+     - moderate
+     - The flag is read as it stands in the cycle before ``reg_ack``, the rule of every register. A drop counted later
+       shows at the next read.
+     - bench ``dr5_triggers``: a drop at the edge that starts and at the edge that ends a read's cycle before ``reg_ack``
+       (reads 1 and 0), then the next read; every ``STATUS`` read of every run against the model
+   * - M-2
+     - A drop counted between a read that showed the flag and a clear that lands later is cleared with the flag, so "no
+       drop is lost" held only for a drop at the clearing edge itself.
+     - minor
+     - The specification says so, and that a host which must see every drop reads ``TRIG_DROPPED`` after its clear.
+     - bench ``dr5_triggers``: a clear landing one edge after a drop (flag ends clear, count one higher)
+   * - M-3
+     - Set and clear cases: drop and clear at one edge, clear alone, a write of 0 to bit 9, bit 8 alone, drops on
+       successive triggers.
+     - none
+     - The specification states each outcome.
+     - bench ``dr5_triggers`` (cases a to d) and ``dr9_nominal`` (bits 8 and 9 each cleared by their own bit). Not run: a
+       drop as ``TRIG_DROPPED`` wraps from 0xFFFF
+   * - M-4
+     - The change named no nets to tap. Bit 8's clear (strobe and write data bit 8) would not clear on 0x200, a partial
+       decode of address [7:0] = 0x10 would clear on a kernel store write to 0x110, and a select without the read
+       qualifier would put the flag on the read data of a ``STATUS`` write.
+     - moderate
+     - The nets are found by function in the 1.1 netlist: a register write to the full address 0x010 in the acknowledge
+       cycle, a register read of 0x010 in the register cycle, and the drop pulse. Each is the AND of two existing nets.
+     - sign-off ``equiv`` and ``rtl`` of the rewired layout against the 1.2 RTL; functional change run record
+   * - M-5
+     - Can the spares within reach build it? With the decoded nets in the netlist, one cluster suffices; without them,
+       about 18 gates from five clusters up to 300 um away.
+     - minor
+     - Two clusters 540 um apart: x08_y04 (MUX2, NAND2, inverter, a21o, flip-flop) for the flag beside its nets, and
+       x05_y04 (MUX2, a21o) beside the read data register. No base-layer change was needed.
+     - sign-off ``frozen`` (``base_layers`` kept); own spare check lists the used spares
+   * - M-6
+     - A scan hop from a flop on another leaf can fail hold in shift, and a flop more in the longest core chain breaks
+       the balance rule.
+     - moderate
+     - The flag goes into a chain shorter than the longest, at the link that adds the least wire.
+     - sign-off ``slack`` (shift hold at fast); own scan shift check (the chain of ``scan_in[6]`` one flop longer)
+   * - M-7
+     - A reset taken ahead of the test-mode bypass would not clear the flag from ``core_rst_n`` in test mode.
+     - moderate
+     - The flag's reset is the net that resets ``TRIG_ACCEPTED`` bits 8 and 9, a leaf of the core reset tree after the
+       bypass.
+     - sign-off ``crossings`` (reset scheme of ``core_rst_n``). Not run in the bench: a clear from ``core_rst_n`` in test
+       mode
+   * - M-8
+     - A spare pin left on its tie keeps the flag at 0, and a gated leaf would miss drops while the register port is idle.
+     - none
+     - The flag takes an ungated core leaf (7 loads with it).
+     - own clock-tree check; bench ``dr3_core_reset`` (a core reset clears a set flag)
+   * - M-9
+     - A gate behind the read data register would show a drop in the ``reg_ack`` cycle and change the output timing.
+     - none
+     - The a21o stands ahead of the register, so the port path stays register to pin.
+     - own boundary check against the 1.1 model (largest change 2.9 ps)
+   * - M-10
+     - The spare share of about 1.5% did not name its base.
+     - minor
+     - The share is of the layout's logic cells (665 of 41,833 in release 1.1).
+     - own spare check
+   * - M-11
+     - The flag's register is a spare named ``spare_x08_y04_sdff`` in the layout and ``u_reg_if.trigger_dropped`` in the
+       RTL, and a comparison that pairs registers by name would leave both unmatched.
+     - minor
+     - The flag's output net takes the RTL name, and both equivalence checks pair registers by function.
+     - sign-off ``equiv`` and ``rtl``
+   * - M-12
+     - 0x02 to 0x03 moves bit 0 alone, from its tie-low cell to the tie-high spare beside it.
+     - none
+     - None needed.
+     - bench ID check at the end of every run; reset-state check; own spare check (revision byte 0x03)

@@ -659,6 +659,34 @@ The registers that release 1.1 added follow the same rules. They are clocked fro
 under the fanout limit, reset from the core's synchronized reset, and stitched as six runs of about 17 into the six core
 chains, so the core chains still differ by at most three flops.
 
+Release 1.2 was made as a metal-only change of the final 1.1 layout, fill included. No cell was added, removed, moved or
+resized, and the change is built from seven spares of two clusters:
+
+.. list-table::
+   :header-rows: 1
+
+   * - spare
+     - function
+   * - ``spare_x08_y04_mux2``
+     - AND of two existing nets, a register write to address 0x010 in the acknowledge cycle (its A0 stays on the tie)
+   * - ``spare_x08_y04_nand2``
+     - that write AND ``cmd_wdata[9]``, inverted: the clear, active low
+   * - ``spare_x08_y04_inv0``
+     - the drop pulse, from the existing net that carries it inverted
+   * - ``spare_x08_y04_a21o``
+     - the next flag, (flag AND NOT clear) OR drop
+   * - ``spare_x08_y04_sdff``
+     - the flag ``u_reg_if.trigger_dropped``, on an ungated core leaf, the core reset and a link of the ``scan_in[6]`` chain
+   * - ``spare_x05_y04_mux2``
+     - AND of two existing nets, a register read of address 0x010 in the register cycle
+   * - ``spare_x05_y04_a21o``
+     - bit 9 of the read data, the released read data OR (that read AND the flag), into ``reg_rdata[9]``
+
+The nets that the change taps are found by their function in the 1.1 netlist: every net is simulated over a few thousand
+patterns of the registers, and a net, or the AND of two nets, that gives the wanted function is taken. Equivalence of the
+rewired layout with the 1.2 RTL is what proves the choice. The revision's bit 0 moves to its tie-high spare. Only the 22
+nets whose pins changed are routed again, with every other wire held as it stands.
+
 Test
 ----
 
