@@ -10,7 +10,7 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 # CHANGED NETS
-# The nets of the change are highlighted over the cells, and the picture spans them.
+# The nets of the change are highlighted over the cells, and the picture spans the cells that they join.
 set x0 inf
 set y0 inf
 set x1 -inf
@@ -26,11 +26,13 @@ foreach line [split [read $names] \n] {
     error "image: net $name has no wire"
   }
   lappend nets $net
-  set box [[$net getWire] getBBox]
-  set x0 [expr {min($x0, [$box xMin])}]
-  set y0 [expr {min($y0, [$box yMin])}]
-  set x1 [expr {max($x1, [$box xMax])}]
-  set y1 [expr {max($y1, [$box yMax])}]
+  foreach iterm [$net getITerms] {
+    set box [[$iterm getInst] getBBox]
+    set x0 [expr {min($x0, [$box xMin])}]
+    set y0 [expr {min($y0, [$box yMin])}]
+    set x1 [expr {max($x1, [$box xMax])}]
+    set y1 [expr {max($y1, [$box yMax])}]
+  }
 }
 close $names
 set margin [expr {20 * $dbu}]
@@ -39,12 +41,11 @@ set area [lmap value [list [expr {$x0 - $margin}] [expr {$y0 - $margin}] [expr {
 }]
 
 # PICTURE
+# Cell outlines only, so the highlighted wires show.
 proc draw {} {
   global nets area
   gui::set_display_controls "*" visible false
-  gui::set_display_controls "Layers/*" visible true
   gui::set_display_controls "Instances/*" visible true
-  gui::set_display_controls "Shape Types/*" visible true
   gui::set_display_controls "Misc/Instances/*" visible true
   gui::set_display_controls "Misc/Scale bar" visible true
   foreach net $nets {
