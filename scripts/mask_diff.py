@@ -1,28 +1,5 @@
 #!/usr/bin/env python3
-"""Usage: mask_diff.py [--flat] [--layers LYP] [--threads N] [--tile UM] OLD.gds NEW.gds REPORT
-
-Compares the flattened top cells of two GDS files of the block layer by layer (XOR) and writes
-REPORT: one line for each layer/datatype present in either file, one line for each mask that
-differs, and a summary line. Shapes are compared by the XOR of their areas, texts by string and
-position.
-
-A layer's mask is its GDS layer number. The routing metals and vias of the kit (Metal1 to Metal5,
-TopMetal1, TopMetal2, Via1 to Via4, TopVia1, TopVia2) are the metal masks, with every datatype of
-their layer numbers: pin, text, fill and the others lie on the same mask. Every other layer
-number that the kit's layer table names is a base mask, with all its datatypes. The layer
-numbers come from the kit's layer table (LYP, by default the kit's KLayout layer properties under
-$PDK_ROOT) when the script runs. A layer number that the table does not name is unknown, unless
-EXTRA_LAYERS below names it.
-
-The XOR runs in tiles on the given threads. By default the instances and shapes that both top
-cells hold alike (the same cell, whose whole content is identical in both files, at the same
-place; the same shape) are set aside first: they are in both flattened layouts, so only the rest
-is flattened and XORed, and the common geometry is then taken off the XOR where it overlaps it.
-With --flat the whole top cells are flattened and XORed; both ways give the same result.
-
-Exit status: 0 when every layer was compared and no base layer differs; 1 when a base layer
-differs or a layer is unknown; 2 when the files cannot be compared (unreadable file, top cells of
-different names, no kit layer table)."""
+"""Usage: mask_diff.py [--flat] [--layers LYP] [--threads N] [--tile UM] OLD.gds NEW.gds REPORT"""
 import argparse
 import os
 import re
@@ -32,7 +9,9 @@ import xml.etree.ElementTree as ET
 
 import klayout.db as kdb
 
-# The routing metals and vias of the kit, by their names in its layer table.
+# A mask is a GDS layer number. The routing metals and vias below are the metal masks, with every
+# datatype of their numbers (pin, text and fill lie on the same mask), and every other number that
+# the kit's layer table names is a base mask.
 METAL_MASKS = ["Metal1", "Via1", "Metal2", "Via2", "Metal3", "Via3", "Metal4", "Via4", "Metal5",
                "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
 

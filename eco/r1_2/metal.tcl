@@ -367,7 +367,8 @@ rewire $flag_flop RESET_B $reset_net
 rewire $flag_flop SCE $enable_net
 
 # SCAN CHAIN
-# The flag goes into the core chain link whose ends, neither at a port, add the least wire.
+# The flag goes into the core chain link whose ends, neither at a port, add the least wire. A link
+# can pass through up to seven buffers and inverters that the flow put in, so the walk goes ten deep.
 proc next_scan_flop {net depth inverted} {
   if {!$inverted} {
     foreach iterm [$net getITerms] {
@@ -376,7 +377,7 @@ proc next_scan_flop {net depth inverted} {
       }
     }
   }
-  if {$depth < 6} {
+  if {$depth < 10} {
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
       if {[$iterm isOutputSignal] || ![regexp {^sg13g2_(buf|dlygate|inv)} [[$inst getMaster] getName] -> kind]} {

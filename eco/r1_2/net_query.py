@@ -1,12 +1,9 @@
 #!/usr/bin/env python3
-"""Find the nets of a routed netlist that carry given functions of its registers.
+"""Usage: net_query.py NETLIST LIBERTY OUT.tcl"""
 
-Every register output, macro output and input port is a free variable. The combinational logic is
-simulated on a few thousand patterns, and a net whose pattern equals a wanted function, or its
-complement, is reported. Patterns are drawn around each function's true cases, so a decode of
-many bits is not missed. A match is only a candidate: the equivalence proof of the finished
-layout is what shows it right.
-"""
+# Every register output, macro output and input port is a free variable, and the logic is
+# simulated on a few thousand patterns. A match is only a candidate: the equivalence proof of the
+# finished layout is what shows it right.
 
 import argparse
 import random

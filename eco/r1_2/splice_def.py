@@ -1,10 +1,8 @@
 #!/usr/bin/env python3
-"""Put the wiring of the changed nets into the released DEF.
+"""Usage: splice_def.py RELEASED.def ROUTED.def CHANGED.txt OUT.def"""
 
-The routed DEF of the change holds every other net as a special net, so only the changed nets'
-entries are taken from it. Everything else, the components and pins among it, stays as the
-released DEF has it, and a difference in those sections stops the splice.
-"""
+# The routed DEF holds every net that did not change without wires, so only the changed nets'
+# entries are taken from it. A difference in the components or pins stops the splice.
 
 import argparse
 import re
