@@ -6,11 +6,11 @@ pnc,core_area_um2,2.71091e+06
 pnc,die_area_um2,2.85356e+06
 pnc,excepted_endpoints,140
 pnc,exceptions,19
-pnc,hold_slack_ns,0.09843
+pnc,hold_slack_ns,0.098549
 pnc,max_delays_ns,8.7
 pnc,period_ns,8.7
-pnc,power_mw,44.9849
+pnc,power_mw,44.9917
 pnc,setup_slack_ns,0.925491
-pnc,synth_cells,43457
-pnc,timed_endpoints,31650
-pnc,wire_length_um,2.80333e+06
+pnc,synth_cells,43582
+pnc,timed_endpoints,31656
+pnc,wire_length_um,2.80466e+06
