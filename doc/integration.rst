@@ -6,50 +6,60 @@ the phase demodulator and host interface to the north, west and east. These note
 connect, power, clock and test it. Ports, registers and port timing are in the interface document (Sicamous-PNC interface),
 and what each release delivers and left unrun is in the release notes (Sicamous-PNC release notes).
 
-The current release is 1.1, an engineering change on the 1.0 layout that keeps its outline, pins, cell places and port
-timing. The section below gives what moved against 1.0, from the whole sign-off run with ``--record`` at commit 1599616
-and the own checks on the same layout. The other sections give the 1.0 figures of the release run at commit 6b6bc7f
-(``runs/011-release.rst``) unless a line names 1.1, since the change left them within the figures stated there.
+The current release is 1.2, a metal-only change of the 1.1 layout that keeps its outline, pins, cells, base layers and
+port timing. The section below gives what moved against 1.1, from the whole sign-off run with ``--record`` at commit
+866b5a2 and the own checks on the same layout. The other sections give the 1.0 figures of the release run at commit
+6b6bc7f (``runs/011-release.rst``) unless a line names a later release, since neither change moved them beyond the
+figures stated there.
 
-Release 1.1 against 1.0
+Release 1.2 against 1.1
 -----------------------
 
 .. list-table::
    :header-rows: 1
 
    * - item
+     - 1.2
      - 1.1
-     - 1.0
-   * - outline, pins, pin order, cell places
-     - unchanged (sign-off, frozen: 0 changes)
-     - 
+   * - outline, pins, pin order, cells and their places, base layers
+     - unchanged (sign-off, frozen: 0 changes; own mask comparison: base layers identical)
+     -
+   * - masks
+     - Via1, Metal2, Via2, Metal3, Via3, Metal4, Via4 and Metal5 differ
+     -
    * - core clock insertion, slow / typical / fast
      - 1.901 / 1.197 / 0.822 ns
-     - 1.900 / 1.197 / 0.821 ns
+     - 1.901 / 1.197 / 0.822 ns
    * - core clock skew, slow / typical / fast
      - 0.172 / 0.099 / 0.084 ns
-     - 0.171 / 0.099 / 0.084 ns
-   * - port slacks through the timing model against 1.0
-     - within 25 ps at typical and fast; at slow ``reg_rdata[25]`` setup 29.7 and hold 25.3 ps, ``reg_rdata[29]``
-       setup 28.5 ps and ``pt_out_data[7]`` setup 25.5 ps later
-     - 
+     - 0.172 / 0.099 / 0.084 ns
+   * - port slacks through the timing model against 1.1
+     - within 2.9 ps at slow, 1.7 at typical, 0.9 at fast
+     -
    * - lane spread, lane A / B at slow
      - 0.019 / 0.025 ns
      - 0.019 / 0.025 ns
    * - core scan chains
-     - 958 to 960 flops
-     - 942 or 943 flops
+     - 958 to 960 flops (``scan_in[6]`` 930)
+     - 958 to 960 flops (``scan_in[6]`` 929)
    * - power, workload at typical
      - 45.0 mW
-     - 44.3 mW
-   * - static IR drop, feeds at every crossing / edges only
-     - 0.097 / 0.230% VDD
-     - 0.097 / 0.230% VDD
+     - 45.0 mW
+   * - static IR drop, VDD / VSS
+     - 0.097 / 0.089%
+     - 0.097 / 0.089%
 
-A chip timed on the 1.0 models must take the 1.1 models (``views/pnc_CORNER.lib``) for the four slow-corner slacks
-above, and the 1.1 SDCs for its own checks of the block's budgets. The reference registers of the budgets follow the new
-clock tree, so the 1.1 SDCs name other registers than 1.0's, with the same budgets. The tester must shift 960 cycles to
-flush the core chains.
+A chip timed on the 1.1 views may keep them: the 1.2 models (``views/pnc_CORNER.lib``) and SDCs differ from them by the
+few picoseconds above. Software reads revision 0x03 in ``ID`` and may use ``STATUS.TRIGGER_DROPPED``, whose bit read 0
+in earlier releases. The tester must shift 960 cycles to flush the core chains, as for 1.1.
+
+Release 1.1 against 1.0
+-----------------------
+
+Release 1.1 kept the 1.0 outline, pins, pin order and cell places, and moved the core clock insertion by at most 1 ps.
+Through its models four slow-corner port slacks were 25.5 to 29.7 ps from the 1.0 models (``reg_rdata[25]`` setup and
+hold, ``reg_rdata[29]`` setup and ``pt_out_data[7]`` setup), so a chip timed on the 1.0 models had to take the 1.1 models
+for them. Its core chains grew from 942 or 943 flops to 958 to 960.
 
 Views
 -----

@@ -1,6 +1,83 @@
 Sicamous-PNC release notes
 ==========================
 
+Release 1.2
+-----------
+
+Release 1.2 is the 1.1 layout with one change made in metal and vias alone, from spare cells that 1.1 placed. Its release
+record (``runs/017-release-1-2.rst``) gives the sign-off runs and excerpts of their reports, and the run record of the
+change is ``runs/016-metal-only-change.rst``.
+
+- ``STATUS[9]`` ``TRIGGER_DROPPED`` is a sticky flag, set when ``TRIG_DROPPED`` counts a dropped trigger and cleared by a
+  write of one to bit 9 of ``STATUS``. A drop at the edge at which the clear lands leaves it set. Bit 8 and the other fields
+  keep their behaviour (Sicamous-PNC specification, Trigger, and Sicamous-PNC interface, Registers).
+- ``ID`` reads 0x504E4303. Revision bit 0 moved from its tie-low cell to the tie-high spare beside it.
+- The core chain of ``scan_in[6]`` is one flop longer (930), so the core chains are 958 to 960 flops long as before.
+
+The masks that change
+~~~~~~~~~~~~~~~~~~~~~
+
+The mask comparison (``make check-masks``) XORs the 1.2 GDS with the 1.1 GDS layer by layer:
+
+.. list-table::
+   :header-rows: 1
+
+   * - masks
+     - against 1.1
+   * - Via1, Metal2, Via2, Metal3, Via3, Metal4, Via4, Metal5
+     - differ (Metal3 272 um2 and Metal5 191 um2 of XOR, the others under 60 um2)
+   * - the base layers of the GDS (Activ, GatPoly, Cont, pSD, NWell, and the boundary, SRAM, recognition and text
+       layers), Metal1, TopVia1 and TopMetal1, with the pin and text shapes of every metal
+     - identical
+
+Only the metal and via masks from Via1 to Metal5 need new reticles. Every cell, fill included, stands where 1.1 placed
+it.
+
+Spares used
+~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - spare
+     - what it does now
+   * - ``spare_x08_y04_mux2``
+     - register write to address 0x010 in the acknowledge cycle, the AND of two released nets
+   * - ``spare_x08_y04_nand2``
+     - the clear of the flag, active low: that write AND ``cmd_wdata[9]``
+   * - ``spare_x08_y04_inv0``
+     - the drop pulse, from the released net that carries it inverted
+   * - ``spare_x08_y04_a21o``
+     - the flag's next state
+   * - ``spare_x08_y04_sdff``
+     - the flag register, clocked from ``clknet_leaf_244_core_clk_tree``, reset with ``TRIG_ACCEPTED``, in the chain of
+       ``scan_in[6]``
+   * - ``spare_x05_y04_mux2``
+     - register read of address 0x010 in the register cycle, the AND of two released nets
+   * - ``spare_x05_y04_a21o``
+     - bit 9 of the read data, ahead of the ``reg_rdata[9]`` register
+
+753 spares stay free: 189 inverters, 94 NAND2, 95 NOR2, 93 MUX2, 93 a21o, 95 buffers and 94 flip-flops. Every row
+position has a cluster within 139.9 um, and a free cell of each kind within 168.3 um.
+
+What the chip keeps from 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The sign-off's frozen check found no change of ports, pin shapes, pin order, outline or base layers. It counts one cell
+added and one removed, which are the two revision tie cells of bit 0 trading places on its net, and 22 nets rerouted, the
+changed nets alone. The core clock insertion delay is 1.901, 1.197 and 0.822 ns at slow, typical and fast, as in 1.1.
+Every port's setup and hold slack through the 1.2 timing model is within 2.9 ps of the 1.1 model's at slow, 1.7 ps at
+typical and 0.9 ps at fast. A chip timed on the 1.1 views may keep them. The 1.1 views stay in ``views/release-1.1/``,
+and the 1.2 views, in ``views/``, differ from them by those few picoseconds.
+
+Not run or open for 1.2
+~~~~~~~~~~~~~~~~~~~~~~~
+
+- Shift-mode hold at the fast corner is +0.099 ns at the tester-port ends, under the flow's own 0.1 ns margin, as in 1.1.
+- The bench does not clear the flag from ``core_rst_n`` in test mode, and does not drop a trigger as ``TRIG_DROPPED``
+  wraps from 0xFFFF.
+- Near cluster ``x08_y04`` a row position lies up to 168.3 um from a free NAND2, MUX2, a21o or flip-flop.
+
 Release 1.1
 -----------
 

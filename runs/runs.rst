@@ -197,3 +197,23 @@ at the worse of slow and fast. Area is the standard-cell area without fill.
      - 0
      - 0.830 mm\ :sup:`2`
      - Release 1.1
+   * - metal-only change of release 1.2, 22 nets routed with the rest held
+     - 866b5a2
+     - final, GDS
+     - +0.925 ns
+     - 0 ns
+     - +0.099 ns (fast, shift-mode ports), func +0.102 ns
+     - 0 (global route of 22 nets)
+     - 0
+     - 0.830 mm\ :sup:`2`
+     - Metal-only change of release 1.2
+   * - whole sign-off of the 1.2 layout, then ``--record``
+     - 866b5a2
+     - SIGNOFF PASS, 33 passed, own checks pass
+     - +0.925 ns
+     - 0 ns
+     - +0.099 ns (fast, shift-mode ports), func +0.102 ns
+     - not judged
+     - 0
+     - 0.830 mm\ :sup:`2`
+     - Release 1.2
