@@ -877,9 +877,10 @@ closure-paths: $(RESULTS)/6_final.def $(VIEWS)/pnc_slow.spef $(VIEWS)/pnc_typ.sp
 	$(call closure_run,shift,fast)
 
 # SIGN-OFF
-# The whole flow to GDS, the sign-off run and then the project's own checks, which run even when
-# the sign-off fails, so one run shows both.
-signoff: $(RESULTS)/6_final.gds $(VIEW_FILES) $(FLOW_WORK)/final.png
+# The whole flow to GDS, the synthesis of the current sources that the equivalence checks take, the
+# sign-off run and then the project's own checks, which run even when the sign-off fails, so one run
+# shows both.
+signoff: $(RESULTS)/6_final.gds $(VIEW_FILES) $(FLOW_WORK)/final.png $(SYNTH_NETLIST)
 	@status=0; \
 	signoff run signoff/pnc.toml --out build/signoff/pnc || status=1; \
 	$(MAKE) --no-print-directory checks || status=1; \
