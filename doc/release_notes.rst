@@ -4,9 +4,11 @@ Sicamous-PNC release notes
 Release 1.2
 -----------
 
-Release 1.2 is the 1.1 layout with one change made in metal and vias alone, from spare cells that 1.1 placed. Its release
-record (``runs/017-release-1-2.rst``) gives the sign-off runs and excerpts of their reports, and the run record of the
-change is ``runs/016-metal-only-change.rst``.
+Release 1.2 (commit 226e9fb) is the 1.1 layout with one change made in metal and vias alone, from spare cells that 1.1
+placed. From a clean checkout, ``make signoff`` and the ``--release`` run both gave SIGNOFF PASS (33 passed), and the kit's
+extra DRC rules, run alone, passed on the same layout. Its release record (``runs/017-release-1-2.rst``) gives the runs,
+excerpts of their reports and the checksums of the views that are not committed, and the run record of the change is
+``runs/016-metal-only-change.rst``.
 
 - ``STATUS[9]`` ``TRIGGER_DROPPED`` is a sticky flag, set when ``TRIG_DROPPED`` counts a dropped trigger and cleared by a
   write of one to bit 9 of ``STATUS``. A drop at the edge at which the clear lands leaves it set. Bit 8 and the other fields

@@ -34,4 +34,17 @@ ended at 04:24 UTC::
 
 It also ran 862 KLayout rules with no marker, and the GDS matched the database.
 
+Release 1.2
+-----------
+
+A third run, on the 1.2 layout of the metal-only change (commit 866b5a2, DEF SHA-256 ``00f55910...``, the same DEF as the
+1.2 record and release runs, GDS ``c79177f2...``), was started at 05:43 UTC on its own copy
+(``-D layout=build/drc-extra-r12/layout --out build/drc-extra-r12/signoff``) with a time-out of three hours
+(``timeout 10800``), beside the other runs of that session, and ended at 07:28 UTC::
+
+    PASS  drc          3 of 3 items passed, 6289 s
+
+It ran 862 KLayout rules with no marker, and the GDS matched the database. The run took longer than the two before,
+because the flow, the sign-off runs and CI shared the machine with it.
+
 Not run: the density rules, and DRC inside the SRAMs, which the deck takes as the kit's black boxes.

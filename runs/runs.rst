@@ -217,3 +217,23 @@ at the worse of slow and fast. Area is the standard-cell area without fill.
      - 0
      - 0.830 mm\ :sup:`2`
      - Release 1.2
+   * - kit's extra DRC rules on the 1.2 layout
+     - 866b5a2
+     - drc PASS, 862 rules, 6,289 s
+     - not run
+     - not run
+     - not run
+     - not judged
+     - 0
+     - not read
+     - The kit's extra DRC rules
+   * - release 1.2: ``make signoff`` from a clean checkout, then ``--release``
+     - 226e9fb
+     - SIGNOFF PASS twice, 33 passed, own checks pass
+     - +0.925 ns
+     - 0 ns
+     - +0.099 ns (fast, shift-mode ports), func +0.102 ns
+     - not judged
+     - 0
+     - 0.830 mm\ :sup:`2`
+     - Release 1.2

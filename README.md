@@ -6,94 +6,98 @@ reference (Hilbert filter, CORDIC, unwrap, deskew and integration), builds a 32-
 in four MAC lanes, removes each range bin's residual phase and streams I and Q. It is one flat IHP SG13G2 block (`pnc`) with
 seven SRAMs, a 115 MHz core clock, two 50 MHz DDR lane clocks and a 25 MHz scan clock.
 
-Release 1.1 is the current release: the 1.0 layout with one functional change made as an engineering change on it
-(`SWEEP_CYCLES` at 0x016, revision byte 0x02) and spare cells for later metal-only changes.
+Release 1.2 is the current release: the 1.1 layout with one change made in metal and vias alone
+(`STATUS.TRIGGER_DROPPED`, revision byte 0x03), from seven of the spare cells that 1.1 placed for that purpose.
 
-![Routed layout of pnc release 1.1](doc/layout.png)
+![Routed layout of pnc release 1.2](doc/layout.png)
 
 ## Targets and results
 
-The sign-off figures come from the whole run with `--record` at commit 1599616 on the release 1.1 layout (SIGNOFF PASS,
-32 passed, `runs/signoff.csv`). The release run at commit 2adbb9e rebuilt the same layout from a clean checkout with
-`make signoff` (SIGNOFF PASS, every own check passed) and then ran `signoff run signoff/pnc.toml --release` on it
-(SIGNOFF PASS), with the same figures (`runs/015-release-1-1.rst`). Figures of the
-project's own checks come from `make checks` on the same layout. The 1.0 figure stands in brackets where it moved.
+The sign-off figures come from the whole run with `--record` at commit 866b5a2 on the release 1.2 layout (SIGNOFF PASS,
+33 passed, `runs/signoff.csv`). The release run at commit 226e9fb rebuilt the same layout from a clean checkout with
+`make signoff` and then ran `signoff run signoff/pnc.toml --release` on it (`runs/017-release-1-2.rst`). Figures of the
+project's own checks come from `make checks` on the same layout. The 1.1 figure stands in brackets where it moved.
 
 | target | limit | result | source |
 |---|---|---|---|
 | setup, func, slow (1.08 V, 125 C) | met at 8.7 ns | +0.925 ns (`u_resid_ram` read data); +1.115 typical, +1.146 fast | sign-off, slack |
 | hold, func | met | +0.193 ns slow, +0.142 typical, +0.102 fast | sign-off, slack |
-| recovery and removal, func | met | +1.619 ns recovery slow (1.664), +0.264 ns removal fast | sign-off, slack |
-| setup and hold, shift at 40 ns | met | +11.751 ns recovery and +13.341 ns setup slow, +0.098 ns hold fast | sign-off, slack |
+| recovery and removal, func | met | +1.621 ns recovery slow (1.619), +0.264 ns removal fast | sign-off, slack |
+| setup and hold, shift at 40 ns | met | +11.752 ns recovery and +13.341 ns setup slow, +0.099 ns hold fast (0.098) | sign-off, slack |
 | core clock skew and insertion, SRAM pins included | 0.6 ns, 2.7 ns | 0.172 / 1.901 ns slow, 0.099 / 1.197 typical, 0.084 / 0.822 fast | own clock-tree check |
-| port register skew | 0.5 ns core, 0.6 ns lanes | 0.042 ns core, 0.298 / 0.308 ns lanes A / B (slow) | sign-off, clocks |
+| port register skew | 0.5 ns core, 0.6 ns lanes | 0.043 ns core, 0.298 / 0.308 ns lanes A / B (slow) | sign-off, clocks |
 | lane data-minus-clock spread, windows met | 0.35 ns | 0.019 / 0.025 ns slow, 0.018 / 0.021 typical, 0.011 / 0.013 fast (lane A / B) | own lane-spread check |
 | whole sweep (trigger to last stream word) | 11,500 cycles | 10,605 cycles, also read from `SWEEP_CYCLES` | bench `workload`, sign-off goals |
 | kernel ready after the last reference sample | 200 cycles | 69 cycles | bench `workload`, sign-off goals |
-| logic cells (buffers, ties and SRAMs aside) | 41,400 planned, 62,000 ceiling | 41,833 (41,367) | sign-off, size |
+| logic cells of the synthesis (buffers, ties and SRAMs aside) | 41,400 planned, 62,000 ceiling | 42,032 (41,833), from the 1.2 synthesis; the layout has no cell added or removed | sign-off, size |
 | outline, die area | 2:1, at most 2,854,000 um2 | 2,388.96 x 1,194.48 um, 2,853,565 um2, unchanged | sign-off, goals and frozen |
-| released boundary: ports, pins, pin order, outline, placement | unchanged | 0 changes; 1,616 cells added, 0 removed, resized or moved | sign-off, frozen |
-| released boundary: port timing against the 1.0 models | 25 ps | within 25 ps at typical and fast; at slow 4 slacks of 3 ports at 25.5 to 29.7 ps, listed open | own boundary check |
-| released boundary: core clock insertion against 1.0 | 20 ps | +1, 0, +1 ps at slow, typical, fast | own boundary check |
-| spare cells | a cluster within about 150 um, 1 to 2% | 95 clusters, row positions within 139.9 um, lane capture and pass-through registers within 120.0 um, 665 logic cells | own spare check |
-| equivalence with the 1.1 RTL | proved | `equiv` 6 of 6; `rtl` 7 of 7, 464 of 19,886 points on random cycles | sign-off, equiv and rtl |
-| scan chains | 8, flushed | 141, 141, 958 to 960 flops, pattern returned | own scan-shift check on the routed netlist |
-| four-state outputs after reset | none unknown | none unknown, 1.1 RTL and synthesis netlist | own reset-state check |
+| released boundary: ports, pins, pin order, outline, base layers | unchanged | 0 changes; no cell moved or resized, and the revision tie pair counted as 1 added and 1 removed | sign-off, frozen |
+| released boundary: masks | metal and vias only | base layers identical; Via1, Metal2, Via2, Metal3, Via3, Metal4, Via4 and Metal5 differ | own mask comparison against the 1.1 GDS |
+| released boundary: nets routed again | the changed nets alone | 22 (15 released, 7 new); no other net moved | sign-off, frozen; `runs/016-metal-only-change.rst` |
+| released boundary: port timing against the 1.1 models | 25 ps | within 2.9 ps at slow, 1.7 typical, 0.9 fast | own boundary check |
+| released boundary: core clock insertion against 1.1 | 20 ps | 0, 0, 0 ps at slow, typical, fast | own boundary check |
+| spare cells | a cluster within about 150 um | 95 clusters, 7 spares used and 753 free; row positions within 139.9 um of a cluster, and within 168.3 um of a free NAND2, MUX2, a21o and flip-flop | own spare check |
+| equivalence with the 1.2 RTL | proved | `equiv` 6 of 6; `rtl` 7 of 7, 445 of 19,889 points on random cycles | sign-off, equiv and rtl |
+| scan chains | 8, flushed | 141, 141, 958 to 960 flops (`scan_in[6]` one longer), pattern returned | own scan-shift check on the routed netlist |
+| four-state outputs after reset | none unknown | none unknown, 1.2 RTL and synthesis netlist | own reset-state check |
 | bench coverage | 90% lines and branches | 99.5% lines, 99.2% branches, no exclusions | sign-off, coverage |
 | mutants caught | 85% of 30, 70% of 20 | 29 of 30, 17 of 20 | sign-off, mutants |
 | planted faults of this block | each caught | 7 of 7, the binary FIFO pointer by the bench's pointer checker too | sign-off, faults |
-| static IR drop per rail | 3% | 0.097% VDD, 0.089% VSS; 0.230% with feeds at the north and south edges only | sign-off, ir; `runs/010-ir-sensitivity.rst` |
-| DRC, LVS, antennas | clean | clean; the kit's extra rules clean too (862 rules, run alone) | sign-off, drc, lvs, antenna; `runs/014-extra-drc.rst` |
-| power, workload at typical | not bounded | 45.0 mW (44.3) | sign-off, power |
-| hand-off views | read alone, match the block | both SDCs read cleanly with min and max on every port; models within 25 ps of the routed netlist at three corners; committed views equal the rebuilt ones; GDS and SPEF rebuild to the same bytes | own SDC and model checks; sign-off, rebuilt |
+| static IR drop per rail | 3% | 0.097% VDD, 0.089% VSS | sign-off, ir |
+| DRC, LVS, antennas | clean | clean; the kit's extra rules clean too (862 rules, run alone on the 1.2 layout) | sign-off, drc, lvs, antenna; `runs/014-extra-drc.rst` |
+| power, workload at typical | not bounded | 45.0 mW | sign-off, power |
+| hand-off views | read alone, match the block | both SDCs read cleanly with min and max on every port; models within 25 ps of the routed netlist at three corners; committed views equal the rebuilt ones | own SDC and model checks; sign-off, rebuilt |
 
-## Release 1.1
+## Release 1.2
 
-Release 1.1 is declared at commit 2adbb9e: from a clean checkout with `build/` empty, `make signoff` and
-`signoff run signoff/pnc.toml --release` both gave SIGNOFF PASS, with `[frozen]`, `equiv` and `rtl` among the 32
-checks passed, and the kit's extra DRC rules passed alone on the same layout. Its RTL, model and bench changes stand as
-patches in `eco/` on a copy of the 1.0 sources, so `rtl/`, `model/` and `tb/` stay those of 1.0. **RTL freeze** of 1.1 is at commit 6b97ec7, which added
-`eco/rtl.patch`; the reason for the change is the release job itself (the host could not see how close a sweep comes to
-its 11,500-cycle budget).
+Release 1.2 is declared at commit 226e9fb: from a clean checkout with `build/` empty, `make signoff` and
+`signoff run signoff/pnc.toml --release` both gave SIGNOFF PASS (33 passed), with `[frozen]` (base layers among the kept),
+`equiv` and `rtl` among the checks passed. **RTL freeze** of 1.2 is at commit ceacca3, which added the flag to
+`rtl/reg_if.v` and `rtl/sweep_ctrl.v`. The reason for the change is the release job itself: the host saw a dropped trigger
+only by comparing reads of the wrapping `TRIG_DROPPED`, and asked for a flag that it can clear.
 
-- The change: `SWEEP_CYCLES` (0x016) gives the published sweep's time and the longest since reset, and `ID` reads
-  0x504E4302, its revision byte from eight tie cells of its own with a spare tie of the other polarity beside each.
-- The layout: `make` first rebuilds release 1.0 and checks its routed DEF against the release checksum (SHA-256
-  `8405818d6d61f723...`). The functional ECO (`eco/functional.tcl`) then adds the cones of the 100 new registers from the
-  1.1 synthesis, the read-data selection and 95 spare clusters to the 1.0 routed database before fill, places them around
-  the fixed released cells, stitches the new registers into the six core chains and reroutes only the touched nets. The
-  post-route ECO, fill and the final steps follow as for 1.0 (`runs/012-functional-eco.rst`).
-- The sign-off configuration `signoff/pnc.toml` signs off 1.1: `[frozen]` starts from the 1.0 database and keeps ports,
-  pins, pin order, outline and placement, and `files.synth` is the 1.1 synthesis, against which `equiv` and `rtl` prove
-  the patched layout.
-- Release 1.0 stays buildable: `make release-1.0` builds its GDS from the committed files and checks its checksum. Its
-  text views are kept in `views/release-1.0/`, and its release record is `runs/011-release.rst`.
+- The change: `STATUS[9]` `TRIGGER_DROPPED` is set when `TRIG_DROPPED` counts a dropped trigger and cleared by a write of
+  one to bit 9, and a drop at the clearing edge wins. `ID` reads 0x504E4303 (Sicamous-PNC specification, Trigger, and
+  Sicamous-PNC interface, Registers).
+- The layout: `make` rebuilds 1.0 and 1.1 and checks the 1.1 final DEF against its release checksum (SHA-256
+  `3d6eb2f49b085c56...`). The metal-only stage (`eco/r1_2/metal.tcl`) finds the nets that the change needs by their
+  function in the 1.1 netlist, wires the flag from the NAND2, inverter, MUX2, a21o and flip-flop of cluster `x08_y04` and its
+  read path from the MUX2 and a21o of cluster `x05_y04`, moves revision bit 0 to its tie-high spare, and routes the 22
+  changed nets with every other wire held (`runs/016-metal-only-change.rst`, picture `doc/metal_change.png`).
+- The masks that change are Via1, Metal2, Via2, Metal3, Via3, Metal4, Via4 and Metal5. Every base layer and Metal1 is the same as in 1.1 (`make check-masks`).
+- The sign-off configuration `signoff/pnc.toml` signs off 1.2: `[frozen]` starts from the 1.1 final DEF and keeps ports,
+  pins, pin order, outline and base layers, and `files.synth` is the 1.2 synthesis, against which `equiv` and `rtl`
+  prove the rewired layout.
+- The boundary is that of 1.1, whose views the chip holds (`views/release-1.1/`): every port within 2.9 ps of the 1.1
+  model and the core clock insertion unchanged.
+- Earlier releases stay buildable: `make release-1.0` and `make release-1.1` rebuild them from the derived sources and
+  check their checksums. Their records are `runs/011-release.rst` and `runs/015-release-1-1.rst`.
 
 The release notes for the chip team are in `doc/release_notes.rst`, and what the chip must provide, in `doc/integration.rst`.
 
 Open, with reasons:
 
-- Four port slacks at the slow corner lie 25.5 to 29.7 ps from the 1.0 model, over the 25 ps allowed (`reg_rdata[25]`
-  setup and hold, `reg_rdata[29]` setup, `pt_out_data[7]` setup); new wires couple to their output nets. They stand in
-  `tb/pending`. Every port is within 25 ps at the typical and fast corners.
-- Shift-mode hold at the fast corner is +0.098 ns at five tester-port ends, met but under the flow's own 0.1 ns margin.
-  Reaching the margin needs a delay-cell step of 37 to 93 ps at those ports, which the boundary does not allow
-  (`runs/013-port-reference.rst`).
+- Shift-mode hold at the fast corner is +0.099 ns at the tester-port ends, met but under the flow's own 0.1 ns margin, as
+  in 1.1 (`runs/013-port-reference.rst`).
+- Around cluster `x08_y04`, 52 of the sampled row positions lie up to 168.3 um from the nearest free NAND2, MUX2, a21o
+  and flip-flop, since that cluster gave its own. Every row position still has a cluster within 139.9 um.
 - The DRC check leaves out the density rules and takes the SRAMs as the kit's black boxes. Glitch power is not estimated.
 - The pointer checker of the FIFO crossings runs as an own check, because the sign-off's bench may not bind into the
   design; it sees the RTL only.
-- The RTL comparison rests on random cycles for 464 of 19,886 points; the shift-mode reset crossing is listed with its
+- The RTL comparison rests on random cycles for 445 of 19,889 points; the shift-mode reset crossing is listed with its
   reason, not verified; one mutant of each draw survives that changes no output.
+- Not run in the bench: the flag cleared from `core_rst_n` in test mode, and a drop as `TRIG_DROPPED` wraps.
 
 ## Building and testing
 
-The test command is `make ci`, which runs what CI runs: the 1.1 sources from the patches, the sign-off of the sources
-(lock, design, bench, coverage and mutants), synthesis and the flow through global placement, equivalence of the placed
-netlist with the RTL, the early sign-off of the placed layout, the floorplan check, the flow to the 1.0 GDS and on through
-the 1.1 change to its GDS and hand-off views, equivalence of the routed 1.1 netlist with its RTL, every own check after
-its bad case, and the sign-off of the routed layout's slack, clocks, electrical limits, committed views and frozen
-boundary. It took 19 minutes 48 seconds on a clean clone with an empty home folder at commit 2adbb9e (10 steps passed),
-while the release run went on beside it. `make signoff` rebuilds the block from a clean checkout to GDS and runs the whole sign-off and then the
+The test command is `make ci`, which runs what CI runs: the 1.1 and 1.0 sources derived from the patches, the sign-off
+of the sources (lock, design, bench, coverage and mutants), synthesis and the flow through global placement, equivalence
+of the placed netlist with the RTL, the early sign-off of the placed layout, the floorplan check, the flow to the 1.0 GDS
+and on through the 1.1 change and the metal-only 1.2 change to its GDS and hand-off views, equivalence of the routed 1.2
+netlist with its RTL, every own check after its bad case, and the sign-off of the routed layout's slack, clocks,
+electrical limits, committed views and frozen boundary. It took 20 minutes 1 second on a clean clone with an empty home
+folder at commit 226e9fb (10 steps passed, six threads), while the release run went on beside it.
+`make signoff` rebuilds the block from a clean checkout to GDS and runs the whole sign-off and then the
 project's own checks, each after a bad case that it must fail. `make views` builds the hand-off views and `make
 update-views` copies the text views into `views/`.
 
@@ -105,14 +109,15 @@ versions and the step each one runs are listed in [tools/README.rst](tools/READM
 
 | folder | contents |
 |---|---|
-| `doc/` | specification (`plan.rst`), interface, design review, integration notes, release notes |
-| `rtl/` | the Verilog of release 1.0, one module per file |
-| `model/`, `tb/` | the reference model and the top-level testbench of release 1.0, and `tb/pending` |
-| `eco/` | release 1.1: the RTL, model, bench and test patches, the 1.1 design description, and the functional ECO script with its cone generator |
+| `doc/` | specification (`plan.rst`), interface, design review, integration notes, release notes, pictures |
+| `rtl/` | the Verilog of the current release, 1.2, one module per file |
+| `model/`, `tb/` | the reference model and the top-level testbench of release 1.2, and `tb/pending` |
+| `eco/r1_1/` | release 1.1 as patches on 1.0 (RTL, model, bench, tests), which make takes off to derive the 1.0 sources, and the functional ECO script with its cone generator |
+| `eco/r1_2/` | release 1.2 as patches on 1.1, which make takes off the current sources to derive the 1.1 sources, and the metal-only change: net query, change script, DEF splice |
 | `constraints/` | constraints for the `func` and `shift` modes |
-| `flow/` | floorplan, pins, power grid, fences, scan, clock tree, routing, post-route ECO and view scripts and settings |
-| `scripts/` | the project's own checks (floorplan, lane spread, clock tree, hand-off SDC, timing model, boundary against 1.0, spare cells), their bad cases, and the closure and power-source reports |
-| `views/` | the committed text views of release 1.1, and those of 1.0 in `views/release-1.0/` |
+| `flow/` | floorplan, pins, power grid, fences, scan, clock tree, routing, post-route ECO, view and picture scripts and settings |
+| `scripts/` | the project's own checks (floorplan, lane spread, clock tree, hand-off SDC, timing model, boundary against the released views, spare cells, masks), their bad cases, and the closure and power-source reports |
+| `views/` | the committed text views of release 1.2, those of 1.1 in `views/release-1.1/` and those of 1.0 in `views/release-1.0/` |
 | `tests/` | the floorplan check's bad case, the reset-state and scan-shift benches, and the planted faults |
 | `signoff/` | sign-off configuration, locked limits, deck settings and the power sources |
 | `runs/` | the run table and a record of each run that decided something |
