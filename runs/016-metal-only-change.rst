@@ -99,7 +99,7 @@ cell to its tie-high spare gave the same two counts, with no net rerouted: the s
 drives a net as added and the tie that no longer does as removed. Both stand where 1.1 placed them, and ``base_layers``
 finds no change in any cell or its place, fill included.
 
-Checked by ``eqcheck`` before the sign-off: the routed 1.2 netlist against the 1.2 RTL, EQUIVALENT (registers free,
+Checked by the equivalence tool before the sign-off (``make equiv-routed``): the routed 1.2 netlist against the 1.2 RTL, EQUIVALENT (registers free,
 ``scan_en`` held at 0).
 
 Not tried: any timing or antenna repair, since none was needed.
