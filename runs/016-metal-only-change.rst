@@ -99,7 +99,8 @@ cell to its tie-high spare gave the same two counts, with no net rerouted: the s
 drives a net as added and the tie that no longer does as removed. Both stand where 1.1 placed them, and ``base_layers``
 finds no change in any cell or its place, fill included.
 
-Checked by the equivalence tool before the sign-off (``make equiv-routed``): the routed 1.2 netlist against the 1.2 RTL, EQUIVALENT (registers free,
-``scan_en`` held at 0).
+Checked by the equivalence tool before the sign-off, with the script that ``make equiv-routed`` runs, on the routed 1.2
+netlist against a copy of the 1.2 RTL made before it was committed: EQUIVALENT (registers free, ``scan_en`` held at 0).
+CI runs ``make equiv-routed`` on the committed RTL, and passed it at 226e9fb.
 
 Not tried: any timing or antenna repair, since none was needed.
