@@ -54,6 +54,11 @@ The first release run, at 4b594f9, showed that ``make signoff`` did not build th
 netlist from earlier targets. Commit 226e9fb makes it a prerequisite of ``make signoff``, and the release was run again
 from a new clone. CI at 4b594f9 had passed (10 steps, 1,342 s), since its equivalence step builds the netlist.
 
+Before these, a whole ``make signoff`` in the work tree at 0650bda passed the sign-off (33 passed), and its own checks
+stopped at the bad case of the pointer bench, which passed: after the sources moved into ``rtl/``, the bench script no
+longer mapped the design's RTL paths to the planted copy, so the bad case ran on the plain sources. Commit 0a4cae4 fixed
+the mapping, and the bad case has failed as it must since.
+
 Both clones rebuilt 1.0 and 1.1 to their release checksums before the change::
 
     release 1.0 rebuilt: 6_final.def SHA-256 8405818d6d61f723...

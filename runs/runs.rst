@@ -207,9 +207,19 @@ at the worse of slow and fast. Area is the standard-cell area without fill.
      - 0
      - 0.830 mm\ :sup:`2`
      - Metal-only change of release 1.2
-   * - whole sign-off of the 1.2 layout, then ``--record``
+   * - whole sign-off of the 1.2 layout, ``make signoff`` in the work tree
+     - 0650bda
+     - SIGNOFF PASS, 33 passed; own checks stopped at the pointer bench's bad case, which passed (fixed at 0a4cae4)
+     - +0.925 ns
+     - 0 ns
+     - +0.099 ns (fast, shift-mode ports), func +0.102 ns
+     - not judged
+     - 0
+     - 0.830 mm\ :sup:`2`
+     - Release 1.2
+   * - whole sign-off of the 1.2 layout with ``--record``
      - 866b5a2
-     - SIGNOFF PASS, 33 passed, own checks pass
+     - SIGNOFF PASS, 32 passed, the record written
      - +0.925 ns
      - 0 ns
      - +0.099 ns (fast, shift-mode ports), func +0.102 ns

@@ -14,7 +14,7 @@ Release 1.2 is the current release: the 1.1 layout with one change made in metal
 ## Targets and results
 
 The sign-off figures come from the whole run with `--record` at commit 866b5a2 on the release 1.2 layout (SIGNOFF PASS,
-33 passed, `runs/signoff.csv`). The release run at commit 226e9fb rebuilt the same layout from a clean checkout with
+32 passed, the record written to `runs/signoff.csv`). The release run at commit 226e9fb rebuilt the same layout from a clean checkout with
 `make signoff` and then ran `signoff run signoff/pnc.toml --release` on it (`runs/017-release-1-2.rst`). Figures of the
 project's own checks come from `make checks` on the same layout. The 1.1 figure stands in brackets where it moved.
 
