@@ -542,7 +542,7 @@ check-spares: check-spares-bad $(SPARES_DEF)
 	@DEF=$(SPARES_DEF) REVISION=$(SPARES_REVISION) REPORT=$(CHECKS)/spares.rpt $(SPARES_TOOL) scripts/check_spares.tcl \
 		> $(CHECKS)/spares.log 2>&1 \
 		|| { grep '^FAIL' $(CHECKS)/spares.rpt | head; tail -1 $(CHECKS)/spares.log; exit 1; }
-	@grep -E '^(used |WARN |revision byte)' $(CHECKS)/spares.rpt; tail -1 $(CHECKS)/spares.log
+	@grep -E '^(used |flip-flop |WARN |revision byte)' $(CHECKS)/spares.rpt; tail -1 $(CHECKS)/spares.log
 
 # Bad case: a copy of the layout with the cluster that leaves the largest hole deleted, a cluster
 # without its mux2, a spare NAND2 of the wrong size, a spare input cut from its tie cell, a spare
@@ -556,6 +556,7 @@ SPARES_BAD_FAULTS = '^FAIL cluster x[0-9]{2}_y[0-9]{2}: no mux2$$' \
                     '^FAIL input spare_x[0-9]{2}_y[0-9]{2}_a21o/B1: open$$' \
                     '^FAIL output spare_x[0-9]{2}_y[0-9]{2}_buf/X: short on lane_a_data\[0\] with port lane_a_data\[0\]$$' \
                     '^FAIL half-wired spare_x[0-9]{2}_y[0-9]{2}_nor2: Y open, B <- lane_b_data\[0\]$$' \
+                    '^FAIL flip-flop spare_x[0-9]{2}_y[0-9]{2}_sdff: CLK on spare_x[0-9]{2}_y[0-9]{2}_tie[0-9]_net, not an ungated clock leaf$$' \
                     '^FAIL revision bit 3: the spare stands 30\.0 um from the tie cell, over 10 um$$' \
                     '^FAIL revision bit 5: both the tie cell and its spare drive, on u_reg_if\.u_revision\.g_bit\[5\]\.value$$' \
                     '^FAIL revision bit 6: neither the tie cell nor its spare drives the bit$$'

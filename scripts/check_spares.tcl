@@ -260,6 +260,116 @@ foreach line $used_lines {
   puts $out $line
 }
 
+# USED FLIP-FLOPS
+# A used spare flip-flop must take the nearest ungated leaf of its domain's tree with at most 8
+# loads and no lane capture register, the reset net of other registers of that domain, a scan
+# enable net, and a scan link from and to registers of the same domain.
+proc clock_domain {net} {
+  if {$net ne "NULL" && [regexp {^clknet_leaf_[0-9]+_(core_clk|lane_a_clk|lane_b_clk)_tree$} [$net getName] -> domain]} {
+    return $domain
+  }
+  return ""
+}
+
+proc register_pins {net pin} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getName] eq $pin && [is_register [$iterm getInst]]} {
+      lappend found [$iterm getInst]
+    }
+  }
+  return $found
+}
+
+# The register behind or ahead of a scan link, through the buffers and inverters of the link
+proc scan_neighbour {net direction depth} {
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    set pin [[$iterm getMTerm] getName]
+    if {$direction eq "from" && [$iterm isOutputSignal] && [is_register $inst] && $pin eq "Q"} {
+      return $inst
+    }
+    if {$direction eq "to" && $pin eq "SCD"} {
+      return $inst
+    }
+  }
+  if {$depth >= 10} {
+    return ""
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![regexp {^sg13g2_(buf|dlygate|inv)} [[$inst getMaster] getName]]} {
+      continue
+    }
+    set wanted [expr {$direction eq "from" ? [$iterm isOutputSignal] : [$iterm isInputSignal]}]
+    if {!$wanted} {
+      continue
+    }
+    foreach other [$inst getITerms] {
+      if {$other ne $iterm && [$other getNet] ne "NULL" && [[$other getMTerm] getSigType] ni {POWER GROUND}
+          && [$other isOutputSignal] != [$iterm isOutputSignal]} {
+        set found [scan_neighbour [$other getNet] $direction [expr {$depth + 1}]]
+        if {$found ne ""} {
+          return $found
+        }
+      }
+    }
+  }
+  return ""
+}
+
+foreach cluster [lsort [dict keys $clusters]] {
+  foreach member [dict get $clusters $cluster] {
+    lassign $member inst kind
+    if {$kind ne "sdff" || [loads [$inst findITerm Q]] == 0} {
+      continue
+    }
+    set name [$inst getName]
+    set clock [[$inst findITerm CLK] getNet]
+    set domain [clock_domain $clock]
+    if {$domain eq ""} {
+      fail "flip-flop $name: CLK on [expr {$clock eq "NULL" ? "nothing" : [plain [$clock getName]]}], not an ungated clock leaf"
+      continue
+    }
+    set clock_loads [llength [register_pins $clock CLK]]
+    if {$clock_loads > 8} {
+      fail "flip-flop $name: clock leaf [$clock getName] has $clock_loads loads, over 8"
+    }
+    foreach register [register_pins $clock CLK] {
+      if {[regexp {^u_lane_[ab]_rx\.(rise|fall)_capture} [$register getName]]} {
+        fail "flip-flop $name: clock leaf [$clock getName] clocks the lane capture register [plain [$register getName]]"
+      }
+    }
+    set reset [[$inst findITerm RESET_B] getNet]
+    set peers 0
+    if {$reset ne "NULL"} {
+      foreach register [register_pins $reset RESET_B] {
+        if {$register ne $inst && [clock_domain [[$register findITerm CLK] getNet]] eq $domain} {
+          incr peers
+        }
+      }
+    }
+    if {$peers == 0} {
+      fail "flip-flop $name: RESET_B resets no other register of $domain"
+    }
+    set enable [[$inst findITerm SCE] getNet]
+    if {$enable eq "NULL" || [llength [register_pins $enable SCE]] < 2} {
+      fail "flip-flop $name: SCE is on no scan enable net"
+    }
+    set before [scan_neighbour [[$inst findITerm SCD] getNet] from 0]
+    set after [scan_neighbour [[$inst findITerm Q] getNet] to 0]
+    foreach {side register} [list "scan in" $before "scan out" $after] {
+      if {$register eq "" || [clock_domain [[$register findITerm CLK] getNet]] ne $domain} {
+        fail "flip-flop $name: $side is not a register of $domain"
+      }
+    }
+    if {$before ne "" && $after ne ""} {
+      puts $out [format "flip-flop %s: %s leaf %s with %d loads, reset shared with %d registers, scan from %s to %s" \
+                 $name $domain [$clock getName] $clock_loads $peers [plain [$before getName]] [plain [$after getName]]]
+    }
+  }
+}
+
 # DISTANCES
 # Straight-line distance to the middle of the nearest of the clusters given with their places
 proc nearest {places x y} {

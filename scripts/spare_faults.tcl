@@ -109,7 +109,7 @@ foreach cluster [lsort [dict keys $clusters]] {
     lappend others $cluster
   }
 }
-if {[llength $others] < 5} {
+if {[llength $others] < 6} {
   error "spare faults: [llength $others] untouched spare clusters, too few to plant the faults"
 }
 
@@ -143,6 +143,14 @@ set iterm [[find_spare $cluster nor2] findITerm B]
 $iterm disconnect
 $iterm connect $net
 puts "planted: spare_${cluster}_nor2/B moved from its tie cell to lane_b_data\[0\], its output left open"
+
+set cluster [lindex $others 5]
+set net [odb::dbNet_create $block spare_fault_q]
+[[find_spare $cluster sdff] findITerm Q] connect $net
+set iterm [[find_spare $cluster buf] findITerm A]
+$iterm disconnect
+$iterm connect $net
+puts "planted: spare_${cluster}_sdff/Q wired to its cluster's buffer, its clock, reset and scan pins left on the tie"
 
 # REVISION SPARE
 # The spare of bit 3 is set 30 um beside its tie cell, whatever its place was.
