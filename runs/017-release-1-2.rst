@@ -154,6 +154,17 @@ Built by ``make views`` in the clone, and equal byte for byte to the same files 
 The committed views (``views/pnc.lef``, ``pnc_slow.lib``, ``pnc_typ.lib``, ``pnc_fast.lib``, ``pnc_func.sdc``,
 ``pnc_shift.sdc``) were equal to the ones that the clone built (``rebuilt`` 6 of 6).
 
+After the release
+-----------------
+
+Commit 5b79a9c made the spare check judge a used spare flip-flop by the rules of the specification (an ungated leaf of
+its domain with at most 8 loads and no lane capture register, a reset net shared with registers of that domain, a scan
+enable net, scan links from and to registers of that domain), with a planted flip-flop left on its ties in the bad case.
+On the release layout it reports::
+
+    flip-flop spare_x08_y04_sdff: core_clk leaf clknet_leaf_244_core_clk_tree with 7 loads, reset shared with 7
+        registers, scan from u_sweep_ctrl.trig_accepted[8]$_DFFE_PP0P_ to u_sweep_ctrl.sweep_ref_min[9]$_DFFE_PP_
+
 What was not run or is open
 ---------------------------
 
