@@ -6,8 +6,8 @@ the phase demodulator and host interface to the north, west and east. These note
 connect, power, clock and test it. Ports, registers and port timing are in the interface document (Sicamous-PNC interface),
 and what each release delivers and left unrun is in the release notes (Sicamous-PNC release notes).
 
-The current release is 1.2, a metal-only change of the 1.1 layout that keeps its outline, pins, cells, base layers and
-port timing. The section below gives what moved against 1.1, from the whole sign-off run with ``--record`` at commit
+The current release is 1.2 (commit 226e9fb), a metal-only change of the 1.1 layout that keeps its outline, pins, cells,
+base layers and port timing. The section below gives what moved against 1.1, from the whole sign-off run with ``--record`` at commit
 866b5a2 and the own checks on the same layout. The other sections give the 1.0 figures of the release run at commit
 6b6bc7f (``runs/011-release.rst``) unless a line names a later release, since neither change moved them beyond the
 figures stated there.
@@ -27,6 +27,9 @@ Release 1.2 against 1.1
    * - masks
      - Via1, Metal2, Via2, Metal3, Via3, Metal4, Via4 and Metal5 differ
      -
+   * - spare cells
+     - 7 used (NAND2, inverter, two MUX2, two a21o and a flip-flop of clusters ``x08_y04`` and ``x05_y04``), 753 free
+     - 760 free
    * - core clock insertion, slow / typical / fast
      - 1.901 / 1.197 / 0.822 ns
      - 1.901 / 1.197 / 0.822 ns
