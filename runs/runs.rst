@@ -247,3 +247,13 @@ at the worse of slow and fast. Area is the standard-cell area without fill.
      - 0
      - 0.830 mm\ :sup:`2`
      - Release 1.2
+   * - CI on a clean clone after the release, the spare check's flip-flop rules included
+     - 22fcc08
+     - 10 steps passed in 1,082 s
+     - +0.925 ns
+     - 0 ns
+     - +0.099 ns (fast, shift-mode ports)
+     - not judged
+     - 0
+     - 0.830 mm\ :sup:`2`
+     - Release 1.2
