@@ -22,10 +22,15 @@ CAP_FACTOR_fast = 0.88
 ECO_CORNERS = slow fast
 
 # SOURCES OF EACH RELEASE
-# rtl/, model/, tb/ and tests/ hold the sources of the current release. Each later release's change
-# stands in eco/RELEASE/ as patches from the release before it, so the earlier sources are derived
-# by taking the patches off again, newest first: 1.1 from the current sources, 1.0 from 1.1.
+# rtl/, model/, tb/ and tests/ hold the current sources: release 1.2 with the 133 MHz grade pnc133
+# (release 1.3 in progress), which PNC_GRADE chooses at synthesis; at PNC_GRADE 115 they synthesize
+# to the 1.2 netlist. Each later change stands in eco/RELEASE/ as patches from the release before
+# it, so the earlier sources are derived by taking the patches off again, newest first: 1.2 from
+# the current sources, 1.1 from 1.2 and 1.0 from 1.1.
 RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+R12 = build/r1_2
+R12_SRC = $(R12)/src
+R13_PATCHES = $(sort $(wildcard eco/r1_3/*.patch))
 R11 = build/r1_1
 R11_SRC = $(R11)/src
 R11_PATCHES = $(sort $(wildcard eco/r1_1/*.patch))
@@ -34,9 +39,14 @@ R10 = build/r1_0
 R10_SRC = $(R10)/src
 # added_files PATCHES: the files that the patches create
 added_files = $(shell sed -n '/^--- \/dev\/null/{n;s|^+++ b/\([^\t ]*\).*|\1|p}' $(1) /dev/null)
-R11_RTL_FILES = $(patsubst rtl/%,$(R11_SRC)/rtl/%,$(filter-out $(call added_files,$(R12_PATCHES)),$(RTL_FILES)))
+R12_RTL_FILES = $(patsubst rtl/%,$(R12_SRC)/rtl/%,$(filter-out $(call added_files,$(R13_PATCHES)),$(RTL_FILES)))
+R11_RTL_FILES = $(patsubst $(R12_SRC)/rtl/%,$(R11_SRC)/rtl/%, \
+                  $(filter-out $(addprefix $(R12_SRC)/,$(call added_files,$(R12_PATCHES))),$(R12_RTL_FILES)))
 R10_RTL_FILES = $(patsubst $(R11_SRC)/rtl/%,$(R10_SRC)/rtl/%, \
                   $(filter-out $(addprefix $(R11_SRC)/,$(call added_files,$(R11_PATCHES))),$(R11_RTL_FILES)))
+
+# The 133 MHz grade pnc133 builds in a folder of its own, apart from every release of pnc.
+G133 = build/pnc133
 
 # The tool include needs the folders above.
 include tools/tools.mk
@@ -105,12 +115,14 @@ $(STAMPS)/%.sum: FORCE
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 # EARLIER SOURCES
-# Release 1.1 is the current sources without the patches of eco/r1_2, and release 1.0 is 1.1
-# without those of eco/r1_1. A patch that no longer comes off cleanly stops the build.
-STAGE_INPUTS_sources = $(sort $(wildcard rtl/*.v model/* tb/* tests/*.v)) $(R11_PATCHES) $(R12_PATCHES)
+# Release 1.2 is the current sources without the patches of eco/r1_3, 1.1 is 1.2 without those of
+# eco/r1_2, and release 1.0 is 1.1 without those of eco/r1_1. A patch that no longer comes off
+# cleanly stops the build. scripts/release_patches.sh writes the patches of eco/r1_3 from the
+# release 1.2 commit.
+STAGE_INPUTS_sources = $(sort $(wildcard rtl/*.v model/* tb/* tests/*.v)) $(R11_PATCHES) $(R12_PATCHES) $(R13_PATCHES)
 
 .PHONY: release-sources
-release-sources: $(R11_SRC)/applied $(R10_SRC)/applied
+release-sources: $(R12_SRC)/applied $(R11_SRC)/applied $(R10_SRC)/applied
 
 # unpatch PATCHES: takes the patches off the sources in the target's folder, the last one first
 define unpatch
@@ -119,11 +131,18 @@ define unpatch
 	done
 endef
 
-$(R11_SRC)/applied: $(STAMPS)/sources.sum
+$(R12_SRC)/applied: $(STAMPS)/sources.sum
 	rm -rf $(@D)
 	mkdir -p $(@D)/tests
 	cp -r rtl model tb $(@D)/
 	cp tests/*.v $(@D)/tests/
+	$(call unpatch,$(R13_PATCHES))
+	touch $@
+
+$(R11_SRC)/applied: $(R12_SRC)/applied
+	rm -rf $(@D)
+	mkdir -p $(@D)
+	cp -r $(R12_SRC)/rtl $(R12_SRC)/model $(R12_SRC)/tb $(R12_SRC)/tests $(@D)/
 	$(call unpatch,$(R12_PATCHES))
 	touch $@
 
@@ -268,7 +287,6 @@ $(R11_RESULTS)/5_2_route.odb: $(BASE)/5_2_eco.odb $(BASE)/5_2_eco.def $(BASE)/re
 # logic is wired from spare cells of the nearest clusters. The router routes the changed nets
 # alone, with every other wire held as it stands, and their wiring is spliced into the released
 # DEF. The final report, parasitics and GDS then run on it as on the earlier releases.
-R12 = build/r1_2
 R12_QUERY = $(R12)/eco/nets.tcl
 R12_ROUTED = $(R12)/eco/routed.def
 R12_CHANGED = $(R12)/eco/changed.txt
@@ -309,6 +327,20 @@ $(RESULTS)/6_final.gds: $(RESULTS)/6_final.def
 
 .PHONY: metal
 metal: $(RESULTS)/6_1_fill.odb
+
+# RELEASE 1.2 CHECKSUM
+# The 133 MHz grade changes the sources but not the 1.2 netlist, so this checkout must still
+# rebuild release 1.2 to the final DEF of its release record.
+RELEASE_1_2_DEF_SHA256 = 00f559100bdb4415
+$(RESULTS)/release_1_2.ok: $(RESULTS)/6_final.def
+	@sum=$$(sha256sum $< | cut -c1-64); \
+	case $$sum in $(RELEASE_1_2_DEF_SHA256)*) ;; \
+	  *) echo "release 1.2 does not rebuild: 6_final.def has SHA-256 $$sum"; exit 1;; esac
+	@echo "release 1.2 rebuilt: 6_final.def SHA-256 $(RELEASE_1_2_DEF_SHA256)..."
+	@touch $@
+
+.PHONY: release-1.2
+release-1.2: $(RESULTS)/6_final.gds $(RESULTS)/release_1_2.ok
 
 # LAYOUT PICTURE
 image: $(FLOW_WORK)/final.png

@@ -114,5 +114,8 @@
   "lineage": {
     "kind": "own",
     "documents": []
+  },
+  "defines": {
+    "PNC_GRADE": "115"
   }
 }

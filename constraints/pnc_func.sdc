@@ -1,6 +1,20 @@
+# GRADE
+# One source serves both grades: the core clock period is the grade's, 8.7 ns for pnc and 7.5 ns
+# for pnc133, from CORE_PERIOD, which each grade's sign-off configuration, flow and synthesis set
+# (8.7 where none is set). The setup uncertainty, the core half-cycle of the scan ports and the
+# one-period bounds of the crossings follow it. The port budgets of the register port, the stream,
+# the trigger and the pass-through stay in nanoseconds, as the specification states them.
+if {[info exists ::env(CORE_PERIOD)]} {
+    set core_period $::env(CORE_PERIOD)
+} else {
+    set core_period 8.7
+}
+set core_setup_uncertainty [format %.3f [expr {0.03 * $core_period}]]
+set core_half_period [format %.3f [expr {0.5 * $core_period}]]
+
 # CORE CLOCK
-create_clock -name core_clk -period 8.7 [get_ports core_clk]
-set_clock_uncertainty -setup 0.261 [get_clocks core_clk]
+create_clock -name core_clk -period $core_period [get_ports core_clk]
+set_clock_uncertainty -setup $core_setup_uncertainty [get_clocks core_clk]
 set_clock_uncertainty -hold 0.05 [get_clocks core_clk]
 
 # LANE CLOCKS
@@ -92,16 +106,16 @@ set_output_delay {*}$lane_b_outside -min 0.0 [get_ports {scan_out[1]}]
 
 set core_scan_inputs [get_ports {scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
 set core_scan_outputs [get_ports {scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
-set_input_delay {*}$core_outside -max 4.35 $core_scan_inputs
+set_input_delay {*}$core_outside -max $core_half_period $core_scan_inputs
 set_input_delay {*}$core_outside -min 0.0 $core_scan_inputs
-set_output_delay {*}$core_outside -max 4.35 $core_scan_outputs
+set_output_delay {*}$core_outside -max $core_half_period $core_scan_outputs
 set_output_delay {*}$core_outside -min 0.0 $core_scan_outputs
 
 # RESETS
 set reset_pins [get_ports {core_rst_n lane_a_rst_n lane_b_rst_n}]
 # The reset pins assert asynchronously and are released by reset_sync in every domain, so they
 # carry a bound of one core period in place of a port delay.
-set_max_delay 8.7 -ignore_clock_latency -from $reset_pins
+set_max_delay $core_period -ignore_clock_latency -from $reset_pins
 # No hold check on the asynchronous reset pins, whose release is synchronized inside.
 set_false_path -hold -from $reset_pins
 
@@ -115,18 +129,18 @@ set a_read_data [get_pins {u_fifo_a.rd_data*/D}]
 
 # The Gray write pointer crosses into sync_2ff. Its paths are bounded to one core period instead
 # of timed against the core clock, which keeps its bits within one code of each other.
-set_max_delay 8.7 -ignore_clock_latency -from $a_write_pointer -to $a_write_sync
+set_max_delay $core_period -ignore_clock_latency -from $a_write_pointer -to $a_write_sync
 # No hold check on the write pointer crossing into the core clock.
 set_false_path -hold -from $a_write_pointer -to $a_write_sync
 
 # The Gray read pointer crosses back into the lane clock the same way.
-set_max_delay 8.7 -ignore_clock_latency -from $a_read_pointer -to $a_read_sync
+set_max_delay $core_period -ignore_clock_latency -from $a_read_pointer -to $a_read_sync
 # No hold check on the read pointer crossing into the lane clock.
 set_false_path -hold -from $a_read_pointer -to $a_read_sync
 
 # The core reads a word two core cycles after its pointer shows it at the earliest, so the word's
 # paths are bounded to one core period.
-set_max_delay 8.7 -ignore_clock_latency -from $a_words -to $a_read_data
+set_max_delay $core_period -ignore_clock_latency -from $a_words -to $a_read_data
 # No hold check on the words read by the core.
 set_false_path -hold -from $a_words -to $a_read_data
 
@@ -139,16 +153,16 @@ set b_read_sync [get_pins {u_fifo_b.g_ptr_sync*u_rd_ptr_sync.stage1*/D}]
 set b_read_data [get_pins {u_fifo_b.rd_data*/D}]
 
 # Lane B's write pointer crosses as lane A's does.
-set_max_delay 8.7 -ignore_clock_latency -from $b_write_pointer -to $b_write_sync
+set_max_delay $core_period -ignore_clock_latency -from $b_write_pointer -to $b_write_sync
 # No hold check on the write pointer crossing into the core clock.
 set_false_path -hold -from $b_write_pointer -to $b_write_sync
 
 # Lane B's read pointer crosses as lane A's does.
-set_max_delay 8.7 -ignore_clock_latency -from $b_read_pointer -to $b_read_sync
+set_max_delay $core_period -ignore_clock_latency -from $b_read_pointer -to $b_read_sync
 # No hold check on the read pointer crossing into the lane clock.
 set_false_path -hold -from $b_read_pointer -to $b_read_sync
 
 # Lane B's words are read as lane A's are.
-set_max_delay 8.7 -ignore_clock_latency -from $b_words -to $b_read_data
+set_max_delay $core_period -ignore_clock_latency -from $b_words -to $b_read_data
 # No hold check on the words read by the core.
 set_false_path -hold -from $b_words -to $b_read_data

@@ -1,4 +1,10 @@
 // Sicamous-PNC top level: frequency-sweep phase-noise compensator.
+//
+// GRADE
+// One source serves both grades of the block. The define PNC_GRADE, which each design description
+// names, chooses the grade at synthesis: 115 for pnc (115 MHz core clock, release 1.2) and 133 for
+// pnc133 (133.3 MHz). It sets the window deadline rate and the GRADE register; at 115 the logic is
+// that of release 1.2.
 module pnc #(
     parameter LANES = 4
 ) (
@@ -42,6 +48,9 @@ module pnc #(
     output wire [71:0] pt_out_data,
     output wire        pt_out_valid
 );
+
+    // GRADE: the core clock in MHz, 115 or 133
+    localparam integer CORE_MHZ = `PNC_GRADE;
 
     // CLOCK MUXES
     wire clk;
@@ -262,7 +271,9 @@ module pnc #(
     wire [31:0] last_trace_index;
     wire [31:0] last_ref_index;
 
-    sweep_ctrl u_sweep_ctrl (
+    sweep_ctrl #(
+        .CORE_MHZ            (CORE_MHZ)
+    ) u_sweep_ctrl (
         .clk                 (clk),
         .rst_n               (rst_n),
         .sweep_trig          (sweep_trig),
@@ -647,7 +658,9 @@ module pnc #(
     wire [8:0]  out_q_ram_addr;
     wire [63:0] out_q_ram_wdata;
 
-    reg_if u_reg_if (
+    reg_if #(
+        .CORE_MHZ          (CORE_MHZ)
+    ) u_reg_if (
         .clk               (clk),
         .rst_n             (rst_n),
         .reg_req           (reg_req),

@@ -1,5 +1,7 @@
 // Register interface: host handshake, register file, SRAM windows and host arbitration on every SRAM port.
-module reg_if (
+module reg_if #(
+    parameter integer CORE_MHZ = 115   // grade: the core clock in MHz, 115 or 133
+) (
     input  wire        clk,
     input  wire        rst_n,
 
@@ -119,6 +121,10 @@ module reg_if (
 
     localparam [23:0] BLOCK_ID = 24'h504E43;
     localparam [7:0]  REVISION = 8'h03;
+
+    // GRADE reads 1 at the 133 MHz grade and 0 at the 115 MHz grade, as its address read in
+    // release 1.2, where it mapped to nothing.
+    localparam [31:0] GRADE_WORD = (CORE_MHZ == 133) ? 32'd1 : 32'd0;
 
     // Host access targets
     localparam [2:0] TARGET_REGISTER = 3'd0;
@@ -414,6 +420,7 @@ module reg_if (
                 8'h14: register_word = lane_b_count;
                 8'h15: register_word = {16'd0, kernel_latency};
                 8'h16: register_word = sweep_cycles;
+                8'h17: register_word = GRADE_WORD;
                 8'h18: register_word = last_sweep;
                 8'h19: register_word = last_trace_index;
                 8'h1A: register_word = last_ref_index;

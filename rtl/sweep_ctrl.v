@@ -1,5 +1,7 @@
 // Sweep control: trigger, capture windows, estimator and compression sequencing, sweep records.
-module sweep_ctrl (
+module sweep_ctrl #(
+    parameter integer CORE_MHZ = 115   // grade: the core clock in MHz, 115 or 133
+) (
     input  wire        clk,
     input  wire        rst_n,
 
@@ -99,7 +101,9 @@ module sweep_ctrl (
 
     localparam [10:0] TRACE_LENGTH = 11'd1024;
     localparam [8:0]  REF_LENGTH   = 9'd289;
-    localparam [11:0] DEADLINE_RATE = 12'd2473;   // window core cycles per 1,024 samples
+    // Window core cycles per 1,024 samples, 5% over the lane's 20 ns a sample at the grade's core clock:
+    // 2,473 at 115 MHz (8.7 ns) and 2,867 at 133.3 MHz (7.5 ns).
+    localparam [11:0] DEADLINE_RATE = (CORE_MHZ == 133) ? 12'd2867 : 12'd2473;
 
     // TRIGGER EDGE
     reg trig_pin;
@@ -165,10 +169,10 @@ module sweep_ctrl (
 
     // DEADLINE
     // A window of span samples is late in cycle c after the trigger cycle when c x 1024 exceeds
-    // span x 2473. The budget counts whole samples of 2473/1024 cycles, and the remainder is
-    // kept in units of 1/1024 cycle, so no multiplier is needed.
-    reg  [16:0] budget;       // floor(c x 1024 / 2473)
-    reg  [11:0] remainder;    // (c x 1024) mod 2473
+    // span x DEADLINE_RATE. The budget counts whole samples of DEADLINE_RATE/1024 cycles, and the
+    // remainder is kept in units of 1/1024 cycle, so no multiplier is needed.
+    reg  [16:0] budget;       // floor(c x 1024 / DEADLINE_RATE)
+    reg  [11:0] remainder;    // (c x 1024) mod DEADLINE_RATE
     wire [12:0] remainder_step = {1'b0, remainder} + 13'd1024;
     wire        budget_carry   = (remainder_step >= {1'b0, DEADLINE_RATE});
 

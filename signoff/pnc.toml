@@ -1,4 +1,4 @@
-include = ["signoff/pnc.limits.toml", "$power_sources", "$decks"]
+include = ["signoff/pnc.limits.toml", "signoff/common.toml", "$power_sources", "$decks"]
 design = "design.json"
 
 # The chip grid's feed points on the block. The drop with a sparser grid is run from another
@@ -26,61 +26,15 @@ keep = ["ports", "pins", "pin_order", "outline", "base_layers"]
 reason = "release 1.2 is a metal-only change of the released 1.1 layout, whose base layers are in the fab and whose outline, pins and port timing the chip has integrated"
 
 # MODES
+# The functional constraints serve both grades, with the grade's core period as CORE_PERIOD.
 [[mode]]
 name = "func"
 sdc = ["constraints/pnc_func.sdc"]
+vars = { CORE_PERIOD = "8.7" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/pnc_shift.sdc"]
-
-# MEMORIES
-[[macro]]
-name = "RM_IHPSG13_1P_256x48_c2_bm_bist"   # trace banks
-
-[[macro]]
-name = "RM_IHPSG13_1P_256x32_c2_bm_bist"   # sweep-phase estimate
-
-[[macro]]
-name = "RM_IHPSG13_2P_256x32_c2_bm_bist"   # kernel store
-
-[[macro]]
-name = "RM_IHPSG13_1P_512x32_c2_bm_bist"   # residual phase
-
-[[macro]]
-name = "RM_IHPSG13_1P_512x64_c2_bm_bist"   # output I and Q
-
-# CROSSINGS
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_fifo_a.wr_gray", "u_fifo_a.rd_gray", "u_fifo_b.wr_gray", "u_fifo_b.rd_gray"]
-modes = ["func"]
-reason = "Gray-coded FIFO pointers, each bit through its own sync_2ff"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_fifo_a.mem", "u_fifo_b.mem"]
-modes = ["func"]
-reason = "FIFO words, read by the core only once the synchronized write pointer shows them"
-
-[[crossing]]
-scheme = "reset"
-from = ["core_rst_n", "lane_a_rst_n", "lane_b_rst_n"]
-modes = ["func"]
-reason = "asynchronous reset pins, each released by a reset_sync in every domain that it clears"
-
-[[crossing]]
-scheme = "other"
-from = ["core_rst_n", "lane_a_rst_n", "lane_b_rst_n"]
-modes = ["shift"]
-reason = "test_mode bypasses the reset synchronizers, so the pins clear the flops directly, and the tester holds them released through shift"
-
-# SCAN
-[[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "the layout flow replaces the flops by scan flops and stitches the eight chains after global placement"
 
 # HAND-OFF VIEWS
 [[rebuilt]]
@@ -94,10 +48,6 @@ built = "build/views/*.lib"
 [[rebuilt]]
 committed = "views/*.sdc"
 built = "build/views/*.sdc"
-
-# POWER
-[power]
-workload = "test=workload"
 
 # PLANTED FAULTS
 # Each fault patches the current sources, which the bench reads as they stand.
