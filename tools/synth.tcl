@@ -27,7 +27,11 @@ read_lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
 read_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
 
 # DESIGN
-read_rtl -top pnc -ignore_assertions $sources
+# The grade (PNC_GRADE: 115 or 133) is the caller's; the sources of releases 1.0 and 1.1 ignore it.
+if {![info exists env(PNC_GRADE)]} {
+    error "synth.tcl: PNC_GRADE is not set"
+}
+read_rtl -top pnc -ignore_assertions -define PNC_GRADE=$env(PNC_GRADE) $sources
 
 # RULES
 # Registers keep their names, polarity and number, so the equivalence proof and the sign-off

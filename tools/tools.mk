@@ -21,6 +21,8 @@ R10_SYNTH_DIR = $(R10)/synth
 R10_SYNTH_NETLIST = $(R10_SYNTH_DIR)/pnc.v
 R11_SYNTH_DIR = $(R11)/synth
 R11_SYNTH_NETLIST = $(R11_SYNTH_DIR)/pnc.v
+R12_SYNTH_DIR = $(R12)/synth
+R12_SYNTH_NETLIST = $(R12_SYNTH_DIR)/pnc.v
 
 # SYNTHESIS
 # The sources of each release are synthesized by the same script: the current sources, the
@@ -30,27 +32,58 @@ R11_SYNTH_NETLIST = $(R11_SYNTH_DIR)/pnc.v
 STAGE_INPUTS_synth = $(RTL_FILES) constraints/pnc_func.sdc tools/synth.tcl
 STAGE_INPUTS_r10_synth = $(R10_RTL_FILES) constraints/pnc_func.sdc tools/synth.tcl
 STAGE_INPUTS_r11_synth = $(R11_RTL_FILES) constraints/pnc_func.sdc tools/synth.tcl
+STAGE_INPUTS_r12_synth = $(R12_RTL_FILES) constraints/pnc_func.sdc tools/synth.tcl
 
 $(STAMPS)/r10_synth.sum: $(R10_SRC)/applied
 $(STAMPS)/r11_synth.sum: $(R11_SRC)/applied
+$(STAMPS)/r12_synth.sum: $(R12_SRC)/applied
 
-# synth_rule DIR STAGE FILES: the netlist of one release
+# synth_rule DIR STAGE FILES GRADE PERIOD: the netlist of one release or grade, with the grade's
+# define (PNC_GRADE) and the core clock period of its constraints (CORE_PERIOD)
 define synth_rule
 $(1)/pnc.v: $(STAMPS)/$(2).sum
 	rm -rf $(1)/stages
 	mkdir -p $(1)
-	$$(GATESYN) tools/synth.tcl $(1) $$(TOOL_THREADS) $(3) > $(1)/synth.log 2>&1 \
+	PNC_GRADE=$(4) CORE_PERIOD=$(5) $$(GATESYN) tools/synth.tcl $(1) $$(TOOL_THREADS) $(3) > $(1)/synth.log 2>&1 \
 		|| { tail -20 $(1)/synth.log; exit 1; }
 	grep -F "[FLOW-040]" $(1)/synth.log
 endef
-$(eval $(call synth_rule,$(SYNTH_DIR),synth,$$(RTL_FILES)))
-$(eval $(call synth_rule,$(R10_SYNTH_DIR),r10_synth,$$(R10_RTL_FILES)))
-$(eval $(call synth_rule,$(R11_SYNTH_DIR),r11_synth,$$(R11_RTL_FILES)))
+$(eval $(call synth_rule,$(SYNTH_DIR),synth,$$(RTL_FILES),115,8.7))
+$(eval $(call synth_rule,$(R10_SYNTH_DIR),r10_synth,$$(R10_RTL_FILES),115,8.7))
+$(eval $(call synth_rule,$(R11_SYNTH_DIR),r11_synth,$$(R11_RTL_FILES),115,8.7))
+$(eval $(call synth_rule,$(R12_SYNTH_DIR),r12_synth,$$(R12_RTL_FILES),115,8.7))
 
-.PHONY: synth r10-synth r11-synth
+# The 133 MHz grade pnc133: the current sources with PNC_GRADE 133, constrained at 7.5 ns, in the
+# grade's own build folder.
+G133_SYNTH_DIR = $(G133)/synth
+G133_SYNTH_NETLIST = $(G133_SYNTH_DIR)/pnc.v
+STAGE_INPUTS_g133_synth = $(RTL_FILES) constraints/pnc_func.sdc tools/synth.tcl
+$(eval $(call synth_rule,$(G133_SYNTH_DIR),g133_synth,$$(RTL_FILES),133,7.5))
+
+.PHONY: synth r10-synth r11-synth synth-133
 synth: $(SYNTH_NETLIST)
 r10-synth: $(R10_SYNTH_NETLIST)
 r11-synth: $(R11_SYNTH_NETLIST)
+synth-133: $(G133_SYNTH_NETLIST)
+
+# THE 1.2 NETLIST AT THE 115 MHz GRADE
+# The current sources at PNC_GRADE 115 must synthesize to the very netlist of the release 1.2
+# sources, derived from them by taking off the patches of eco/r1_3. The bad case synthesizes the
+# current sources at PNC_GRADE 133, which must differ.
+.PHONY: check-grade-115 check-grade-115-bad
+check-grade-115: check-grade-115-bad $(SYNTH_NETLIST) $(R12_SYNTH_NETLIST)
+	cmp $(SYNTH_NETLIST) $(R12_SYNTH_NETLIST) \
+		|| { echo "check-grade-115: the current sources at 115 MHz do not synthesize to the 1.2 netlist"; exit 1; }
+	@echo "check-grade-115: the current sources at 115 MHz synthesize to the 1.2 netlist, byte for byte"
+
+check-grade-115-bad: $(R12_SYNTH_NETLIST)
+	rm -rf $(CHECKS)/grade_bad && mkdir -p $(CHECKS)/grade_bad
+	PNC_GRADE=133 CORE_PERIOD=8.7 $(GATESYN) tools/synth.tcl $(CHECKS)/grade_bad $(TOOL_THREADS) $(RTL_FILES) \
+		> $(CHECKS)/grade_bad/synth.log 2>&1 || { tail -20 $(CHECKS)/grade_bad/synth.log; exit 1; }
+	if cmp -s $(CHECKS)/grade_bad/pnc.v $(R12_SYNTH_NETLIST); then \
+	  echo "check-grade-115-bad: the sources at 133 MHz gave the 1.2 netlist"; exit 1; \
+	fi
+	@echo "check-grade-115-bad: the sources at PNC_GRADE 133 differ from the 1.2 netlist"
 
 # EQUIVALENCE
 # Any netlist of the flow against the RTL, with the synthesis stages as hints.
