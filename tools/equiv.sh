@@ -27,7 +27,7 @@ rm -rf "$work"
 mkdir -p "$work/in"
 work=$(realpath "$work")
 
-"${GATESYN:-gatesyn}" ref --top pnc "${lib_flags[@]}" --remove-port scan_out --ignore-assertions \
+"${GATESYN:-gatesyn}" ref --top pnc "${lib_flags[@]}" --remove-port scan_out --ignore-assertions -D "PNC_GRADE=${PNC_GRADE:?}" \
     --findings "$work/in/ref.findings" -o "$work/in/ref.v" "$@" > "$work/ref.log" 2>&1 \
     || { tail -20 "$work/ref.log"; exit 1; }
 

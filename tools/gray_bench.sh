@@ -4,7 +4,7 @@ set -euo pipefail
 work=$1
 threads=$2
 rtl=$3
-design=design.json
+design=${GRAY_DESIGN:-design.json}
 kit=$PDK_ROOT/ihp-sg13g2/libs.ref
 rm -rf "$work"
 mkdir -p "$work"
@@ -28,15 +28,17 @@ mkdir -p "$work"
 } > "$work/files.f"
 
 # RUNS
-# Every run of the bench, each with the core clock period last, as the sign-off gives it.
+# Every run of the bench, each with the core clock period last, as the sign-off gives it, and the
+# grade's defines of the design description.
 period=$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["clocks"][0]["period_ns"])' "$design")
+defines=$(python3 -c 'import json, sys; print(" ".join("-D %s=%s" % item for item in (json.load(open(sys.argv[1])).get("defines") or {}).items()))' "$design")
 failed=0
 index=0
 while read -r plusargs; do
     index=$((index + 1))
     status=0
     # shellcheck disable=SC2086
-    "${POPPY:-poppy}" sim -f "$work/files.f" --top pnc_tb --seed 1 --threads "$threads" --timescale 1ns/1ps \
+    "${POPPY:-poppy}" sim -f "$work/files.f" --top pnc_tb --seed 1 --threads "$threads" --timescale 1ns/1ps $defines \
         --two-state=random:1 --two-state-module pnc $plusargs "+period_ns=$period" > "$work/run_$index.log" 2>&1 \
         || status=$?
     if [ $status -ne 0 ] || ! grep -q "^BENCH PASS" "$work/run_$index.log" || grep -q "BENCH FAIL" "$work/run_$index.log"; then

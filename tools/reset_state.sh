@@ -25,7 +25,8 @@ mkdir -p "$work"
 
 # RUN
 status=0
-"${POPPY:-poppy}" sim -f "$work/files.f" --top reset_state_tb --seed 1 --threads "$threads" > "$work/sim.log" 2>&1 || status=$?
+"${POPPY:-poppy}" sim -f "$work/files.f" --top reset_state_tb --seed 1 --threads "$threads" -D "PNC_GRADE=${PNC_GRADE:?}" \
+    > "$work/sim.log" 2>&1 || status=$?
 tail -5 "$work/sim.log"
 if [ $status -ne 0 ] || ! grep -q "RESET STATE PASS" "$work/sim.log"; then
     exit 1

@@ -6,6 +6,11 @@ EQCHECK ?= eqcheck
 TOOL_THREADS ?= 4
 export GATESYN LAYPNR POPPY EQCHECK
 
+# The grade of the RTL that the simulator and the equivalence reference read, where a target does
+# not set its own: 115 (pnc).
+PNC_GRADE ?= 115
+export PNC_GRADE
+
 # The layout flow runs on laypnr in place of openroad.
 export OPENROAD_EXE ?= $(shell command -v $(LAYPNR))
 
