@@ -6,7 +6,8 @@ A second review of the plan added four cases (R2-1 to R2-4), and writing the spe
 The release 1.1 change (``SWEEP_CYCLES``, the revision ties and the spare cells) had the same review, from the requirements
 and the changed plan alone, which gave E-1 to E-6. The release 1.2 change (``STATUS.TRIGGER_DROPPED`` and revision 0x03, made
 in metal from the spare cells) was reviewed from the requirements and the change's specification alone, which gave M-1 to
-M-12.
+M-12. The plan of the 133 MHz grade ``pnc133`` was reviewed from the requirements and the grade's plan alone, which gave
+G-1 to G-4.
 Each row gives the failing case, its severity, the fix now in the specification (Sicamous-PNC specification and
 Sicamous-PNC interface), and the bench run or flow run that covers it. Bench runs are named by their ``+test`` argument.
 
@@ -266,3 +267,45 @@ Sicamous-PNC interface), and the bench run or flow run that covers it. Bench run
      - none
      - None needed.
      - bench ID check at the end of every run; reset-state check; own spare check (revision byte 0x03)
+   * - G-1
+     - The window deadlines count core cycles at 2,473 per 1,024 samples (5% over 20 ns at 115 MHz). At 7.5 ns a sample
+       takes 2.667 core cycles, so the trace deadline falls at cycle 2,473 while sample 1,023 arrives near cycle 2,733,
+       and the reference deadline at 697 against about 773. Every sweep would end with both windows lost, the trace tail
+       zeroed and the nominal kernel used. The bench's expected deadlines used the same constant.
+     - serious
+     - The rate is the grade's (2,867 at 7.5 ns), set by ``PNC_GRADE`` in one RTL source, and the 1.2 netlist is unchanged.
+       The host reads the grade in ``GRADE``, and the bench takes the grade from the period it runs at.
+     - bench, every run under ``pnc`` at 8.7 ns and under ``pnc133`` at 7.5 ns (deadline runs ``dr6_clock_stop`` and
+       ``lane_loss``); own check ``check-grade-115`` (the 1.2 netlist, byte for byte); ``make release-1.2`` (the 1.2 final
+       DEF to its checksum)
+   * - G-2
+     - The 512x64 read at the slow corner is 6.79 to 6.81 ns derated with a small load, the scan flop's setup about
+       0.33 ns and the uncertainty 0.225 ns: 7.35 to 7.43 ns of 7.5. With the macro clock 0.21 ns late as in 1.2, 128
+       read bits sit at -0.03 to +0.06 ns.
+     - serious
+     - Read data flops at the macro pin edge with no buffer between, and an early clock branch of about 0.3 ns on the
+       three 512-word macros, budgeted against the 0.6 ns skew limit. A read bit still under +0.1 ns after the clock tree
+       would take a second read register in the grade's RTL.
+     - the grade's trial layout at the slow corner, all 160 read bits listed at placement and after the clock tree; later
+       sign-off slack, and the clock-tree check with macro pins
+   * - G-3
+     - The drop-in claim had no target on clock insertion. The chip's tree delivers ``core_clk`` for 1.2's insertion
+       (1.901, 1.197, 0.822 ns). A grade tree of 2.15 ns at slow takes 0.25 ns off the neighbours' setup at ``reg_rdata``,
+       the stream and ``pt_out``, whose budgets stay in nanoseconds, and a tree of 1.65 ns takes as much off their hold.
+     - serious
+     - The grade's insertion stays within 25 ps of 1.2's at each corner, measured with the early macro branch built.
+     - the grade's clock-tree check at three corners against 1.2's figures; later the grade's timing model against the
+       1.2 model at the ports
+   * - G-4
+     - The capture takes 20.48 us whatever the clock, 2,731 core cycles at 7.5 ns against 2,355 at 8.7 ns, so the sweep
+       becomes about 10,981 of 11,111 cycles. Each sample of trace delay adds 2.67 cycles, and the bound is missed from
+       about 49.
+     - minor
+     - The specification gives the 7.5 ns timeline and states that the grade meets 11,111 cycles for ``TRACE_DELAY`` up to
+       45 samples.
+     - bench ``workload`` at 7.5 ns (``bench_sweep_cycles``, and a sweep at ``TRACE_DELAY`` 45 within the bound)
+
+The grade's review did not reach the pass-through's middle stage across the block at 7.5 ns, the clock-gate enable paths,
+the growth of the cell count at 7.5 ns, the register read-back after synthesis at 7.5 ns, or the fast corner's SRAM views
+(characterized at -55 C) against the standard cells' (-40 C). The grade's trial layout records the first four by class of
+failing endpoint.

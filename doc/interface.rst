@@ -1,8 +1,35 @@
 Sicamous-PNC interface
 ======================
 
-This document gives what is seen at the ports and registers of ``pnc``. The arithmetic, the sweep rules and the clocks are in
-the specification (Sicamous-PNC specification).
+This document gives what is seen at the ports and registers of ``pnc`` and of its 133 MHz grade ``pnc133``, which has the
+same ports, pins and registers. The arithmetic, the sweep rules and the clocks are in the specification (Sicamous-PNC
+specification).
+
+Grades
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - grade
+     - ``core_clk``
+     - ``GRADE`` (0x017)
+     - window deadline, core cycles after the trigger cycle
+     - whole sweep bound
+   * - ``pnc`` (releases 1.0 to 1.2)
+     - 115 MHz (8.7 ns)
+     - 0x00000000
+     - ``floor((delay + length) x 2473 / 1024)``
+     - 11,500 cycles
+   * - ``pnc133``
+     - 133.3 MHz (7.5 ns)
+     - 0x00000001
+     - ``floor((delay + length) x 2867 / 1024)``
+     - 11,111 cycles
+
+A host tells the grades apart by ``GRADE``. ``ID`` reads the same in both. The deadline is that of each window (trace: delay
+``TRACE_DELAY`` and length 1,024; reference: ``REF_DELAY`` and 289), the lane's 20 ns a sample plus 5% at the grade's
+clock. Port budgets in nanoseconds are the same in both grades.
 
 Ports
 -----
@@ -21,7 +48,7 @@ Ports
      - 1
      -
      - south
-     - core clock, 115 MHz
+     - core clock, 115 MHz (``pnc``) or 133.3 MHz (``pnc133``)
    * - ``core_rst_n``
      - in
      - 1
@@ -346,6 +373,11 @@ Registers
      - 0
      - [15:0] core cycles of the published sweep, from its trigger's sampling edge to the transfer of its last stream word
        (saturates at 0xFFFF), [31:16] the largest value of [15:0] since reset
+   * - 0x017
+     - ``GRADE``
+     - RO
+     - by grade
+     - [0] 1 for the 133 MHz grade ``pnc133``, 0 for ``pnc`` (in releases 1.0 to 1.2 the address maps to nothing and reads 0)
    * - 0x018
      - ``LAST_SWEEP``
      - RO

@@ -7,7 +7,8 @@ reference window on lane B, estimates the sweep phase from the reference, builds
 compresses the trace against the replica, removes each range bin's residual phase and streams I and Q out.
 
 The block is one flat IHP SG13G2 level named ``pnc`` (top module ``pnc``) with seven SRAMs and about 41,400 logic cells at
-four MAC lanes (see Size below). The core clock runs at 115 MHz. What is seen at the ports and registers is specified in the interface document
+four MAC lanes (see Size below). The core clock runs at 115 MHz. A faster grade, ``pnc133``, runs the same design at
+133.3 MHz (see Grade pnc133 below). What is seen at the ports and registers is specified in the interface document
 (Sicamous-PNC interface), and the faults found in the plan are in the design review table (Sicamous-PNC design review).
 
 Clocks, resets and modes
@@ -190,7 +191,8 @@ A window closes when it is full, or as lost in any of these cases:
 - the lane's clear is seen (a lane or core reset),
 - no sample of that lane arrives for 8 consecutive core cycles while the window is open,
 - the window's deadline passes. The deadline counts core cycles from the trigger cycle and is
-  ``floor((delay + length) x 2473 / 1024)``, the window at 50 MS/s plus 5% (2,473/1,024 = 2.415 core cycles a sample).
+  ``floor((delay + length) x R / 1024)``, the window at 50 MS/s plus 5%. The rate *R* is the grade's: 2,473 at 115 MHz
+  (2.415 core cycles a sample) and 2,867 at 133.3 MHz (2.800 core cycles a sample), as in Grade pnc133 below.
 
 The gap rule applies only once the lane has delivered a sample since its read side left reset. A window that opens
 earlier, for a trigger right after a core or lane reset, waits for sample 0 and is judged by its deadline alone, so it
@@ -208,8 +210,8 @@ reference index, the flags ``TRACE_LOST``, ``REF_LOST``, ``REF_LOW``, ``FORCED``
 the last stream word of a sweep is accepted, its record is published in ``LAST_SWEEP``, ``LAST_TRACE_INDEX`` and
 ``LAST_REF_INDEX``, and it stays there until the next sweep's last word is accepted.
 
-The block also measures how long each sweep takes, so the host can see its margin to the 11,500-cycle budget in
-operation. Let *E*\ :sub:`0` be a sweep's trigger sampling edge and *E*\ :sub:`n` the rising edge at which its last
+The block also measures how long each sweep takes, so the host can see its margin to the whole-sweep bound in operation
+(11,500 cycles, and 11,111 at ``pnc133``). Let *E*\ :sub:`0` be a sweep's trigger sampling edge and *E*\ :sub:`n` the rising edge at which its last
 stream word is transferred (``stream_valid`` and ``stream_ready`` high in the cycle before it). The sweep's time is *n*,
 saturated at 65,535. Only accepted triggers are timed. The stream's skid buffer registers the transfer, so the record is
 published at *E*\ :sub:`n+1`, and at that same edge ``SWEEP_CYCLES`` bits [15:0] take the sweep's time and bits [31:16]
@@ -686,6 +688,133 @@ The nets that the change taps are found by their function in the 1.1 netlist: ev
 patterns of the registers, and a net, or the AND of two nets, that gives the wanted function is taken. Equivalence of the
 rewired layout with the 1.2 RTL is what proves the choice. The revision's bit 0 moves to its tie-high spare. Only the 22
 nets whose pins changed are routed again, with every other wire held as it stands.
+
+Grade pnc133
+------------
+
+Interrogators that pulse at 12 kHz need each whole sweep within 83.3 us. The grade ``pnc133`` is the release 1.2 design laid
+out again for a 7.5 ns core clock, on the same outline, ports, pin positions and pin order, so the chip takes either grade
+in the same place. Release 1.2 (level ``pnc``) stays as released.
+
+One RTL source serves both grades. The define ``PNC_GRADE``, which each grade's design description names, chooses the grade
+at synthesis:
+
+.. list-table::
+   :header-rows: 1
+
+   * - grade
+     - ``PNC_GRADE``
+     - ``core_clk``
+     - setup uncertainty
+     - deadline rate *R*
+     - ``GRADE``
+     - whole sweep bound
+     - largest ``TRACE_DELAY`` within the bound
+   * - ``pnc``
+     - 115
+     - 8.7 ns (115 MHz)
+     - 0.261 ns
+     - 2,473
+     - 0x00000000
+     - 11,500 cycles
+     - 380 samples
+   * - ``pnc133``
+     - 133
+     - 7.5 ns (133.3 MHz)
+     - 0.225 ns
+     - 2,867
+     - 0x00000001
+     - 11,111 cycles
+     - 45 samples
+
+The testbench takes the grade from the core period that it runs at, by this table. With ``PNC_GRADE`` at 115 the RTL
+synthesizes to the release 1.2 netlist, bit for bit.
+
+What differs
+~~~~~~~~~~~~
+
+- The deadline rate. The windows' deadlines count core cycles, so at 7.5 ns the 1.2 rate of 2,473 cycles per 1,024 samples
+  would close every window before its last samples arrive (the trace deadline at cycle 2,473 against sample 1,023 near
+  cycle 2,733). The rate is 5% over the lane's 20 ns a sample at the grade's clock: 1,024 x 20 / 7.5 x 1.05 = 2,867.
+- The ``GRADE`` register (0x017) reads 1 at ``pnc133``. In ``pnc``, and in releases 1.0 to 1.2, its address maps to nothing
+  and reads 0, so a host that reads 0 drives the 115 MHz grade.
+- The constraints. The core period and its 3% setup uncertainty, the core half-cycle that the scan ports get in functional
+  mode, and the one-period bounds on the FIFO and reset crossings follow the period. One constraints source serves both
+  grades, with the period as its parameter.
+- The layout: macro placement, placement, clock tree and routing are the grade's own, with the SRAM read handled as below.
+
+Every other constant of the RTL was read for a dependence on the core period. Only one other counts core cycles against
+time outside the block, the gap rule of the windows (8 core cycles with no sample). It stays at 8 cycles in both grades:
+that is 69.6 ns at 8.7 ns and 60 ns at 7.5 ns, three lane samples in either grade, while a steady lane delivers a sample
+every 2.3 or 2.67 core cycles on average. The kernel bound of 200 cycles, the 40-cycle bound of an SRAM window access and the
+saturation of the sweep and kernel counters count core cycles by definition and stay.
+
+What stays
+~~~~~~~~~~
+
+- Level name aside, the clock, mode and port names (``core_clk``, ``lane_a_clk``, ``lane_b_clk``, ``scan_clk``; ``func``,
+  ``shift``), the lane clocks at 50 MHz and ``scan_clk`` at 25 MHz.
+- The chip's budgets at the pins, in nanoseconds as in Timing budgets above, since the outside does not get faster with the
+  core. The paths inside therefore lose the whole 1.2 ns of the shorter period. The pass-through stays exactly two core
+  cycles.
+- The OCV derates, the core clock skew limit of 0.6 ns and insertion limit of 2.7 ns (SRAM clock pins included), the lane
+  spread of 0.35 ns and the static IR drop of 3% per rail. Power is recorded, not bounded.
+- The outline (2,388.96 x 1,194.48 um), ports, pin positions and pin order of release 1.2, and the core clock insertion
+  delay within 25 ps of release 1.2's at each corner (1.901, 1.197 and 0.822 ns at slow, typical and fast), because the
+  chip's tree and its port budgets count from it.
+- ``ID`` reads 0x504E4303 in both grades.
+
+Sweep timeline at 7.5 ns
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The lane capture takes 20.48 us for 1,024 samples whatever the core clock, so at 7.5 ns it takes more core cycles, and
+everything after it takes the same number of cycles as at 8.7 ns. The figures are for ``TRACE_DELAY`` = ``REF_DELAY`` = 0
+and ``stream_ready`` high.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - ``pnc``, 8.7 ns
+     - ``pnc133``, 7.5 ns
+   * - trace capture, 1,024 samples
+     - 2,355
+     - 2,731
+   * - reference capture, 289 samples (in parallel)
+     - 665
+     - 771
+   * - last reference sample to kernel written
+     - about 70, bound 200
+     - about 70, bound 200
+   * - compression, 256 groups of 32
+     - 8,192
+     - 8,192
+   * - trigger to last stream word accepted
+     - 10,605, bound 11,500
+     - 10,981, bound 11,111
+
+Each sample of trace delay adds 2.667 core cycles at 7.5 ns (2.3 at 8.7 ns), so the grade's 130 cycles of margin are gone
+at about 49 samples. The grade completes a sweep within 11,111 cycles for ``TRACE_DELAY`` up to 45 samples, with
+``stream_ready`` high and a reference window that ends no later than the trace window (``REF_DELAY`` + 289 no more than
+``TRACE_DELAY`` + 1,024). ``pnc`` completes one within 11,500 cycles for ``TRACE_DELAY`` up to 380 samples under the same
+conditions. A trigger spacing of one 12 kHz pulse (11,111 cycles at 7.5 ns) never drops a trigger, as 11,500 cycles
+never does at 8.7 ns.
+
+SRAM read at 7.5 ns
+~~~~~~~~~~~~~~~~~~~
+
+The read of a 512-word SRAM limits the period. It needs the macro's clock-to-output (6.47 to 6.48 ns at the slow corner
+with a small load and a sharp clock, 6.79 to 6.81 ns with the 5% derate), the scan flop's setup (about 0.33 ns) and
+0.225 ns of uncertainty: 7.35 to 7.43 ns with no wire, buffer or skew, which leaves 0.07 to 0.15 ns. In the grade's layout:
+
+- Each read data bit of ``u_resid_ram``, ``u_out_i_ram`` and ``u_out_q_ram`` (160 bits) goes into a flop that stands at the
+  macro's pin edge, with no buffer between. The flops are found by query and placed by script.
+- Those three macros take an early clock branch of about 0.3 ns at the slow corner. With 5% derates the skew is about 0.95
+  times the offset plus 0.1 times the branch delay (as for the balanced macro clock pins under Memories above), so the
+  branch fits in the 0.6 ns skew limit with the tree's own 0.17 ns. It also widens the hold margin into the macro inputs,
+  whose setup falls to about 1.05 ns.
+- If placed and clocked timing leaves a read bit under +0.1 ns at the slow corner, the read takes a second register in the
+  grade's RTL, one more cycle per read, decided before the grade's RTL freeze.
 
 Test
 ----
