@@ -839,7 +839,7 @@ check-boundary-bad: $(BOUNDARY_BAD)/pnc_slow.lib $(BOUNDARY_BAD)/pnc_typ.lib $(B
 # Each own check runs after its bad case, which must fail.
 checks: check-lane-spread check-clock-tree check-floorplan scan-shift-bad scan-shift reset-state-bad reset-state \
         check-gray-bad check-gray check-sdc check-model check-boundary-bad check-boundary check-spares-bad check-spares \
-        check-masks-bad check-masks
+        check-masks-bad check-masks check-grade-115
 
 # MASKS
 # A metal-only change of the released layout may touch the routing metals and vias alone: every
