@@ -1,5 +1,5 @@
 diff --git a/tb/pnc_tb.sv b/tb/pnc_tb.sv
-index 77b30f3..2abaa21 100644
+index 77b30f3..464702a 100644
 --- a/tb/pnc_tb.sv
 +++ b/tb/pnc_tb.sv
 @@ -24,6 +24,7 @@ module pnc_tb;
@@ -61,17 +61,18 @@ index 77b30f3..2abaa21 100644
        reg_expect(TRIG_ACCEPTED_ADDR, 32'h0000_FFFF, 32'(accepted_count), "TRIG_ACCEPTED at the end of the run");
        reg_expect(TRIG_DROPPED_ADDR, 32'h0000_FFFF, 32'(dropped_count), "TRIG_DROPPED at the end of the run");
        check_lane_count(0);
-@@ -1863,7 +1866,8 @@ module pnc_tb;
+@@ -1863,7 +1866,9 @@ module pnc_tb;
        "passthrough":  return 10000;
        "sram_windows": return 40000;
        "dr4_backpressure": return 220000;
 -      "dr6_clock_stop": return 220000;
++      "dr5_triggers": return 260000;
 +      "lane_loss": return 80000;
 +      "dr6_clock_stop": return 70000 + window_deadline(grade, 65535, REF_LENGTH);
        default:        return 60000;
      endcase
    endfunction
-@@ -2019,7 +2023,7 @@ module pnc_tb;
+@@ -2019,7 +2024,7 @@ module pnc_tb;
      int      first_edge;
      sampling = cycle + 40;
      delay = int'(shadow[REF_DELAY_ADDR]);
@@ -80,7 +81,7 @@ index 77b30f3..2abaa21 100644
      fork
        begin
          fire(sampling, 1'b1, 0.0125, 0.0, 1, 1);
-@@ -2069,7 +2073,7 @@ module pnc_tb;
+@@ -2069,7 +2074,7 @@ module pnc_tb;
      pt_percent = 70;
      first = cycle + 40;
      for (int s = 0; s < 4; s++) begin
@@ -89,7 +90,7 @@ index 77b30f3..2abaa21 100644
        if (id >= 0) begin
          sw_peak[id] = 1'b1;
          check_status_phases(id);
-@@ -2077,16 +2081,54 @@ module pnc_tb;
+@@ -2077,16 +2082,54 @@ module pnc_tb;
      end
      wait_done(id, 20000);
      wait_checked(id);
@@ -146,7 +147,7 @@ index 77b30f3..2abaa21 100644
    // DR-1: LINEAR AND NONLINEAR SWEEPS
    task automatic run_dr1_estimate();
      int first;
-@@ -2112,6 +2154,7 @@ module pnc_tb;
+@@ -2112,6 +2155,7 @@ module pnc_tb;
      int first;
      int second;
      int third;
@@ -154,7 +155,7 @@ index 77b30f3..2abaa21 100644
      configure(3, 17, 8);
      write_nominal(0, 0);
      ready_mode = READY_RANDOM;
-@@ -2146,6 +2189,19 @@ module pnc_tb;
+@@ -2146,6 +2190,19 @@ module pnc_tb;
      trigger(1, third);
      check_lane_count(0);
      check_lane_count(1);
@@ -174,7 +175,88 @@ index 77b30f3..2abaa21 100644
    endtask
  
    // DR-3: CORE RESET ALONE IN MID-TRAFFIC
-@@ -2534,7 +2590,7 @@ module pnc_tb;
+@@ -2449,6 +2506,7 @@ module pnc_tb;
+     int first;
+     int second;
+     int third;
++    int fourth;
+     int unused;
+     realtime earliest_close;
+     longint start;
+@@ -2496,6 +2554,72 @@ module pnc_tb;
+       $display("cycle %0d: third trigger accepted %0d cycles after the first", cycle,
+                sw_trig_cycle[third] - sw_trig_cycle[first]);
+     end
++
++    // TRIG_DROPPED WRAP
++    // With the stream stalled, sweep 1 still ends its compression, since sweep 0 has drained, and sweep 3 then takes
++    // its bank. Sweep 2 holds the other bank in a stalled compression, and sweep 3's estimator stays busy because its
++    // residual words wait for sweep 2's rotator, so from then on every trigger is dropped. Sweep 1's compression of
++    // 8,192 cycles started as sweep 0's ended, shortly before sweep 0's last word.
++    ready_mode = READY_LOW;
++    wait_until(sw_done_cycle[first] + 8400);
++    wait_idle("estimator of sweep 2");
++    trigger(1, fourth);
++    wait_status(32'h0000_0003, 32'h0, 4000, "windows of sweep 3");
++    dropped_wrap();
++    ready_mode = READY_HIGH;
++  endtask
++
++  // Pulses sweep_trig high in every second cycle, so each pulse is a trigger edge of its own.
++  task automatic trigger_burst(input int pulses);
++    longint sampling;
++    sampling = cycle + 2;
++    for (int p = 0; p < pulses; p++) begin
++      flag_candidate.push_back(sampling + longint'(2 * p) + 1);
++    end
++    wait_until(sampling - 1);
++    #(drive_delay);
++    snapshot(sampling, core_edge + core_period);
++    for (int p = 0; p < pulses; p++) begin
++      sweep_trig = 1'b1;
++      wait_cycles(1);
++      #(drive_delay);
++      sweep_trig = 1'b0;
++      wait_cycles(1);
++      #(drive_delay);
++    end
++  endtask
++
++  // TRIG_DROPPED runs up to 0xFFFF and the next drop wraps it to 0, against the model's count. STATUS.TRIGGER_DROPPED
++  // is cleared at 0xFFFF, so only the wrapping drop can set it again.
++  task automatic dropped_wrap();
++    logic [15:0] expected;
++    int          unused;
++    int          pulses;
++    pulses = int'(16'hFFFF - 16'(dropped_count));
++    expected = trigger_count_after(16'(dropped_count), longint'(pulses));
++    trigger_burst(pulses);
++    resolve_trigger(pulses, 0, unused);
++    reg_expect(TRIG_DROPPED_ADDR, 32'hFFFF_FFFF, {16'd0, expected}, "TRIG_DROPPED after a burst of drops");
++    expect_trigger_dropped(1'b1, "TRIGGER_DROPPED after a burst of drops");
++    reg_write(STATUS_ADDR, 32'h0000_0200);
++    expect_trigger_dropped(1'b0, "TRIGGER_DROPPED cleared at TRIG_DROPPED 0xFFFF");
++    reg_expect(TRIG_DROPPED_ADDR, 32'hFFFF_FFFF, 32'h0000_FFFF, "TRIG_DROPPED after the clear");
++
++    // The drop at the wrap
++    expected = trigger_count_after(expected, 1);
++    trigger_keep(0, unused);
++    reg_expect(TRIG_DROPPED_ADDR, 32'hFFFF_FFFF, {16'd0, expected}, "TRIG_DROPPED after the drop at the wrap");
++    expect_trigger_dropped(1'b1, "TRIGGER_DROPPED after the drop at the wrap");
++    reg_write(STATUS_ADDR, 32'h0000_0200);
++    expect_trigger_dropped(1'b0, "TRIGGER_DROPPED cleared after the wrap");
++
++    // The first drop after the wrap
++    expected = trigger_count_after(expected, 1);
++    trigger_keep(0, unused);
++    reg_expect(TRIG_DROPPED_ADDR, 32'hFFFF_FFFF, {16'd0, expected}, "TRIG_DROPPED after the first drop past the wrap");
++    expect_trigger_dropped(1'b1, "TRIGGER_DROPPED after the first drop past the wrap");
++    reg_expect(TRIG_ACCEPTED_ADDR, 32'hFFFF_FFFF, 32'(accepted_count), "TRIG_ACCEPTED after the wrap");
++    $display("cycle %0d: TRIG_DROPPED wrapped after %0d drops in a burst", cycle, pulses + 1);
+   endtask
+ 
+   // DR-6: LANE CLOCKS STOPPED IN MID-WINDOW
+@@ -2534,7 +2658,7 @@ module pnc_tb;
      reg_expect(LAST_REF_INDEX_ADDR, 32'hFFFF_FFFF, 32'h0, "first reference index of a window that took no sample");
  
      // Lane B reset with its clock stopped, so the window waits for sample 0 and only its deadline closes it. A
@@ -183,7 +265,7 @@ index 77b30f3..2abaa21 100644
      wait_idle("estimator of sweep 3");
      lane_stop[1] = 1'b1;
      while (lane_running[1]) begin
-@@ -2548,7 +2604,7 @@ module pnc_tb;
+@@ -2548,7 +2672,7 @@ module pnc_tb;
      trigger(1, fifth);
      if (fifth >= 0) begin
        sw_exp_ref_lost[fifth] = 1;
@@ -192,7 +274,7 @@ index 77b30f3..2abaa21 100644
        wait_status(32'h0000_0001, 32'h0, 4000, "trace window of sweep 4");
        lane_stop[0] = 1'b1;
        wait_until(deadline - 20);
-@@ -2639,7 +2695,7 @@ module pnc_tb;
+@@ -2639,7 +2763,7 @@ module pnc_tb;
      logic [31:0] high;
      logic [31:0] high_again;
      logic [11:0] unmapped [12];
@@ -201,7 +283,7 @@ index 77b30f3..2abaa21 100644
      check_reset_values(1'b0);
  
      // Read and write registers
-@@ -2662,17 +2718,17 @@ module pnc_tb;
+@@ -2662,17 +2786,17 @@ module pnc_tb;
      reg_write(REF_LOW_LIMIT_ADDR, 32'h0000_0020);
  
      // Read-only registers ignore writes
@@ -223,7 +305,7 @@ index 77b30f3..2abaa21 100644
                   12'hC00, 12'hFFF};
      for (int u = 0; u < 12; u++) begin
        reg_write(unmapped[u], 32'hFFFF_FFFF);
-@@ -2755,6 +2811,8 @@ module pnc_tb;
+@@ -2755,6 +2879,8 @@ module pnc_tb;
      int third;
      int fourth;
      int fifth;
@@ -232,7 +314,7 @@ index 77b30f3..2abaa21 100644
      longint deadline;
      configure(0, 0, 4);
      write_nominal(0, 0);
-@@ -2779,8 +2837,10 @@ module pnc_tb;
+@@ -2779,8 +2905,10 @@ module pnc_tb;
      wait_until(sw_trig_cycle[second] + 1500);
      lane_gap[0] = 25.0;
  
@@ -245,7 +327,7 @@ index 77b30f3..2abaa21 100644
      lane_reset_assert(0, 5.5);
      #(60.0);
      lane_reset_release(0);
-@@ -2798,7 +2858,7 @@ module pnc_tb;
+@@ -2798,7 +2926,7 @@ module pnc_tb;
        sw_loss_set[third] = 1'b1;
        sw_loss_below[third] = 4;
        sw_loss_above[third] = 1;
@@ -254,7 +336,7 @@ index 77b30f3..2abaa21 100644
        wait_until(sw_trig_cycle[third] + 900);
        lane_period[1] = 20.0;
        wait_until(deadline);
-@@ -2808,7 +2868,8 @@ module pnc_tb;
+@@ -2808,7 +2936,8 @@ module pnc_tb;
      end
  
      // Gaps of seven empty cycles at the trigger and inside both windows, and the last reference sample in the last
@@ -264,7 +346,7 @@ index 77b30f3..2abaa21 100644
      wait_done(second, 20000);
      wait_idle("estimator of sweep 2");
      reg_write(REF_DELAY_ADDR, 32'd1);
-@@ -2818,6 +2879,17 @@ module pnc_tb;
+@@ -2818,6 +2947,17 @@ module pnc_tb;
      wait_done(third, 30000);
      wait_idle("estimator of sweep 3");
      deadline_sweep(1'b0, 1'b1, fifth);
@@ -282,7 +364,7 @@ index 77b30f3..2abaa21 100644
    endtask
  
    // PASS-THROUGH BUS
-@@ -2956,6 +3028,10 @@ module pnc_tb;
+@@ -2956,6 +3096,10 @@ module pnc_tb;
      if (count_a !== ID_VALUE) begin
        fail($sformatf("test mode: ID reads %h", count_a));
      end
@@ -293,7 +375,50 @@ index 77b30f3..2abaa21 100644
      test_mode_read(LANE_A_COUNT_ADDR, count_a);
      read_a = test_mode_edge;
      test_mode_read(LANE_B_COUNT_ADDR, count_b);
-@@ -3087,6 +3163,16 @@ module pnc_tb;
+@@ -2977,12 +3121,42 @@ module pnc_tb;
+     if ({word_high[15:0], word_low} !== {4{12'hB6D}}) begin
+       fail($sformatf("test mode: first trace word %h, expected samples of b6d", {word_high[15:0], word_low}));
+     end
++    check_test_mode_flag();
+     core_rst_n = 1'b0;
+     lane_a_rst_n = 1'b0;
+     lane_b_rst_n = 1'b0;
+     check_test_mode_lane_b();
+   endtask
+ 
++  // TRIGGER_DROPPED IN TEST MODE
++  // The trace window is still open, so a second trigger is dropped and sets the flag. core_rst_n then pulses low
++  // with scan_clk stopped, and the flag and TRIG_DROPPED must read back cleared on scan_clk.
++  task automatic check_test_mode_flag();
++    logic [31:0] status;
++    logic [31:0] dropped;
++    sweep_trig = 1'b1;
++    scan_edges(2);
++    sweep_trig = 1'b0;
++    scan_edges(2);
++    test_mode_read(STATUS_ADDR, status);
++    test_mode_read(TRIG_DROPPED_ADDR, dropped);
++    if (status[TRIGGER_DROPPED_BIT] !== 1'b1 || dropped !== 32'd1) begin
++      fail($sformatf("test mode: STATUS %h and TRIG_DROPPED %h after a trigger in the trace window", status, dropped));
++    end
++    #(10.0);
++    core_rst_n = 1'b0;
++    #(30.0);
++    core_rst_n = 1'b1;
++    #(10.0);
++    test_mode_read(STATUS_ADDR, status);
++    test_mode_read(TRIG_DROPPED_ADDR, dropped);
++    if (status[TRIGGER_DROPPED_BIT] !== 1'b0 || dropped !== 32'd0) begin
++      fail($sformatf("test mode: STATUS %h and TRIG_DROPPED %h after core_rst_n pulsed low", status, dropped));
++    end else begin
++      $display("test mode: TRIGGER_DROPPED set by a dropped trigger and cleared by core_rst_n on its own");
++    end
++  endtask
++
+   // LANE B IN TEST MODE
+   // Lane B's receiver and FIFO leave reset with the pin as lane A's do. Its samples reach a readable SRAM only through
+   // the estimator, whose Hilbert filter takes a sample every second cycle at most, so lane B cannot run its window on
+@@ -3087,6 +3261,16 @@ module pnc_tb;
      if (!$value$plusargs("period_ns=%f", core_period)) begin
        core_period = 8.7;
      end
