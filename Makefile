@@ -921,3 +921,6 @@ signoff: $(RESULTS)/6_final.gds $(VIEW_FILES) $(FLOW_WORK)/final.png $(SYNTH_NET
 
 ci:
 	./.ci/run
+
+# GRADE pnc133
+include flow/pnc133/rules.mk

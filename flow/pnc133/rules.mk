@@ -1,0 +1,138 @@
+# GRADE pnc133
+# The grade's layout runs in a work folder of its own, with the floorplan, pins and clock plan of
+# release 1.2 and the grade's settings and hooks in flow/pnc133, so the release builds stay apart.
+G133_CONFIG = flow/pnc133/config.mk
+G133_WORK = $(CURDIR)/$(G133)/flow
+G133_RESULTS = $(G133_WORK)/results/ihp-sg13g2/pnc/base
+G133_STAMPS = $(G133_WORK)/stamps
+
+G133_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+            DESIGN_CONFIG=$(CURDIR)/$(G133_CONFIG) \
+            FLOW_HOME=$(FLOW_HOME) \
+            WORK_HOME=$(G133_WORK) \
+            NUM_CORES=$(NUM_CORES) \
+            OPENROAD_EXE=$(OPENROAD_EXE) \
+            YOSYS_EXE=$(YOSYS_EXE) \
+            SYNTH_NETLIST_FILES=$(abspath $(G133_SYNTH_NETLIST)) \
+            SDC_FILE=$(FLOW_SDC)
+
+.PHONY: floorplan-133 place-133 cts-133 grt-133
+
+floorplan-133: $(G133_RESULTS)/2_floorplan.def
+
+place-133: $(G133_RESULTS)/3_place.def
+
+cts-133: $(G133_RESULTS)/4_cts.def
+
+grt-133: $(G133_RESULTS)/5_1_grt.odb
+
+# STAGE INPUTS
+G133_SETTINGS = flow/config.mk $(G133_CONFIG)
+G133_INPUTS_floorplan = $(G133_SYNTH_NETLIST) $(FLOW_SDC) $(G133_SETTINGS) flow/setRC.tcl flow/tracks.tcl \
+                        flow/fastroute.tcl flow/scan_swap.tcl flow/floorplan.tcl flow/pins.tcl flow/fences.tcl flow/pdn.tcl
+G133_INPUTS_place = $(G133_SETTINGS) flow/scan_stitch.tcl
+G133_INPUTS_cts = $(G133_SETTINGS) flow/setRC.tcl flow/cts.tcl flow/post_cts.tcl $(FLOW_SDC)
+G133_INPUTS_grt = $(G133_SETTINGS) flow/setRC.tcl flow/pre_grt.tcl flow/post_grt.tcl
+
+$(G133_STAMPS)/floorplan.sum: $(G133_SYNTH_NETLIST)
+
+$(G133_STAMPS)/%.sum: FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(G133_INPUTS_$*) | cut -c1-64 > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# STAGES
+$(G133_RESULTS)/2_floorplan.odb: $(G133_STAMPS)/floorplan.sum
+	$(G133_ORFS) do-yosys do-1_synth do-floorplan
+
+$(G133_RESULTS)/3_place.odb: $(G133_RESULTS)/2_floorplan.odb $(G133_STAMPS)/place.sum
+	$(G133_ORFS) do-place
+
+$(G133_RESULTS)/4_cts.odb: $(G133_RESULTS)/3_place.odb $(G133_STAMPS)/cts.sum
+	$(G133_ORFS) do-cts
+
+$(G133_RESULTS)/5_1_grt.odb: $(G133_RESULTS)/4_cts.odb $(G133_STAMPS)/grt.sum
+	$(G133_ORFS) do-5_1_grt
+
+$(G133_RESULTS)/%.def: $(G133_RESULTS)/%.odb
+	ODB_FILE=$< DEF_FILE=$@ $(G133_ORFS) run RUN_SCRIPT=$(FLOW_HOME)/scripts/write_def.tcl RUN_LOG_NAME_STEM=$*_def
+
+# FAILING ENDPOINTS BY CLASS
+# The failing setup endpoints of a stage at the slow corner, by class, with the worst path of each.
+G133_REPORTS = $(CURDIR)/$(G133)/reports
+
+.PHONY: paths-133
+paths-133: $(G133_REPORTS)/classes_3_place.rpt $(G133_REPORTS)/classes_4_cts.rpt
+
+$(G133_REPORTS)/classes_%.rpt: $(G133_RESULTS)/%.odb scripts/endpoint_classes.tcl
+	@mkdir -p $(@D)
+	REPORT_STAGE=$* REPORT=$@ PATHS_REPORT=$(G133_REPORTS)/paths_$*.rpt \
+	$(G133_ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/endpoint_classes.tcl RUN_LOG_NAME_STEM=classes_$* > $(G133_REPORTS)/classes_$*.log 2>&1 \
+		|| { tail -5 $(G133_REPORTS)/classes_$*.log; exit 1; }
+	@tail -1 $(G133_REPORTS)/classes_$*.log
+	@cat $@
+
+# SRAM READ BITS
+# Every read data bit of the listed SRAMs with its register, distance and slack at the slow corner,
+# and for every SRAM the clock lead and the margins into its inputs, at placement and after the tree.
+G133_READ_SRAMS = u_resid_ram u_out_i_ram u_out_q_ram
+
+.PHONY: read-bits-133
+read-bits-133: $(G133_REPORTS)/read_bits_3_place.rpt $(G133_REPORTS)/read_bits_4_cts.rpt
+
+$(G133_REPORTS)/read_bits_%.rpt: $(G133_RESULTS)/%.odb scripts/read_bits.tcl
+	@mkdir -p $(@D)
+	REPORT_STAGE=$* REPORT=$@ READ_SRAMS="$(G133_READ_SRAMS)" \
+	$(G133_ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/read_bits.tcl RUN_LOG_NAME_STEM=read_bits_$* > $(G133_REPORTS)/read_bits_$*.log 2>&1 \
+		|| { tail -5 $(G133_REPORTS)/read_bits_$*.log; exit 1; }
+	@tail -1 $(G133_REPORTS)/read_bits_$*.log
+	@sed -n '/^sram  *bits/,$$p' $@
+
+# CLOCK TREE CHECK
+# The grade has no routed layout yet, so its tree is timed on placement estimates, and release 1.2
+# is timed the same way on its final DEF. The grade's insertion delay must lie within 25 ps of
+# that figure at each corner; the report also gives its difference from the routed 1.2 figure.
+G133_TREE_STAGE ?= 4_cts
+G133_TREE_DEF ?= $(G133_RESULTS)/$(G133_TREE_STAGE).def
+G133_INSERTION_TOLERANCE_NS = 0.025
+G133_INSERTION_REF = $(CHECKS)/g133_insertion_ref.txt
+
+.PHONY: check-clock-tree-133 check-clock-tree-133-bad
+
+check-clock-tree-133 check-clock-tree-133-bad $(G133_INSERTION_REF): export CORE_PERIOD = 7.5
+
+$(G133_INSERTION_REF): $(RESULTS)/6_final.def scripts/clock_tree.tcl
+	$(call check_run,g133_ref_clock_tree_slow,scripts/clock_tree.tcl,slow,$<,)
+	$(call check_run,g133_ref_clock_tree_typ,scripts/clock_tree.tcl,typ,$<,)
+	$(call check_run,g133_ref_clock_tree_fast,scripts/clock_tree.tcl,fast,$<,)
+	@for corner in $(CORNER_LIST); do \
+	  sed -n "s/^INSERTION \([0-9.]*\) ns .*/$$corner \1/p" $(CHECKS)/g133_ref_clock_tree_$$corner.rpt; \
+	done > $@.new
+	@test $$(wc -l < $@.new) = 3 || { echo "$@: not every corner has an insertion figure"; exit 1; }
+	@mv $@.new $@
+
+# g133_insertion CORNER: the grade's insertion delay against 1.2 on estimates, which judges, and
+# against the routed 1.2 figure, which is shown
+define g133_insertion
+	@python3 scripts/compare_insertion.py --tolerance $(G133_INSERTION_TOLERANCE_NS) $(G133_INSERTION_REF) \
+		$(1) $(CHECKS)/g133_clock_tree_$(1).rpt | sed 's/released/1.2 on estimates/' || status=1; \
+	python3 scripts/compare_insertion.py --tolerance $(G133_INSERTION_TOLERANCE_NS) $(RELEASED_VIEWS)/clock_insertion.txt \
+		$(1) $(CHECKS)/g133_clock_tree_$(1).rpt | sed 's/^insertion [A-Z]*:/insertion against routed 1.2:/'; \
+	exit $${status:-0}
+endef
+
+check-clock-tree-133: check-clock-tree-133-bad $(G133_TREE_DEF) $(G133_INSERTION_REF)
+	$(call check_run,g133_clock_tree_slow,scripts/clock_tree.tcl,slow,$(G133_TREE_DEF),)
+	$(call check_run,g133_clock_tree_typ,scripts/clock_tree.tcl,typ,$(G133_TREE_DEF),)
+	$(call check_run,g133_clock_tree_fast,scripts/clock_tree.tcl,fast,$(G133_TREE_DEF),)
+	@grep -h '^sram' $(CHECKS)/g133_clock_tree_slow.rpt
+	$(call g133_insertion,slow)
+	$(call g133_insertion,typ)
+	$(call g133_insertion,fast)
+
+# Bad case: the grade's tree with an ungated leaf buffer moved 900 um from its flops
+$(CHECKS)/bad/g133_clock_tree.def: $(G133_TREE_DEF)
+	$(call bad_def,g133_clock_tree,$(BAD_TREE_CELL),900,500)
+
+check-clock-tree-133-bad: $(CHECKS)/bad/g133_clock_tree.def
+	$(call check_bad,g133_clock_tree_bad,scripts/clock_tree.tcl,slow,$<,^SKEW .* FAIL)
