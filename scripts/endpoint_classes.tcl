@@ -124,12 +124,15 @@ foreach row [lsort -real -index 3 $rows] {
 
 # SUMMARY
 foreach {what delay scene} {setup max slow hold min slow hold min fast} {
-  set worst [find_timing_paths -path_delay $delay -corner $scene -group_path_count 1]
   set slack inf
-  foreach path $worst {
-    set slack [expr {min($slack, [get_property $path slack])}]
+  set end ""
+  foreach path [find_timing_paths -path_delay $delay -corner $scene -group_path_count 1] {
+    if {[get_property $path slack] < $slack} {
+      set slack [get_property $path slack]
+      set end [get_full_name [get_property $path endpoint]]
+    }
   }
-  puts $out [format "worst %s %s %.3f ns" $what $scene $slack]
+  puts $out [format "worst %s %s %.3f ns at %s" $what $scene $slack $end]
 }
 
 # CELLS

@@ -29,9 +29,11 @@ grt-133: $(G133_RESULTS)/5_1_grt.odb
 # STAGE INPUTS
 G133_SETTINGS = flow/config.mk $(G133_CONFIG)
 G133_INPUTS_floorplan = $(G133_SYNTH_NETLIST) $(FLOW_SDC) $(G133_SETTINGS) flow/setRC.tcl flow/tracks.tcl \
-                        flow/fastroute.tcl flow/scan_swap.tcl flow/floorplan.tcl flow/pins.tcl flow/fences.tcl flow/pdn.tcl
+                        flow/fastroute.tcl flow/scan_swap.tcl flow/floorplan.tcl flow/pins.tcl flow/fences.tcl flow/pdn.tcl \
+                        flow/pnc133/read_flops.tcl
 G133_INPUTS_place = $(G133_SETTINGS) flow/scan_stitch.tcl
-G133_INPUTS_cts = $(G133_SETTINGS) flow/setRC.tcl flow/cts.tcl flow/post_cts.tcl $(FLOW_SDC)
+G133_INPUTS_cts = $(G133_SETTINGS) flow/setRC.tcl flow/cts.tcl flow/post_cts.tcl flow/pnc133/cts.tcl flow/pnc133/post_cts.tcl \
+                  $(FLOW_SDC)
 G133_INPUTS_grt = $(G133_SETTINGS) flow/setRC.tcl flow/pre_grt.tcl flow/post_grt.tcl
 
 $(G133_STAMPS)/floorplan.sum: $(G133_SYNTH_NETLIST)
