@@ -47,6 +47,8 @@ R10_RTL_FILES = $(patsubst $(R11_SRC)/rtl/%,$(R10_SRC)/rtl/%, \
 
 # The 133 MHz grade pnc133 builds in a folder of its own, apart from every release of pnc.
 G133 = build/pnc133
+G133_WORK = $(CURDIR)/$(G133)/flow
+G133_RESULTS = $(G133_WORK)/results/ihp-sg13g2/pnc/base
 
 # The tool include needs the folders above.
 include tools/tools.mk

@@ -2,8 +2,6 @@
 # The grade's layout runs in a work folder of its own, with the floorplan, pins and clock plan of
 # release 1.2 and the grade's settings and hooks in flow/pnc133, so the release builds stay apart.
 G133_CONFIG = flow/pnc133/config.mk
-G133_WORK = $(CURDIR)/$(G133)/flow
-G133_RESULTS = $(G133_WORK)/results/ihp-sg13g2/pnc/base
 G133_STAMPS = $(G133_WORK)/stamps
 
 G133_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
