@@ -113,6 +113,21 @@ $(PLACED_NETLIST): $(PLACED_DB)
 equiv-place: $(PLACED_NETLIST) $(R10_SYNTH_NETLIST)
 	tools/equiv.sh $(PLACED_NETLIST) $(R10_SYNTH_DIR)/equiv_place $(R10_SYNTH_DIR)/stages $(TOOL_THREADS) $(R10_RTL_FILES)
 
+# The placed layout of the grade pnc133 against the current RTL at PNC_GRADE 133, with the grade's
+# synthesis stages as hints.
+G133_PLACED_NETLIST = $(G133_SYNTH_DIR)/place/pnc.v
+
+$(G133_PLACED_NETLIST): $(G133_RESULTS)/3_place.odb
+	mkdir -p $(@D)
+	printf 'read_db %s\nwrite_verilog %s\n' $< $@ > $(@D)/write_netlist.tcl
+	$(LAYPNR) -no_init -exit $(@D)/write_netlist.tcl > $(@D)/write_netlist.log 2>&1 \
+		|| { tail -20 $(@D)/write_netlist.log; exit 1; }
+
+.PHONY: equiv-place-133
+equiv-place-133: $(G133_PLACED_NETLIST) $(G133_SYNTH_NETLIST)
+	PNC_GRADE=133 tools/equiv.sh $(G133_PLACED_NETLIST) $(G133_SYNTH_DIR)/equiv_place $(G133_SYNTH_DIR)/stages \
+		$(TOOL_THREADS) $(RTL_FILES)
+
 # The routed netlist of the current release against its RTL, with its synthesis stages as hints.
 ROUTED_NETLIST ?= $(RESULTS)/6_final.v
 
