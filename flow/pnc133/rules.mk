@@ -99,7 +99,9 @@ G133_INSERTION_REF = $(CHECKS)/g133_insertion_ref.txt
 
 .PHONY: check-clock-tree-133 check-clock-tree-133-bad
 
-check-clock-tree-133 check-clock-tree-133-bad $(G133_INSERTION_REF): export CORE_PERIOD = 7.5
+# The grade's period goes to the checks alone: a variable exported for these targets would also
+# reach the release builds that the reference needs.
+check-clock-tree-133 check-clock-tree-133-bad: CHECK_ENV += CORE_PERIOD=7.5
 
 $(G133_INSERTION_REF): $(RESULTS)/6_final.def scripts/clock_tree.tcl
 	$(call check_run,g133_ref_clock_tree_slow,scripts/clock_tree.tcl,slow,$<,)
@@ -136,3 +138,13 @@ $(CHECKS)/bad/g133_clock_tree.def: $(G133_TREE_DEF)
 
 check-clock-tree-133-bad: $(CHECKS)/bad/g133_clock_tree.def
 	$(call check_bad,g133_clock_tree_bad,scripts/clock_tree.tcl,slow,$<,^SKEW .* FAIL)
+
+# LAYOUT PICTURE
+.PHONY: image-133
+image-133: $(G133_WORK)/cts.png
+
+$(G133_WORK)/cts.png: $(G133_RESULTS)/4_cts.def flow/image.tcl
+	FLOW_HOME=$(FLOW_HOME) IMAGE_DEF=$< IMAGE_PNG=$@ QT_QPA_PLATFORM=offscreen \
+	$(OPENROAD_OPEN) -no_init -no_splash -exit flow/image.tcl > $(G133_WORK)/image.log 2>&1 \
+		|| { tail -20 $(G133_WORK)/image.log; exit 1; }
+	test -s $@
