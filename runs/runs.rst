@@ -257,3 +257,23 @@ at the worse of slow and fast. Area is the standard-cell area without fill.
      - 0
      - 0.830 mm\ :sup:`2`
      - Release 1.2
+   * - grade pnc133 baseline: the 1.2 floorplan and clock plan, 7.5 ns
+     - 4cbf510
+     - clock tree, placement estimates
+     - -0.361 ns (SRAM reads only); -1.315 ns after placement, ideal clocks
+     - -7.98 ns, 60 endpoints
+     - +0.097 ns (fast)
+     - not routed
+     - not run
+     - 0.814 mm\ :sup:`2`, 52,065 cells
+     - Grade pnc133: baseline with the 1.2 plans
+   * - grade pnc133: read registers at the pin edge, early SRAM clock
+     - 58ca080
+     - clock tree, placement estimates; global route
+     - +0.221 ns; -1.945 ns after placement, ideal clocks; +0.25 ns after global route (flow)
+     - 0 ns
+     - +0.062 ns (fast, ``pt_out_data[71]``); +0.03 ns after global route (flow)
+     - 2 tracks on 2 gcell edges
+     - not run
+     - 0.814 mm\ :sup:`2`, 52,202 cells
+     - Grade pnc133: read registers at the pin edge and an early SRAM clock

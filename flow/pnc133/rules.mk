@@ -113,24 +113,18 @@ $(G133_INSERTION_REF): $(RESULTS)/6_final.def scripts/clock_tree.tcl
 	@test $$(wc -l < $@.new) = 3 || { echo "$@: not every corner has an insertion figure"; exit 1; }
 	@mv $@.new $@
 
-# g133_insertion CORNER: the grade's insertion delay against 1.2 on estimates, which judges, and
-# against the routed 1.2 figure, which is shown
-define g133_insertion
-	@python3 scripts/compare_insertion.py --tolerance $(G133_INSERTION_TOLERANCE_NS) $(G133_INSERTION_REF) \
-		$(1) $(CHECKS)/g133_clock_tree_$(1).rpt | sed 's/released/1.2 on estimates/' || status=1; \
-	python3 scripts/compare_insertion.py --tolerance $(G133_INSERTION_TOLERANCE_NS) $(RELEASED_VIEWS)/clock_insertion.txt \
-		$(1) $(CHECKS)/g133_clock_tree_$(1).rpt | sed 's/^insertion [A-Z]*:/insertion against routed 1.2:/'; \
-	exit $${status:-0}
-endef
-
 check-clock-tree-133: check-clock-tree-133-bad $(G133_TREE_DEF) $(G133_INSERTION_REF)
 	$(call check_run,g133_clock_tree_slow,scripts/clock_tree.tcl,slow,$(G133_TREE_DEF),)
 	$(call check_run,g133_clock_tree_typ,scripts/clock_tree.tcl,typ,$(G133_TREE_DEF),)
 	$(call check_run,g133_clock_tree_fast,scripts/clock_tree.tcl,fast,$(G133_TREE_DEF),)
 	@grep -h '^sram' $(CHECKS)/g133_clock_tree_slow.rpt
-	$(call g133_insertion,slow)
-	$(call g133_insertion,typ)
-	$(call g133_insertion,fast)
+	@status=0; for corner in $(CORNER_LIST); do \
+	  python3 scripts/compare_insertion.py --tolerance $(G133_INSERTION_TOLERANCE_NS) $(G133_INSERTION_REF) \
+	    $$corner $(CHECKS)/g133_clock_tree_$$corner.rpt > $(CHECKS)/g133_insertion_$$corner.rpt || status=1; \
+	  sed 's/released/1.2 on estimates/' $(CHECKS)/g133_insertion_$$corner.rpt; \
+	  python3 scripts/compare_insertion.py --tolerance $(G133_INSERTION_TOLERANCE_NS) $(RELEASED_VIEWS)/clock_insertion.txt \
+	    $$corner $(CHECKS)/g133_clock_tree_$$corner.rpt | sed 's/^insertion [A-Z]*:/  against routed 1.2:/'; \
+	done; exit $$status
 
 # Bad case: the grade's tree with an ungated leaf buffer moved 900 um from its flops
 $(CHECKS)/bad/g133_clock_tree.def: $(G133_TREE_DEF)
