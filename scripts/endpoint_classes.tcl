@@ -15,7 +15,6 @@ set out [open $::env(REPORT) w]
 puts $out "stage $::env(REPORT_STAGE), corner $corner, clocks [expr {$tree_built ? "propagated" : "ideal"}], placement estimates"
 
 proc instance_of {pin} {
-  set name [get_full_name $pin]
   if {[get_property $pin is_port]} {
     return ""
   }

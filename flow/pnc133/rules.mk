@@ -142,3 +142,13 @@ $(G133_WORK)/cts.png: $(G133_RESULTS)/4_cts.def flow/image.tcl
 	$(OPENROAD_OPEN) -no_init -no_splash -exit flow/image.tcl > $(G133_WORK)/image.log 2>&1 \
 		|| { tail -20 $(G133_WORK)/image.log; exit 1; }
 	test -s $@
+
+# READ REGISTER QUERY
+# The floorplan hook must stop on a read net with a buffer before its register.
+.PHONY: check-read-flops-133-bad
+check-read-flops-133-bad: $(G133_RESULTS)/2_floorplan.odb
+	@mkdir -p $(G133_REPORTS)
+	@READ_FLOPS_SCRIPT=$(CURDIR)/flow/pnc133/read_flops.tcl \
+	$(G133_ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/read_flops_bad.tcl RUN_LOG_NAME_STEM=read_flops_bad \
+		> $(G133_REPORTS)/read_flops_bad.log 2>&1 || { tail -3 $(G133_REPORTS)/read_flops_bad.log; exit 1; }
+	@grep '^read_flops' $(G133_REPORTS)/read_flops_bad.log
