@@ -14,3 +14,28 @@ foreach item $::pnc_sram_clock_pins {
 }
 set ::pnc_sram_clock_pins $later
 puts "cts: [llength $::pnc_early_sram_clock_pins] SRAM clock pins kept for an early branch"
+
+# TRUNK
+# The grade's tree below the trunk is deeper than that of release 1.2, and its routed insertion
+# delay came out 78, 50 and 30 ps later at the slow, typical and fast corners. The trunk drops its
+# middle buffer, whose delay is of that size at each corner, and its first buffer drives the
+# second half of the trunk as well.
+set middle [$block findInst core_clk_trunk_buf_1]
+set upper [[$middle findITerm A] getNet]
+set lower [[$middle findITerm X] getNet]
+foreach object [list $middle $upper $lower] {
+  $object setDoNotTouch 0
+}
+foreach iterm [$lower getITerms] {
+  if {[$iterm isInputSignal]} {
+    set load [$iterm getInst]
+    $load setDoNotTouch 0
+    $iterm disconnect
+    $iterm connect $upper
+    $load setDoNotTouch 1
+  }
+}
+odb::dbInst_destroy $middle
+odb::dbNet_destroy $lower
+$upper setDoNotTouch 1
+puts "cts: core_clk trunk of 2 buffers, the middle one taken out"

@@ -14,7 +14,7 @@ G133_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
             SYNTH_NETLIST_FILES=$(abspath $(G133_SYNTH_NETLIST)) \
             SDC_FILE=$(FLOW_SDC)
 
-.PHONY: floorplan-133 place-133 cts-133 grt-133
+.PHONY: floorplan-133 place-133 cts-133 grt-133 route-133
 
 floorplan-133: $(G133_RESULTS)/2_floorplan.def
 
@@ -23,6 +23,8 @@ place-133: $(G133_RESULTS)/3_place.def
 cts-133: $(G133_RESULTS)/4_cts.def
 
 grt-133: $(G133_RESULTS)/5_1_grt.odb
+
+route-133: $(G133_RESULTS)/5_2_route.def
 
 # STAGE INPUTS
 G133_SETTINGS = flow/config.mk $(G133_CONFIG)
@@ -33,6 +35,7 @@ G133_INPUTS_place = $(G133_SETTINGS) flow/scan_stitch.tcl
 G133_INPUTS_cts = $(G133_SETTINGS) flow/setRC.tcl flow/cts.tcl flow/post_cts.tcl flow/pnc133/cts.tcl flow/pnc133/post_cts.tcl \
                   $(FLOW_SDC)
 G133_INPUTS_grt = $(G133_SETTINGS) flow/setRC.tcl flow/pre_grt.tcl flow/post_grt.tcl
+G133_INPUTS_route = $(G133_SETTINGS)
 
 $(G133_STAMPS)/floorplan.sum: $(G133_SYNTH_NETLIST)
 
@@ -53,6 +56,18 @@ $(G133_RESULTS)/4_cts.odb: $(G133_RESULTS)/3_place.odb $(G133_STAMPS)/cts.sum
 
 $(G133_RESULTS)/5_1_grt.odb: $(G133_RESULTS)/4_cts.odb $(G133_STAMPS)/grt.sum
 	$(G133_ORFS) do-5_1_grt
+
+$(G133_RESULTS)/5_2_route.odb: $(G133_RESULTS)/5_1_grt.odb $(G133_STAMPS)/route.sum
+	$(G133_ORFS) do-5_2_route
+
+# Parasitics of the routed layout at each corner, extracted as for the release views
+$(G133_WORK)/spef/%.spef: $(G133_RESULTS)/5_2_route.def flow/extract.tcl
+	@mkdir -p $(@D)
+	EXTRACT_LEFS="$(CHECK_LEFS)" EXTRACT_DEF=$< EXTRACT_SPEF=$@ EXTRACT_CAP_FACTOR=$(CAP_FACTOR_$*) \
+	RCX_RULES=$(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules \
+	$(OPENROAD_OPEN) -no_init -no_splash -threads $(NUM_CORES) -exit flow/extract.tcl \
+		> $(@D)/extract_$*.log 2>&1 || { tail -5 $(@D)/extract_$*.log; exit 1; }
+	test -s $@
 
 $(G133_RESULTS)/%.def: $(G133_RESULTS)/%.odb
 	ODB_FILE=$< DEF_FILE=$@ $(G133_ORFS) run RUN_SCRIPT=$(FLOW_HOME)/scripts/write_def.tcl RUN_LOG_NAME_STEM=$*_def
@@ -89,13 +104,18 @@ $(G133_REPORTS)/read_bits_%.rpt: $(G133_RESULTS)/%.odb scripts/read_bits.tcl
 	@sed -n '/^sram  *bits/,$$p' $@
 
 # CLOCK TREE CHECK
-# The grade has no routed layout yet, so its tree is timed on placement estimates, and release 1.2
-# is timed the same way on its final DEF. The grade's insertion delay must lie within 25 ps of
-# that figure at each corner; the report also gives its difference from the routed 1.2 figure.
-G133_TREE_STAGE ?= 4_cts
+# Before routing the grade's tree is timed on placement estimates, and release 1.2 the same way on
+# its final DEF, because the estimates read 1.2's tree far from its routed figures. The routed grade
+# (G133_TREE_STAGE=5_2_route) is timed on its extracted parasitics against the routed 1.2 figures.
+# The insertion delay must lie within 25 ps of the reference at each corner.
+G133_TREE_STAGE ?= 5_2_route
 G133_TREE_DEF ?= $(G133_RESULTS)/$(G133_TREE_STAGE).def
+G133_ROUTED = $(filter 5_2_route,$(G133_TREE_STAGE))
 G133_INSERTION_TOLERANCE_NS = 0.025
 G133_INSERTION_REF = $(CHECKS)/g133_insertion_ref.txt
+G133_TREE_REF = $(if $(G133_ROUTED),$(RELEASED_VIEWS)/clock_insertion.txt,$(G133_INSERTION_REF))
+G133_TREE_LABEL = $(if $(G133_ROUTED),routed 1.2,1.2 on estimates)
+g133_tree_spef = $(if $(G133_ROUTED),$(G133_WORK)/spef/$(1).spef)
 
 .PHONY: check-clock-tree-133 check-clock-tree-133-bad
 
@@ -113,17 +133,16 @@ $(G133_INSERTION_REF): $(RESULTS)/6_final.def scripts/clock_tree.tcl
 	@test $$(wc -l < $@.new) = 3 || { echo "$@: not every corner has an insertion figure"; exit 1; }
 	@mv $@.new $@
 
-check-clock-tree-133: check-clock-tree-133-bad $(G133_TREE_DEF) $(G133_INSERTION_REF)
-	$(call check_run,g133_clock_tree_slow,scripts/clock_tree.tcl,slow,$(G133_TREE_DEF),)
-	$(call check_run,g133_clock_tree_typ,scripts/clock_tree.tcl,typ,$(G133_TREE_DEF),)
-	$(call check_run,g133_clock_tree_fast,scripts/clock_tree.tcl,fast,$(G133_TREE_DEF),)
+check-clock-tree-133: check-clock-tree-133-bad $(G133_TREE_DEF) $(G133_TREE_REF) \
+                      $(foreach corner,$(CORNER_LIST),$(call g133_tree_spef,$(corner)))
+	$(call check_run,g133_clock_tree_slow,scripts/clock_tree.tcl,slow,$(G133_TREE_DEF),$(call g133_tree_spef,slow))
+	$(call check_run,g133_clock_tree_typ,scripts/clock_tree.tcl,typ,$(G133_TREE_DEF),$(call g133_tree_spef,typ))
+	$(call check_run,g133_clock_tree_fast,scripts/clock_tree.tcl,fast,$(G133_TREE_DEF),$(call g133_tree_spef,fast))
 	@grep -h '^sram' $(CHECKS)/g133_clock_tree_slow.rpt
 	@status=0; for corner in $(CORNER_LIST); do \
-	  python3 scripts/compare_insertion.py --tolerance $(G133_INSERTION_TOLERANCE_NS) $(G133_INSERTION_REF) \
+	  python3 scripts/compare_insertion.py --tolerance $(G133_INSERTION_TOLERANCE_NS) $(G133_TREE_REF) \
 	    $$corner $(CHECKS)/g133_clock_tree_$$corner.rpt > $(CHECKS)/g133_insertion_$$corner.rpt || status=1; \
-	  sed 's/released/1.2 on estimates/' $(CHECKS)/g133_insertion_$$corner.rpt; \
-	  python3 scripts/compare_insertion.py --tolerance $(G133_INSERTION_TOLERANCE_NS) $(RELEASED_VIEWS)/clock_insertion.txt \
-	    $$corner $(CHECKS)/g133_clock_tree_$$corner.rpt | sed 's/^insertion [A-Z]*:/  against routed 1.2:/'; \
+	  sed 's/released/$(G133_TREE_LABEL)/' $(CHECKS)/g133_insertion_$$corner.rpt; \
 	done; exit $$status
 
 # Bad case: the grade's tree with an ungated leaf buffer moved 900 um from its flops
