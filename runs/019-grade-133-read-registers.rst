@@ -95,15 +95,13 @@ which the flow runs after the tree, and all of them close there.
 Insertion delay
 ---------------
 
-The insertion delay is judged against release 1.2 timed the same way, on placement estimates of its final DEF, because
-the estimates read 1.2's own tree 0.28 to 0.38 ns later than its routed figures (1.901, 1.197 and 0.822 ns). Against
-that reference the grade is 72 ps late at the slow corner, 6 ps late at the typical one and 35 ps early at the fast
-one: only the typical corner lies within 25 ps. The latest register is a read register of ``u_trace_ram0`` at the slow
-corner and a ``u_mac_array`` accumulator at the fast one, and the differences change sign between corners, so no delay
-added to or taken from the trunk brings all three within 25 ps. One trial with ``CTS_MAX_SKEW`` at 0.15 ns built the
-same tree, since the core tree's own skew was already 99 ps, and was dropped. Since the estimates miss 1.2's routed
-figures by ten times the tolerance, the figure that decides is that of the grade's routed and extracted tree, which
-this run does not reach. The insertion delay stays open.
+Here the insertion delay was judged against release 1.2 timed the same way, on placement estimates of its final DEF,
+because the estimates read 1.2's own tree 0.28 to 0.38 ns later than its routed figures (1.901, 1.197 and 0.822 ns).
+Against that reference the grade was 72 ps late at the slow corner, 6 ps late at the typical one and 35 ps early at the
+fast one. One trial with ``CTS_MAX_SKEW`` at 0.15 ns built the same tree, since the core tree's own skew was already
+99 ps, and was dropped. The same layout, routed and extracted for run 020, gave +78, +50 and +30 ps against the routed
+1.2 figures, so the estimates misjudged the difference by up to 65 ps, and run 020 takes its decision from the routed
+figures.
 
 Global route
 ------------
@@ -113,4 +111,4 @@ first routes that were 5,074 tracks over on 3,556 edges. The flow's own figures 
 a setup WNS of +0.25 ns and a hold WNS of +0.03 ns. The layout after the tree is drawn in ``runs/019-grade-133-cts.png``
 (``make image-133``), where the register rows show under the three northern SRAMs.
 
-Not checked: detailed routing, extraction of the tree, and the shift mode.
+Not checked here: the shift mode. Detailed routing and extraction of this layout are reported with run 020.
