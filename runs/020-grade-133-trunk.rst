@@ -89,11 +89,45 @@ The check's lines at commit 3eb7bba::
 On placement estimates the same tree still reads 39 ps early at the fast corner against 1.2 on estimates, so that mode
 (``G133_TREE_STAGE=4_cts``) is kept only as a quick look, and the routed figures decide.
 
+Routed timing
+-------------
+
+``make routed-reports-133`` times the routed layout on its extracted parasitics at both corners, with no repair after
+routing. Setup WNS is +0.254 ns (``u_out_q_ram.rdata[31]``), no endpoint fails, and the read bits keep their margins:
+
+.. list-table::
+   :header-rows: 1
+
+   * - SRAM
+     - read slack, slow
+     - clock lead, slow
+     - setup into inputs, slow
+     - hold into inputs, slow / fast
+   * - ``u_resid_ram``
+     - +0.486 to +0.545 ns
+     - +0.337 ns
+     - +2.048 ns
+     - +0.165 / +0.047 ns
+   * - ``u_out_i_ram``
+     - +0.368 to +0.548 ns
+     - +0.335 ns
+     - +1.764 ns
+     - +0.222 / +0.063 ns
+   * - ``u_out_q_ram``
+     - +0.254 to +0.455 ns
+     - +0.202 ns
+     - +2.338 ns
+     - +0.293 / +0.123 ns
+
+Hold is met everywhere but with less than the flow's 0.1 ns at some SRAM inputs at the fast corner, the least
++0.020 ns at ``u_est_ram`` ``A_DIN[30]``; the 1.2 flow pads such ends in its post-route ECO, which the grade does not
+run yet.
+
 Open
 ----
 
-- The routed layout is a measurement only: it has no post-route repair, fill or sign-off, and its timing after routing
-  was not read. The flow's hold after global route is +0.02 ns against its margin of 0.1 ns.
+- The routed layout is a measurement only: it has no post-route repair, fill or sign-off. Hold after routing is
+  +0.020 ns at the least, under the flow's margin of 0.1 ns.
 - The hold margin of the output port ``pt_out_data[71]`` is +0.062 ns after the tree at the fast corner, under the
   flow's 0.1 ns, as the 1.2 layout was before its post-route ECO.
 - The final global route has 23 tracks over on 23 gcell edges, where run 019 had 2; detailed routing cleared them.

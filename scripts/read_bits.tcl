@@ -1,15 +1,25 @@
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design $::env(REPORT_STAGE).odb $::env(REPORT_STAGE).sdc
+set stage $::env(REPORT_STAGE)
+load_design $stage.odb [expr {[file exists $::env(RESULTS_DIR)/$stage.sdc] ? "$stage.sdc" : "4_cts.sdc"}]
 
-set tree_built [expr {$::env(REPORT_STAGE) ni {3_place 2_floorplan}}]
+set tree_built [expr {$stage ni {3_place 2_floorplan}}]
 if {$tree_built} {
   set ::clock_tree_built 1
   source $::env(TIMING_SDC)
   set_propagated_clock [all_clocks]
 }
-estimate_parasitics -placement
+# A routed stage is timed on the parasitics extracted at each corner, when they are given.
+if {[info exists ::env(REPORT_SPEF_DIR)]} {
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $::env(REPORT_SPEF_DIR)/$corner.spef
+  }
+  set wires "extracted parasitics"
+} else {
+  estimate_parasitics -placement
+  set wires "placement estimates"
+}
 set out [open $::env(REPORT) w]
-puts $out "stage $::env(REPORT_STAGE), clocks [expr {$tree_built ? "propagated" : "ideal"}], placement estimates"
+puts $out "stage $stage, clocks [expr {$tree_built ? "propagated" : "ideal"}], $wires"
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]

@@ -81,7 +81,7 @@ paths-133: $(G133_REPORTS)/classes_3_place.rpt $(G133_REPORTS)/classes_4_cts.rpt
 
 $(G133_REPORTS)/classes_%.rpt: $(G133_RESULTS)/%.odb scripts/endpoint_classes.tcl
 	@mkdir -p $(@D)
-	REPORT_STAGE=$* REPORT=$@ PATHS_REPORT=$(G133_REPORTS)/paths_$*.rpt \
+	$(G133_REPORT_ENV) REPORT_STAGE=$* REPORT=$@ PATHS_REPORT=$(G133_REPORTS)/paths_$*.rpt \
 	$(G133_ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/endpoint_classes.tcl RUN_LOG_NAME_STEM=classes_$* > $(G133_REPORTS)/classes_$*.log 2>&1 \
 		|| { tail -5 $(G133_REPORTS)/classes_$*.log; exit 1; }
 	@tail -1 $(G133_REPORTS)/classes_$*.log
@@ -97,7 +97,7 @@ read-bits-133: $(G133_REPORTS)/read_bits_3_place.rpt $(G133_REPORTS)/read_bits_4
 
 $(G133_REPORTS)/read_bits_%.rpt: $(G133_RESULTS)/%.odb scripts/read_bits.tcl
 	@mkdir -p $(@D)
-	REPORT_STAGE=$* REPORT=$@ READ_SRAMS="$(G133_READ_SRAMS)" \
+	$(G133_REPORT_ENV) REPORT_STAGE=$* REPORT=$@ READ_SRAMS="$(G133_READ_SRAMS)" \
 	$(G133_ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/read_bits.tcl RUN_LOG_NAME_STEM=read_bits_$* > $(G133_REPORTS)/read_bits_$*.log 2>&1 \
 		|| { tail -5 $(G133_REPORTS)/read_bits_$*.log; exit 1; }
 	@tail -1 $(G133_REPORTS)/read_bits_$*.log
@@ -151,6 +151,17 @@ $(CHECKS)/bad/g133_clock_tree.def: $(G133_TREE_DEF)
 
 check-clock-tree-133-bad: $(CHECKS)/bad/g133_clock_tree.def
 	$(call check_bad,g133_clock_tree_bad,scripts/clock_tree.tcl,slow,$<,^SKEW .* FAIL)
+
+# ROUTED REPORTS
+# The same two reports on the routed layout, timed on its extracted parasitics. The routed layout
+# has had no repair after routing, so these are a measurement.
+G133_ROUTED_REPORTS = $(G133_REPORTS)/classes_5_2_route.rpt $(G133_REPORTS)/read_bits_5_2_route.rpt
+
+.PHONY: routed-reports-133
+routed-reports-133: $(G133_ROUTED_REPORTS)
+
+$(G133_ROUTED_REPORTS): G133_REPORT_ENV = REPORT_SPEF_DIR=$(G133_WORK)/spef
+$(G133_ROUTED_REPORTS): $(G133_WORK)/spef/slow.spef $(G133_WORK)/spef/fast.spef
 
 # LAYOUT PICTURE
 .PHONY: image-133
