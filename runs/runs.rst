@@ -280,9 +280,9 @@ at the worse of slow and fast. Area is the standard-cell area without fill.
    * - grade pnc133: trunk without its middle buffer, insertion on the routed tree
      - 3eb7bba
      - clock tree; global and detailed route, extraction (measurement)
-     - +0.255 ns; -1.945 ns after placement, ideal clocks; +0.16 ns after global route (flow)
+     - +0.255 ns; -1.945 ns after placement, ideal clocks; +0.254 ns routed and extracted
      - 0 ns
-     - +0.062 ns (fast, ``pt_out_data[71]``); +0.02 ns after global route (flow)
+     - +0.062 ns (fast, ``pt_out_data[71]``); +0.020 ns routed, no repair after routing
      - 23 tracks on 23 gcell edges
      - 0 (router)
      - 0.815 mm\ :sup:`2`, 51,982 cells
