@@ -104,7 +104,8 @@ so the grade's tree is 0.22 to 0.28 ns later. The tree builder made 628 leaf buf
 tree of ``u_rotator`` is one level deeper (826 to 841 ps against 673 to 686 ps), which the ungated tree then matches.
 
 The layout has 52,065 standard cells after the tree (taps, fill and diodes aside) and 813,501 um\ :sup:`2` of cell
-area.
+area. The layout that 1.2 comes from had 50,393 cells and 795,965 um\ :sup:`2` at the same stage (the 1.0 flow), and
+the 1.2 final layout has 52,570 with its spares and the repairs after routing.
 
 Decision
 --------
