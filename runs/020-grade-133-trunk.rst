@@ -123,6 +123,16 @@ Hold is met everywhere but with less than the flow's 0.1 ns at some SRAM inputs 
 +0.020 ns at ``u_est_ram`` ``A_DIN[30]``; the 1.2 flow pads such ends in its post-route ECO, which the grade does not
 run yet.
 
+Build and CI
+------------
+
+At commit fc2c780 ``make release-1.2`` rebuilt 1.0, 1.1 and 1.2 from an empty build folder in 266 s, each final DEF
+equal to its release checksum (1.2: ``00f559100bdb4415...``), so the grade's files leave the releases as they were.
+CI on a clean clone at the same commit passed 13 steps in 1,076 s. The grade's three steps took, from a clean build
+folder with eight threads: synthesis and the flow through global placement (``make place-133``) 24 s, the equivalence
+of the placed netlist (``make equiv-place-133``) 6 s, and the early sign-off of ``3_place.def`` 29 s (SIGNOFF PARTIAL,
+constrained, sdc and exceptions passed).
+
 Open
 ----
 

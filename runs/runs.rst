@@ -287,3 +287,23 @@ at the worse of slow and fast. Area is the standard-cell area without fill.
      - 0 (router)
      - 0.815 mm\ :sup:`2`, 51,982 cells
      - Grade pnc133: routed insertion delay and a shorter trunk
+   * - ``make release-1.2`` from an empty build folder, with the grade's files in place
+     - fc2c780
+     - 1.0, 1.1 and 1.2 final DEFs equal to their release checksums, 266 s
+     - not read
+     - not read
+     - not read
+     - not judged
+     - not run
+     - unchanged
+     - Grade pnc133: routed insertion delay and a shorter trunk
+   * - CI on a clean clone with the grade's three steps (24 s, 6 s and 29 s of it)
+     - fc2c780
+     - 13 steps passed in 1,076 s, eight threads
+     - +0.925 ns (1.2)
+     - 0 ns
+     - +0.099 ns (1.2, fast, shift-mode ports)
+     - not judged
+     - 0
+     - 0.830 mm\ :sup:`2` (1.2)
+     - Grade pnc133: routed insertion delay and a shorter trunk
