@@ -257,3 +257,53 @@ at the worse of slow and fast. Area is the standard-cell area without fill.
      - 0
      - 0.830 mm\ :sup:`2`
      - Release 1.2
+   * - grade pnc133 baseline: the 1.2 floorplan and clock plan, 7.5 ns
+     - 4cbf510
+     - clock tree, placement estimates
+     - -0.361 ns (SRAM reads only); -1.315 ns after placement, ideal clocks
+     - -7.98 ns, 60 endpoints
+     - +0.097 ns (fast)
+     - not routed
+     - not run
+     - 0.814 mm\ :sup:`2`, 52,065 cells
+     - Grade pnc133: baseline with the 1.2 plans
+   * - grade pnc133: read registers at the pin edge, early SRAM clock
+     - 58ca080
+     - clock tree, placement estimates; global route
+     - +0.221 ns; -1.945 ns after placement, ideal clocks; +0.25 ns after global route (flow)
+     - 0 ns
+     - +0.062 ns (fast, ``pt_out_data[71]``); +0.03 ns after global route (flow)
+     - 2 tracks on 2 gcell edges
+     - not run
+     - 0.814 mm\ :sup:`2`, 52,202 cells
+     - Grade pnc133: read registers at the pin edge and an early SRAM clock
+   * - grade pnc133: trunk without its middle buffer, insertion on the routed tree
+     - 3eb7bba
+     - clock tree; global and detailed route, extraction (measurement)
+     - +0.255 ns; -1.945 ns after placement, ideal clocks; +0.254 ns routed and extracted
+     - 0 ns
+     - +0.062 ns (fast, ``pt_out_data[71]``); +0.020 ns routed, no repair after routing
+     - 23 tracks on 23 gcell edges
+     - 0 (router)
+     - 0.815 mm\ :sup:`2`, 51,982 cells
+     - Grade pnc133: routed insertion delay and a shorter trunk
+   * - ``make release-1.2`` from an empty build folder, with the grade's files in place
+     - fc2c780
+     - 1.0, 1.1 and 1.2 final DEFs equal to their release checksums, 266 s
+     - not read
+     - not read
+     - not read
+     - not judged
+     - not run
+     - unchanged
+     - Grade pnc133: routed insertion delay and a shorter trunk
+   * - CI on a clean clone with the grade's three steps (24 s, 6 s and 29 s of it)
+     - fc2c780
+     - 13 steps passed in 1,076 s, eight threads
+     - +0.925 ns (1.2)
+     - 0 ns
+     - +0.099 ns (1.2, fast, shift-mode ports)
+     - not judged
+     - 0
+     - 0.830 mm\ :sup:`2` (1.2)
+     - Grade pnc133: routed insertion delay and a shorter trunk
