@@ -211,8 +211,8 @@ Sicamous-PNC interface), and the bench run or flow run that covers it. Bench run
        successive triggers.
      - none
      - The specification states each outcome.
-     - bench ``dr5_triggers`` (cases a to d) and ``dr9_nominal`` (bits 8 and 9 each cleared by their own bit). Not run: a
-       drop as ``TRIG_DROPPED`` wraps from 0xFFFF
+     - bench ``dr5_triggers`` (cases a to d, and since the grade's bench a drop as ``TRIG_DROPPED`` wraps from 0xFFFF, with
+       a clear at 0xFFFF before it and after it) and ``dr9_nominal`` (bits 8 and 9 each cleared by their own bit)
    * - M-4
      - The change named no nets to tap. Bit 8's clear (strobe and write data bit 8) would not clear on 0x200, a partial
        decode of address [7:0] = 0x10 would clear on a kernel store write to 0x110, and a select without the read
@@ -239,8 +239,9 @@ Sicamous-PNC interface), and the bench run or flow run that covers it. Bench run
      - moderate
      - The flag's reset is the net that resets ``TRIG_ACCEPTED`` bits 8 and 9, a leaf of the core reset tree after the
        bypass.
-     - sign-off ``crossings`` (reset scheme of ``core_rst_n``). Not run in the bench: a clear from ``core_rst_n`` in test
-       mode
+     - sign-off ``crossings`` (reset scheme of ``core_rst_n``); bench ``passthrough``, since the grade's bench: the flag
+       set by a drop on ``scan_clk`` in test mode and cleared by ``core_rst_n`` there. The bench cannot tell the bypassed
+       release from the synchronized one, since the asynchronous assertion clears the flag in either
    * - M-8
      - A spare pin left on its tie keeps the flag at 0, and a gated leaf would miss drops while the register port is idle.
      - none

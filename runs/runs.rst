@@ -307,3 +307,13 @@ at the worse of slow and fast. Area is the standard-cell area without fill.
      - 0
      - 0.830 mm\ :sup:`2` (1.2)
      - Grade pnc133: routed insertion delay and a shorter trunk
+   * - grade ``pnc133``: sources at both grades and the trial layout again, from the joined sources
+     - 8fc99da
+     - routed tree, extracted (measurement); bench 12 of 12 at each grade
+     - +0.255 ns (after the tree)
+     - 0 ns
+     - +0.062 ns (fast, ``pt_out_data[71]``)
+     - as run 020
+     - 0 (router)
+     - 0.815 mm\ :sup:`2`, 51,982 cells
+     - Grade pnc133: bench at both grades and the RTL freeze

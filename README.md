@@ -8,6 +8,8 @@ seven SRAMs, a 115 MHz core clock, two 50 MHz DDR lane clocks and a 25 MHz scan 
 
 Release 1.2 is the current release: the 1.1 layout with one change made in metal and vias alone
 (`STATUS.TRIGGER_DROPPED`, revision byte 0x03), from seven of the spare cells that 1.1 placed for that purpose.
+A faster grade, `pnc133` (133.3 MHz core clock, for 12 kHz pulse rates), is in progress: its RTL is frozen and its trial
+layout meets timing after the clock tree (see Grade pnc133 below). The 1.2 figures below are those of release 1.2.
 
 ![Routed layout of pnc release 1.2](doc/layout.png)
 
@@ -86,13 +88,52 @@ Open, with reasons:
   design; it sees the RTL only.
 - The RTL comparison rests on random cycles for 445 of 19,889 points; the shift-mode reset crossing is listed with its
   reason, not verified; one mutant of each draw survives that changes no output.
-- Not run in the bench: the flag cleared from `core_rst_n` in test mode, and a drop as `TRIG_DROPPED` wraps.
+- Since the grade's bench, the bench also clears the flag from `core_rst_n` in test mode and drops a trigger as
+  `TRIG_DROPPED` wraps; the 1.2 release runs did not. The test-mode case cannot tell the bypassed reset release from the
+  synchronized one, since the asynchronous assertion clears the flag in either.
+
+## Grade pnc133 (in progress)
+
+The grade is the 1.2 design laid out again for a 7.5 ns core clock, on the 1.2 outline, ports, pins and pin order
+(Sicamous-PNC specification, Grade pnc133). One RTL source serves both grades: the define `PNC_GRADE`, which
+`design.json` (115) and `design133.json` (133) name, sets the window deadline rate (2,473 or 2,867 core cycles per 1,024
+samples) and the `GRADE` register at 0x017 (0 or 1). At 115 the sources synthesize to the 1.2 netlist byte for byte
+(`make check-grade-115`), and `make release-1.2` rebuilds 1.0, 1.1 and 1.2 to their release checksums. The grade is
+configured in `signoff/pnc133.toml` with its locked limits `signoff/pnc133.limits.toml`; both grades share
+`signoff/common.toml` and one constraints source with the core period as its parameter (`CORE_PERIOD`). The grade builds
+in `build/pnc133` (`make synth-133`, `place-133`, `cts-133`, `route-133`), with its settings and hooks in `flow/pnc133/`.
+
+**RTL freeze** of the grade is at commit bff0b44, the last change to `rtl/`. Its reasons: the window deadlines at
+2,473 cycles per 1,024 samples close every window early at 7.5 ns (design review G-1), and the host must read which grade
+it drives. The trial layout (runs 018 to 020) showed no path that needs more: every path class that fails before repair
+(rotator, register read-back, MAC array, residual generator, CORDIC) closes after the clock tree, and every SRAM read bit
+keeps +0.255 ns or more with the read registers at the pin edge and the early clock branch, so the read takes no second
+register (design review G-2).
+
+| target | limit | result so far | source |
+|---|---|---|---|
+| bench at each grade's period | every run passes | 12 of 12 under `pnc` at 8.7 ns and under `pnc133` at 7.5 ns | sign-off, bench, commit 8fc99da |
+| whole sweep at 7.5 ns | 11,111 cycles | 10,981 cycles; 11,102 at `TRACE_DELAY` 45, the largest the specification allows | bench `workload` and `dr2_indices` under `pnc133` |
+| kernel ready at 7.5 ns | 200 cycles | 69 cycles | bench `workload` under `pnc133` |
+| coverage and mutants, both grades | 90% lines and branches; 26 of 30, 14 of 20 | 99.5% / 99.2%; 29 of 30, 17 of 20 at each grade | sign-off, coverage and mutants |
+| setup after the clock tree, slow, placement estimates | within about 5% of 7.5 ns (-0.375 ns) | +0.255 ns, no failing endpoint | `make paths-133`, run 020 |
+| SRAM read bits (160) after the clock tree, slow | +0.1 ns | +0.255 to +0.550 ns | `make read-bits-133`, run 020 |
+| core clock insertion against 1.2, routed and extracted | 25 ps | +7, +11, -9 ps (1.908, 1.208, 0.813 ns) at slow, typical, fast | `make check-clock-tree-133`, run 020 |
+| core clock skew with SRAM pins | 0.6 ns | 0.473 / 0.287 / 0.191 ns slow / typical / fast | `make check-clock-tree-133`, run 020 |
+| hold after the clock tree | met, 0.1 ns flow margin | +0.266 ns slow; +0.062 ns fast at `pt_out_data[71]`, under the margin | `make paths-133`, run 020 |
+| cells after the clock tree | 62,000 ceiling (logic) | 51,982 standard cells against 50,393 for 1.2's layout at the same stage; synthesis 44,518 against 43,589 | runs 018 and 020 |
+
+The layout figures come from runs 019 and 020 (commits 58ca080 and 3eb7bba) and were made again from the merged
+sources at commit 8fc99da with the same results. The routed layout of the grade is a measurement of its clock tree only:
+it has no post-route repair, fill or sign-off yet, its least hold is +0.020 ns at the fast corner, and the shift mode was
+not timed. Its closure and release come next.
 
 ## Building and testing
 
-The test command is `make ci`, which runs what CI runs: the 1.1 and 1.0 sources derived from the patches, the sign-off
-of the sources (lock, design, bench, coverage and mutants), synthesis and the flow through global placement, equivalence
-of the placed netlist with the RTL, the early sign-off of the placed layout, the floorplan check, the flow to the 1.0 GDS
+The test command is `make ci`, which runs what CI runs: the 1.2, 1.1 and 1.0 sources derived from the patches, the
+sign-off of the sources (lock, design, bench, coverage and mutants), synthesis and the flow through global placement,
+equivalence of the placed netlist with the RTL, the early sign-off of the placed layout, the same four for the grade
+`pnc133` at 7.5 ns, the floorplan check, the flow to the 1.0 GDS
 and on through the 1.1 change and the metal-only 1.2 change to its GDS and hand-off views, equivalence of the routed 1.2
 netlist with its RTL, every own check after its bad case, and the sign-off of the routed layout's slack, clocks,
 electrical limits, committed views and frozen boundary. It took 20 minutes 1 second on a clean clone with an empty home
@@ -111,15 +152,16 @@ versions and the step each one runs are listed in [tools/README.rst](tools/READM
 | folder | contents |
 |---|---|
 | `doc/` | specification (`plan.rst`), interface, design review, integration notes, release notes, pictures |
-| `rtl/` | the Verilog of the current release, 1.2, one module per file |
-| `model/`, `tb/` | the reference model and the top-level testbench of release 1.2, and `tb/pending` |
+| `rtl/` | the Verilog of release 1.2 and of the grade `pnc133`, one module per file, the grade chosen by `PNC_GRADE` |
+| `model/`, `tb/` | the reference model and the top-level testbench of both grades, and `tb/pending` |
 | `eco/r1_1/` | release 1.1 as patches on 1.0 (RTL, model, bench, tests), which make takes off to derive the 1.0 sources, and the functional ECO script with its cone generator |
-| `eco/r1_2/` | release 1.2 as patches on 1.1, which make takes off the current sources to derive the 1.1 sources, and the metal-only change: net query, change script, DEF splice |
-| `constraints/` | constraints for the `func` and `shift` modes |
-| `flow/` | floorplan, pins, power grid, fences, scan, clock tree, routing, post-route ECO, view and picture scripts and settings |
+| `eco/r1_2/` | release 1.2 as patches on 1.1, which make takes off the 1.2 sources to derive the 1.1 sources, and the metal-only change: net query, change script, DEF splice |
+| `eco/r1_3/` | the grade `pnc133` as patches on 1.2 (written by `scripts/release_patches.sh`), which make takes off the current sources to derive the 1.2 sources |
+| `constraints/` | constraints for the `func` and `shift` modes, the core period set by `CORE_PERIOD` |
+| `flow/` | floorplan, pins, power grid, fences, scan, clock tree, routing, post-route ECO, view and picture scripts and settings; `flow/pnc133/` holds the grade's settings, make rules and hooks (read registers at the SRAM pins, early SRAM clock branch, trunk) |
 | `scripts/` | the project's own checks (floorplan, lane spread, clock tree, hand-off SDC, timing model, boundary against the released views, spare cells, masks), their bad cases, and the closure and power-source reports |
 | `views/` | the committed text views of release 1.2, those of 1.1 in `views/release-1.1/` and those of 1.0 in `views/release-1.0/` |
 | `tests/` | the floorplan check's bad case, the reset-state and scan-shift benches, and the planted faults |
-| `signoff/` | sign-off configuration, locked limits, deck settings and the power sources |
+| `signoff/` | sign-off configurations of both grades (`pnc.toml`, `pnc133.toml`, with `common.toml`), locked limits, deck settings and the power sources |
 | `runs/` | the run table and a record of each run that decided something |
 | `tools/` | what is particular to the synthesis, layout, simulation and equivalence tools |
