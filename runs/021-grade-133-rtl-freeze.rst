@@ -57,6 +57,10 @@ and the placed netlist EQUIVALENT to the RTL at ``PNC_GRADE`` 133::
     insertion PASS: 1.208 ns, routed 1.2 1.197 ns, difference 0.011 ns, tolerance 0.025 ns
     insertion PASS: 0.813 ns, routed 1.2 0.822 ns, difference 0.009 ns, tolerance 0.025 ns
 
+``signoff run signoff/pnc133.toml --only frozen``, with ``-D layout`` at a folder holding a copy of the routed trial
+DEF as ``6_final.def``, at commit cb447f6: PASS, 0 changes of ports, pins, pin order and outline against the 1.2 final
+DEF.
+
 Decision
 --------
 

@@ -121,6 +121,7 @@ register (design review G-2).
 | core clock insertion against 1.2, routed and extracted | 25 ps | +7, +11, -9 ps (1.908, 1.208, 0.813 ns) at slow, typical, fast | `make check-clock-tree-133`, run 020 |
 | core clock skew with SRAM pins | 0.6 ns | 0.473 / 0.287 / 0.191 ns slow / typical / fast | `make check-clock-tree-133`, run 020 |
 | hold after the clock tree | met, 0.1 ns flow margin | +0.266 ns slow; +0.062 ns fast at `pt_out_data[71]`, under the margin | `make paths-133`, run 020 |
+| drop-in boundary against the 1.2 final DEF | ports, pins, pin order, outline kept | 0 changes each, on the routed trial layout | sign-off, frozen, with `-D layout` at a copy of the routed DEF, commit cb447f6 |
 | cells after the clock tree | 62,000 ceiling (logic) | 51,982 standard cells against 50,393 for 1.2's layout at the same stage; synthesis 44,518 against 43,589 | runs 018 and 020 |
 
 The layout figures come from runs 019 and 020 (commits 58ca080 and 3eb7bba) and were made again from the merged
