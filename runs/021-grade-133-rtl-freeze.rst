@@ -42,6 +42,10 @@ Sweeps at the largest trace delay, in exploration runs that were not committed: 
 11,110 at 48 and 11,113 at 49 under ``pnc133`` (bound 11,111); 11,480 at 380 under ``pnc`` (bound 11,500). The
 specification's 45 leaves 9 cycles for the lane phase. ``dr2_indices`` now sweeps at each grade's largest delay.
 
+``signoff run signoff/pnc.toml --only gatesim`` at commit cb447f6 ran the new bench on the 1.2 synthesis and routed
+netlists from three random starts and from all ones: PASS, 24 of 24 items. The grade's netlists were not simulated,
+since its layout has no final netlist yet.
+
 Trial layout from the joined sources
 ------------------------------------
 
