@@ -317,3 +317,13 @@ at the worse of slow and fast. Area is the standard-cell area without fill.
      - 0 (router)
      - 0.815 mm\ :sup:`2`, 51,982 cells
      - Grade pnc133: bench at both grades and the RTL freeze
+   * - CI on a clean clone with an empty home, the grade's four steps in (``make ci``)
+     - cb447f6
+     - 14 steps passed in 1,286 s, eight threads
+     - +0.925 ns (1.2)
+     - 0 ns
+     - +0.099 ns (1.2, fast, shift-mode ports)
+     - not judged
+     - 0
+     - 0.830 mm\ :sup:`2` (1.2)
+     - Grade pnc133: bench at both grades and the RTL freeze

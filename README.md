@@ -137,9 +137,9 @@ equivalence of the placed netlist with the RTL, the early sign-off of the placed
 `pnc133` at 7.5 ns, the floorplan check, the flow to the 1.0 GDS
 and on through the 1.1 change and the metal-only 1.2 change to its GDS and hand-off views, equivalence of the routed 1.2
 netlist with its RTL, every own check after its bad case, and the sign-off of the routed layout's slack, clocks,
-electrical limits, committed views and frozen boundary. It took 20 minutes 1 second on a clean clone with an empty home
-folder at commit 226e9fb (10 steps passed, six threads), while the release run went on beside it, and 18 minutes
-2 seconds at commit 22fcc08 with the machine to itself (eight threads).
+electrical limits, committed views and frozen boundary. It took 21 minutes 26 seconds on a clean clone with an empty
+home folder at commit cb447f6 (14 steps passed, eight threads), with a gate-level simulation run beside it for its
+first minutes. At commit 22fcc08, before the grade's steps, it took 18 minutes 2 seconds (10 steps).
 `make signoff` rebuilds the block from a clean checkout to GDS and runs the whole sign-off and then the
 project's own checks, each after a bad case that it must fail. `make views` builds the hand-off views and `make
 update-views` copies the text views into `views/`.
