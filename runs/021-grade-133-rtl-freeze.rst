@@ -46,6 +46,11 @@ specification's 45 leaves 9 cycles for the lane phase. ``dr2_indices`` now sweep
 netlists from three random starts and from all ones: PASS, 24 of 24 items. The grade's netlists were not simulated,
 since its layout has no final netlist yet.
 
+With the planted fault ``fifo_b_words_false_path`` rewritten for the constraints' period parameter (its hunk named
+the old ``8.7``), ``signoff run signoff/pnc.toml --only faults`` gave 7 of 7 caught, and the whole sign-off of release
+1.2 at commit b5fa485 gave SIGNOFF PASS, 33 passed (record 17 of 17: setup +0.925 ns, hold +0.099 ns, 44.99 mW, the
+figures of ``runs/signoff.csv``), so the shared constraints, configuration and bench leave 1.2 signed off.
+
 Trial layout from the joined sources
 ------------------------------------
 

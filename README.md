@@ -124,6 +124,9 @@ register (design review G-2).
 | drop-in boundary against the 1.2 final DEF | ports, pins, pin order, outline kept | 0 changes each, on the routed trial layout | sign-off, frozen, with `-D layout` at a copy of the routed DEF, commit cb447f6 |
 | cells after the clock tree | 62,000 ceiling (logic) | 51,982 standard cells against 50,393 for 1.2's layout at the same stage; synthesis 44,518 against 43,589 | runs 018 and 020 |
 
+With the grade's shared files in place, the whole sign-off of release 1.2 at commit b5fa485 still gives SIGNOFF PASS
+(33 passed, its record figures unchanged; run 021).
+
 The layout figures come from runs 019 and 020 (commits 58ca080 and 3eb7bba) and were made again from the merged
 sources at commit 8fc99da with the same results. The routed layout of the grade is a measurement of its clock tree only:
 it has no post-route repair, fill or sign-off yet, its least hold is +0.020 ns at the fast corner, and the shift mode was
