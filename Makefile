@@ -186,9 +186,10 @@ $(BASE)/5_2_route.odb: $(BASE)/5_1_grt.odb $(STAMPS)/route.sum
 ECO_WORK = $(FLOW_WORK)/eco
 ECO_ENV = ECO_FUNC_SDC=$(FLOW_SDC) ECO_SHIFT_SDC=$(CURDIR)/constraints/pnc_shift.sdc
 
-# eco_parasitics CORNER: a routed DEF's parasitics at that corner
+# eco_parasitics CORNER ECO_DIR RESULTS STAMPS: the parasitics of a routed DEF under RESULTS at
+# that corner, in ECO_DIR
 define eco_parasitics
-$(ECO_WORK)/%.$(1).spef: $(FLOW_RESULTS)/%.def $(STAMPS)/eco.sum
+$(2)/%.$(1).spef: $(3)/%.def $(4)/eco.sum
 	@mkdir -p $$(@D)
 	EXTRACT_LEFS="$$(CHECK_LEFS)" EXTRACT_DEF=$$< EXTRACT_SPEF=$$@ EXTRACT_CAP_FACTOR=$(CAP_FACTOR_$(1)) \
 	RCX_RULES=$(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules \
@@ -196,43 +197,43 @@ $(ECO_WORK)/%.$(1).spef: $(FLOW_RESULTS)/%.def $(STAMPS)/eco.sum
 		> $$(basename $$@).log 2>&1 || { tail -5 $$(basename $$@).log; exit 1; }
 	test -s $$@
 endef
-$(foreach corner,$(ECO_CORNERS),$(eval $(call eco_parasitics,$(corner))))
+$(foreach corner,$(ECO_CORNERS),$(eval $(call eco_parasitics,$(corner),$(ECO_WORK),$(FLOW_RESULTS),$(STAMPS))))
 
-# eco_round VARIANT IN OUT: the ECO from one routed database to the next
+# eco_round RESULTS ORFS VARIANT SPEF_DIR IN OUT: the ECO from one routed database to the next,
+# with the flow command named by ORFS
 define eco_round
-	rm -f $(FLOW_RESULTS)/$(1)/$(3).odb
-	$(ECO_ENV) $(ECO_ENV_$(1)) ECO_INPUT_DB=$(FLOW_RESULTS)/$(1)/$(2).odb ECO_OUTPUT_DB=$(FLOW_RESULTS)/$(1)/$(3).odb \
-	$(foreach corner,$(ECO_CORNERS),ECO_SPEF_$(corner)=$(ECO_WORK)/$(1)/$(2).$(corner).spef) \
-	$(ORFS) FLOW_VARIANT=$(1) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=$(3)
-	test -s $(FLOW_RESULTS)/$(1)/$(3).odb
+	rm -f $(1)/$(6).odb
+	$(ECO_ENV) $(ECO_ENV_$(3)) ECO_INPUT_DB=$(1)/$(5).odb ECO_OUTPUT_DB=$(1)/$(6).odb \
+	$(foreach corner,$(ECO_CORNERS),ECO_SPEF_$(corner)=$(4)/$(5).$(corner).spef) \
+	$($(2)) FLOW_VARIANT=$(3) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=$(6)
+	test -s $(1)/$(6).odb
 endef
 
-# finish_rules VARIANT: post-route ECO, fill, final database and GDS of one release
+# finish_rules RESULTS ORFS VARIANT STAMPS SPEF_DIR: post-route ECO, fill, final database and GDS of
+# one layout, whose flow command ORFS names
 define finish_rules
-$(FLOW_RESULTS)/$(1)/5_2_eco_1.odb: $(FLOW_RESULTS)/$(1)/5_2_route.odb $(STAMPS)/eco.sum \
-                                    $(foreach corner,$(ECO_CORNERS),$(ECO_WORK)/$(1)/5_2_route.$(corner).spef)
-	$$(call eco_round,$(1),5_2_route,5_2_eco_1)
+$(1)/5_2_eco_1.odb: $(1)/5_2_route.odb $(4)/eco.sum $(foreach corner,$(ECO_CORNERS),$(5)/5_2_route.$(corner).spef)
+	$$(call eco_round,$(1),$(2),$(3),$(5),5_2_route,5_2_eco_1)
 
-$(FLOW_RESULTS)/$(1)/5_2_eco.odb: $(FLOW_RESULTS)/$(1)/5_2_eco_1.odb $(STAMPS)/eco.sum \
-                                  $(foreach corner,$(ECO_CORNERS),$(ECO_WORK)/$(1)/5_2_eco_1.$(corner).spef)
-	$$(call eco_round,$(1),5_2_eco_1,5_2_eco)
+$(1)/5_2_eco.odb: $(1)/5_2_eco_1.odb $(4)/eco.sum $(foreach corner,$(ECO_CORNERS),$(5)/5_2_eco_1.$(corner).spef)
+	$$(call eco_round,$(1),$(2),$(3),$(5),5_2_eco_1,5_2_eco)
 
-$(FLOW_RESULTS)/$(1)/5_route.odb: $(FLOW_RESULTS)/$(1)/5_2_eco.odb $(STAMPS)/fill.sum
-	$$(ORFS) FLOW_VARIANT=$(1) run RUN_SCRIPT=$(CURDIR)/flow/fill.tcl RUN_LOG_NAME_STEM=5_3_fillcell
-	$$(ORFS) FLOW_VARIANT=$(1) do-5_route do-5_route.sdc
+$(1)/5_route.odb: $(1)/5_2_eco.odb $(4)/fill.sum
+	$$($(2)) FLOW_VARIANT=$(3) run RUN_SCRIPT=$(CURDIR)/flow/fill.tcl RUN_LOG_NAME_STEM=5_3_fillcell
+	$$($(2)) FLOW_VARIANT=$(3) do-5_route do-5_route.sdc
 
 # The final report writes the database, DEF, netlist and parasitics together.
-$(FLOW_RESULTS)/$(1)/6_final.odb: $(FLOW_RESULTS)/$(1)/5_route.odb $(STAMPS)/final.sum
-	$$(ORFS) FLOW_VARIANT=$(1) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+$(1)/6_final.odb: $(1)/5_route.odb $(4)/final.sum
+	$$($(2)) FLOW_VARIANT=$(3) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
 
-$(FLOW_RESULTS)/$(1)/6_final.def $(FLOW_RESULTS)/$(1)/6_final.v $(FLOW_RESULTS)/$(1)/6_final.sdc: $(FLOW_RESULTS)/$(1)/6_final.odb
+$(1)/6_final.def $(1)/6_final.v $(1)/6_final.sdc: $(1)/6_final.odb
 	@test -f $$@
 
-$(FLOW_RESULTS)/$(1)/6_final.gds: $(FLOW_RESULTS)/$(1)/6_final.def
-	$$(ORFS) FLOW_VARIANT=$(1) do-gds
+$(1)/6_final.gds: $(1)/6_final.def
+	$$($(2)) FLOW_VARIANT=$(3) do-gds
 endef
-$(eval $(call finish_rules,base))
-$(eval $(call finish_rules,r1_1))
+$(eval $(call finish_rules,$(FLOW_RESULTS)/base,ORFS,base,$(STAMPS),$(ECO_WORK)/base))
+$(eval $(call finish_rules,$(FLOW_RESULTS)/r1_1,ORFS,r1_1,$(STAMPS),$(ECO_WORK)/r1_1))
 
 # DEF VIEWS
 # The sign-off's early run, the floorplan check and the extraction read DEF.
@@ -269,7 +270,7 @@ release-1.1: $(R11_RESULTS)/6_final.gds $(R11_RESULTS)/release_1_1.ok
 # gaps beside what they connect to, with only the touched nets routed again. The post-route ECO,
 # fill and the final steps then run on it as on 1.0.
 R11_CONES = $(R11)/eco/cones.tcl
-STAGE_INPUTS_functional = eco/r1_1/functional.tcl flow/config.mk
+STAGE_INPUTS_functional = eco/r1_1/functional.tcl eco/r1_1/spares.tcl flow/config.mk
 
 $(R11_CONES): $(R10_SYNTH_NETLIST) $(R11_SYNTH_NETLIST) eco/r1_1/cone_patch.py
 	@mkdir -p $(@D)

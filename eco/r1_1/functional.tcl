@@ -6,6 +6,7 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
 source $::env(ECO_CONES)
+source [file join [file dirname [file normalize [info script]]] spares.tcl]
 
 proc microns {value} {
   return [expr {$value / double($::dbu)}]
@@ -53,6 +54,8 @@ proc plain_name {name} {
 set added_insts {}
 set added_nets [dict create]
 set touched_nets [dict create]
+set spares::on_inst {apply {{inst} {lappend ::added_insts $inst}}}
+set spares::on_net {apply {{net} {dict set ::added_nets [$net getName] $net}}}
 
 proc new_net {name} {
   global block added_nets
@@ -197,10 +200,10 @@ for {set bit 0} {$bit < 8} {incr bit} {
   set base "u_reg_if.u_revision.g_bit\[$bit\]"
   if {($revision >> $bit) & 1} {
     set tie [new_inst sg13g2_tiehi $base.g_tie.u_cell [list L_HI [new_net "$base.value"]]]
-    set spare [new_inst sg13g2_tielo $base.u_spare {}]
+    set spare [spares::revision_spare $tie]
   } else {
     set tie [new_inst sg13g2_tielo $base.g_tie.u_cell [list L_LO [new_net "$base.value"]]]
-    set spare [new_inst sg13g2_tiehi $base.u_spare {}]
+    set spare [spares::revision_spare $tie]
   }
   lappend revision_pairs [list $tie $spare]
 }
@@ -283,108 +286,11 @@ foreach inst $released_placed {
 }
 
 # Each revision spare connects to nothing, so the placer has no pull on it: it stands beside its tie.
-foreach pair $revision_pairs {
-  lassign $pair tie spare
-  lassign [$tie getLocation] x y
-  $spare setLocation [expr {$x + [[$tie getMaster] getWidth]}] $y
-}
+spares::beside_ties $revision_pairs
 
 # SPARE CELLS
-# Clusters on a grid of about 180 um over the core, the outer ones about 55 um from the core edge,
-# so no row position lies more than about 130 um from one. A grid point under an SRAM or its halo moves to just outside the blockage, so the rows
-# along every macro keep a cluster nearby.
-set spare_kinds {
-  inv0 sg13g2_inv_1 inv1 sg13g2_inv_1 nand2 sg13g2_nand2_1 nor2 sg13g2_nor2_1
-  mux2 sg13g2_mux2_1 a21o sg13g2_a21o_1 buf sg13g2_buf_1 sdff sg13g2_sdfrbpq_1
-}
-set spare_pitch [expr {180 * $dbu}]
-set blocked {}
-foreach blockage [$block getBlockages] {
-  set box [$blockage getBBox]
-  lappend blocked [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    set box [$inst getBBox]
-    lappend blocked [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-  }
-}
-
-proc outside_blockages {x y} {
-  global blocked core dbu
-  set step [expr {5 * $dbu}]
-  foreach box $blocked {
-    lassign $box x0 y0 x1 y1
-    if {$x <= $x0 || $x >= $x1 || $y <= $y0 || $y >= $y1} {
-      continue
-    }
-    set moves [list [list [expr {$x0 - $step}] $y] [list [expr {$x1 + $step}] $y] \
-                    [list $x [expr {$y0 - $step}]] [list $x [expr {$y1 + $step}]]]
-    set best ""
-    foreach move $moves {
-      lassign $move mx my
-      if {$mx < [$core xMin] || $mx > [$core xMax] || $my < [$core yMin] || $my > [$core yMax]} {
-        continue
-      }
-      set distance [expr {abs($mx - $x) + abs($my - $y)}]
-      if {$best eq "" || $distance < [lindex $best 0]} {
-        set best [list $distance $mx $my]
-      }
-    }
-    if {$best ne ""} {
-      return [outside_blockages [lindex $best 1] [lindex $best 2]]
-    }
-  }
-  return [list $x $y]
-}
-
-set spare_insts {}
-set clusters {}
-
-# Three ties of six inputs each keep every tie net within the fanout limit.
-proc spare_cluster {prefix x y} {
-  global spare_kinds spare_insts clusters
-  set members {}
-  set ties {}
-  foreach index {0 1 2} {
-    set tie [new_inst sg13g2_tielo ${prefix}_tie$index {}]
-    set net [new_net ${prefix}_tie${index}_net]
-    connect $tie L_LO $net
-    lappend ties $net
-    lappend members $tie
-  }
-  set inputs 0
-  foreach {kind cell_master} $spare_kinds {
-    set inst [new_inst $cell_master ${prefix}_$kind {}]
-    foreach mterm [[$inst getMaster] getMTerms] {
-      if {[$mterm getIoType] eq "INPUT" && [$mterm getSigType] ni {POWER GROUND}} {
-        connect $inst [$mterm getName] [lindex $ties [expr {$inputs / 6}]]
-        incr inputs
-      }
-    }
-    lappend members $inst
-  }
-  set offset 0
-  foreach inst $members {
-    $inst setLocation [expr {$x + $offset}] $y
-    $inst setPlacementStatus PLACED
-    $inst setDoNotTouch 1
-    incr offset [[$inst getMaster] getWidth]
-  }
-  lappend clusters $members
-  set spare_insts [concat $spare_insts $members]
-}
-
-set columns [expr {int(ceil(([$core xMax] - [$core xMin]) / double($spare_pitch)))}]
-set rows [expr {int(ceil(([$core yMax] - [$core yMin]) / double($spare_pitch)))}]
-for {set column 0} {$column < $columns} {incr column} {
-  for {set row 0} {$row < $rows} {incr row} {
-    set x [expr {[$core xMin] + int(($column + 0.3) * ([$core xMax] - [$core xMin]) / ($columns - 0.4))}]
-    set y [expr {[$core yMin] + int(($row + 0.3) * ([$core yMax] - [$core yMin]) / ($rows - 0.4))}]
-    lassign [outside_blockages $x $y] x y
-    spare_cluster [format "spare_x%02d_y%02d" $column $row] $x $y
-  }
-}
+# The clusters on their grid, as eco/r1_1/spares.tcl places them.
+spares::grid
 
 # LEGALIZATION
 # Released cells are locked, so the legalizer moves only the added ones.
@@ -409,106 +315,9 @@ foreach inst [$block getInsts] {
   }
 }
 
-# SPARE COVER
-# Where the legalizer moved a cluster away from its grid point, a row position can end up over
-# 140 um from every cluster. Such a hole gets a cluster of its own, up to five times.
-proc cluster_centers {} {
-  global clusters
-  return [lmap members $clusters {
-    set sum_x 0
-    set sum_y 0
-    foreach inst $members {
-      lassign [center $inst] x y
-      incr sum_x $x
-      incr sum_y $y
-    }
-    list [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]
-  }]
-}
+spares::fill_holes
 
-proc worst_hole {} {
-  global block dbu
-  set macros [lmap inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} continue
-    set box [$inst getBBox]
-    list [$box xMin] [$box yMin] [$box xMax] [$box yMax]
-  }]
-  set centers [cluster_centers]
-  set worst {0 0 0}
-  foreach row [$block getRows] {
-    set box [$row getBBox]
-    set y [expr {([$box yMin] + [$box yMax]) / 2}]
-    for {set x [$box xMin]} {$x <= [$box xMax]} {incr x [expr {20 * $dbu}]} {
-      set under 0
-      foreach macro $macros {
-        lassign $macro x0 y0 x1 y1
-        if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
-          set under 1
-          break
-        }
-      }
-      if {$under} {
-        continue
-      }
-      set nearest inf
-      foreach point $centers {
-        lassign $point cx cy
-        set nearest [expr {min($nearest, hypot($cx - $x, $cy - $y))}]
-      }
-      if {$nearest > [lindex $worst 0]} {
-        set worst [list $nearest $x $y]
-      }
-    }
-  }
-  return $worst
-}
-
-proc legalize_added {} {
-  global block
-  set held {}
-  foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED" && ![string match "spare_*" [$inst getName]]} {
-      $inst setPlacementStatus LOCKED
-      lappend held $inst
-    }
-  }
-  detailed_placement
-  foreach inst $held {
-    $inst setPlacementStatus PLACED
-  }
-}
-
-set filled 0
-lassign [worst_hole] distance x y
-while {$distance > 140 * $dbu && $filled < 5} {
-  spare_cluster [format "spare_x%02d_y%02d" [expr {$columns + $filled}] 0] [expr {int($x)}] [expr {int($y)}]
-  legalize_added
-  incr filled
-  lassign [worst_hole] distance x y
-}
-puts [format "eco: %d spare cells in %d clusters, %d of them filling holes; the farthest row position %.0f um from one" \
-        [llength $spare_insts] [llength $clusters] $filled [microns $distance]]
-
-# The legalizer can part a revision spare from its tie, so each spare is legalized again beside
-# its tie with every other cell locked.
-set held {}
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend held $inst
-  }
-}
-foreach pair $revision_pairs {
-  lassign $pair tie spare
-  lassign [$tie getLocation] x y
-  $spare setPlacementStatus PLACED
-  $spare setLocation [expr {$x + [[$tie getMaster] getWidth]}] $y
-}
-detailed_placement
-foreach inst $held {
-  $inst setPlacementStatus PLACED
-}
-check_placement
+spares::relegalize_revision $revision_pairs
 
 # RESET AND SCAN ENABLE
 # Each added register joins the nearest net of its own kind that has room under the fanout limit
@@ -881,7 +690,7 @@ dict for {name net} $added_nets {
     error "eco: net $name has the name of a cell"
   }
 }
-puts "eco: $functional_count cells of the change, [llength $spare_insts] spare cells,\
+puts "eco: $functional_count cells of the change, [llength $spares::insts] spare cells,\
       [dict size $added_nets] nets added, [dict size $touched_nets] released nets rerouted, $antenna_repairs antenna repairs"
 foreach name [lsort [dict keys $touched_nets]] {
   puts "eco: rerouted $name"

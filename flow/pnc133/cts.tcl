@@ -1,4 +1,42 @@
-source [file join [file dirname [file normalize [info script]]] .. cts.tcl]
+set ::grade_flow_dir [file dirname [file normalize [info script]]]
+
+# SPARE CELLS
+# The spare clusters and the revision tie spares, placed by the script of release 1.1 on the legal
+# placement, before the tree, so that the tree, the repairs and the router see them (design review
+# RV-17). Every other cell is locked while the spares are legalized into the gaps.
+source [file join $::grade_flow_dir .. .. eco r1_1 spares.tcl]
+set revision_pairs {}
+for {set bit 0} {$bit < 8} {incr bit} {
+  set tie [[ord::get_db_block] findInst "u_reg_if.u_revision.g_bit\\\[$bit\\\].g_tie.u_cell"]
+  if {$tie eq "NULL"} {
+    error "cts: no tie cell of revision bit $bit"
+  }
+  set spare [spares::revision_spare $tie]
+  $spare setPlacementStatus PLACED
+  lappend revision_pairs [list $tie $spare]
+}
+spares::beside_ties $revision_pairs
+spares::grid
+set new_cells [dict create]
+foreach inst [concat $spares::insts [lmap pair $revision_pairs { lindex $pair 1 }]] {
+  dict set new_cells $inst 1
+}
+set held {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![dict exists $new_cells $inst] && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend held $inst
+  }
+}
+detailed_placement
+foreach inst $held {
+  $inst setPlacementStatus PLACED
+}
+check_placement
+spares::fill_holes
+spares::relegalize_revision $revision_pairs
+
+source [file join $::grade_flow_dir .. cts.tcl]
 
 # EARLY SRAM CLOCKS
 # The SRAMs with a late read keep their clock pins off the tree; the hook after it hangs them on a

@@ -14,7 +14,7 @@ G133_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
             SYNTH_NETLIST_FILES=$(abspath $(G133_SYNTH_NETLIST)) \
             SDC_FILE=$(FLOW_SDC)
 
-.PHONY: floorplan-133 place-133 cts-133 grt-133 route-133
+.PHONY: floorplan-133 place-133 cts-133 grt-133 route-133 eco-133 final-133 gds-133
 
 floorplan-133: $(G133_RESULTS)/2_floorplan.def
 
@@ -26,16 +26,25 @@ grt-133: $(G133_RESULTS)/5_1_grt.odb
 
 route-133: $(G133_RESULTS)/5_2_route.def
 
+eco-133: $(G133_RESULTS)/5_2_eco.odb
+
+final-133: $(G133_RESULTS)/6_final.def
+
+gds-133: $(G133_RESULTS)/6_final.gds
+
 # STAGE INPUTS
 G133_SETTINGS = flow/config.mk $(G133_CONFIG)
 G133_INPUTS_floorplan = $(G133_SYNTH_NETLIST) $(FLOW_SDC) $(G133_SETTINGS) flow/setRC.tcl flow/tracks.tcl \
                         flow/fastroute.tcl flow/scan_swap.tcl flow/floorplan.tcl flow/pins.tcl flow/fences.tcl flow/pdn.tcl \
-                        flow/pnc133/read_flops.tcl
+                        flow/pnc133/read_flops.tcl flow/pnc133/tracks.tcl
 G133_INPUTS_place = $(G133_SETTINGS) flow/scan_stitch.tcl
-G133_INPUTS_cts = $(G133_SETTINGS) flow/setRC.tcl flow/cts.tcl flow/post_cts.tcl flow/pnc133/cts.tcl flow/pnc133/post_cts.tcl \
+G133_INPUTS_cts = $(G133_SETTINGS) flow/setRC.tcl flow/cts.tcl flow/post_cts.tcl flow/pnc133/cts.tcl flow/pnc133/post_cts.tcl eco/r1_1/spares.tcl \
                   $(FLOW_SDC)
 G133_INPUTS_grt = $(G133_SETTINGS) flow/setRC.tcl flow/pre_grt.tcl flow/post_grt.tcl
 G133_INPUTS_route = $(G133_SETTINGS)
+G133_INPUTS_eco = $(G133_SETTINGS) flow/setRC.tcl flow/extract.tcl flow/eco.tcl $(FLOW_SDC) constraints/pnc_shift.sdc
+G133_INPUTS_fill = $(G133_SETTINGS) flow/fill.tcl
+G133_INPUTS_final = $(G133_SETTINGS)
 
 $(G133_STAMPS)/floorplan.sum: $(G133_SYNTH_NETLIST)
 
@@ -59,6 +68,13 @@ $(G133_RESULTS)/5_1_grt.odb: $(G133_RESULTS)/4_cts.odb $(G133_STAMPS)/grt.sum
 
 $(G133_RESULTS)/5_2_route.odb: $(G133_RESULTS)/5_1_grt.odb $(G133_STAMPS)/route.sum
 	$(G133_ORFS) do-5_2_route
+
+# POST-ROUTE ECO, FILL, FINAL DATABASE AND GDS
+# As for the releases: two ECO rounds, each timed on its own extraction of the layout before it, in
+# both modes at the slow and fast corners, with the grade's period from its settings.
+G133_ECO_WORK = $(G133_WORK)/eco
+$(foreach corner,$(ECO_CORNERS),$(eval $(call eco_parasitics,$(corner),$(G133_ECO_WORK),$(G133_RESULTS),$(G133_STAMPS))))
+$(eval $(call finish_rules,$(G133_RESULTS),G133_ORFS,base,$(G133_STAMPS),$(G133_ECO_WORK)))
 
 # Parasitics of the routed layout at each corner, extracted as for the release views
 $(G133_WORK)/spef/%.spef: $(G133_RESULTS)/5_2_route.def flow/extract.tcl
