@@ -129,27 +129,28 @@ equiv-place-133: $(G133_PLACED_NETLIST) $(G133_SYNTH_NETLIST)
 		$(TOOL_THREADS) $(RTL_FILES)
 
 # The routed netlist of the current release against its RTL, with its synthesis stages as hints.
-ROUTED_NETLIST ?= $(RESULTS)/6_final.v
+ROUTED_NETLIST ?= $(LAYOUT)/6_final.v
 
 .PHONY: equiv-routed
 equiv-routed: $(SYNTH_NETLIST)
 	tools/equiv.sh $(ROUTED_NETLIST) $(SYNTH_DIR)/equiv_routed $(SYNTH_DIR)/stages $(TOOL_THREADS) $(RTL_FILES)
 
 # RESET STATE
-# Four-state runs of the current RTL and of its synthesis netlist from an unknown start.
+# Four-state runs of the current RTL and of its synthesis netlist from an unknown start, at the
+# grade of the layout under check (PNC_GRADE).
 .PHONY: reset-state
-reset-state: $(SYNTH_NETLIST)
-	tools/reset_state.sh $(SYNTH_DIR)/reset_state_rtl $(TOOL_THREADS) $(RTL_FILES)
-	tools/reset_state.sh $(SYNTH_DIR)/reset_state_netlist $(TOOL_THREADS) $(SYNTH_NETLIST)
+reset-state: $(LAYOUT_SYNTH_DIR)/pnc.v
+	tools/reset_state.sh $(CHECKS)/reset_state_rtl $(TOOL_THREADS) $(RTL_FILES)
+	tools/reset_state.sh $(CHECKS)/reset_state_netlist $(TOOL_THREADS) $(LAYOUT_SYNTH_DIR)/pnc.v
 
 # A copy of the RTL whose stream_valid register has lost its reset must fail the same run.
 .PHONY: reset-state-bad
 reset-state-bad:
-	python3 scripts/drop_reset.py rtl stream_valid $(SYNTH_DIR)/reset_state_bad/rtl
-	if tools/reset_state.sh $(SYNTH_DIR)/reset_state_bad/run $(TOOL_THREADS) $(SYNTH_DIR)/reset_state_bad/rtl/*.v; then \
+	python3 scripts/drop_reset.py rtl stream_valid $(CHECKS)/reset_state_bad/rtl
+	if tools/reset_state.sh $(CHECKS)/reset_state_bad/run $(TOOL_THREADS) $(CHECKS)/reset_state_bad/rtl/*.v; then \
 	  echo "reset-state-bad: the RTL with a lost reset passed"; exit 1; \
 	fi
-	grep -q "control output unknown" $(SYNTH_DIR)/reset_state_bad/run/sim.log \
+	grep -q "control output unknown" $(CHECKS)/reset_state_bad/run/sim.log \
 		|| { echo "reset-state-bad: failed, but not on an unknown output"; exit 1; }
 	@echo "reset-state-bad: the lost reset was caught"
 
@@ -159,16 +160,16 @@ reset-state-bad:
 # must fail it.
 .PHONY: check-gray check-gray-bad
 check-gray:
-	tools/gray_bench.sh build/checks/gray $(TOOL_THREADS) rtl
+	GRAY_DESIGN=$(LAYOUT_DESIGN) tools/gray_bench.sh $(CHECKS)/gray $(TOOL_THREADS) rtl
 
 check-gray-bad:
-	rm -rf build/checks/gray_bad && mkdir -p build/checks/gray_bad
-	cp -r rtl tb build/checks/gray_bad/
-	patch -d build/checks/gray_bad -p1 -s < tests/faults/fifo_a_binary_pointer.patch
-	if tools/gray_bench.sh build/checks/gray_bad/run $(TOOL_THREADS) build/checks/gray_bad/rtl > build/checks/gray_bad.log; then \
+	rm -rf $(CHECKS)/gray_bad && mkdir -p $(CHECKS)/gray_bad
+	cp -r rtl tb $(CHECKS)/gray_bad/
+	patch -d $(CHECKS)/gray_bad -p1 -s < tests/faults/fifo_a_binary_pointer.patch
+	if GRAY_DESIGN=$(LAYOUT_DESIGN) tools/gray_bench.sh $(CHECKS)/gray_bad/run $(TOOL_THREADS) $(CHECKS)/gray_bad/rtl > $(CHECKS)/gray_bad.log; then \
 	  echo "check-gray-bad: the binary pointer passed"; exit 1; \
 	fi
-	grep -q "FIFO write pointer crossing not Gray coded" build/checks/gray_bad/run/run_1.log \
+	grep -q "FIFO write pointer crossing not Gray coded" $(CHECKS)/gray_bad/run/run_1.log \
 		|| { echo "check-gray-bad: failed, but not on the pointer"; exit 1; }
 	@echo "check-gray-bad: the binary write pointer of FIFO A was caught"
 
@@ -176,13 +177,13 @@ check-gray-bad:
 # Every chain of the routed netlist must return a pattern in shift mode, and a copy with one
 # chain cut must fail.
 .PHONY: scan-shift scan-shift-bad
-scan-shift:
-	tools/scan_shift.sh $(ROUTED_NETLIST) build/checks/scan_shift $(TOOL_THREADS)
+scan-shift: $(ROUTED_NETLIST)
+	tools/scan_shift.sh $(ROUTED_NETLIST) $(CHECKS)/scan_shift $(TOOL_THREADS)
 
-scan-shift-bad:
-	mkdir -p build/checks
-	python3 scripts/break_chain.py $(ROUTED_NETLIST) build/checks/broken_chain.v
-	if tools/scan_shift.sh build/checks/broken_chain.v build/checks/scan_shift_bad $(TOOL_THREADS); then \
+scan-shift-bad: $(ROUTED_NETLIST)
+	mkdir -p $(CHECKS)
+	python3 scripts/break_chain.py $(ROUTED_NETLIST) $(CHECKS)/broken_chain.v
+	if tools/scan_shift.sh $(CHECKS)/broken_chain.v $(CHECKS)/scan_shift_bad $(TOOL_THREADS); then \
 	  echo "scan-shift-bad: the netlist with a cut chain passed"; exit 1; \
 	fi
 	@echo "scan-shift-bad: the cut chain was caught"
