@@ -32,3 +32,17 @@ vars = { CORE_PERIOD = "7.5" }
 [[mode]]
 name = "shift"
 sdc = ["constraints/pnc_shift.sdc"]
+
+# HAND-OFF VIEWS
+# The grade's views stand apart from those of release 1.2.
+[[rebuilt]]
+committed = "views/pnc133/*.lef"
+built = "build/pnc133/views/*.lef"
+
+[[rebuilt]]
+committed = "views/pnc133/*.lib"
+built = "build/pnc133/views/*.lib"
+
+[[rebuilt]]
+committed = "views/pnc133/*.sdc"
+built = "build/pnc133/views/*.sdc"
