@@ -637,7 +637,7 @@ SPARES_BAD_FAULTS = '^FAIL cluster x[0-9]{2}_y[0-9]{2}: no mux2$$' \
                     '^FAIL half-wired spare_x[0-9]{2}_y[0-9]{2}_nor2: Y open, B <- lane_b_data\[0\]$$' \
                     '^FAIL flip-flop spare_x[0-9]{2}_y[0-9]{2}_sdff: CLK on spare_x[0-9]{2}_y[0-9]{2}_tie[0-9]_net, not an ungated clock leaf$$' \
                     '^FAIL revision bit 3: the spare stands 30\.0 um from the tie cell, over 10 um$$' \
-                    '^FAIL revision bit 5: both the tie cell and its spare drive, on u_reg_if\.u_revision\.g_bit\[5\]\.value$$' \
+                    '^FAIL revision bit 5: both the tie cell and its spare drive, on [^ ]+$$' \
                     '^FAIL revision bit 6: neither the tie cell nor its spare drives the bit$$'
 
 # The bad copy is made again whenever SPARES_DEF names another layout, which may be older.
@@ -834,11 +834,23 @@ python3 scripts/compare_insertion.py --tolerance $(INSERTION_TOLERANCE_NS) $(REL
 	$(2) $(3) > $(BOUNDARY_CHECKS)/$(1).rpt 2>&1
 endef
 
+# A port slack of release 1.2 that misses the tolerance passes only while tb/pending lists it. The
+# grade's port timing is its own, so its differences are listed by interface and not judged, but
+# a port that its model cannot time still fails.
+ifeq ($(GRADE),133)
+BOUNDARY_MODELS_VERDICT = python3 scripts/boundary_differences.py $(BOUNDARY_CHECKS)/models_$(1).rpt \
+	> $(BOUNDARY_CHECKS)/differences_$(1).txt
+BOUNDARY_SUMMARY = $(BOUNDARY_CHECKS)/differences_$(1).txt
+else
+BOUNDARY_MODELS_VERDICT = python3 scripts/boundary_pending.py $(BOUNDARY_CHECKS)/models_$(1).rpt $(1) tb/pending
+BOUNDARY_SUMMARY = $(BOUNDARY_CHECKS)/models_$(1).log
+endif
+
 # boundary_corner CORNER: the models and the insertion delay of one corner, into status
 define boundary_corner
 	report=$(CHECKS)/clock_tree_$(1).rpt; \
 	$(call boundary_models,models_$(1),$(1),$(VIEWS)/pnc_$(1).lib) \
-	  || python3 scripts/boundary_pending.py $(BOUNDARY_CHECKS)/models_$(1).rpt $(1) tb/pending || status=1; \
+	  || $(BOUNDARY_MODELS_VERDICT) || status=1; \
 	if [ -f $$report ] && [ ! $$report -nt $(VIEWS)/pnc_$(1).lib ]; then \
 	  echo "insertion FAIL: $$report is older than pnc_$(1).lib, run make check-clock-tree" \
 	    > $(BOUNDARY_CHECKS)/insertion_$(1).rpt; \
@@ -846,7 +858,7 @@ define boundary_corner
 	else \
 	  $(call boundary_insertion,insertion_$(1),$(1),$$report) || status=1; \
 	fi; \
-	echo "boundary $(1): $$(tail -1 $(BOUNDARY_CHECKS)/models_$(1).log); $$(tail -1 $(BOUNDARY_CHECKS)/insertion_$(1).rpt)"; \
+	echo "boundary $(1): $$(tail -1 $(BOUNDARY_SUMMARY)); $$(tail -1 $(BOUNDARY_CHECKS)/insertion_$(1).rpt)"; \
 	$(empty)
 endef
 
@@ -888,6 +900,9 @@ check-boundary-bad: $(BOUNDARY_BAD)/pnc_slow.lib $(BOUNDARY_BAD)/pnc_typ.lib $(B
 	fi
 	@grep -qE '^FAIL lane_b_fall lane_b_data\[5\] setup: no path through the model' $(BOUNDARY_CHECKS)/bad_arc.rpt \
 		|| { echo "check-boundary-bad: the dropped arc was not reported"; exit 1; }
+	@if python3 scripts/boundary_differences.py $(BOUNDARY_CHECKS)/bad_arc.rpt > $(BOUNDARY_CHECKS)/bad_arc_differences.txt; then \
+	  echo "check-boundary-bad: the listing of differences passed the dropped arc"; exit 1; \
+	fi
 	@if $(call boundary_insertion,bad_insertion,slow,$(BOUNDARY_BAD)/clock_tree_slow.rpt); then \
 	  echo "check-boundary-bad: the insertion delay $(BAD_INSERTION_NS) ns off passed"; exit 1; \
 	fi

@@ -100,6 +100,35 @@ foreach inst [$block getInsts] {
   dict set locations [$inst getName] [$inst getLocation]
 }
 
+# CELLS SET BY THE LAYOUT
+# A layout can name cells to take another master (ECO_CELL_SIZES, pairs of cell and master) or
+# another place (ECO_CELL_PLACES, a cell and its lower left corner in um), such as a clock trunk
+# buffer whose drive and wire set the insertion delay. A resized cell keeps its wires.
+set layout_cells {}
+foreach {name x y} [env_var_or_empty ECO_CELL_PLACES] {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    error "eco: no cell $name"
+  }
+  set dbu [$block getDbUnitsPerMicron]
+  $inst setPlacementStatus PLACED
+  $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+  lappend layout_cells $name
+}
+foreach {name master_name} [env_var_or_empty ECO_CELL_SIZES] {
+  set inst [$block findInst $name]
+  set master [[ord::get_db] findMaster $master_name]
+  if {$inst eq "NULL" || $master eq "NULL"} {
+    error "eco: no cell $name or no master $master_name"
+  }
+  if {[[$inst getMaster] getName] ne $master_name} {
+    set kept [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
+    $inst swapMaster $master
+    $inst setDoNotTouch $kept
+  }
+}
+
 # REPAIR
 # Only what misses is repaired. The design repair would also buffer nets that meet every limit.
 global_route -start_incremental
@@ -165,6 +194,8 @@ foreach inst [$block getInsts] {
     dict set changed $name $inst
   } elseif {[dict get $masters $name] ne $master} {
     lappend resized "$name [dict get $masters $name] -> $master"
+    dict set changed $name $inst
+  } elseif {$name in $layout_cells} {
     dict set changed $name $inst
   }
 }
