@@ -15,6 +15,15 @@ foreach macro {
 
 # NETLIST
 # The synthesized netlist stands in for the routed one, which is enough for the crossing search.
-read_verilog build/synth/pnc.v
+# LINK_NETLIST and LINK_DEF name another grade's netlist and final DEF.
+set netlist build/synth/pnc.v
+if {[info exists env(LINK_NETLIST)]} {
+    set netlist $env(LINK_NETLIST)
+}
+set def build/flow/results/ihp-sg13g2/pnc/r1_2/6_final.def
+if {[info exists env(LINK_DEF)]} {
+    set def $env(LINK_DEF)
+}
+read_verilog $netlist
 link_design pnc
-write_def build/flow/results/ihp-sg13g2/pnc/r1_2/6_final.def
+write_def $def
