@@ -1,6 +1,23 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 set stage $::env(REPORT_STAGE)
-load_design $stage.odb [expr {[file exists $::env(RESULTS_DIR)/$stage.sdc] ? "$stage.sdc" : "4_cts.sdc"}]
+set stage_sdc [expr {[file exists $::env(RESULTS_DIR)/$stage.sdc] ? "$stage.sdc" : "4_cts.sdc"}]
+
+# A DEF given in REPORT_DEF stands in for the stage's database, so the check judges the layout
+# file that is handed on, and a damaged copy of it.
+if {[info exists ::env(REPORT_DEF)]} {
+  source $::env(SCRIPTS_DIR)/read_liberty.tcl
+  foreach lef [list $::env(TECH_LEF) $::env(SC_LEF) {*}$::env(ADDITIONAL_LEFS)] {
+    read_lef $lef
+  }
+  read_def $::env(REPORT_DEF)
+  read_sdc $::env(RESULTS_DIR)/$stage_sdc
+  if {[file exists $::env(PLATFORM_DIR)/derate.tcl]} {
+    source $::env(PLATFORM_DIR)/derate.tcl
+  }
+  source $::env(LAYER_PARASITICS_FILE)
+} else {
+  load_design $stage.odb $stage_sdc
+}
 
 set tree_built [expr {$stage ni {3_place 2_floorplan}}]
 if {$tree_built} {
@@ -85,15 +102,21 @@ set listed $::env(READ_SRAMS)
 puts $out [format "%-12s %4s %-34s %9s %6s %9s" sram bit register "distance" cells "slack"]
 set failures 0
 set summary {}
+set verdicts {}
 foreach wrapper [lsort [dict keys $srams]] {
   set sram [dict get $srams $wrapper]
   set slacks {}
   set tangled 0
   set buffered 0
+  set open 0
   set rows {}
   foreach iterm [$sram getITerms] {
     set pin_name [[$iterm getMTerm] getName]
-    if {![regexp {^[AB]_DOUT\[(\d+)\]$} $pin_name -> bit] || [$iterm getNet] eq "NULL"} {
+    if {![regexp {^[AB]_DOUT\[(\d+)\]$} $pin_name -> bit]} {
+      continue
+    }
+    if {[$iterm getNet] eq "NULL"} {
+      incr open
       continue
     }
     lassign [read_register $iterm] register cells between
@@ -123,8 +146,25 @@ foreach wrapper [lsort [dict keys $srams]] {
   set slacks [lsort -real $slacks]
   set under [llength [lmap slack $slacks {if {$slack >= 0.1} continue; set slack}]]
   dict set summary $wrapper [list [llength $slacks] [lindex $slacks 0] [lindex $slacks end] $under $tangled $buffered]
-  if {$wrapper in $listed && ($under > 0 || $tangled > 0 || $buffered > 0)} {
+  if {$wrapper in $listed} {
+    set untimed [llength [lsearch -all -exact $slacks inf]]
+    set worst none
+    if {[llength $slacks] > 0} {
+      set worst [format %+.3f [lindex $slacks 0]]
+    }
+    set verdict PASS
+    if {[llength $slacks] == 0 || $under + $tangled + $buffered + $open + $untimed > 0} {
+      set verdict FAIL
+      incr failures
+    }
+    lappend verdicts [format "verdict %-12s %3d bits, worst %s ns, %d under +0.1 ns, %d buffered, %d with logic between, %d open, %d untimed: %s" \
+                      $wrapper [llength $slacks] $worst $under $buffered $tangled $open $untimed $verdict]
+  }
+}
+foreach wrapper $listed {
+  if {![dict exists $srams $wrapper]} {
     incr failures
+    lappend verdicts [format "verdict %-12s not in the layout: FAIL" $wrapper]
   }
 }
 
@@ -177,6 +217,12 @@ dict for {wrapper figures} $summary {
              $lead $setup_in $hold_slow $hold_fast $read_hold \
              [expr {$tangled ? " ($tangled with logic between)" : ""}][expr {$buffered ? " ($buffered buffered)" : ""}]]
 }
+
+# VERDICT
+# Each listed SRAM passes with every read pin connected straight to its register's D and timed
+# with +0.1 ns of setup slack or more at the slow corner.
+puts $out ""
+puts $out [join $verdicts \n]
 close $out
 
-puts "read bits: [llength $listed] SRAMs listed, $failures with bits under +0.1 ns, buffered or with logic between"
+puts "read bits: [llength $listed] SRAMs listed, $failures failing (bits under +0.1 ns, buffered, with logic between, open or untimed)"

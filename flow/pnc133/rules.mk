@@ -198,3 +198,76 @@ check-read-flops-133-bad: $(G133_RESULTS)/2_floorplan.odb
 	$(G133_ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/read_flops_bad.tcl RUN_LOG_NAME_STEM=read_flops_bad \
 		> $(G133_REPORTS)/read_flops_bad.log 2>&1 || { tail -3 $(G133_REPORTS)/read_flops_bad.log; exit 1; }
 	@grep '^read_flops' $(G133_REPORTS)/read_flops_bad.log
+
+# READ BITS CHECK
+# The read bits of the listed SRAMs on the final layout, read from its DEF and timed on the
+# parasitics extracted from that DEF at the slow and fast corners. Every read pin must drive its
+# register's D with no cell between, and every bit must have +0.1 ns of setup slack or more at the
+# slow corner. The check reads the DEF rather than the database because the DEF is what the layout
+# hands on.
+G133_FINAL_DEF = $(G133_RESULTS)/6_final.def
+G133_FINAL_SPEF = $(G133_WORK)/spef_final
+READ_BITS_FAIL = READ BITS FAIL
+
+.PHONY: check-read-bits-133 check-read-bits-133-bad
+
+# The check judges the final DEF as it stands and builds no layout ("make final-133" does), so its
+# files follow the DEF's checksum rather than the DEF's own rule. A fault copy of the build whose
+# stage checksums are older would otherwise run the whole flow again.
+$(G133_FINAL_SPEF)/def.sum: FORCE
+	@mkdir -p $(@D)
+	@test -f $(G133_FINAL_DEF) || { echo "$(G133_FINAL_DEF): no final layout, run make final-133"; exit 1; }
+	@sha256sum $(G133_FINAL_DEF) | cut -c1-64 > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(G133_FINAL_SPEF)/%.spef: $(G133_FINAL_SPEF)/def.sum flow/extract.tcl
+	EXTRACT_LEFS="$(CHECK_LEFS)" EXTRACT_DEF=$(G133_FINAL_DEF) EXTRACT_SPEF=$@.new EXTRACT_CAP_FACTOR=$(CAP_FACTOR_$*) \
+	RCX_RULES=$(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules \
+	$(OPENROAD_OPEN) -no_init -no_splash -threads $(NUM_CORES) -exit flow/extract.tcl \
+		> $(@D)/extract_$*.log 2>&1 || { tail -5 $(@D)/extract_$*.log; rm -f $@.new; exit 1; }
+	test -s $@.new
+	mv $@.new $@
+
+# read_bits_check NAME DEF SPEF_DIR: the read-bit report of DEF in the checks folder, timed on the
+# parasitics in SPEF_DIR or on placement estimates without one. It prints each listed SRAM's
+# verdict and fails with the phrase in READ_BITS_FAIL when any of them fails.
+define read_bits_check
+rm -f $(CHECKS)/$(1).rpt; \
+$(if $(3),REPORT_SPEF_DIR=$(3)) REPORT_STAGE=6_final REPORT_DEF=$(abspath $(2)) REPORT=$(CHECKS)/$(1).rpt \
+READ_SRAMS="$(G133_READ_SRAMS)" $(G133_ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/read_bits.tcl RUN_LOG_NAME_STEM=$(1) \
+	> $(CHECKS)/$(1).log 2>&1 || { tail -5 $(CHECKS)/$(1).log; echo "$(1): the read-bit report did not run"; exit 1; }; \
+grep '^verdict ' $(CHECKS)/$(1).rpt; \
+if [ $$(grep -cE '^verdict .*: (PASS|FAIL)$$' $(CHECKS)/$(1).rpt) -ne $(words $(G133_READ_SRAMS)) ]; then \
+  echo "$(1): no verdict for every listed SRAM"; exit 1; \
+fi; \
+if grep -q '^verdict .*: FAIL$$' $(CHECKS)/$(1).rpt; then \
+  echo "$(READ_BITS_FAIL): $$(grep -c '^verdict .*: FAIL$$' $(CHECKS)/$(1).rpt) of $(words $(G133_READ_SRAMS)) SRAMs"; exit 1; \
+fi
+endef
+
+check-read-bits-133: check-read-bits-133-bad $(G133_FINAL_SPEF)/slow.spef $(G133_FINAL_SPEF)/fast.spef
+	@mkdir -p $(CHECKS)
+	@$(call read_bits_check,g133_read_bits,$(G133_FINAL_DEF),$(G133_FINAL_SPEF))
+	@echo "check-read-bits-133: $$(awk '/^verdict /{bits += $$3} END {print bits}' $(CHECKS)/g133_read_bits.rpt) read bits of" \
+	  "$(words $(G133_READ_SRAMS)) SRAMs at their registers with +0.1 ns or more"
+
+# Bad case: a copy of the final DEF with a buffer between u_out_q_ram's A_DOUT[0] and its read
+# register, timed on placement estimates. It must fail with the phrase, on that SRAM's buffered bit.
+$(CHECKS)/bad/g133_read_bits.def: $(G133_FINAL_SPEF)/def.sum scripts/buffer_read_bit.tcl
+	@mkdir -p $(@D)
+	@FLOW_HOME=$(FLOW_HOME) READ_DEF=$(G133_FINAL_DEF) BAD_DEF=$@.new \
+	$(OPENROAD_OPEN) -no_init -no_splash -exit scripts/buffer_read_bit.tcl > $(CHECKS)/bad/g133_read_bits.log 2>&1 \
+		|| { tail -5 $(CHECKS)/bad/g133_read_bits.log; rm -f $@.new; exit 1; }
+	@mv $@.new $@
+	@grep '^planted' $(CHECKS)/bad/g133_read_bits.log
+
+check-read-bits-133-bad: $(CHECKS)/bad/g133_read_bits.def
+	@mkdir -p $(CHECKS)
+	@if ( $(call read_bits_check,g133_read_bits_bad,$<,) ) > $(CHECKS)/g133_read_bits_bad.out 2>&1; then \
+	  cat $(CHECKS)/g133_read_bits_bad.out; echo "check-read-bits-133-bad: the buffered read register passed"; exit 1; \
+	fi
+	@cat $(CHECKS)/g133_read_bits_bad.out
+	@grep -q '^$(READ_BITS_FAIL): ' $(CHECKS)/g133_read_bits_bad.out \
+	  && grep -qE '^verdict u_out_q_ram .* [1-9][0-9]* buffered, .*: FAIL$$' $(CHECKS)/g133_read_bits_bad.rpt \
+		|| { echo "check-read-bits-133-bad: failed, but not on the buffered read register"; exit 1; }
+	@echo "check-read-bits-133-bad: the buffered read register of u_out_q_ram failed the check"
