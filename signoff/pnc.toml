@@ -36,6 +36,12 @@ vars = { CORE_PERIOD = "8.7" }
 name = "shift"
 sdc = ["constraints/pnc_shift.sdc"]
 
+# CROSSING BOUNDS
+# The reset pins and the FIFO crossings are bounded to one core period, so no set_max_delay may
+# exceed the grade's 8.7 ns.
+[timing]
+max_delay_ns = 8.7
+
 # HAND-OFF VIEWS
 [[rebuilt]]
 committed = "views/*.lef"

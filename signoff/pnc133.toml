@@ -32,3 +32,9 @@ vars = { CORE_PERIOD = "7.5" }
 [[mode]]
 name = "shift"
 sdc = ["constraints/pnc_shift.sdc"]
+
+# CROSSING BOUNDS
+# The reset pins and the FIFO crossings are bounded to one core period, so no set_max_delay may
+# exceed the grade's 7.5 ns.
+[timing]
+max_delay_ns = 7.5
