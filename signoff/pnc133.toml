@@ -38,3 +38,64 @@ sdc = ["constraints/pnc_shift.sdc"]
 # exceed the grade's 7.5 ns.
 [timing]
 max_delay_ns = 7.5
+
+# PLANTED FAULTS
+# The faults of pnc in the shared sources and constraints come first, with the grade's build where
+# they need one, then the grade's own.
+[[fault]]
+patch = "tests/faults/lane_a_fall_on_rise.patch"
+fails = "bench:run/test=workload"
+
+[[fault]]
+patch = "tests/faults/passthrough_stage_removed.patch"
+fails = "bench:run/test=passthrough"
+
+# The pointer checker of the bench binds into async_fifo, which the sign-off's own bench may not do,
+# so it runs as the project's own check, on the grade's design description.
+[[fault]]
+name = "fifo_a_binary_pointer_bench"
+patch = "tests/faults/fifo_a_binary_pointer.patch"
+command = "make check-gray GRAY_DESIGN=design133.json"
+says = "FIFO write pointer crossing not Gray coded"
+
+# The crossing search needs no layout, so these two link the grade's resynthesized netlist in place
+# of its final DEF.
+[[fault]]
+patch = "tests/faults/fifo_a_binary_pointer.patch"
+build = "make synth-133 && LINK_NETLIST=build/pnc133/synth/pnc.v LINK_DEF=build/pnc133/flow/results/ihp-sg13g2/pnc/base/6_final.def openroad -no_init -no_splash -exit tests/faults/link_synth.tcl"
+fails = "crossings:unlisted/func"
+
+[[fault]]
+patch = "tests/faults/lane_b_reset_sync_bypassed.patch"
+build = "make synth-133 && LINK_NETLIST=build/pnc133/synth/pnc.v LINK_DEF=build/pnc133/flow/results/ihp-sg13g2/pnc/base/6_final.def openroad -no_init -no_splash -exit tests/faults/link_synth.tcl"
+fails = "crossings:reset/core_rst_n"
+
+[[fault]]
+patch = "tests/faults/lane_b_window_widened.patch"
+fails = "sdc:input_delay/func"
+
+[[fault]]
+patch = "tests/faults/fifo_b_words_false_path.patch"
+fails = "constrained"
+
+# GRADE FAULTS
+[[fault]]
+patch = "tests/faults/grade133_deadline_rate_115.patch"
+fails = "bench:run/test=workload"
+
+[[fault]]
+patch = "tests/faults/grade133_register_zero.patch"
+fails = "bench:run/test=workload"
+
+# The buffer goes into the final DEF of the fault's own copy of the build, named by a relative path.
+# It goes on bit 63, since the check's bad case buffers bit 0 of the same DEF first.
+[[fault]]
+name = "grade133_read_register_buffered"
+build = "READ_BIT=63 READ_DEF=build/pnc133/flow/results/ihp-sg13g2/pnc/base/6_final.def BAD_DEF=build/pnc133/flow/results/ihp-sg13g2/pnc/base/6_final.def openroad -no_init -no_splash -exit scripts/buffer_read_bit.tcl"
+command = "make check-read-bits-133"
+says = "READ BITS FAIL"
+needs = ["build/pnc133/flow/results/ihp-sg13g2/pnc/base/6_final.def"]
+
+[[fault]]
+patch = "tests/faults/grade133_read_pointer_bound_fixed.patch"
+fails = "sdc:limits/func"
