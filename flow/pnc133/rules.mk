@@ -253,6 +253,7 @@ check-read-bits-133: check-read-bits-133-bad $(G133_FINAL_SPEF)/slow.spef $(G133
 
 # Bad case: a copy of the final DEF with a buffer between u_out_q_ram's A_DOUT[0] and its read
 # register, timed on placement estimates. It must fail with the phrase, on that SRAM's buffered bit.
+# Its output keeps the phrase to itself, so the phrase printed by a clean run always means a failure.
 $(CHECKS)/bad/g133_read_bits.def: $(G133_FINAL_SPEF)/def.sum scripts/buffer_read_bit.tcl
 	@mkdir -p $(@D)
 	@FLOW_HOME=$(FLOW_HOME) READ_DEF=$(G133_FINAL_DEF) BAD_DEF=$@.new \
@@ -266,8 +267,8 @@ check-read-bits-133-bad: $(CHECKS)/bad/g133_read_bits.def
 	@if ( $(call read_bits_check,g133_read_bits_bad,$<,) ) > $(CHECKS)/g133_read_bits_bad.out 2>&1; then \
 	  cat $(CHECKS)/g133_read_bits_bad.out; echo "check-read-bits-133-bad: the buffered read register passed"; exit 1; \
 	fi
-	@cat $(CHECKS)/g133_read_bits_bad.out
+	@grep '^verdict ' $(CHECKS)/g133_read_bits_bad.out
 	@grep -q '^$(READ_BITS_FAIL): ' $(CHECKS)/g133_read_bits_bad.out \
 	  && grep -qE '^verdict u_out_q_ram .* [1-9][0-9]* buffered, .*: FAIL$$' $(CHECKS)/g133_read_bits_bad.rpt \
-		|| { echo "check-read-bits-133-bad: failed, but not on the buffered read register"; exit 1; }
-	@echo "check-read-bits-133-bad: the buffered read register of u_out_q_ram failed the check"
+		|| { cat $(CHECKS)/g133_read_bits_bad.out; echo "check-read-bits-133-bad: failed, but not on the buffered read register"; exit 1; }
+	@echo "check-read-bits-133-bad: the buffered read register of u_out_q_ram failed the check as it must"
