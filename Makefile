@@ -503,10 +503,13 @@ $(VIEWS)/pnc_%.lib: $(VIEW_WORK)/pnc_%.lib
 # The grade has the floorplan settings of release 1.0 (flow/config.mk) and a floorplan of its own.
 FLOORPLAN_RESULTS = $(if $(filter 133,$(GRADE)),$(G133_RESULTS),$(BASE))
 FLOORPLAN_RUN = $(if $(filter 133,$(GRADE)),$(G133_ORFS),$(ORFS))
+# The grade's read registers stand in the two rows under the pin edge of these SRAMs (its plan,
+# SRAM read), which stay open in the halo.
+FLOORPLAN_READ_BANDS = $(if $(filter 133,$(GRADE)),$(G133_READ_SRAMS))
 
 check-floorplan: check-floorplan-bad $(FLOORPLAN_RESULTS)/2_floorplan.def $(FLOORPLAN_RESULTS)/3_place.def
 	CHECK_FLOORPLAN_DEF=$(FLOORPLAN_RESULTS)/2_floorplan.def CHECK_PLACED_DEF=$(FLOORPLAN_RESULTS)/3_place.def \
-	CHECK_CONFIG=$(CURDIR)/flow/config.mk \
+	CHECK_CONFIG=$(CURDIR)/flow/config.mk READ_BAND_SRAMS="$(FLOORPLAN_READ_BANDS)" \
 	$(FLOORPLAN_RUN) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan
 
 # The check must fail on a floorplan that breaks the plan, on each fault listed with the case.

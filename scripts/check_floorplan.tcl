@@ -4,6 +4,7 @@ set utilization_tolerance 0.02
 set plain_halo 20.0
 set pin_halo 40.0
 set least_channel 40.0
+set row_height 3.78
 set sram_masters {
   u_trace_ram0 {RM_IHPSG13_1P_256x48_c2_bm_bist MX south}
   u_trace_ram1 {RM_IHPSG13_1P_256x48_c2_bm_bist MX south}
@@ -232,22 +233,59 @@ dict for {wrapper box} $boxes {
                  [expr {max($cy0, $y0 - ($pins_north ? $plain_halo : $pin_halo))}] \
                  [expr {min($cx1, $x1 + $plain_halo)}] \
                  [expr {min($cy1, $y1 + ($pins_north ? $pin_halo : $plain_halo))}]]
-  set covered 0
-  foreach blockage $blockages {
-    if {[contains $blockage $halo]} {
-      set covered 1
+  # An SRAM named in READ_BAND_SRAMS keeps its read registers in the two highest rows that run
+  # whole under its pin edge, which stay open; the rest of its halo must be blocked and empty.
+  set band {}
+  if {[info exists ::env(READ_BAND_SRAMS)] && $wrapper in $::env(READ_BAND_SRAMS)} {
+    if {$pins_north} {
+      error "check_floorplan: $wrapper has its pins to the north, and its read band is planned under it"
+    }
+    set tops {}
+    foreach row [$block getRows] {
+      lassign [box_microns [$row getBBox]] row_x0 - row_x1 row_y1
+      if {$row_y1 <= $y0 + 0.001 && $row_x0 <= $x0 && $row_x1 >= $x1} {
+        lappend tops $row_y1
+      }
+    }
+    set top [tcl::mathfunc::max {*}$tops]
+    set band [list [expr {$top - 2 * $row_height}] $top]
+  }
+  set covered 1
+  lassign $halo hx0 hy0 hx1 hy1
+  for {set sx [expr {$hx0 + 0.5}]} {$sx < $hx1} {set sx [expr {$sx + 2.0}]} {
+    for {set sy [expr {$hy0 + 0.5}]} {$sy < $hy1} {set sy [expr {$sy + 2.0}]} {
+      if {[llength $band] && $sy > [lindex $band 0] && $sy < [lindex $band 1]} {
+        continue
+      }
+      set inside 0
+      foreach blockage $blockages {
+        if {[contains $blockage [list $sx $sy $sx $sy]]} {
+          set inside 1
+          break
+        }
+      }
+      if {!$inside} {
+        set covered 0
+      }
     }
   }
   set intruders {}
+  set in_band 0
   foreach item $std_boxes {
     if {[overlap [lindex $item 0] $halo]} {
-      lappend intruders [lindex $item 1]
+      lassign [lindex $item 0] - iy0 - iy1
+      if {[llength $band] && $iy0 >= [lindex $band 0] - 0.001 && $iy1 <= [lindex $band 1] + 0.001} {
+        incr in_band
+      } else {
+        lappend intruders [lindex $item 1]
+      }
     }
   }
   verdict "keepout $wrapper" [expr {$covered && [llength $intruders] == 0}] \
-    [format "halo %.0f um, %.0f um on the pin edge: %s, %d cells inside%s" $plain_halo $pin_halo \
+    [format "halo %.0f um, %.0f um on the pin edge: %s, %d cells inside%s%s" $plain_halo $pin_halo \
      [expr {$covered ? "blocked" : "not blocked"}] [llength $intruders] \
-     [expr {[llength $intruders] ? " (such as [lindex $intruders 0])" : ""}]]
+     [expr {[llength $intruders] ? " (such as [lindex $intruders 0])" : ""}] \
+     [expr {[llength $band] ? ", $in_band in the read register band" : ""}]]
 }
 
 # CHANNELS

@@ -272,3 +272,17 @@ check-read-bits-133-bad: $(CHECKS)/bad/g133_read_bits.def
 	  && grep -qE '^verdict u_out_q_ram .* [1-9][0-9]* buffered, .*: FAIL$$' $(CHECKS)/g133_read_bits_bad.rpt \
 		|| { cat $(CHECKS)/g133_read_bits_bad.out; echo "check-read-bits-133-bad: failed, but not on the buffered read register"; exit 1; }
 	@echo "check-read-bits-133-bad: the buffered read register of u_out_q_ram failed the check as it must"
+
+# RELEASE 1.3 CHECKSUM
+# Release 1.3 is release 1.2 and the grade. The grade's final DEF must rebuild to that of its
+# release record, and 1.2, 1.1 and 1.0 to theirs.
+RELEASE_1_3_DEF_SHA256 = 498dbe5839e68358
+$(G133_RESULTS)/release_1_3.ok: $(G133_RESULTS)/6_final.def
+	@sum=$$(sha256sum $< | cut -c1-64); \
+	case $$sum in $(RELEASE_1_3_DEF_SHA256)*) ;; \
+	  *) echo "release 1.3 does not rebuild: the grade's 6_final.def has SHA-256 $$sum"; exit 1;; esac
+	@echo "release 1.3 rebuilt: the grade's 6_final.def SHA-256 $(RELEASE_1_3_DEF_SHA256)..."
+	@touch $@
+
+.PHONY: release-1.3
+release-1.3: release-1.2 $(G133_RESULTS)/6_final.gds $(G133_RESULTS)/release_1_3.ok
