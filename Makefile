@@ -515,15 +515,15 @@ check-floorplan: check-floorplan-bad $(FLOORPLAN_RESULTS)/2_floorplan.def $(FLOO
 # The check must fail on a floorplan that breaks the plan, on each fault listed with the case.
 BAD_CASE = $(CURDIR)/tests/cases/bad_floorplan
 check-floorplan-bad:
-	@mkdir -p $(FLOW_WORK)
+	@mkdir -p $(CHECKS)
 	@if CHECK_FLOORPLAN_DEF=$(BAD_CASE)/floorplan.def CHECK_PLACED_DEF=$(BAD_CASE)/floorplan.def \
 	    CHECK_CONFIG=$(BAD_CASE)/config.mk \
-	    $(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan_bad \
-	    > $(FLOW_WORK)/check_floorplan_bad.log 2>&1; then \
+	    $(FLOORPLAN_RUN) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan_bad \
+	    > $(CHECKS)/check_floorplan_bad.log 2>&1; then \
 	  echo "check-floorplan-bad: the bad case passed"; exit 1; \
 	fi
 	@missed=0; while read -r item; do \
-	  if ! grep -qF "FAIL $$item " $(FLOW_WORK)/check_floorplan_bad.log; then \
+	  if ! grep -qF "FAIL $$item " $(CHECKS)/check_floorplan_bad.log; then \
 	    echo "check-floorplan-bad: $$item was not caught"; missed=1; \
 	  fi; \
 	done < $(BAD_CASE)/expected_failures; \
