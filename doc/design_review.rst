@@ -7,7 +7,8 @@ The release 1.1 change (``SWEEP_CYCLES``, the revision ties and the spare cells)
 and the changed plan alone, which gave E-1 to E-6. The release 1.2 change (``STATUS.TRIGGER_DROPPED`` and revision 0x03, made
 in metal from the spare cells) was reviewed from the requirements and the change's specification alone, which gave M-1 to
 M-12. The plan of the 133 MHz grade ``pnc133`` was reviewed from the requirements and the grade's plan alone, which gave
-G-1 to G-4.
+G-1 to G-4. Two items that release 1.2 left open under the flow's own margins, shift-mode hold at the fast corner
+and the distance to a free spare, are carried into the grade's layout as RV-16 and RV-17.
 Each row gives the failing case, its severity, the fix now in the specification (Sicamous-PNC specification and
 Sicamous-PNC interface), and the bench run or flow run that covers it. Bench runs are named by their ``+test`` argument.
 
@@ -278,7 +279,8 @@ Sicamous-PNC interface), and the bench run or flow run that covers it. Bench run
        The host reads the grade in ``GRADE``, and the bench takes the grade from the period it runs at.
      - bench, every run under ``pnc`` at 8.7 ns and under ``pnc133`` at 7.5 ns (deadline runs ``dr6_clock_stop`` and
        ``lane_loss``); own check ``check-grade-115`` (the 1.2 netlist, byte for byte); ``make release-1.2`` (the 1.2 final
-       DEF to its checksum)
+       DEF to its checksum); planted fault ``grade133_deadline_rate_115``
+       caught by the bench at 7.5 ns (run 023)
    * - G-2
      - The 512x64 read at the slow corner is 6.79 to 6.81 ns derated with a small load, the scan flop's setup about
        0.33 ns and the uncertainty 0.225 ns: 7.35 to 7.43 ns of 7.5. With the macro clock 0.21 ns late as in 1.2, 128
@@ -287,16 +289,19 @@ Sicamous-PNC interface), and the bench run or flow run that covers it. Bench run
      - Read data flops at the macro pin edge with no buffer between, and an early clock branch of about 0.3 ns on the
        three 512-word macros, budgeted against the 0.6 ns skew limit. A read bit still under +0.1 ns after the clock tree
        would take a second read register in the grade's RTL.
-     - the grade's trial layout at the slow corner, all 160 read bits listed at placement and after the clock tree; later
-       sign-off slack, and the clock-tree check with macro pins
+     - the grade's trial layout at the slow corner, all 160 read bits listed at placement and after the clock tree;
+       on the final layout, sign-off slack (+0.347 ns setup at ``u_out_q_ram`` read data) and own check
+       ``check-read-bits-133`` (every bit +0.347 ns or more, none buffered), with the planted buffered read register
+       caught (runs 022 and 023)
    * - G-3
      - The drop-in claim had no target on clock insertion. The chip's tree delivers ``core_clk`` for 1.2's insertion
        (1.901, 1.197, 0.822 ns). A grade tree of 2.15 ns at slow takes 0.25 ns off the neighbours' setup at ``reg_rdata``,
        the stream and ``pt_out``, whose budgets stay in nanoseconds, and a tree of 1.65 ns takes as much off their hold.
      - serious
      - The grade's insertion stays within 25 ps of 1.2's at each corner, measured with the early macro branch built.
-     - the grade's clock-tree check at three corners against 1.2's figures; later the grade's timing model against the
-       1.2 model at the ports
+     - the grade's clock-tree check at three corners against 1.2's figures: 1.906, 1.210 and 0.839 ns on the final
+       layout, +5, +13 and +17 ps, after the post-route ECO set the trunk's head (run 022); the grade's timing models
+       against the 1.2 models at the ports, listed by interface (own check ``check-boundary`` with ``GRADE=133``)
    * - G-4
      - The capture takes 20.48 us whatever the clock, 2,731 core cycles at 7.5 ns against 2,355 at 8.7 ns, so the sweep
        becomes about 10,981 of 11,111 cycles. Each sample of trace delay adds 2.67 cycles, and the bound is missed from
@@ -304,7 +309,26 @@ Sicamous-PNC interface), and the bench run or flow run that covers it. Bench run
      - minor
      - The specification gives the 7.5 ns timeline and states that the grade meets 11,111 cycles for ``TRACE_DELAY`` up to
        45 samples.
-     - bench ``workload`` at 7.5 ns (``bench_sweep_cycles``, and a sweep at ``TRACE_DELAY`` 45 within the bound)
+     - bench ``workload`` at 7.5 ns (``bench_sweep_cycles``, and a sweep at ``TRACE_DELAY`` 45 within the bound);
+       sign-off goals, 10,981 of 11,111 cycles (run 023)
+   * - RV-16
+     - Shift-mode hold at the fast corner was +0.099 ns at the tester ports in release 1.2, met but under the flow's
+       0.1 ns margin, and the grade's trial layout had no repair after routing (``u_est_ram`` ``A_DIN[30]`` +0.020 ns,
+       ``pt_out_data[71]`` +0.062 ns at the fast corner).
+     - minor
+     - The grade's flow repairs hold after the clock tree and after global routing, and its post-route ECO repairs
+       both modes at the slow and fast corners to the 0.1 ns margin on extracted parasitics.
+     - sign-off slack of ``pnc133``: hold +0.100 ns fast in both modes (``u_lane_a_rx.sample[8]``), ``u_est_ram``
+       ``A_DIN[30]`` +0.248 ns, ``scan_in[5]`` +0.117 ns in shift (run 023). Release 1.2 is unchanged and keeps its
+       +0.099 ns.
+   * - RV-17
+     - In release 1.2, 52 sampled row positions lie up to 168.3 um from a free NAND2, MUX2, a21o and flip-flop, since
+       cluster ``x08_y04`` gave its own to the metal-only change.
+     - minor
+     - The grade places the clusters and revision spares with the 1.1 script before its clock tree, so the tree,
+       repairs and routing see them, and no spare is used yet.
+     - own check ``check-spares`` on the grade's final DEF: 92 clusters, 736 free spares, every row position within
+       144.5 um of a free cell of each kind, revision byte 0x03 (run 022). Release 1.2 keeps its 168.3 um.
 
 The grade's review did not reach the pass-through's middle stage across the block at 7.5 ns, the clock-gate enable paths,
 the growth of the cell count at 7.5 ns, the register read-back after synthesis at 7.5 ns, or the fast corner's SRAM views

@@ -6,11 +6,116 @@ the phase demodulator and host interface to the north, west and east. These note
 connect, power, clock and test it. Ports, registers and port timing are in the interface document (Sicamous-PNC interface),
 and what each release delivers and left unrun is in the release notes (Sicamous-PNC release notes).
 
-The current release is 1.2 (commit 226e9fb), a metal-only change of the 1.1 layout that keeps its outline, pins, cells,
-base layers and port timing. The section below gives what moved against 1.1, from the whole sign-off run with ``--record`` at commit
+Release 1.3 holds release 1.2 unchanged and the 133 MHz grade ``pnc133``, which takes 1.2's place where the chip runs
+its core at 7.5 ns (next section). Release 1.2 (commit 226e9fb) is a metal-only change of the 1.1 layout that keeps its
+outline, pins, cells, base layers and port timing. The section below gives what moved against 1.1, from the whole sign-off run with ``--record`` at commit
 866b5a2 and the own checks on the same layout. The other sections give the 1.0 figures of the release run at commit
 6b6bc7f (``runs/011-release.rst``) unless a line names a later release, since neither change moved them beyond the
 figures stated there.
+
+Grade pnc133 in the place of release 1.2
+----------------------------------------
+
+Release 1.3 adds the grade ``pnc133``, the same block laid out again for a 7.5 ns core clock (133.3 MHz) so the chip can
+run 12 kHz pulses (Sicamous-PNC specification, Grade pnc133). Release 1.2 stays as it is, and the chip takes one of the
+two. The grade keeps the 1.2 outline, ports, pin positions and pin order, so it drops into the same place and the chip's
+wiring to it does not change. Its views are in ``views/pnc133/``: abstract (``pnc.lef``), timing models at three corners
+(``pnc_slow.lib``, ``pnc_typ.lib``, ``pnc_fast.lib``) and the hand-off SDCs of both modes at 7.5 ns, with the GDS built by
+``make views GRADE=133``. The figures below come from the grade's whole sign-off with ``--record`` at commit e22900c and
+its own checks on the same layout (``runs/022-grade-133-closure.rst``, ``runs/023-grade-133-signoff.rst``).
+
+What stays:
+
+- Outline (2,388.96 x 1,194.48 um), ports, pin shapes and layers, pin order (sign-off ``frozen``, 0 changes against the
+  1.2 final DEF; own check ``check-lef-pins``, 300 pins and 360 shapes equal to the 1.2 abstract).
+- Port budgets, which the interface gives in nanoseconds, and the power feed points on TopMetal1.
+- Core clock insertion within 25 ps of 1.2 at each corner, so the chip's tree balances to the same figure.
+- Scan: eight chains, shifted at 25 MHz, the core chains 959 or 960 flops long.
+
+What changes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - ``pnc133``
+     - release 1.2
+   * - core clock period
+     - 7.5 ns
+     - 8.7 ns
+   * - ``GRADE`` (0x017), read only
+     - 1
+     - 0
+   * - window deadline rate, core cycles per 1,024 samples
+     - 2,867
+     - 2,473
+   * - sweep bound, trigger to last stream word
+     - 11,111 cycles (10,981 at the bench's workload)
+     - 11,500 cycles (10,605)
+   * - trace delay for which the sweep meets its bound
+     - up to 45 samples
+     - up to 380 samples
+   * - core clock insertion, slow / typical / fast
+     - 1.906 / 1.210 / 0.839 ns
+     - 1.901 / 1.197 / 0.822 ns
+   * - core clock skew with the SRAM pins, slow / typical / fast
+     - 0.485 / 0.315 / 0.244 ns (the three SRAMs with late reads are clocked about 0.35 ns early)
+     - 0.172 / 0.099 / 0.084 ns
+   * - power, workload at typical
+     - 53.2 mW
+     - 45.0 mW
+   * - spare cells
+     - 92 clusters, 736 free, revision 0x03 on its tie cells with spares beside them
+     - 95 clusters, 753 free
+   * - static IR drop, VDD / VSS
+     - 0.14 / 0.09%
+     - 0.097 / 0.089%
+
+The chip must time the grade with its own models. Through them, the largest difference of a port slack against the 1.2
+models, taken over the ports of each interface, is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - interface
+     - slow
+     - typical
+     - fast
+   * - lane A and B capture (``lane_*_data``)
+     - 33 ps
+     - 15 ps
+     - 10 ps
+   * - pass-through in / out
+     - 433 / 212 ps
+     - 260 / 116 ps
+     - 172 / 56 ps
+   * - register port in / out
+     - 385 / 393 ps
+     - 243 / 225 ps
+     - 173 / 118 ps
+   * - stream out / ``stream_ready``
+     - 135 / 86 ps
+     - 77 / 44 ps
+     - 49 / 23 ps
+   * - ``sweep_trig``
+     - 11 ps
+     - 25 ps
+     - 29 ps
+   * - scan in, core / lane A / lane B
+     - 352 / 56 / 71 ps
+     - 201 / 26 / 36 ps
+     - 128 / 14 / 19 ps
+   * - scan out, core / lane A / lane B
+     - 663 / 258 / 53 ps
+     - 388 / 162 / 23 ps
+     - 224 / 114 / 14 ps
+
+These come from ``make check-boundary GRADE=133``, which times each port through the 1.2 model and through the grade's
+model under the grade's hand-off constraints. The grade's paths behind the core ports are its own (the read-back, the
+pass-through stages and the scan order were placed and repaired again), so the differences are listed and not held to a
+tolerance. Every port budget is met through the grade's own layout at every corner (sign-off ``slack``). Software
+reads ``GRADE`` to choose the deadline rate's expectations and the trace-delay limit, and the tester shifts 960 cycles as
+for 1.2.
 
 Release 1.2 against 1.1
 -----------------------

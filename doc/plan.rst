@@ -816,6 +816,16 @@ with a small load and a sharp clock, 6.79 to 6.81 ns with the 5% derate), the sc
 - If placed and clocked timing leaves a read bit under +0.1 ns at the slow corner, the read takes a second register in the
   grade's RTL, one more cycle per read, decided before the grade's RTL freeze.
 
+Spares and clock insertion in the grade
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The grade carries the spare clusters of release 1.1 (a cluster about every 180 um) and a spare of the other polarity
+beside each revision tie cell, placed before its clock tree so the tree, repair and routing see them, and a later
+metal-only change can start from them. The read registers' rows under the three SRAMs stay open in their halos, and the
+rest of each halo stays blocked. The grade's tree below the trunk differs from 1.2's, so its insertion delay is set at
+the end, by the drive and place of the trunk's first buffer in the post-route ECO, to within 25 ps of 1.2's at each
+corner.
+
 Test
 ----
 

@@ -1,6 +1,34 @@
 Sicamous-PNC release notes
 ==========================
 
+Release 1.3
+-----------
+
+Release 1.3 adds the 133 MHz grade ``pnc133`` beside release 1.2, which is unchanged and still rebuilds to its release
+checksum. The grade is the current RTL at ``PNC_GRADE`` 133 (RTL freeze at commit bff0b44), laid out again for a 7.5 ns
+core clock on the 1.2 outline, ports, pins and pin order, so the chip takes it in 1.2's place where it runs 12 kHz
+pulses. What the chip must change and may keep is in the integration notes (Sicamous-PNC integration notes, Grade pnc133
+in the place of release 1.2). The grade's whole sign-off with ``--record`` is ``runs/023-grade-133-signoff.rst``, and the
+release run from a clean checkout is ``runs/024-release-1-3.rst``.
+
+- The host reads ``GRADE`` at 0x017 (1 for ``pnc133``, 0 for ``pnc``). The grade closes its capture windows at 2,867 core
+  cycles per 1,024 samples, and its sweep meets 11,111 cycles for a trace delay up to 45 samples.
+- The grade's views are in ``views/pnc133/``: abstract, timing models at three corners and both hand-off SDCs at 7.5 ns.
+  Its abstract has the pins of 1.2's, shape for shape, and its core clock insertion is within 17 ps of 1.2's at each
+  corner. Its port timing differs from the 1.2 models by up to 663 ps at the slow corner, so the chip must time it with
+  its own models.
+- Power of the workload at the typical corner is 53.2 mW, against 45.0 mW for 1.2.
+- The grade carries 92 spare clusters (736 free spares) and a spare beside each revision tie cell, placed before its
+  clock tree.
+
+Not run or open for 1.3
+~~~~~~~~~~~~~~~~~~~~~~~
+
+- The kit's extra DRC rules were not run on the grade's layout.
+- The project's closure-path report reads ``scan_in[5]`` at +0.088 ns of shift-mode hold at the fast corner, where the
+  sign-off reads +0.117 ns; the two readings of the port timing were not reconciled.
+- Release 1.2 keeps its open items below. The bench weaknesses of both grades are listed in the README.
+
 Release 1.2
 -----------
 

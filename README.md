@@ -6,10 +6,11 @@ reference (Hilbert filter, CORDIC, unwrap, deskew and integration), builds a 32-
 in four MAC lanes, removes each range bin's residual phase and streams I and Q. It is one flat IHP SG13G2 block (`pnc`) with
 seven SRAMs, a 115 MHz core clock, two 50 MHz DDR lane clocks and a 25 MHz scan clock.
 
-Release 1.2 is the current release: the 1.1 layout with one change made in metal and vias alone
-(`STATUS.TRIGGER_DROPPED`, revision byte 0x03), from seven of the spare cells that 1.1 placed for that purpose.
-A faster grade, `pnc133` (133.3 MHz core clock, for 12 kHz pulse rates), is in progress: its RTL is frozen and its trial
-layout meets timing after the clock tree (see Grade pnc133 below). The 1.2 figures below are those of release 1.2.
+Release 1.3 holds two layouts of the block. Release 1.2, unchanged, is the 115 MHz block: the 1.1 layout with one change
+made in metal and vias alone (`STATUS.TRIGGER_DROPPED`, revision byte 0x03), from seven of the spare cells that 1.1
+placed for that purpose. The grade `pnc133` is the same RTL laid out again for a 133.3 MHz core clock (12 kHz pulse
+rates), on the 1.2 outline and pins, so the chip takes either (see Grade pnc133 below). The figures right below are those
+of release 1.2.
 
 ![Routed layout of pnc release 1.2](doc/layout.png)
 
@@ -92,60 +93,82 @@ Open, with reasons:
   `TRIG_DROPPED` wraps; the 1.2 release runs did not. The test-mode case cannot tell the bypassed reset release from the
   synchronized one, since the asynchronous assertion clears the flag in either.
 
-## Grade pnc133 (in progress)
+## Grade pnc133
 
 The grade is the 1.2 design laid out again for a 7.5 ns core clock, on the 1.2 outline, ports, pins and pin order
-(Sicamous-PNC specification, Grade pnc133). One RTL source serves both grades: the define `PNC_GRADE`, which
-`design.json` (115) and `design133.json` (133) name, sets the window deadline rate (2,473 or 2,867 core cycles per 1,024
-samples) and the `GRADE` register at 0x017 (0 or 1). At 115 the sources synthesize to the 1.2 netlist byte for byte
-(`make check-grade-115`), and `make release-1.2` rebuilds 1.0, 1.1 and 1.2 to their release checksums. The grade is
-configured in `signoff/pnc133.toml` with its locked limits `signoff/pnc133.limits.toml`; both grades share
-`signoff/common.toml` and one constraints source with the core period as its parameter (`CORE_PERIOD`). The grade builds
-in `build/pnc133` (`make synth-133`, `place-133`, `cts-133`, `route-133`), with its settings and hooks in `flow/pnc133/`.
+(Sicamous-PNC specification, Grade pnc133), so the chip can take it in 1.2's place. One RTL source serves both grades:
+the define `PNC_GRADE`, which `design.json` (115) and `design133.json` (133) name, sets the window deadline rate (2,473
+or 2,867 core cycles per 1,024 samples) and the `GRADE` register at 0x017 (0 or 1). At 115 the sources synthesize to the
+1.2 netlist byte for byte (`make check-grade-115`). The grade is configured in `signoff/pnc133.toml` with its locked
+limits `signoff/pnc133.limits.toml`; both grades share `signoff/common.toml` and one constraints source with the core
+period as its parameter (`CORE_PERIOD`). It builds in `build/pnc133` (`make gds-133`), with its settings and hooks in
+`flow/pnc133/`, and `GRADE=133` gives `make views`, `checks` and `signoff-layout` the grade's layout. Its views are in
+`views/pnc133/`.
+
+![Routed layout of the grade pnc133](doc/layout_pnc133.png)
 
 **RTL freeze** of the grade is at commit bff0b44, the last change to `rtl/`. Its reasons: the window deadlines at
 2,473 cycles per 1,024 samples close every window early at 7.5 ns (design review G-1), and the host must read which grade
-it drives. The trial layout (runs 018 to 020) showed no path that needs more: every path class that fails before repair
-(rotator, register read-back, MAC array, residual generator, CORDIC) closes after the clock tree, and every SRAM read bit
-keeps +0.255 ns or more with the read registers at the pin edge and the early clock branch, so the read takes no second
-register (design review G-2).
+it drives. No layout run showed a path that needs more: every SRAM read bit keeps +0.347 ns or more with the read
+registers at the pin edge and the early clock branch, so the read takes no second register (design review G-2).
 
-| target | limit | result so far | source |
+The sign-off figures come from the whole run with `--record` at commit e22900c (SIGNOFF PASS, 32 passed with levels and record not applicable, the grade's
+record written to `runs/signoff.csv` beside that of `pnc`; `runs/023-grade-133-signoff.rst`). The layout's history is in
+`runs/022-grade-133-closure.rst`, and own-check figures come from `make checks GRADE=133` on the same layout.
+
+| target | limit | result | source |
 |---|---|---|---|
-| bench at each grade's period | every run passes | 12 of 12 under `pnc` at 8.7 ns and under `pnc133` at 7.5 ns | sign-off, bench, commit 8fc99da |
-| whole sweep at 7.5 ns | 11,111 cycles | 10,981 cycles; 11,102 at `TRACE_DELAY` 45, the largest the specification allows | bench `workload` and `dr2_indices` under `pnc133` |
-| kernel ready at 7.5 ns | 200 cycles | 69 cycles | bench `workload` under `pnc133` |
-| coverage and mutants, both grades | 90% lines and branches; 26 of 30, 14 of 20 | 99.5% / 99.2%; 29 of 30, 17 of 20 at each grade | sign-off, coverage and mutants |
-| setup after the clock tree, slow, placement estimates | within about 5% of 7.5 ns (-0.375 ns) | +0.255 ns, no failing endpoint | `make paths-133`, run 020 |
-| SRAM read bits (160) after the clock tree, slow | +0.1 ns | +0.255 to +0.550 ns | `make read-bits-133`, run 020 |
-| core clock insertion against 1.2, routed and extracted | 25 ps | +7, +11, -9 ps (1.908, 1.208, 0.813 ns) at slow, typical, fast | `make check-clock-tree-133`, run 020 |
-| core clock skew with SRAM pins | 0.6 ns | 0.473 / 0.287 / 0.191 ns slow / typical / fast | `make check-clock-tree-133`, run 020 |
-| hold after the clock tree | met, 0.1 ns flow margin | +0.266 ns slow; +0.062 ns fast at `pt_out_data[71]`, under the margin | `make paths-133`, run 020 |
-| drop-in boundary against the 1.2 final DEF | ports, pins, pin order, outline kept | 0 changes each, on the routed trial layout | sign-off, frozen, with `-D layout` at a copy of the routed DEF, commit cb447f6 |
-| cells after the clock tree | 62,000 ceiling (logic) | 51,982 standard cells against 50,393 for 1.2's layout at the same stage; synthesis 44,518 against 43,589 | runs 018 and 020 |
+| setup, func, slow (1.08 V, 125 C) | met at 7.5 ns | +0.347 ns (`u_out_q_ram` read data); +1.103 typical, +1.138 fast | sign-off, slack |
+| hold, func and shift | met; the flow's margin 0.1 ns | +0.257 ns slow, +0.164 typical, +0.100 fast in both modes (`u_lane_a_rx.sample[8]`); `u_est_ram` `A_DIN[30]` +0.248 ns fast | sign-off, slack |
+| recovery and removal | met | +2.021 ns recovery slow, +0.249 ns removal fast (func); shift +13.064 and +0.129 ns | sign-off, slack |
+| SRAM read bits (160), slow | +0.1 ns, no buffer or logic between | +0.347 to +0.515 ns worst per SRAM, none buffered | own check `check-read-bits-133` |
+| core clock insertion against 1.2 | 25 ps | 1.906 / 1.210 / 0.839 ns, +5 / +13 / +17 ps at slow / typical / fast | own clock-tree and boundary checks |
+| core clock skew with SRAM pins | 0.6 ns | 0.485 / 0.315 / 0.244 ns | own clock-tree check |
+| lane spread, windows met | 0.35 ns | both lanes within 0.35 ns at each corner | own lane-spread check |
+| port timing against the 1.2 models | listed by interface | largest port difference 11 to 663 ps at slow (`doc/integration.rst`, Grade pnc133); every budget met | own boundary check; sign-off, slack and sdc |
+| whole sweep at 7.5 ns | 11,111 cycles | 10,981 cycles; 11,102 at `TRACE_DELAY` 45 | bench `workload` and `dr2_indices`; sign-off goals |
+| kernel ready | 200 cycles | 69 cycles | sign-off goals |
+| bench, coverage, mutants at 7.5 ns | every run; 90%; 85% and 70% | 12 of 12 runs; 99.5% lines, 99.2% branches; 29 of 30, 17 of 20 | sign-off, bench, coverage, mutants |
+| gate-level simulation of the synthesis and final netlists | every run | 24 of 24 | sign-off, gatesim |
+| logic cells of the synthesis | 62,000 ceiling | 44,511 | sign-off, size |
+| equivalence with the RTL at `PNC_GRADE` 133 | proved | `equiv` 6 of 6, `rtl` 7 of 7 | sign-off, equiv and rtl |
+| drop-in boundary against the 1.2 final DEF | ports, pins, pin order, outline kept | 0 changes each; abstract pins equal to 1.2's (300 pins, 360 shapes) | sign-off, frozen; own check `check-lef-pins` |
+| spare cells | a free NAND2, MUX2, a21o and flip-flop within about 150 um | 92 clusters, 736 free, within 144.5 um; revision 0x03 | own spare check |
+| scan chains | 8, flushed | 141, 141, 959 or 960 flops, pattern returned | own scan-shift check on the final netlist |
+| four-state outputs after reset at `PNC_GRADE` 133 | none unknown | none unknown, RTL and synthesis netlist | own reset-state check |
+| planted faults | each caught | 11 of 11 (the seven of `pnc` on the grade's build and four of the grade's own) | sign-off, faults |
+| static IR drop per rail | 3% | 0.14% VDD, 0.09% VSS | sign-off, ir |
+| DRC, LVS, antennas | clean | clean (the kit's extra rules not run, as for every whole run of this size) | sign-off, drc, lvs, antenna |
+| power, workload at typical at 7.5 ns | not bounded | 53.2 mW against 45.0 mW for 1.2: 16% from the clock (8.7 / 7.5), the rest from more clock-tree and repair cells | sign-off, power; `scripts/power_split.py` |
+| hand-off views | read alone, match the block | both SDCs read cleanly; models within 25 ps of the routed netlist at three corners; committed views equal the rebuilt ones | own SDC and model checks; sign-off, rebuilt |
 
-With the grade's shared files in place, the whole sign-off of release 1.2 at commit b5fa485 still gives SIGNOFF PASS
-(33 passed, its record figures unchanged; run 021).
+Open, with reasons:
 
-The layout figures come from runs 019 and 020 (commits 58ca080 and 3eb7bba) and were made again from the merged
-sources at commit 8fc99da with the same results. The routed layout of the grade is a measurement of its clock tree only:
-it has no post-route repair, fill or sign-off yet, its least hold is +0.020 ns at the fast corner, and the shift mode was
-not timed. Its closure and release come next.
+- The kit's extra DRC rules were not run on the grade's layout; 1.2 ran them alone (`runs/014-extra-drc.rst`).
+- The project's closure-path report reads `scan_in[5]` at +0.088 ns of shift-mode hold at the fast corner, where the
+  sign-off reads +0.117 ns for the same end; the two readings of the port timing were not reconciled.
+- The bench weaknesses listed for release 1.2 below stand at both grades: `GRADE` at `pnc` reads like an unmapped
+  address; a deadline rate off by one is caught only by `dr6`'s longest deadline; the largest-delay sweep runs at one lane
+  phase, 9 and 20 cycles inside the bound; the test-mode case cannot tell the bypassed reset release from the synchronized
+  one; the model's nominal sweep time is a fit (8,250 + trace window, within 4.7 cycles); four mutant survivors stand.
+- The read-bit check judges slack and the cells between pin and register, not the register's row, so a register moved
+  off its pin edge with slack to spare would pass; only a buffered register is planted.
 
 ## Building and testing
 
 The test command is `make ci`, which runs what CI runs: the 1.2, 1.1 and 1.0 sources derived from the patches, the
-sign-off of the sources (lock, design, bench, coverage and mutants), synthesis and the flow through global placement,
-equivalence of the placed netlist with the RTL, the early sign-off of the placed layout, the same four for the grade
-`pnc133` at 7.5 ns, the floorplan check, the flow to the 1.0 GDS
-and on through the 1.1 change and the metal-only 1.2 change to its GDS and hand-off views, equivalence of the routed 1.2
-netlist with its RTL, every own check after its bad case, and the sign-off of the routed layout's slack, clocks,
-electrical limits, committed views and frozen boundary. It took 21 minutes 26 seconds on a clean clone with an empty
-home folder at commit cb447f6 (14 steps passed, eight threads), with a gate-level simulation run beside it for its
-first minutes. At commit 22fcc08, before the grade's steps, it took 18 minutes 2 seconds (10 steps).
-`make signoff` rebuilds the block from a clean checkout to GDS and runs the whole sign-off and then the
-project's own checks, each after a bad case that it must fail. `make views` builds the hand-off views and `make
-update-views` copies the text views into `views/`.
+sign-off of the sources (lock, design, bench, coverage and mutants) at 8.7 ns and at 7.5 ns, the flow from synthesis
+through 1.0 and the 1.1 change to the metal-only 1.2 and, beside it, the grade's flow to its GDS, the release checksums
+of 1.0, 1.1, 1.2 and the grade (`make release-1.3`), both grades' hand-off views, equivalence of the routed 1.2 netlist
+with its RTL, every own check of both layouts after its bad case, and the sign-off of both routed layouts' slack, clocks,
+electrical limits, committed views and frozen boundary. Before the grade's closure it took 21 minutes 26 seconds on a
+clean clone with an empty home folder at commit cb447f6 (14 steps passed, eight threads); the time of the present steps
+is in `runs/024-release-1-3.rst`.
+`make signoff` rebuilds both grades from a clean checkout to GDS and, for each in turn, runs the whole sign-off and then
+the project's own checks, each after a bad case that it must fail (`make signoff-layout GRADE=115` or `GRADE=133` runs
+one). `make views` builds the hand-off views and `make update-views` copies the text views into `views/`, and
+`views/pnc133/` with `GRADE=133`. `make release-1.3` rebuilds every release and checks each final DEF against its release
+checksum.
 
 The project needs the installed `signoff` command (the sign-off), the IHP SG13G2 PDK in `$PDK_ROOT`, OpenROAD-flow-scripts
 in `$FLOW_HOME`, OpenROAD, OpenSTA, Verilator and KLayout. The synthesis, layout, simulation and equivalence tools, their
@@ -158,13 +181,13 @@ versions and the step each one runs are listed in [tools/README.rst](tools/READM
 | `doc/` | specification (`plan.rst`), interface, design review, integration notes, release notes, pictures |
 | `rtl/` | the Verilog of release 1.2 and of the grade `pnc133`, one module per file, the grade chosen by `PNC_GRADE` |
 | `model/`, `tb/` | the reference model and the top-level testbench of both grades, and `tb/pending` |
-| `eco/r1_1/` | release 1.1 as patches on 1.0 (RTL, model, bench, tests), which make takes off to derive the 1.0 sources, and the functional ECO script with its cone generator |
+| `eco/r1_1/` | release 1.1 as patches on 1.0 (RTL, model, bench, tests), which make takes off to derive the 1.0 sources, the functional ECO script with its cone generator, and the spare-cell script that the grade calls too |
 | `eco/r1_2/` | release 1.2 as patches on 1.1, which make takes off the 1.2 sources to derive the 1.1 sources, and the metal-only change: net query, change script, DEF splice |
 | `eco/r1_3/` | the grade `pnc133` as patches on 1.2 (written by `scripts/release_patches.sh`), which make takes off the current sources to derive the 1.2 sources |
 | `constraints/` | constraints for the `func` and `shift` modes, the core period set by `CORE_PERIOD` |
-| `flow/` | floorplan, pins, power grid, fences, scan, clock tree, routing, post-route ECO, view and picture scripts and settings; `flow/pnc133/` holds the grade's settings, make rules and hooks (read registers at the SRAM pins, early SRAM clock branch, trunk) |
-| `scripts/` | the project's own checks (floorplan, lane spread, clock tree, hand-off SDC, timing model, boundary against the released views, spare cells, masks), their bad cases, and the closure and power-source reports |
-| `views/` | the committed text views of release 1.2, those of 1.1 in `views/release-1.1/` and those of 1.0 in `views/release-1.0/` |
+| `flow/` | floorplan, pins, power grid, fences, scan, clock tree, routing, post-route ECO, view and picture scripts and settings; `flow/pnc133/` holds the grade's settings, make rules and hooks (revision ties, read registers at the SRAM pins, spare cells, early SRAM clock branch, trunk) |
+| `scripts/` | the project's own checks (floorplan, lane spread, clock tree, hand-off SDC, timing model, boundary against the released views, abstract pins, SRAM read bits, spare cells, masks), their bad cases, and the closure, power-source and power-split reports |
+| `views/` | the committed text views of release 1.2, those of the grade in `views/pnc133/`, those of 1.1 in `views/release-1.1/` and those of 1.0 in `views/release-1.0/` |
 | `tests/` | the floorplan check's bad case, the reset-state and scan-shift benches, and the planted faults |
 | `signoff/` | sign-off configurations of both grades (`pnc.toml`, `pnc133.toml`, with `common.toml`), locked limits, deck settings and the power sources |
 | `runs/` | the run table and a record of each run that decided something |
