@@ -327,3 +327,33 @@ at the worse of slow and fast. Area is the standard-cell area without fill.
      - 0
      - 0.830 mm\ :sup:`2` (1.2)
      - Grade pnc133: bench at both grades and the RTL freeze
+   * - grade ``pnc133`` to its GDS: spare cells before the tree, post-route ECO, trunk head set in the ECO
+     - af4a93a
+     - final layout, extracted; insertion +5 / +13 / +17 ps against 1.2
+     - +0.347 ns
+     - 0 ns
+     - +0.101 ns (fast, both modes)
+     - 0 (final global route)
+     - 0 (router)
+     - 0.849 mm\ :sup:`2`, 54,657 cells (1,012 spares)
+     - Grade pnc133: spare cells, repairs and the post-route ECO
+   * - grade ``pnc133``, whole sign-off with ``--record``
+     - e22900c
+     - SIGNOFF PASS, 32 passed, faults 11 of 11
+     - +0.347 ns
+     - 0 ns
+     - +0.100 ns (fast, ``u_lane_a_rx.sample[8]``)
+     - 0
+     - clean
+     - 0.849 mm\ :sup:`2`
+     - Grade pnc133: views, planted faults and the whole sign-off
+   * - CI on a clean clone with an empty home, both grades to GDS side by side (``make ci``)
+     - 7a5e031
+     - 9 steps passed in 1,394 s, eight threads a layout
+     - +0.925 / +0.347 ns
+     - 0 ns
+     - +0.099 / +0.100 ns
+     - not judged
+     - 0
+     - 0.830 / 0.849 mm\ :sup:`2`
+     - Grade pnc133: views, planted faults and the whole sign-off
