@@ -124,7 +124,8 @@ record written to `runs/signoff.csv` beside that of `pnc`; `runs/023-grade-133-s
 | SRAM read bits (160), slow | +0.1 ns, no buffer or logic between | +0.347 to +0.515 ns worst per SRAM, none buffered | own check `check-read-bits-133` |
 | core clock insertion against 1.2 | 25 ps | 1.906 / 1.210 / 0.839 ns, +5 / +13 / +17 ps at slow / typical / fast | own clock-tree and boundary checks |
 | core clock skew with SRAM pins | 0.6 ns | 0.485 / 0.315 / 0.244 ns | own clock-tree check |
-| lane spread, windows met | 0.35 ns | both lanes within 0.35 ns at each corner | own lane-spread check |
+| port register skew | 0.5 ns core, 0.6 ns lanes | 0.062 ns core, 0.302 / 0.303 ns lanes A / B (slow) | sign-off, clocks |
+| lane data-minus-clock spread, windows met | 0.35 ns | 0.039 / 0.037 ns slow, 0.028 / 0.028 typical, 0.017 / 0.017 fast (lane A / B) | own lane-spread check |
 | port timing against the 1.2 models | listed by interface | largest port difference 11 to 663 ps at slow (`doc/integration.rst`, Grade pnc133); every budget met | own boundary check; sign-off, slack and sdc |
 | whole sweep at 7.5 ns | 11,111 cycles | 10,981 cycles; 11,102 at `TRACE_DELAY` 45 | bench `workload` and `dr2_indices`; sign-off goals |
 | kernel ready | 200 cycles | 69 cycles | sign-off goals |
@@ -144,7 +145,8 @@ record written to `runs/signoff.csv` beside that of `pnc`; `runs/023-grade-133-s
 
 Open, with reasons:
 
-- The kit's extra DRC rules were not run on the grade's layout; 1.2 ran them alone (`runs/014-extra-drc.rst`).
+- The kit's extra DRC rules run alone on a copy of the grade's final layout, as they did for 1.2
+  (`runs/014-extra-drc.rst`); their result is recorded there when the run ends.
 - The project's closure-path report reads `scan_in[5]` at +0.088 ns of shift-mode hold at the fast corner, where the
   sign-off reads +0.117 ns for the same end; the two readings of the port timing were not reconciled.
 - The bench weaknesses listed for release 1.2 below stand at both grades: `GRADE` at `pnc` reads like an unmapped
