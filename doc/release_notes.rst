@@ -24,7 +24,6 @@ release run from a clean checkout is ``runs/024-release-1-3.rst``.
 Not run or open for 1.3
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-- The kit's extra DRC rules were not run on the grade's layout.
 - The project's closure-path report reads ``scan_in[5]`` at +0.088 ns of shift-mode hold at the fast corner, where the
   sign-off reads +0.117 ns; the two readings of the port timing were not reconciled.
 - Release 1.2 keeps its open items below. The bench weaknesses of both grades are listed in the README.

@@ -48,3 +48,15 @@ It ran 862 KLayout rules with no marker, and the GDS matched the database. The r
 because the flow, the sign-off runs and CI shared the machine with it.
 
 Not run: the density rules, and DRC inside the SRAMs, which the deck takes as the kit's black boxes.
+
+Grade pnc133
+------------
+
+A fourth run, on the final layout of the grade ``pnc133`` (commit af4a93a's layout, DEF SHA-256 ``498dbe58...``, the DEF of
+the grade's record and release runs, GDS ``60a533da...``), was started at 21:16 UTC on its own copy
+(``-D layout=build/drc-extra-133/layout --out build/drc-extra-133/signoff``, from ``signoff/pnc133.toml``) with a
+time-out of three hours, beside the release run of 1.3, and ended at 22:58 UTC::
+
+    PASS  drc          3 of 3 items passed, 6132 s
+
+It ran 862 KLayout rules with no marker, and the GDS matched the database (no shape missing, no cell differing).

@@ -131,6 +131,6 @@ The flip-flops scale with the clock (8.7 / 7.5 = 1.16). The clock tree and the o
 larger tree and the cells that repair added for the shorter period. Static IR drop is 0.14% on VDD and 0.09% on VSS.
 
 Notes of the run, kept as they stand: the RTL comparison rests on 20,000 random cycles for 438 of 19,889 compare points;
-the SRAMs are the kit's black boxes; the kit's extra DRC rules were not run (``decks.extra_rules`` false), nor density;
+the SRAMs are the kit's black boxes; the kit's extra DRC rules were not run here (``decks.extra_rules`` false; they ran alone and clean, ``runs/014-extra-drc.rst``), nor density;
 glitch power is left out. The faults run copied a project of over 3 GB without 267 built files of over 1 MB, which none
 of the faults needed.

@@ -139,14 +139,12 @@ record written to `runs/signoff.csv` beside that of `pnc`; `runs/023-grade-133-s
 | four-state outputs after reset at `PNC_GRADE` 133 | none unknown | none unknown, RTL and synthesis netlist | own reset-state check |
 | planted faults | each caught | 11 of 11 (the seven of `pnc` on the grade's build and four of the grade's own) | sign-off, faults |
 | static IR drop per rail | 3% | 0.14% VDD, 0.09% VSS | sign-off, ir |
-| DRC, LVS, antennas | clean | clean (the kit's extra rules not run, as for every whole run of this size) | sign-off, drc, lvs, antenna |
+| DRC, LVS, antennas | clean | clean; the kit's extra rules clean too (862 rules, run alone on the grade's final layout) | sign-off, drc, lvs, antenna; `runs/014-extra-drc.rst` |
 | power, workload at typical at 7.5 ns | not bounded | 53.2 mW against 45.0 mW for 1.2: 16% from the clock (8.7 / 7.5), the rest from more clock-tree and repair cells | sign-off, power; `scripts/power_split.py` |
 | hand-off views | read alone, match the block | both SDCs read cleanly; models within 25 ps of the routed netlist at three corners; committed views equal the rebuilt ones | own SDC and model checks; sign-off, rebuilt |
 
 Open, with reasons:
 
-- The kit's extra DRC rules run alone on a copy of the grade's final layout, as they did for 1.2
-  (`runs/014-extra-drc.rst`); their result is recorded there when the run ends.
 - The project's closure-path report reads `scan_in[5]` at +0.088 ns of shift-mode hold at the fast corner, where the
   sign-off reads +0.117 ns for the same end; the two readings of the port timing were not reconciled.
 - The bench weaknesses listed for release 1.2 below stand at both grades: `GRADE` at `pnc` reads like an unmapped
