@@ -4,12 +4,14 @@ Sicamous-PNC release notes
 Release 1.3
 -----------
 
-Release 1.3 adds the 133 MHz grade ``pnc133`` beside release 1.2, which is unchanged and still rebuilds to its release
+Release 1.3 (commit 59f5bc1) adds the 133 MHz grade ``pnc133`` beside release 1.2, which is unchanged and still rebuilds to its release
 checksum. The grade is the current RTL at ``PNC_GRADE`` 133 (RTL freeze at commit bff0b44), laid out again for a 7.5 ns
 core clock on the 1.2 outline, ports, pins and pin order, so the chip takes it in 1.2's place where it runs 12 kHz
 pulses. What the chip must change and may keep is in the integration notes (Sicamous-PNC integration notes, Grade pnc133
 in the place of release 1.2). The grade's whole sign-off with ``--record`` is ``runs/023-grade-133-signoff.rst``, and the
-release run from a clean checkout is ``runs/024-release-1-3.rst``.
+release run from a clean checkout is ``runs/024-release-1-3.rst``: ``make signoff`` gave SIGNOFF PASS for both grades
+(33 passed each) and the grade's ``--release`` run gave SIGNOFF PASS. The grade's final DEF rebuilds to SHA-256
+``498dbe5839e68358...`` (``make release-1.3``).
 
 - The host reads ``GRADE`` at 0x017 (1 for ``pnc133``, 0 for ``pnc``). The grade closes its capture windows at 2,867 core
   cycles per 1,024 samples, and its sweep meets 11,111 cycles for a trace delay up to 45 samples.

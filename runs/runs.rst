@@ -357,3 +357,13 @@ at the worse of slow and fast. Area is the standard-cell area without fill.
      - 0
      - 0.830 / 0.849 mm\ :sup:`2`
      - Grade pnc133: views, planted faults and the whole sign-off
+   * - release 1.3 from a clean clone: ``make signoff`` (both grades) and ``--release`` on ``pnc133``
+     - 59f5bc1
+     - SIGNOFF PASS for ``pnc`` and ``pnc133`` (33 passed each), ``--release`` SIGNOFF PASS
+     - +0.925 / +0.347 ns
+     - 0 ns
+     - +0.099 / +0.100 ns
+     - 0
+     - clean
+     - 0.830 / 0.849 mm\ :sup:`2`
+     - Release 1.3

@@ -6,6 +6,9 @@ reference (Hilbert filter, CORDIC, unwrap, deskew and integration), builds a 32-
 in four MAC lanes, removes each range bin's residual phase and streams I and Q. It is one flat IHP SG13G2 block (`pnc`) with
 seven SRAMs, a 115 MHz core clock, two 50 MHz DDR lane clocks and a 25 MHz scan clock.
 
+Release 1.3 is declared at commit 59f5bc1: from a clean checkout with `build/` empty, `make signoff` gave SIGNOFF PASS
+for `pnc` and for `pnc133` (33 passed each, with its own checks after them), and `signoff run signoff/pnc133.toml
+--release` gave SIGNOFF PASS (`runs/024-release-1-3.rst`). Later commits add records and documents only.
 Release 1.3 holds two layouts of the block. Release 1.2, unchanged, is the 115 MHz block: the 1.1 layout with one change
 made in metal and vias alone (`STATUS.TRIGGER_DROPPED`, revision byte 0x03), from seven of the spare cells that 1.1
 placed for that purpose. The grade `pnc133` is the same RTL laid out again for a 133.3 MHz core clock (12 kHz pulse
@@ -142,6 +145,11 @@ record written to `runs/signoff.csv` beside that of `pnc`; `runs/023-grade-133-s
 | DRC, LVS, antennas | clean | clean; the kit's extra rules clean too (862 rules, run alone on the grade's final layout) | sign-off, drc, lvs, antenna; `runs/014-extra-drc.rst` |
 | power, workload at typical at 7.5 ns | not bounded | 53.2 mW against 45.0 mW for 1.2: 16% from the clock (8.7 / 7.5), the rest from more clock-tree and repair cells | sign-off, power; `scripts/power_split.py` |
 | hand-off views | read alone, match the block | both SDCs read cleanly; models within 25 ps of the routed netlist at three corners; committed views equal the rebuilt ones | own SDC and model checks; sign-off, rebuilt |
+
+The release run at commit 59f5bc1 rebuilt the grade from a clean checkout to the same final DEF (SHA-256
+`498dbe5839e68358...`, which `make release-1.3` checks, with 1.2, 1.1 and 1.0 to theirs), and its sign-off gave the
+same figures (`runs/024-release-1-3.rst`). The release notes are in `doc/release_notes.rst` and the grade's place in
+the chip in `doc/integration.rst`.
 
 Open, with reasons:
 
