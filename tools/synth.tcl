@@ -37,6 +37,12 @@ read_rtl -top pnc -ignore_assertions -define PNC_GRADE=$env(PNC_GRADE) $sources
 # Registers keep their names, polarity and number, so the equivalence proof and the sign-off
 # register comparison can pair them one to one.
 set_design_rules -same_polarity
+# Release 1.4 of the grade reads its gated units as netlists (synth_unit.tcl). Their logic is
+# built anew here in the block's timing, and their registers and clock gates stay as placed.
+set gated_units [expr {[info exists env(SYNTH_GATED_UNITS)] && $env(SYNTH_GATED_UNITS)}]
+if {$gated_units} {
+    set_design_rules -rebuild cells
+}
 set_register_policy keep
 set_keep_registers
 set_reset_inputs {core_rst_n lane_a_rst_n lane_b_rst_n}
@@ -48,6 +54,9 @@ read_sdc -read_dir /opt/signoff constraints/pnc_func.sdc
 # CLOCK GATES
 # The gates that the RTL places are kept, since an always-enabled one would otherwise be taken out.
 set_dont_touch [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1"]
+if {$gated_units} {
+    set_dont_touch [get_cells -hierarchical *u_revision*]
+}
 
 # BUILD
 synthesize -stages $out/stages

@@ -43,13 +43,14 @@ $(STAMPS)/r10_synth.sum: $(R10_SRC)/applied
 $(STAMPS)/r11_synth.sum: $(R11_SRC)/applied
 $(STAMPS)/r12_synth.sum: $(R12_SRC)/applied
 
-# synth_rule DIR STAGE FILES GRADE PERIOD: the netlist of one release or grade, with the grade's
-# define (PNC_GRADE) and the core clock period of its constraints (CORE_PERIOD)
+# synth_rule DIR STAGE FILES GRADE PERIOD [SETTINGS]: the netlist of one release or grade, with the
+# grade's define (PNC_GRADE), the core clock period of its constraints (CORE_PERIOD) and any
+# further settings of the script
 define synth_rule
 $(1)/pnc.v: $(STAMPS)/$(2).sum
 	rm -rf $(1)/stages
 	mkdir -p $(1)
-	PNC_GRADE=$(4) CORE_PERIOD=$(5) $$(GATESYN) tools/synth.tcl $(1) $$(TOOL_THREADS) $(3) > $(1)/synth.log 2>&1 \
+	PNC_GRADE=$(4) CORE_PERIOD=$(5) $(6) $$(GATESYN) tools/synth.tcl $(1) $$(TOOL_THREADS) $(3) > $(1)/synth.log 2>&1 \
 		|| { tail -20 $(1)/synth.log; exit 1; }
 	grep -F "[FLOW-040]" $(1)/synth.log
 endef
@@ -59,11 +60,66 @@ $(eval $(call synth_rule,$(R11_SYNTH_DIR),r11_synth,$$(R11_RTL_FILES),115,8.7))
 $(eval $(call synth_rule,$(R12_SYNTH_DIR),r12_synth,$$(R12_RTL_FILES),115,8.7))
 
 # The 133 MHz grade pnc133: the current sources with PNC_GRADE 133, constrained at 7.5 ns, in the
-# grade's own build folder.
+# grade's own build folder. Its stamps carry the folder's name, since releases 1.3 and 1.4 of the
+# grade build side by side.
 G133_SYNTH_DIR = $(G133)/synth
 G133_SYNTH_NETLIST = $(G133_SYNTH_DIR)/pnc.v
-STAGE_INPUTS_g133_synth = $(RTL_FILES) constraints/pnc_func.sdc tools/synth.tcl
-$(eval $(call synth_rule,$(G133_SYNTH_DIR),g133_synth,$$(RTL_FILES),133,7.5))
+G133_STAGE = g133_synth_$(subst /,_,$(G133))
+G133_GATED_UNITS ?= sweep_ctrl reg_if resid_gen kernel_gen
+G133_ACTIVITY = $(G133)/activity
+
+ifeq ($(G133_RELEASE),1.3)
+STAGE_INPUTS_$(G133_STAGE) = $(RTL_FILES) constraints/pnc_func.sdc tools/synth.tcl
+$(eval $(call synth_rule,$(G133_SYNTH_DIR),$(G133_STAGE),$$(RTL_FILES),133,7.5))
+else
+# RELEASE 1.4: CLOCK GATES BY UNIT
+# The units whose registers hold on most cycles and are not behind a unit gate of the RTL are
+# synthesized alone with clock gating (synth_unit.tcl says why), and the block is synthesized as for
+# 1.3 with their gated netlists in place of their sources. The registers that the query lists keep
+# ungated clocks; it runs on the netlist of the same sources without gates.
+G133_UNIT_PARAMETERS_sweep_ctrl = CORE_MHZ=133
+G133_UNIT_PARAMETERS_reg_if = CORE_MHZ=133
+G133_UNIT_DIR = $(G133_SYNTH_DIR)/units
+G133_UNIT_NETLISTS = $(foreach unit,$(G133_GATED_UNITS),$(G133_UNIT_DIR)/$(unit)/$(unit).v)
+G133_UNGATED = $(G133_SYNTH_DIR)/ungated_registers.tsv
+G133_BLOCK_FILES = $(filter-out $(foreach unit,$(G133_GATED_UNITS),rtl/$(unit).v),$(RTL_FILES)) $(G133_UNIT_NETLISTS)
+GATE_ENABLE_MARGIN ?= 0.4
+GATE_BITS ?= 8
+# A small weight on power lets the activity of the dump choose the gates, while each keeps to the
+# cap on its bits; at a weight of 1, sets of up to 233 bits went behind one gate.
+GATE_SYNTHESIZE_OPTIONS ?= -power 0.3
+
+$(G133_UNGATED): $(SYNTH_NETLIST) scripts/ungated_registers.tcl constraints/pnc_func.sdc
+	@mkdir -p $(@D)
+	NETLIST=$(SYNTH_NETLIST) SDC=constraints/pnc_func.sdc CORE_PERIOD=7.5 REPORT=$@.new SRAM_MACROS="$(SRAM_MACROS)" \
+	$(STA_TOOL) scripts/ungated_registers.tcl > $(@D)/ungated_registers.log 2>&1 \
+		|| { tail -5 $(@D)/ungated_registers.log; exit 1; }
+	@tail -1 $(@D)/ungated_registers.log
+	@mv $@.new $@
+
+define unit_rule
+STAGE_INPUTS_$(G133_STAGE)_$(1) = $$(RTL_FILES) constraints/unit_budget.sdc tools/synth_unit.tcl tools/tools.mk $$(G133_UNGATED) \
+                                  $$(G133_ACTIVITY)/u_$(1).vcd.gz
+$$(STAMPS)/$(G133_STAGE)_$(1).sum: $$(G133_UNGATED) $$(G133_ACTIVITY)/u_$(1).vcd.gz
+$$(G133_UNIT_DIR)/$(1)/$(1).v: $$(STAMPS)/$(G133_STAGE)_$(1).sum
+	rm -rf $$(@D)
+	mkdir -p $$(@D)
+	PNC_GRADE=133 CORE_PERIOD=7.5 GATE_ENABLE_MARGIN=$$(GATE_ENABLE_MARGIN) GATE_BITS=$$(GATE_BITS) \
+	GATE_SYNTHESIZE_OPTIONS="$$(GATE_SYNTHESIZE_OPTIONS)" UNGATED_REGISTERS=$$(G133_UNGATED) \
+	UNIT_ACTIVITY=$$(G133_ACTIVITY)/u_$(1).vcd.gz UNIT_SCOPE=pnc_tb/dut/u_$(1) \
+	$$(GATESYN) tools/synth_unit.tcl $(1) $$(@D) $$(TOOL_THREADS) "$$(G133_UNIT_PARAMETERS_$(1))" \
+		$$(filter-out rtl/pnc.v,$$(RTL_FILES)) > $$(@D)/synth.log 2>&1 || { tail -20 $$(@D)/synth.log; exit 1; }
+	grep -F "[SEQ-011]" $$(@D)/synth.log
+endef
+$(foreach unit,$(G133_GATED_UNITS),$(eval $(call unit_rule,$(unit))))
+
+STAGE_INPUTS_$(G133_STAGE) = $(G133_BLOCK_FILES) constraints/pnc_func.sdc tools/synth.tcl
+$(STAMPS)/$(G133_STAGE).sum: $(G133_UNIT_NETLISTS)
+$(eval $(call synth_rule,$(G133_SYNTH_DIR),$(G133_STAGE),$$(G133_BLOCK_FILES),133,7.5,SYNTH_GATED_UNITS=1))
+
+.PHONY: units-133
+units-133: $(G133_UNIT_NETLISTS)
+endif
 
 .PHONY: synth r10-synth r11-synth synth-133
 synth: $(SYNTH_NETLIST)
@@ -187,3 +243,37 @@ scan-shift-bad: $(ROUTED_NETLIST)
 	  echo "scan-shift-bad: the netlist with a cut chain passed"; exit 1; \
 	fi
 	@echo "scan-shift-bad: the cut chain was caught"
+
+# SWITCHING ACTIVITY OF THE GRADE
+# The ports of each unit that the grade synthesizes alone, dumped by the simulator for three sweeps
+# (33,333 core clocks) from the first sweep of a bench run after setup, as the VCDs that synthesis
+# reads for its clock gates. They are redone when the content of the sources, the bench, the harness or the script
+# changes. The bad case takes a run without an accepted trigger (passthrough) and one that ends
+# 22,090 core clocks after its first sweep (dr9_nominal).
+G133_ACTIVITY_UNITS = $(addprefix u_,$(G133_GATED_UNITS))
+G133_ACTIVITY_VCDS = $(G133_ACTIVITY_UNITS:%=$(G133_ACTIVITY)/%.vcd.gz)
+G133_ACTIVITY_STAGE = g133_activity_$(subst /,_,$(G133))
+STAGE_INPUTS_$(G133_ACTIVITY_STAGE) = design133.json tests/activity_dump.sv tools/activity.sh \
+    $(shell python3 -c 'import json; d = json.load(open("design133.json")); print(" ".join(d["files"] + d["bench"]["files"]))')
+
+$(G133_ACTIVITY_VCDS) &: $(STAMPS)/$(G133_ACTIVITY_STAGE).sum
+	tools/activity.sh $(G133_ACTIVITY) $(TOOL_THREADS) design133.json
+
+.PHONY: activity-133 check-activity-bad
+activity-133: $(G133_ACTIVITY_VCDS)
+
+check-activity-bad:
+	rm -rf $(G133_ACTIVITY)/bad && mkdir -p $(G133_ACTIVITY)/bad
+	if tools/activity.sh $(G133_ACTIVITY)/bad/passthrough $(TOOL_THREADS) design133.json passthrough \
+	    > $(G133_ACTIVITY)/bad/passthrough.log; then \
+	  echo "check-activity-bad: a run without a sweep gave its dumps"; exit 1; \
+	fi
+	grep -q "no sweep boundary" $(G133_ACTIVITY)/bad/passthrough.log \
+		|| { echo "check-activity-bad: passthrough failed, but not on the sweep boundary"; exit 1; }
+	if tools/activity.sh $(G133_ACTIVITY)/bad/dr9_nominal $(TOOL_THREADS) design133.json dr9_nominal \
+	    > $(G133_ACTIVITY)/bad/dr9_nominal.log; then \
+	  echo "check-activity-bad: a run shorter than the window gave its dumps"; exit 1; \
+	fi
+	grep -q "core clocks, fewer than 33333" $(G133_ACTIVITY)/bad/dr9_nominal.log \
+		|| { echo "check-activity-bad: dr9_nominal failed, but not on the length of its dumps"; exit 1; }
+	@echo "check-activity-bad: the run without a sweep and the short run were caught"
