@@ -43,8 +43,20 @@ R11_RTL_FILES = $(patsubst $(R12_SRC)/rtl/%,$(R11_SRC)/rtl/%, \
 R10_RTL_FILES = $(patsubst $(R11_SRC)/rtl/%,$(R10_SRC)/rtl/%, \
                   $(filter-out $(addprefix $(R11_SRC)/,$(call added_files,$(R11_PATCHES))),$(R11_RTL_FILES)))
 
-# The 133 MHz grade pnc133 builds in a folder of its own, apart from every release of pnc.
-G133 = build/pnc133
+# The 133 MHz grade pnc133 builds in a folder of its own, apart from every release of pnc. The
+# current grade is release 1.4, whose synthesis gates register clocks unit by unit. Release 1.3,
+# the same sources without those gates, rebuilds in a folder of its own with G133_RELEASE=1.3.
+G133_RELEASE ?= 1.3
+ifeq ($(G133_RELEASE),1.4)
+G133 ?= build/pnc133
+G133_CONFIG = flow/pnc133/r1_4.mk
+G133_HOOKS_floorplan = flow/pnc133/scan_r1_4.tcl
+else ifeq ($(G133_RELEASE),1.3)
+G133 ?= build/pnc133
+G133_CONFIG = flow/pnc133/config.mk
+else
+$(error G133_RELEASE is 1.4 (the current grade) or 1.3, not $(G133_RELEASE))
+endif
 G133_WORK = $(CURDIR)/$(G133)/flow
 G133_RESULTS = $(G133_WORK)/results/ihp-sg13g2/pnc/base
 

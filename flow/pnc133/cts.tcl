@@ -38,6 +38,44 @@ spares::relegalize_revision $revision_pairs
 
 source [file join $::grade_flow_dir .. cts.tcl]
 
+# GATED LEAVES
+# The tree builder puts a buffer at the root of each small gated tree, so a gate that synthesis put
+# in would be clocked two buffer levels before its registers. The root buffer goes, and the gate
+# drives the leaf buffers itself, before the tree above is balanced against it.
+set collapsed 0
+foreach gate [$block getInsts] {
+  if {[[$gate getMaster] getName] ne "sg13g2_slgcp_1" || ![string match *clockgate* [$gate getName]]} {
+    continue
+  }
+  set gated [[$gate findITerm GCLK] getNet]
+  set loads [lmap iterm [$gated getITerms] { if {[$iterm isInputSignal]} { set iterm } else { continue } }]
+  if {[llength $loads] != 1} {
+    continue
+  }
+  set root [[lindex $loads 0] getInst]
+  if {![regexp {^sg13g2_buf_} [[$root getMaster] getName]]} {
+    continue
+  }
+  set below [[$root findITerm X] getNet]
+  set leaves [lmap iterm [$below getITerms] { if {[$iterm isInputSignal]} { set iterm } else { continue } }]
+  if {[lsearch -not -regexp [lmap iterm $leaves { [[$iterm getInst] getMaster] getName }] {^sg13g2_(buf|inv)_}] >= 0} {
+    continue
+  }
+  foreach iterm $leaves {
+    set leaf [$iterm getInst]
+    $leaf setDoNotTouch 0
+    $iterm disconnect
+    $iterm connect $gated
+    $leaf setDoNotTouch 1
+  }
+  $root setDoNotTouch 0
+  $below setDoNotTouch 0
+  odb::dbInst_destroy $root
+  odb::dbNet_destroy $below
+  incr collapsed
+}
+puts "cts: $collapsed gates drive their leaf buffers without a root buffer"
+
 # EARLY SRAM CLOCKS
 # The SRAMs with a late read keep their clock pins off the tree; the hook after it hangs them on a
 # branch that clocks them ahead of their read registers.

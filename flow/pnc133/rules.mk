@@ -1,7 +1,6 @@
 # GRADE pnc133
 # The grade's layout runs in a work folder of its own, with the floorplan, pins and clock plan of
 # release 1.2 and the grade's settings and hooks in flow/pnc133, so the release builds stay apart.
-G133_CONFIG = flow/pnc133/config.mk
 G133_STAMPS = $(G133_WORK)/stamps
 
 G133_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
@@ -33,10 +32,10 @@ final-133: $(G133_RESULTS)/6_final.def
 gds-133: $(G133_RESULTS)/6_final.gds
 
 # STAGE INPUTS
-G133_SETTINGS = flow/config.mk $(G133_CONFIG)
+G133_SETTINGS = $(sort flow/config.mk flow/pnc133/config.mk $(G133_CONFIG))
 G133_INPUTS_floorplan = $(G133_SYNTH_NETLIST) $(FLOW_SDC) $(G133_SETTINGS) flow/setRC.tcl flow/tracks.tcl \
                         flow/fastroute.tcl flow/scan_swap.tcl flow/floorplan.tcl flow/pins.tcl flow/fences.tcl flow/pdn.tcl \
-                        flow/pnc133/read_flops.tcl flow/pnc133/tracks.tcl
+                        flow/pnc133/read_flops.tcl flow/pnc133/tracks.tcl $(G133_HOOKS_floorplan)
 G133_INPUTS_place = $(G133_SETTINGS) flow/scan_stitch.tcl
 G133_INPUTS_cts = $(G133_SETTINGS) flow/setRC.tcl flow/cts.tcl flow/post_cts.tcl flow/pnc133/cts.tcl flow/pnc133/post_cts.tcl eco/r1_1/spares.tcl \
                   $(FLOW_SDC)
@@ -102,6 +101,19 @@ $(G133_REPORTS)/classes_%.rpt: $(G133_RESULTS)/%.odb scripts/endpoint_classes.tc
 		|| { tail -5 $(G133_REPORTS)/classes_$*.log; exit 1; }
 	@tail -1 $(G133_REPORTS)/classes_$*.log
 	@cat $@
+
+# GATE ENABLES
+# The setup slack of every clock gate's enable at the slow corner, with the gate's clock arrival,
+# after placement (ideal clocks) and after the tree (propagated).
+.PHONY: gate-enables-133
+gate-enables-133: $(G133_REPORTS)/gate_enables_3_place.rpt $(G133_REPORTS)/gate_enables_4_cts.rpt
+
+$(G133_REPORTS)/gate_enables_%.rpt: $(G133_RESULTS)/%.odb scripts/gate_enables.tcl
+	@mkdir -p $(@D)
+	$(G133_REPORT_ENV) REPORT_STAGE=$* REPORT=$@ \
+	$(G133_ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/gate_enables.tcl RUN_LOG_NAME_STEM=gate_enables_$* > $(G133_REPORTS)/gate_enables_$*.log 2>&1 \
+		|| { tail -5 $(G133_REPORTS)/gate_enables_$*.log; exit 1; }
+	@grep -v '^  ' $@
 
 # SRAM READ BITS
 # Every read data bit of the listed SRAMs with its register, distance and slack at the slow corner,
@@ -272,6 +284,77 @@ check-read-bits-133-bad: $(CHECKS)/bad/g133_read_bits.def
 	  && grep -qE '^verdict u_out_q_ram .* [1-9][0-9]* buffered, .*: FAIL$$' $(CHECKS)/g133_read_bits_bad.rpt \
 		|| { cat $(CHECKS)/g133_read_bits_bad.out; echo "check-read-bits-133-bad: failed, but not on the buffered read register"; exit 1; }
 	@echo "check-read-bits-133-bad: the buffered read register of u_out_q_ram failed the check as it must"
+
+# CLOCK GATES CHECK
+# The clock gates of release 1.4 on its final DEF, read with the kit's LEFs alone. Every gate's test
+# enable must come from scan_en through buffers and inverters, no register of the ungated list may
+# have a gate on its clock path, and each synthesis gate must drive a single leaf of at most 8
+# register clock pins. CLOCK_GATES_DEF names another layout.
+CLOCK_GATES_DEF ?= $(G133_FINAL_DEF)
+CLOCK_GATES_UNGATED ?= $(G133_SYNTH_DIR)/ungated_registers.tsv
+CLOCK_GATES_FAIL = CLOCK GATES FAIL
+CLOCK_GATES_EDIT = FLOW_HOME=$(FLOW_HOME) $(OPENROAD_OPEN) -no_init -no_splash -threads 4 -exit
+
+.PHONY: check-clock-gates-133 check-clock-gates-133-bad
+
+# clock_gates_check NAME DEF: the report of DEF in the checks folder. It fails only when the report
+# does not end in a verdict that agrees with the exit status.
+define clock_gates_check
+rm -f $(CHECKS)/$(1).rpt; \
+test -f $(2) || { echo "$(2): no layout to check"; exit 1; }; \
+test -f $(CLOCK_GATES_UNGATED) || { echo "$(CLOCK_GATES_UNGATED): no list of ungated registers"; exit 1; }; \
+LEFS="$(CHECK_LEFS)" DEF=$(2) UNGATED=$(CLOCK_GATES_UNGATED) REPORT=$(CHECKS)/$(1).rpt \
+$(CHECK_TOOL) scripts/clock_gates.tcl > $(CHECKS)/$(1).log 2>&1; \
+case "$$? $$(tail -1 $(CHECKS)/$(1).rpt 2>/dev/null)" in \
+  "0 CLOCK GATES PASS"|"1 CLOCK GATES FAIL: "[1-9]*) ;; \
+  *) tail -5 $(CHECKS)/$(1).log; echo "$(1): the clock gate report did not finish"; exit 1;; \
+esac
+endef
+
+check-clock-gates-133: check-clock-gates-133-bad
+	@mkdir -p $(CHECKS)
+	@$(call clock_gates_check,g133_clock_gates,$(CLOCK_GATES_DEF))
+	@grep -E '^(synthesis gates|unit gates|other gates|bits behind|largest synthesis gate|gated flip-flops|clock roots|ungated list)' $(CHECKS)/g133_clock_gates.rpt
+	@if grep -q '^FAIL' $(CHECKS)/g133_clock_gates.rpt; then \
+	  grep '^FAIL' $(CHECKS)/g133_clock_gates.rpt | head -20; tail -1 $(CHECKS)/g133_clock_gates.rpt; exit 1; \
+	fi
+	@tail -1 $(CHECKS)/g133_clock_gates.rpt
+
+# Bad case: a copy of the layout with the first synthesis gate's test enable on a new tie-low net,
+# and the read register of u_out_q_ram's A_DOUT[0] clocked by that gate. Both must be reported.
+# The bad copy follows the layout's checksum, because the layout's own rule would build it.
+CLOCK_GATES_BAD_FAULTS = '^FAIL test enable [^ ]*clockgate[^ ]*/SCE: net gate_enable_tied_[0-9]+ comes from sg13g2_tielo ' \
+                         '^FAIL ungated u_out_q_ram\.[^ ]+: clock through [^ ]*clockgate'
+
+$(CHECKS)/bad/g133_clock_gates.source: FORCE
+	@mkdir -p $(@D)
+	@test -f $(CLOCK_GATES_DEF) || { echo "$(CLOCK_GATES_DEF): no layout to check"; exit 1; }
+	@{ echo $(abspath $(CLOCK_GATES_DEF)); sha256sum < $(CLOCK_GATES_DEF) | cut -c1-64; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(CHECKS)/bad/g133_clock_gates.def: $(CHECKS)/bad/g133_clock_gates.source scripts/tie_gate_enable.tcl scripts/gate_read_registers.tcl
+	@READ_DEF=$(CLOCK_GATES_DEF) BAD_DEF=$@.tied $(CLOCK_GATES_EDIT) scripts/tie_gate_enable.tcl \
+		> $(CHECKS)/bad/g133_clock_gates.log 2>&1 || { tail -5 $(CHECKS)/bad/g133_clock_gates.log; rm -f $@.tied; exit 1; }
+	@READ_BIT=0 READ_DEF=$@.tied BAD_DEF=$@.new $(CLOCK_GATES_EDIT) scripts/gate_read_registers.tcl \
+		>> $(CHECKS)/bad/g133_clock_gates.log 2>&1 || { tail -5 $(CHECKS)/bad/g133_clock_gates.log; rm -f $@.tied $@.new; exit 1; }
+	@rm $@.tied
+	@mv $@.new $@
+	@grep '^planted' $(CHECKS)/bad/g133_clock_gates.log
+
+# Its output keeps the verdict's phrase to itself, so the phrase printed by a clean run always
+# means a failure.
+check-clock-gates-133-bad: $(CHECKS)/bad/g133_clock_gates.def
+	@mkdir -p $(CHECKS)
+	@if ( $(call clock_gates_check,g133_clock_gates_bad,$<) ) > $(CHECKS)/g133_clock_gates_bad.out 2>&1; then \
+	  grep -q '^$(CLOCK_GATES_FAIL): ' $(CHECKS)/g133_clock_gates_bad.rpt \
+	    || { echo "check-clock-gates-133-bad: the bad case passed"; exit 1; }; \
+	else \
+	  cat $(CHECKS)/g133_clock_gates_bad.out; exit 1; \
+	fi
+	@missed=0; for fault in $(CLOCK_GATES_BAD_FAULTS); do \
+	  grep -m1 -E "$$fault" $(CHECKS)/g133_clock_gates_bad.rpt || { echo "check-clock-gates-133-bad: not reported: $$fault"; missed=1; }; \
+	done; exit $$missed
+	@echo "check-clock-gates-133-bad: the tied test enable and the gated read register failed the check as they must"
 
 # RELEASE 1.3 CHECKSUM
 # Release 1.3 is release 1.2 and the grade. The grade's final DEF must rebuild to that of its
