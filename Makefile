@@ -1017,10 +1017,12 @@ check-masks-bad: $(MASKS)/bad/moved.gds $(MASKS_OLD) scripts/mask_diff.py
 # of, for the closure record. Nothing is judged here.
 CLOSURE = $(CHECKS)/closure
 
-# closure_run MODE CORNER: one mode at one corner, in a session of its own
+# closure_run MODE CORNER: one mode at one corner, in a session of its own, as the sign-off times
+# it: the corner's Liberty and SPEF alone, and the grade's core period as CORE_PERIOD, without
+# which the functional SDC falls back to 8.7 ns.
 define closure_run
 	@LEFS="$(CHECK_LEFS)" LIBS="$(CHECK_LIBS_$(2))" DEF=$(LAYOUT)/6_final.def SPEF=$(VIEWS)/pnc_$(2).spef \
-	SDC=$(CURDIR)/constraints/pnc_$(1).sdc MODE=$(1) CORNER=$(2) REPORT=$(CLOSURE)/paths_$(1)_$(2).rpt \
+	SDC=$(CURDIR)/constraints/pnc_$(1).sdc CORE_PERIOD=$(LAYOUT_PERIOD) MODE=$(1) CORNER=$(2) REPORT=$(CLOSURE)/paths_$(1)_$(2).rpt \
 	$(CHECK_TOOL) scripts/closure_paths.tcl > $(CLOSURE)/paths_$(1)_$(2).log 2>&1 \
 		|| { tail -5 $(CLOSURE)/paths_$(1)_$(2).log; exit 1; }
 	@tail -1 $(CLOSURE)/paths_$(1)_$(2).log

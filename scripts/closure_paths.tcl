@@ -6,6 +6,13 @@ foreach lib $::env(LIBS) {
   read_liberty $lib
 }
 read_def $::env(DEF)
+# PARASITICS
+# The SPEF is read before the SDC, because the SDC's at_mean_arrival measures the clock arrivals
+# as it is read to choose the port budgets' reference pin. Without parasitics it chose another
+# register, 29 ps earlier at the fast corner in shift mode, and scan_in[5] read 0.088 ns of hold
+# where the sign-off reads 0.117 ns. The SPEF is read again after the SDC, since the timer keeps each
+# net's reduced model from the first arrival it was asked for.
+read_spef $::env(SPEF)
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 read_spef $::env(SPEF)
