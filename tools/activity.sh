@@ -66,7 +66,7 @@ fi
 # the instance path as nested scopes and the ports' values in four states. It ends at the stop of
 # the dump, or at the end of the run where that came first.
 python3 - "$work" "$out" "$threads" $units <<'EOF'
-import gzip, multiprocessing, sys
+import gzip, io, multiprocessing, sys
 
 work, out, threads, units = sys.argv[1], sys.argv[2], int(sys.argv[3]), sys.argv[4:]
 states = str.maketrans("DdLl0UuHh1ZzTFf", "000001111122222")
@@ -90,7 +90,7 @@ def convert(unit):
     ports = {}
     scope = None
     with open("%s/%s.evcd" % (work, unit)) as source, \
-            gzip.open("%s/%s.vcd.gz" % (out, unit), "wt", compresslevel=6) as target:
+            io.TextIOWrapper(gzip.GzipFile("%s/%s.vcd.gz" % (out, unit), "wb", compresslevel=6, mtime=0)) as target:
         for line in source:
             words = line.split()
             if not words:

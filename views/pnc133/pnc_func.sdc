@@ -66,572 +66,570 @@ set_input_delay 1.8000 -clock [get_clocks {lane_b_clk}] -min -add_delay [get_por
 set_input_delay 8.2000 -clock [get_clocks {lane_b_clk}] -max -add_delay [get_ports {lane_b_data[5]}]
 set_input_delay 1.8000 -clock [get_clocks {lane_b_clk}] -clock_fall -min -add_delay [get_ports {lane_b_data[5]}]
 set_input_delay 8.2000 -clock [get_clocks {lane_b_clk}] -clock_fall -max -add_delay [get_ports {lane_b_data[5]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {pt_in_data[0]}]
-set_input_delay 4.7000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {pt_in_data[0]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {pt_in_data[10]}]
-set_input_delay 4.7000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {pt_in_data[10]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {pt_in_data[11]}]
-set_input_delay 4.7000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {pt_in_data[11]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {pt_in_data[12]}]
-set_input_delay 4.7000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {pt_in_data[12]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {pt_in_data[13]}]
-set_input_delay 4.7000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {pt_in_data[13]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {pt_in_data[14]}]
-set_input_delay 4.7000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {pt_in_data[14]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {pt_in_data[15]}]
-set_input_delay 4.7000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {pt_in_data[15]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {pt_in_data[16]}]
-set_input_delay 4.7000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {pt_in_data[16]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {pt_in_data[17]}]
-set_input_delay 4.7000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {pt_in_data[17]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {pt_in_data[18]}]
-set_input_delay 4.7000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {pt_in_data[18]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {pt_in_data[19]}]
-set_input_delay 4.7000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {pt_in_data[19]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {pt_in_data[1]}]
-set_input_delay 4.7000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {pt_in_data[1]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {pt_in_data[20]}]
-set_input_delay 4.7000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {pt_in_data[20]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {pt_in_data[21]}]
-set_input_delay 4.7000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {pt_in_data[21]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {pt_in_data[22]}]
-set_input_delay 4.7000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {pt_in_data[22]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {pt_in_data[23]}]
-set_input_delay 4.7000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {pt_in_data[23]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {pt_in_data[24]}]
-set_input_delay 4.7000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {pt_in_data[24]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {pt_in_data[25]}]
-set_input_delay 4.7000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {pt_in_data[25]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {pt_in_data[26]}]
-set_input_delay 4.7000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {pt_in_data[26]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {pt_in_data[27]}]
-set_input_delay 4.7000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {pt_in_data[27]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {pt_in_data[28]}]
-set_input_delay 4.7000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {pt_in_data[28]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {pt_in_data[29]}]
-set_input_delay 4.7000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {pt_in_data[29]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {pt_in_data[2]}]
-set_input_delay 4.7000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {pt_in_data[2]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {pt_in_data[30]}]
-set_input_delay 4.7000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {pt_in_data[30]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {pt_in_data[31]}]
-set_input_delay 4.7000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {pt_in_data[31]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {pt_in_data[32]}]
-set_input_delay 4.7000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {pt_in_data[32]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {pt_in_data[33]}]
-set_input_delay 4.7000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {pt_in_data[33]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {pt_in_data[34]}]
-set_input_delay 4.7000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {pt_in_data[34]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {pt_in_data[35]}]
-set_input_delay 4.7000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {pt_in_data[35]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {pt_in_data[36]}]
-set_input_delay 4.7000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {pt_in_data[36]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {pt_in_data[37]}]
-set_input_delay 4.7000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {pt_in_data[37]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {pt_in_data[38]}]
-set_input_delay 4.7000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {pt_in_data[38]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {pt_in_data[39]}]
-set_input_delay 4.7000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {pt_in_data[39]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {pt_in_data[3]}]
-set_input_delay 4.7000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {pt_in_data[3]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {pt_in_data[40]}]
-set_input_delay 4.7000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {pt_in_data[40]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {pt_in_data[41]}]
-set_input_delay 4.7000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {pt_in_data[41]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {pt_in_data[42]}]
-set_input_delay 4.7000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {pt_in_data[42]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {pt_in_data[43]}]
-set_input_delay 4.7000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {pt_in_data[43]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {pt_in_data[44]}]
-set_input_delay 4.7000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {pt_in_data[44]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {pt_in_data[45]}]
-set_input_delay 4.7000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {pt_in_data[45]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {pt_in_data[46]}]
-set_input_delay 4.7000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {pt_in_data[46]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {pt_in_data[47]}]
-set_input_delay 4.7000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {pt_in_data[47]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {pt_in_data[48]}]
-set_input_delay 4.7000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {pt_in_data[48]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {pt_in_data[49]}]
-set_input_delay 4.7000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {pt_in_data[49]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {pt_in_data[4]}]
-set_input_delay 4.7000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {pt_in_data[4]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {pt_in_data[50]}]
-set_input_delay 4.7000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {pt_in_data[50]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {pt_in_data[51]}]
-set_input_delay 4.7000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {pt_in_data[51]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {pt_in_data[52]}]
-set_input_delay 4.7000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {pt_in_data[52]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {pt_in_data[53]}]
-set_input_delay 4.7000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {pt_in_data[53]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {pt_in_data[54]}]
-set_input_delay 4.7000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {pt_in_data[54]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {pt_in_data[55]}]
-set_input_delay 4.7000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {pt_in_data[55]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {pt_in_data[56]}]
-set_input_delay 4.7000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {pt_in_data[56]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {pt_in_data[57]}]
-set_input_delay 4.7000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {pt_in_data[57]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {pt_in_data[58]}]
-set_input_delay 4.7000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {pt_in_data[58]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {pt_in_data[59]}]
-set_input_delay 4.7000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {pt_in_data[59]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {pt_in_data[5]}]
-set_input_delay 4.7000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {pt_in_data[5]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {pt_in_data[60]}]
-set_input_delay 4.7000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {pt_in_data[60]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {pt_in_data[61]}]
-set_input_delay 4.7000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {pt_in_data[61]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {pt_in_data[62]}]
-set_input_delay 4.7000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {pt_in_data[62]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {pt_in_data[63]}]
-set_input_delay 4.7000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {pt_in_data[63]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {pt_in_data[64]}]
-set_input_delay 4.7000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {pt_in_data[64]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {pt_in_data[65]}]
-set_input_delay 4.7000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {pt_in_data[65]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {pt_in_data[66]}]
-set_input_delay 4.7000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {pt_in_data[66]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {pt_in_data[67]}]
-set_input_delay 4.7000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {pt_in_data[67]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {pt_in_data[68]}]
-set_input_delay 4.7000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {pt_in_data[68]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {pt_in_data[69]}]
-set_input_delay 4.7000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {pt_in_data[69]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {pt_in_data[6]}]
-set_input_delay 4.7000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {pt_in_data[6]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {pt_in_data[70]}]
-set_input_delay 4.7000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {pt_in_data[70]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {pt_in_data[71]}]
-set_input_delay 4.7000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {pt_in_data[71]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {pt_in_data[7]}]
-set_input_delay 4.7000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {pt_in_data[7]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {pt_in_data[8]}]
-set_input_delay 4.7000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {pt_in_data[8]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {pt_in_data[9]}]
-set_input_delay 4.7000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {pt_in_data[9]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {pt_in_valid}]
-set_input_delay 4.7000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {pt_in_valid}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {reg_addr[0]}]
-set_input_delay 4.3000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {reg_addr[0]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {reg_addr[10]}]
-set_input_delay 4.3000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {reg_addr[10]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {reg_addr[11]}]
-set_input_delay 4.3000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {reg_addr[11]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {reg_addr[1]}]
-set_input_delay 4.3000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {reg_addr[1]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {reg_addr[2]}]
-set_input_delay 4.3000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {reg_addr[2]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {reg_addr[3]}]
-set_input_delay 4.3000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {reg_addr[3]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {reg_addr[4]}]
-set_input_delay 4.3000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {reg_addr[4]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {reg_addr[5]}]
-set_input_delay 4.3000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {reg_addr[5]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {reg_addr[6]}]
-set_input_delay 4.3000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {reg_addr[6]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {reg_addr[7]}]
-set_input_delay 4.3000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {reg_addr[7]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {reg_addr[8]}]
-set_input_delay 4.3000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {reg_addr[8]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {reg_addr[9]}]
-set_input_delay 4.3000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {reg_addr[9]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {reg_req}]
-set_input_delay 4.3000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {reg_req}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {reg_wdata[0]}]
-set_input_delay 4.3000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {reg_wdata[0]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {reg_wdata[10]}]
-set_input_delay 4.3000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {reg_wdata[10]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {reg_wdata[11]}]
-set_input_delay 4.3000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {reg_wdata[11]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {reg_wdata[12]}]
-set_input_delay 4.3000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {reg_wdata[12]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {reg_wdata[13]}]
-set_input_delay 4.3000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {reg_wdata[13]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {reg_wdata[14]}]
-set_input_delay 4.3000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {reg_wdata[14]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {reg_wdata[15]}]
-set_input_delay 4.3000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {reg_wdata[15]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {reg_wdata[16]}]
-set_input_delay 4.3000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {reg_wdata[16]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {reg_wdata[17]}]
-set_input_delay 4.3000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {reg_wdata[17]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {reg_wdata[18]}]
-set_input_delay 4.3000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {reg_wdata[18]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {reg_wdata[19]}]
-set_input_delay 4.3000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {reg_wdata[19]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {reg_wdata[1]}]
-set_input_delay 4.3000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {reg_wdata[1]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {reg_wdata[20]}]
-set_input_delay 4.3000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {reg_wdata[20]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {reg_wdata[21]}]
-set_input_delay 4.3000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {reg_wdata[21]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {reg_wdata[22]}]
-set_input_delay 4.3000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {reg_wdata[22]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {reg_wdata[23]}]
-set_input_delay 4.3000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {reg_wdata[23]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {reg_wdata[24]}]
-set_input_delay 4.3000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {reg_wdata[24]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {reg_wdata[25]}]
-set_input_delay 4.3000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {reg_wdata[25]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {reg_wdata[26]}]
-set_input_delay 4.3000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {reg_wdata[26]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {reg_wdata[27]}]
-set_input_delay 4.3000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {reg_wdata[27]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {reg_wdata[28]}]
-set_input_delay 4.3000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {reg_wdata[28]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {reg_wdata[29]}]
-set_input_delay 4.3000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {reg_wdata[29]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {reg_wdata[2]}]
-set_input_delay 4.3000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {reg_wdata[2]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {reg_wdata[30]}]
-set_input_delay 4.3000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {reg_wdata[30]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {reg_wdata[31]}]
-set_input_delay 4.3000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {reg_wdata[31]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {reg_wdata[3]}]
-set_input_delay 4.3000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {reg_wdata[3]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {reg_wdata[4]}]
-set_input_delay 4.3000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {reg_wdata[4]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {reg_wdata[5]}]
-set_input_delay 4.3000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {reg_wdata[5]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {reg_wdata[6]}]
-set_input_delay 4.3000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {reg_wdata[6]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {reg_wdata[7]}]
-set_input_delay 4.3000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {reg_wdata[7]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {reg_wdata[8]}]
-set_input_delay 4.3000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {reg_wdata[8]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {reg_wdata[9]}]
-set_input_delay 4.3000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {reg_wdata[9]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {reg_we}]
-set_input_delay 4.3000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {reg_we}]
-set_input_delay 0.0000 -clock [get_clocks {lane_a_clk}] -clock_fall -min -add_delay -reference_pin [get_pins {u_fifo_a.mem[6][5]$_DFFE_PP_/CLK}] [get_ports {scan_in[0]}]
-set_input_delay 10.0000 -clock [get_clocks {lane_a_clk}] -clock_fall -max -add_delay -reference_pin [get_pins {u_fifo_a.mem[6][5]$_DFFE_PP_/CLK}] [get_ports {scan_in[0]}]
-set_input_delay 0.0000 -clock [get_clocks {lane_b_clk}] -clock_fall -min -add_delay -reference_pin [get_pins {u_fifo_b.mem[7][1]$_DFFE_PP_/CLK}] [get_ports {scan_in[1]}]
-set_input_delay 10.0000 -clock [get_clocks {lane_b_clk}] -clock_fall -max -add_delay -reference_pin [get_pins {u_fifo_b.mem[7][1]$_DFFE_PP_/CLK}] [get_ports {scan_in[1]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {scan_in[2]}]
-set_input_delay 3.7500 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {scan_in[2]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {scan_in[3]}]
-set_input_delay 3.7500 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {scan_in[3]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {scan_in[4]}]
-set_input_delay 3.7500 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {scan_in[4]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {scan_in[5]}]
-set_input_delay 3.7500 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {scan_in[5]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {scan_in[6]}]
-set_input_delay 3.7500 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {scan_in[6]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {scan_in[7]}]
-set_input_delay 3.7500 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {scan_in[7]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {stream_ready}]
-set_input_delay 3.5000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {stream_ready}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {sweep_trig}]
-set_input_delay 4.3000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {sweep_trig}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {pt_out_data[0]}]
-set_output_delay 4.3000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {pt_out_data[0]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {pt_out_data[10]}]
-set_output_delay 4.3000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {pt_out_data[10]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {pt_out_data[11]}]
-set_output_delay 4.3000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {pt_out_data[11]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {pt_out_data[12]}]
-set_output_delay 4.3000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {pt_out_data[12]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {pt_out_data[13]}]
-set_output_delay 4.3000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {pt_out_data[13]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {pt_out_data[14]}]
-set_output_delay 4.3000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {pt_out_data[14]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {pt_out_data[15]}]
-set_output_delay 4.3000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {pt_out_data[15]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {pt_out_data[16]}]
-set_output_delay 4.3000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {pt_out_data[16]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {pt_out_data[17]}]
-set_output_delay 4.3000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {pt_out_data[17]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {pt_out_data[18]}]
-set_output_delay 4.3000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {pt_out_data[18]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {pt_out_data[19]}]
-set_output_delay 4.3000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {pt_out_data[19]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {pt_out_data[1]}]
-set_output_delay 4.3000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {pt_out_data[1]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {pt_out_data[20]}]
-set_output_delay 4.3000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {pt_out_data[20]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {pt_out_data[21]}]
-set_output_delay 4.3000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {pt_out_data[21]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {pt_out_data[22]}]
-set_output_delay 4.3000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {pt_out_data[22]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {pt_out_data[23]}]
-set_output_delay 4.3000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {pt_out_data[23]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {pt_out_data[24]}]
-set_output_delay 4.3000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {pt_out_data[24]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {pt_out_data[25]}]
-set_output_delay 4.3000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {pt_out_data[25]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {pt_out_data[26]}]
-set_output_delay 4.3000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {pt_out_data[26]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {pt_out_data[27]}]
-set_output_delay 4.3000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {pt_out_data[27]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {pt_out_data[28]}]
-set_output_delay 4.3000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {pt_out_data[28]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {pt_out_data[29]}]
-set_output_delay 4.3000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {pt_out_data[29]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {pt_out_data[2]}]
-set_output_delay 4.3000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {pt_out_data[2]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {pt_out_data[30]}]
-set_output_delay 4.3000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {pt_out_data[30]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {pt_out_data[31]}]
-set_output_delay 4.3000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {pt_out_data[31]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {pt_out_data[32]}]
-set_output_delay 4.3000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {pt_out_data[32]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {pt_out_data[33]}]
-set_output_delay 4.3000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {pt_out_data[33]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {pt_out_data[34]}]
-set_output_delay 4.3000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {pt_out_data[34]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {pt_out_data[35]}]
-set_output_delay 4.3000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {pt_out_data[35]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {pt_out_data[36]}]
-set_output_delay 4.3000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {pt_out_data[36]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {pt_out_data[37]}]
-set_output_delay 4.3000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {pt_out_data[37]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {pt_out_data[38]}]
-set_output_delay 4.3000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {pt_out_data[38]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {pt_out_data[39]}]
-set_output_delay 4.3000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {pt_out_data[39]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {pt_out_data[3]}]
-set_output_delay 4.3000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {pt_out_data[3]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {pt_out_data[40]}]
-set_output_delay 4.3000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {pt_out_data[40]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {pt_out_data[41]}]
-set_output_delay 4.3000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {pt_out_data[41]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {pt_out_data[42]}]
-set_output_delay 4.3000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {pt_out_data[42]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {pt_out_data[43]}]
-set_output_delay 4.3000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {pt_out_data[43]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {pt_out_data[44]}]
-set_output_delay 4.3000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {pt_out_data[44]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {pt_out_data[45]}]
-set_output_delay 4.3000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {pt_out_data[45]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {pt_out_data[46]}]
-set_output_delay 4.3000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {pt_out_data[46]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {pt_out_data[47]}]
-set_output_delay 4.3000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {pt_out_data[47]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {pt_out_data[48]}]
-set_output_delay 4.3000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {pt_out_data[48]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {pt_out_data[49]}]
-set_output_delay 4.3000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {pt_out_data[49]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {pt_out_data[4]}]
-set_output_delay 4.3000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {pt_out_data[4]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {pt_out_data[50]}]
-set_output_delay 4.3000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {pt_out_data[50]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {pt_out_data[51]}]
-set_output_delay 4.3000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {pt_out_data[51]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {pt_out_data[52]}]
-set_output_delay 4.3000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {pt_out_data[52]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {pt_out_data[53]}]
-set_output_delay 4.3000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {pt_out_data[53]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {pt_out_data[54]}]
-set_output_delay 4.3000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {pt_out_data[54]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {pt_out_data[55]}]
-set_output_delay 4.3000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {pt_out_data[55]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {pt_out_data[56]}]
-set_output_delay 4.3000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {pt_out_data[56]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {pt_out_data[57]}]
-set_output_delay 4.3000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {pt_out_data[57]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {pt_out_data[58]}]
-set_output_delay 4.3000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {pt_out_data[58]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {pt_out_data[59]}]
-set_output_delay 4.3000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {pt_out_data[59]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {pt_out_data[5]}]
-set_output_delay 4.3000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {pt_out_data[5]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {pt_out_data[60]}]
-set_output_delay 4.3000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {pt_out_data[60]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {pt_out_data[61]}]
-set_output_delay 4.3000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {pt_out_data[61]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {pt_out_data[62]}]
-set_output_delay 4.3000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {pt_out_data[62]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {pt_out_data[63]}]
-set_output_delay 4.3000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {pt_out_data[63]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {pt_out_data[64]}]
-set_output_delay 4.3000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {pt_out_data[64]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {pt_out_data[65]}]
-set_output_delay 4.3000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {pt_out_data[65]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {pt_out_data[66]}]
-set_output_delay 4.3000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {pt_out_data[66]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {pt_out_data[67]}]
-set_output_delay 4.3000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {pt_out_data[67]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {pt_out_data[68]}]
-set_output_delay 4.3000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {pt_out_data[68]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {pt_out_data[69]}]
-set_output_delay 4.3000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {pt_out_data[69]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {pt_out_data[6]}]
-set_output_delay 4.3000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {pt_out_data[6]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {pt_out_data[70]}]
-set_output_delay 4.3000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {pt_out_data[70]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {pt_out_data[71]}]
-set_output_delay 4.3000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {pt_out_data[71]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {pt_out_data[7]}]
-set_output_delay 4.3000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {pt_out_data[7]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {pt_out_data[8]}]
-set_output_delay 4.3000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {pt_out_data[8]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {pt_out_data[9]}]
-set_output_delay 4.3000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {pt_out_data[9]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {pt_out_valid}]
-set_output_delay 4.3000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {pt_out_valid}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {reg_ack}]
-set_output_delay 3.9000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {reg_ack}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {reg_rdata[0]}]
-set_output_delay 3.9000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {reg_rdata[0]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {reg_rdata[10]}]
-set_output_delay 3.9000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {reg_rdata[10]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {reg_rdata[11]}]
-set_output_delay 3.9000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {reg_rdata[11]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {reg_rdata[12]}]
-set_output_delay 3.9000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {reg_rdata[12]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {reg_rdata[13]}]
-set_output_delay 3.9000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {reg_rdata[13]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {reg_rdata[14]}]
-set_output_delay 3.9000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {reg_rdata[14]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {reg_rdata[15]}]
-set_output_delay 3.9000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {reg_rdata[15]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {reg_rdata[16]}]
-set_output_delay 3.9000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {reg_rdata[16]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {reg_rdata[17]}]
-set_output_delay 3.9000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {reg_rdata[17]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {reg_rdata[18]}]
-set_output_delay 3.9000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {reg_rdata[18]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {reg_rdata[19]}]
-set_output_delay 3.9000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {reg_rdata[19]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {reg_rdata[1]}]
-set_output_delay 3.9000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {reg_rdata[1]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {reg_rdata[20]}]
-set_output_delay 3.9000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {reg_rdata[20]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {reg_rdata[21]}]
-set_output_delay 3.9000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {reg_rdata[21]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {reg_rdata[22]}]
-set_output_delay 3.9000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {reg_rdata[22]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {reg_rdata[23]}]
-set_output_delay 3.9000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {reg_rdata[23]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {reg_rdata[24]}]
-set_output_delay 3.9000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {reg_rdata[24]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {reg_rdata[25]}]
-set_output_delay 3.9000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {reg_rdata[25]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {reg_rdata[26]}]
-set_output_delay 3.9000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {reg_rdata[26]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {reg_rdata[27]}]
-set_output_delay 3.9000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {reg_rdata[27]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {reg_rdata[28]}]
-set_output_delay 3.9000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {reg_rdata[28]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {reg_rdata[29]}]
-set_output_delay 3.9000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {reg_rdata[29]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {reg_rdata[2]}]
-set_output_delay 3.9000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {reg_rdata[2]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {reg_rdata[30]}]
-set_output_delay 3.9000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {reg_rdata[30]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {reg_rdata[31]}]
-set_output_delay 3.9000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {reg_rdata[31]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {reg_rdata[3]}]
-set_output_delay 3.9000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {reg_rdata[3]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {reg_rdata[4]}]
-set_output_delay 3.9000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {reg_rdata[4]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {reg_rdata[5]}]
-set_output_delay 3.9000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {reg_rdata[5]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {reg_rdata[6]}]
-set_output_delay 3.9000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {reg_rdata[6]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {reg_rdata[7]}]
-set_output_delay 3.9000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {reg_rdata[7]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {reg_rdata[8]}]
-set_output_delay 3.9000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {reg_rdata[8]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {reg_rdata[9]}]
-set_output_delay 3.9000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {reg_rdata[9]}]
-set_output_delay 0.0000 -clock [get_clocks {lane_a_clk}] -min -add_delay -reference_pin [get_pins {u_fifo_a.mem[6][5]$_DFFE_PP_/CLK}] [get_ports {scan_out[0]}]
-set_output_delay 10.0000 -clock [get_clocks {lane_a_clk}] -max -add_delay -reference_pin [get_pins {u_fifo_a.mem[6][5]$_DFFE_PP_/CLK}] [get_ports {scan_out[0]}]
-set_output_delay 0.0000 -clock [get_clocks {lane_b_clk}] -min -add_delay -reference_pin [get_pins {u_fifo_b.mem[7][1]$_DFFE_PP_/CLK}] [get_ports {scan_out[1]}]
-set_output_delay 10.0000 -clock [get_clocks {lane_b_clk}] -max -add_delay -reference_pin [get_pins {u_fifo_b.mem[7][1]$_DFFE_PP_/CLK}] [get_ports {scan_out[1]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {scan_out[2]}]
-set_output_delay 3.7500 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {scan_out[2]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {scan_out[3]}]
-set_output_delay 3.7500 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {scan_out[3]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {scan_out[4]}]
-set_output_delay 3.7500 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {scan_out[4]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {scan_out[5]}]
-set_output_delay 3.7500 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {scan_out[5]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {scan_out[6]}]
-set_output_delay 3.7500 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {scan_out[6]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {scan_out[7]}]
-set_output_delay 3.7500 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {scan_out[7]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {stream_data[0]}]
-set_output_delay 3.5000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {stream_data[0]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {stream_data[10]}]
-set_output_delay 3.5000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {stream_data[10]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {stream_data[11]}]
-set_output_delay 3.5000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {stream_data[11]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {stream_data[12]}]
-set_output_delay 3.5000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {stream_data[12]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {stream_data[13]}]
-set_output_delay 3.5000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {stream_data[13]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {stream_data[14]}]
-set_output_delay 3.5000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {stream_data[14]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {stream_data[15]}]
-set_output_delay 3.5000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {stream_data[15]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {stream_data[16]}]
-set_output_delay 3.5000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {stream_data[16]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {stream_data[17]}]
-set_output_delay 3.5000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {stream_data[17]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {stream_data[18]}]
-set_output_delay 3.5000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {stream_data[18]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {stream_data[19]}]
-set_output_delay 3.5000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {stream_data[19]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {stream_data[1]}]
-set_output_delay 3.5000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {stream_data[1]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {stream_data[20]}]
-set_output_delay 3.5000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {stream_data[20]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {stream_data[21]}]
-set_output_delay 3.5000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {stream_data[21]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {stream_data[22]}]
-set_output_delay 3.5000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {stream_data[22]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {stream_data[23]}]
-set_output_delay 3.5000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {stream_data[23]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {stream_data[24]}]
-set_output_delay 3.5000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {stream_data[24]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {stream_data[25]}]
-set_output_delay 3.5000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {stream_data[25]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {stream_data[26]}]
-set_output_delay 3.5000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {stream_data[26]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {stream_data[27]}]
-set_output_delay 3.5000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {stream_data[27]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {stream_data[28]}]
-set_output_delay 3.5000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {stream_data[28]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {stream_data[29]}]
-set_output_delay 3.5000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {stream_data[29]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {stream_data[2]}]
-set_output_delay 3.5000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {stream_data[2]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {stream_data[30]}]
-set_output_delay 3.5000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {stream_data[30]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {stream_data[31]}]
-set_output_delay 3.5000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {stream_data[31]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {stream_data[3]}]
-set_output_delay 3.5000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {stream_data[3]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {stream_data[4]}]
-set_output_delay 3.5000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {stream_data[4]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {stream_data[5]}]
-set_output_delay 3.5000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {stream_data[5]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {stream_data[6]}]
-set_output_delay 3.5000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {stream_data[6]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {stream_data[7]}]
-set_output_delay 3.5000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {stream_data[7]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {stream_data[8]}]
-set_output_delay 3.5000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {stream_data[8]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {stream_data[9]}]
-set_output_delay 3.5000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {stream_data[9]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {stream_last}]
-set_output_delay 3.5000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {stream_last}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {stream_valid}]
-set_output_delay 3.5000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_cordic.z_pipe[4][9]$_DFF_P_/CLK}] [get_ports {stream_valid}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {pt_in_data[0]}]
+set_input_delay 4.7000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {pt_in_data[0]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {pt_in_data[10]}]
+set_input_delay 4.7000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {pt_in_data[10]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {pt_in_data[11]}]
+set_input_delay 4.7000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {pt_in_data[11]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {pt_in_data[12]}]
+set_input_delay 4.7000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {pt_in_data[12]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {pt_in_data[13]}]
+set_input_delay 4.7000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {pt_in_data[13]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {pt_in_data[14]}]
+set_input_delay 4.7000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {pt_in_data[14]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {pt_in_data[15]}]
+set_input_delay 4.7000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {pt_in_data[15]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {pt_in_data[16]}]
+set_input_delay 4.7000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {pt_in_data[16]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {pt_in_data[17]}]
+set_input_delay 4.7000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {pt_in_data[17]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {pt_in_data[18]}]
+set_input_delay 4.7000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {pt_in_data[18]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {pt_in_data[19]}]
+set_input_delay 4.7000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {pt_in_data[19]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {pt_in_data[1]}]
+set_input_delay 4.7000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {pt_in_data[1]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {pt_in_data[20]}]
+set_input_delay 4.7000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {pt_in_data[20]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {pt_in_data[21]}]
+set_input_delay 4.7000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {pt_in_data[21]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {pt_in_data[22]}]
+set_input_delay 4.7000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {pt_in_data[22]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {pt_in_data[23]}]
+set_input_delay 4.7000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {pt_in_data[23]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {pt_in_data[24]}]
+set_input_delay 4.7000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {pt_in_data[24]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {pt_in_data[25]}]
+set_input_delay 4.7000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {pt_in_data[25]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {pt_in_data[26]}]
+set_input_delay 4.7000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {pt_in_data[26]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {pt_in_data[27]}]
+set_input_delay 4.7000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {pt_in_data[27]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {pt_in_data[28]}]
+set_input_delay 4.7000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {pt_in_data[28]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {pt_in_data[29]}]
+set_input_delay 4.7000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {pt_in_data[29]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {pt_in_data[2]}]
+set_input_delay 4.7000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {pt_in_data[2]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {pt_in_data[30]}]
+set_input_delay 4.7000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {pt_in_data[30]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {pt_in_data[31]}]
+set_input_delay 4.7000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {pt_in_data[31]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {pt_in_data[32]}]
+set_input_delay 4.7000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {pt_in_data[32]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {pt_in_data[33]}]
+set_input_delay 4.7000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {pt_in_data[33]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {pt_in_data[34]}]
+set_input_delay 4.7000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {pt_in_data[34]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {pt_in_data[35]}]
+set_input_delay 4.7000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {pt_in_data[35]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {pt_in_data[36]}]
+set_input_delay 4.7000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {pt_in_data[36]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {pt_in_data[37]}]
+set_input_delay 4.7000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {pt_in_data[37]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {pt_in_data[38]}]
+set_input_delay 4.7000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {pt_in_data[38]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {pt_in_data[39]}]
+set_input_delay 4.7000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {pt_in_data[39]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {pt_in_data[3]}]
+set_input_delay 4.7000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {pt_in_data[3]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {pt_in_data[40]}]
+set_input_delay 4.7000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {pt_in_data[40]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {pt_in_data[41]}]
+set_input_delay 4.7000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {pt_in_data[41]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {pt_in_data[42]}]
+set_input_delay 4.7000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {pt_in_data[42]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {pt_in_data[43]}]
+set_input_delay 4.7000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {pt_in_data[43]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {pt_in_data[44]}]
+set_input_delay 4.7000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {pt_in_data[44]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {pt_in_data[45]}]
+set_input_delay 4.7000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {pt_in_data[45]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {pt_in_data[46]}]
+set_input_delay 4.7000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {pt_in_data[46]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {pt_in_data[47]}]
+set_input_delay 4.7000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {pt_in_data[47]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {pt_in_data[48]}]
+set_input_delay 4.7000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {pt_in_data[48]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {pt_in_data[49]}]
+set_input_delay 4.7000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {pt_in_data[49]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {pt_in_data[4]}]
+set_input_delay 4.7000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {pt_in_data[4]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {pt_in_data[50]}]
+set_input_delay 4.7000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {pt_in_data[50]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {pt_in_data[51]}]
+set_input_delay 4.7000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {pt_in_data[51]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {pt_in_data[52]}]
+set_input_delay 4.7000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {pt_in_data[52]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {pt_in_data[53]}]
+set_input_delay 4.7000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {pt_in_data[53]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {pt_in_data[54]}]
+set_input_delay 4.7000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {pt_in_data[54]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {pt_in_data[55]}]
+set_input_delay 4.7000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {pt_in_data[55]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {pt_in_data[56]}]
+set_input_delay 4.7000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {pt_in_data[56]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {pt_in_data[57]}]
+set_input_delay 4.7000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {pt_in_data[57]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {pt_in_data[58]}]
+set_input_delay 4.7000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {pt_in_data[58]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {pt_in_data[59]}]
+set_input_delay 4.7000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {pt_in_data[59]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {pt_in_data[5]}]
+set_input_delay 4.7000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {pt_in_data[5]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {pt_in_data[60]}]
+set_input_delay 4.7000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {pt_in_data[60]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {pt_in_data[61]}]
+set_input_delay 4.7000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {pt_in_data[61]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {pt_in_data[62]}]
+set_input_delay 4.7000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {pt_in_data[62]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {pt_in_data[63]}]
+set_input_delay 4.7000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {pt_in_data[63]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {pt_in_data[64]}]
+set_input_delay 4.7000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {pt_in_data[64]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {pt_in_data[65]}]
+set_input_delay 4.7000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {pt_in_data[65]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {pt_in_data[66]}]
+set_input_delay 4.7000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {pt_in_data[66]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {pt_in_data[67]}]
+set_input_delay 4.7000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {pt_in_data[67]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {pt_in_data[68]}]
+set_input_delay 4.7000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {pt_in_data[68]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {pt_in_data[69]}]
+set_input_delay 4.7000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {pt_in_data[69]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {pt_in_data[6]}]
+set_input_delay 4.7000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {pt_in_data[6]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {pt_in_data[70]}]
+set_input_delay 4.7000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {pt_in_data[70]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {pt_in_data[71]}]
+set_input_delay 4.7000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {pt_in_data[71]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {pt_in_data[7]}]
+set_input_delay 4.7000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {pt_in_data[7]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {pt_in_data[8]}]
+set_input_delay 4.7000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {pt_in_data[8]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {pt_in_data[9]}]
+set_input_delay 4.7000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {pt_in_data[9]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {pt_in_valid}]
+set_input_delay 4.7000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {pt_in_valid}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {reg_addr[0]}]
+set_input_delay 4.3000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {reg_addr[0]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {reg_addr[10]}]
+set_input_delay 4.3000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {reg_addr[10]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {reg_addr[11]}]
+set_input_delay 4.3000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {reg_addr[11]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {reg_addr[1]}]
+set_input_delay 4.3000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {reg_addr[1]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {reg_addr[2]}]
+set_input_delay 4.3000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {reg_addr[2]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {reg_addr[3]}]
+set_input_delay 4.3000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {reg_addr[3]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {reg_addr[4]}]
+set_input_delay 4.3000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {reg_addr[4]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {reg_addr[5]}]
+set_input_delay 4.3000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {reg_addr[5]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {reg_addr[6]}]
+set_input_delay 4.3000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {reg_addr[6]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {reg_addr[7]}]
+set_input_delay 4.3000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {reg_addr[7]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {reg_addr[8]}]
+set_input_delay 4.3000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {reg_addr[8]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {reg_addr[9]}]
+set_input_delay 4.3000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {reg_addr[9]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {reg_req}]
+set_input_delay 4.3000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {reg_req}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {reg_wdata[0]}]
+set_input_delay 4.3000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {reg_wdata[0]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {reg_wdata[10]}]
+set_input_delay 4.3000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {reg_wdata[10]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {reg_wdata[11]}]
+set_input_delay 4.3000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {reg_wdata[11]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {reg_wdata[12]}]
+set_input_delay 4.3000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {reg_wdata[12]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {reg_wdata[13]}]
+set_input_delay 4.3000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {reg_wdata[13]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {reg_wdata[14]}]
+set_input_delay 4.3000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {reg_wdata[14]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {reg_wdata[15]}]
+set_input_delay 4.3000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {reg_wdata[15]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {reg_wdata[16]}]
+set_input_delay 4.3000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {reg_wdata[16]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {reg_wdata[17]}]
+set_input_delay 4.3000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {reg_wdata[17]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {reg_wdata[18]}]
+set_input_delay 4.3000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {reg_wdata[18]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {reg_wdata[19]}]
+set_input_delay 4.3000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {reg_wdata[19]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {reg_wdata[1]}]
+set_input_delay 4.3000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {reg_wdata[1]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {reg_wdata[20]}]
+set_input_delay 4.3000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {reg_wdata[20]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {reg_wdata[21]}]
+set_input_delay 4.3000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {reg_wdata[21]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {reg_wdata[22]}]
+set_input_delay 4.3000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {reg_wdata[22]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {reg_wdata[23]}]
+set_input_delay 4.3000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {reg_wdata[23]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {reg_wdata[24]}]
+set_input_delay 4.3000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {reg_wdata[24]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {reg_wdata[25]}]
+set_input_delay 4.3000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {reg_wdata[25]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {reg_wdata[26]}]
+set_input_delay 4.3000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {reg_wdata[26]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {reg_wdata[27]}]
+set_input_delay 4.3000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {reg_wdata[27]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {reg_wdata[28]}]
+set_input_delay 4.3000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {reg_wdata[28]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {reg_wdata[29]}]
+set_input_delay 4.3000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {reg_wdata[29]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {reg_wdata[2]}]
+set_input_delay 4.3000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {reg_wdata[2]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {reg_wdata[30]}]
+set_input_delay 4.3000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {reg_wdata[30]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {reg_wdata[31]}]
+set_input_delay 4.3000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {reg_wdata[31]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {reg_wdata[3]}]
+set_input_delay 4.3000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {reg_wdata[3]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {reg_wdata[4]}]
+set_input_delay 4.3000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {reg_wdata[4]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {reg_wdata[5]}]
+set_input_delay 4.3000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {reg_wdata[5]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {reg_wdata[6]}]
+set_input_delay 4.3000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {reg_wdata[6]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {reg_wdata[7]}]
+set_input_delay 4.3000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {reg_wdata[7]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {reg_wdata[8]}]
+set_input_delay 4.3000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {reg_wdata[8]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {reg_wdata[9]}]
+set_input_delay 4.3000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {reg_wdata[9]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {reg_we}]
+set_input_delay 4.3000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {reg_we}]
+set_input_delay 0.0000 -clock [get_clocks {lane_a_clk}] -clock_fall -min -add_delay -reference_pin [get_pins {u_fifo_a.mem[3][9]$_DFFE_PP_/CLK}] [get_ports {scan_in[0]}]
+set_input_delay 10.0000 -clock [get_clocks {lane_a_clk}] -clock_fall -max -add_delay -reference_pin [get_pins {u_fifo_a.mem[3][9]$_DFFE_PP_/CLK}] [get_ports {scan_in[0]}]
+set_input_delay 0.0000 -clock [get_clocks {lane_b_clk}] -clock_fall -min -add_delay -reference_pin [get_pins {u_lane_b_wr_rst_sync.stage2$_DFF_PN0_/CLK}] [get_ports {scan_in[1]}]
+set_input_delay 10.0000 -clock [get_clocks {lane_b_clk}] -clock_fall -max -add_delay -reference_pin [get_pins {u_lane_b_wr_rst_sync.stage2$_DFF_PN0_/CLK}] [get_ports {scan_in[1]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {scan_in[2]}]
+set_input_delay 3.7500 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {scan_in[2]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {scan_in[3]}]
+set_input_delay 3.7500 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {scan_in[3]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {scan_in[4]}]
+set_input_delay 3.7500 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {scan_in[4]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {scan_in[5]}]
+set_input_delay 3.7500 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {scan_in[5]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {scan_in[6]}]
+set_input_delay 3.7500 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {scan_in[6]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {scan_in[7]}]
+set_input_delay 3.7500 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {scan_in[7]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {stream_ready}]
+set_input_delay 3.5000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {stream_ready}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {sweep_trig}]
+set_input_delay 4.3000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {sweep_trig}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {pt_out_data[0]}]
+set_output_delay 4.3000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {pt_out_data[0]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {pt_out_data[10]}]
+set_output_delay 4.3000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {pt_out_data[10]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {pt_out_data[11]}]
+set_output_delay 4.3000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {pt_out_data[11]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {pt_out_data[12]}]
+set_output_delay 4.3000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {pt_out_data[12]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {pt_out_data[13]}]
+set_output_delay 4.3000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {pt_out_data[13]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {pt_out_data[14]}]
+set_output_delay 4.3000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {pt_out_data[14]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {pt_out_data[15]}]
+set_output_delay 4.3000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {pt_out_data[15]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {pt_out_data[16]}]
+set_output_delay 4.3000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {pt_out_data[16]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {pt_out_data[17]}]
+set_output_delay 4.3000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {pt_out_data[17]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {pt_out_data[18]}]
+set_output_delay 4.3000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {pt_out_data[18]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {pt_out_data[19]}]
+set_output_delay 4.3000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {pt_out_data[19]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {pt_out_data[1]}]
+set_output_delay 4.3000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {pt_out_data[1]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {pt_out_data[20]}]
+set_output_delay 4.3000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {pt_out_data[20]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {pt_out_data[21]}]
+set_output_delay 4.3000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {pt_out_data[21]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {pt_out_data[22]}]
+set_output_delay 4.3000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {pt_out_data[22]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {pt_out_data[23]}]
+set_output_delay 4.3000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {pt_out_data[23]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {pt_out_data[24]}]
+set_output_delay 4.3000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {pt_out_data[24]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {pt_out_data[25]}]
+set_output_delay 4.3000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {pt_out_data[25]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {pt_out_data[26]}]
+set_output_delay 4.3000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {pt_out_data[26]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {pt_out_data[27]}]
+set_output_delay 4.3000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {pt_out_data[27]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {pt_out_data[28]}]
+set_output_delay 4.3000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {pt_out_data[28]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {pt_out_data[29]}]
+set_output_delay 4.3000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {pt_out_data[29]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {pt_out_data[2]}]
+set_output_delay 4.3000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {pt_out_data[2]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {pt_out_data[30]}]
+set_output_delay 4.3000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {pt_out_data[30]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {pt_out_data[31]}]
+set_output_delay 4.3000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {pt_out_data[31]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {pt_out_data[32]}]
+set_output_delay 4.3000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {pt_out_data[32]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {pt_out_data[33]}]
+set_output_delay 4.3000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {pt_out_data[33]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {pt_out_data[34]}]
+set_output_delay 4.3000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {pt_out_data[34]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {pt_out_data[35]}]
+set_output_delay 4.3000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {pt_out_data[35]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {pt_out_data[36]}]
+set_output_delay 4.3000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {pt_out_data[36]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {pt_out_data[37]}]
+set_output_delay 4.3000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {pt_out_data[37]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {pt_out_data[38]}]
+set_output_delay 4.3000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {pt_out_data[38]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {pt_out_data[39]}]
+set_output_delay 4.3000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {pt_out_data[39]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {pt_out_data[3]}]
+set_output_delay 4.3000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {pt_out_data[3]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {pt_out_data[40]}]
+set_output_delay 4.3000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {pt_out_data[40]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {pt_out_data[41]}]
+set_output_delay 4.3000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {pt_out_data[41]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {pt_out_data[42]}]
+set_output_delay 4.3000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {pt_out_data[42]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {pt_out_data[43]}]
+set_output_delay 4.3000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {pt_out_data[43]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {pt_out_data[44]}]
+set_output_delay 4.3000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {pt_out_data[44]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {pt_out_data[45]}]
+set_output_delay 4.3000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {pt_out_data[45]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {pt_out_data[46]}]
+set_output_delay 4.3000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {pt_out_data[46]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {pt_out_data[47]}]
+set_output_delay 4.3000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {pt_out_data[47]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {pt_out_data[48]}]
+set_output_delay 4.3000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {pt_out_data[48]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {pt_out_data[49]}]
+set_output_delay 4.3000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {pt_out_data[49]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {pt_out_data[4]}]
+set_output_delay 4.3000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {pt_out_data[4]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {pt_out_data[50]}]
+set_output_delay 4.3000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {pt_out_data[50]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {pt_out_data[51]}]
+set_output_delay 4.3000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {pt_out_data[51]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {pt_out_data[52]}]
+set_output_delay 4.3000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {pt_out_data[52]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {pt_out_data[53]}]
+set_output_delay 4.3000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {pt_out_data[53]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {pt_out_data[54]}]
+set_output_delay 4.3000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {pt_out_data[54]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {pt_out_data[55]}]
+set_output_delay 4.3000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {pt_out_data[55]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {pt_out_data[56]}]
+set_output_delay 4.3000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {pt_out_data[56]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {pt_out_data[57]}]
+set_output_delay 4.3000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {pt_out_data[57]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {pt_out_data[58]}]
+set_output_delay 4.3000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {pt_out_data[58]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {pt_out_data[59]}]
+set_output_delay 4.3000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {pt_out_data[59]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {pt_out_data[5]}]
+set_output_delay 4.3000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {pt_out_data[5]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {pt_out_data[60]}]
+set_output_delay 4.3000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {pt_out_data[60]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {pt_out_data[61]}]
+set_output_delay 4.3000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {pt_out_data[61]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {pt_out_data[62]}]
+set_output_delay 4.3000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {pt_out_data[62]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {pt_out_data[63]}]
+set_output_delay 4.3000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {pt_out_data[63]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {pt_out_data[64]}]
+set_output_delay 4.3000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {pt_out_data[64]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {pt_out_data[65]}]
+set_output_delay 4.3000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {pt_out_data[65]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {pt_out_data[66]}]
+set_output_delay 4.3000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {pt_out_data[66]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {pt_out_data[67]}]
+set_output_delay 4.3000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {pt_out_data[67]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {pt_out_data[68]}]
+set_output_delay 4.3000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {pt_out_data[68]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {pt_out_data[69]}]
+set_output_delay 4.3000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {pt_out_data[69]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {pt_out_data[6]}]
+set_output_delay 4.3000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {pt_out_data[6]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {pt_out_data[70]}]
+set_output_delay 4.3000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {pt_out_data[70]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {pt_out_data[71]}]
+set_output_delay 4.3000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {pt_out_data[71]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {pt_out_data[7]}]
+set_output_delay 4.3000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {pt_out_data[7]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {pt_out_data[8]}]
+set_output_delay 4.3000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {pt_out_data[8]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {pt_out_data[9]}]
+set_output_delay 4.3000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {pt_out_data[9]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {pt_out_valid}]
+set_output_delay 4.3000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {pt_out_valid}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {reg_ack}]
+set_output_delay 3.9000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {reg_ack}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {reg_rdata[0]}]
+set_output_delay 3.9000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {reg_rdata[0]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {reg_rdata[10]}]
+set_output_delay 3.9000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {reg_rdata[10]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {reg_rdata[11]}]
+set_output_delay 3.9000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {reg_rdata[11]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {reg_rdata[12]}]
+set_output_delay 3.9000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {reg_rdata[12]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {reg_rdata[13]}]
+set_output_delay 3.9000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {reg_rdata[13]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {reg_rdata[14]}]
+set_output_delay 3.9000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {reg_rdata[14]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {reg_rdata[15]}]
+set_output_delay 3.9000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {reg_rdata[15]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {reg_rdata[16]}]
+set_output_delay 3.9000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {reg_rdata[16]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {reg_rdata[17]}]
+set_output_delay 3.9000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {reg_rdata[17]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {reg_rdata[18]}]
+set_output_delay 3.9000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {reg_rdata[18]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {reg_rdata[19]}]
+set_output_delay 3.9000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {reg_rdata[19]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {reg_rdata[1]}]
+set_output_delay 3.9000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {reg_rdata[1]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {reg_rdata[20]}]
+set_output_delay 3.9000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {reg_rdata[20]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {reg_rdata[21]}]
+set_output_delay 3.9000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {reg_rdata[21]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {reg_rdata[22]}]
+set_output_delay 3.9000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {reg_rdata[22]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {reg_rdata[23]}]
+set_output_delay 3.9000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {reg_rdata[23]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {reg_rdata[24]}]
+set_output_delay 3.9000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {reg_rdata[24]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {reg_rdata[25]}]
+set_output_delay 3.9000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {reg_rdata[25]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {reg_rdata[26]}]
+set_output_delay 3.9000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {reg_rdata[26]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {reg_rdata[27]}]
+set_output_delay 3.9000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {reg_rdata[27]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {reg_rdata[28]}]
+set_output_delay 3.9000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {reg_rdata[28]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {reg_rdata[29]}]
+set_output_delay 3.9000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {reg_rdata[29]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {reg_rdata[2]}]
+set_output_delay 3.9000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {reg_rdata[2]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {reg_rdata[30]}]
+set_output_delay 3.9000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {reg_rdata[30]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {reg_rdata[31]}]
+set_output_delay 3.9000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {reg_rdata[31]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {reg_rdata[3]}]
+set_output_delay 3.9000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {reg_rdata[3]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {reg_rdata[4]}]
+set_output_delay 3.9000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {reg_rdata[4]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {reg_rdata[5]}]
+set_output_delay 3.9000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {reg_rdata[5]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {reg_rdata[6]}]
+set_output_delay 3.9000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {reg_rdata[6]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {reg_rdata[7]}]
+set_output_delay 3.9000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {reg_rdata[7]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {reg_rdata[8]}]
+set_output_delay 3.9000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {reg_rdata[8]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {reg_rdata[9]}]
+set_output_delay 3.9000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {reg_rdata[9]}]
+set_output_delay 0.0000 -clock [get_clocks {lane_a_clk}] -min -add_delay -reference_pin [get_pins {u_fifo_a.mem[3][9]$_DFFE_PP_/CLK}] [get_ports {scan_out[0]}]
+set_output_delay 10.0000 -clock [get_clocks {lane_a_clk}] -max -add_delay -reference_pin [get_pins {u_fifo_a.mem[3][9]$_DFFE_PP_/CLK}] [get_ports {scan_out[0]}]
+set_output_delay 0.0000 -clock [get_clocks {lane_b_clk}] -min -add_delay -reference_pin [get_pins {u_lane_b_wr_rst_sync.stage2$_DFF_PN0_/CLK}] [get_ports {scan_out[1]}]
+set_output_delay 10.0000 -clock [get_clocks {lane_b_clk}] -max -add_delay -reference_pin [get_pins {u_lane_b_wr_rst_sync.stage2$_DFF_PN0_/CLK}] [get_ports {scan_out[1]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {scan_out[2]}]
+set_output_delay 3.7500 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {scan_out[2]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {scan_out[3]}]
+set_output_delay 3.7500 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {scan_out[3]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {scan_out[4]}]
+set_output_delay 3.7500 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {scan_out[4]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {scan_out[5]}]
+set_output_delay 3.7500 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {scan_out[5]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {scan_out[6]}]
+set_output_delay 3.7500 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {scan_out[6]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {scan_out[7]}]
+set_output_delay 3.7500 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {scan_out[7]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {stream_data[0]}]
+set_output_delay 3.5000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {stream_data[0]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {stream_data[10]}]
+set_output_delay 3.5000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {stream_data[10]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {stream_data[11]}]
+set_output_delay 3.5000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {stream_data[11]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {stream_data[12]}]
+set_output_delay 3.5000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {stream_data[12]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {stream_data[13]}]
+set_output_delay 3.5000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {stream_data[13]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {stream_data[14]}]
+set_output_delay 3.5000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {stream_data[14]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {stream_data[15]}]
+set_output_delay 3.5000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {stream_data[15]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {stream_data[16]}]
+set_output_delay 3.5000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {stream_data[16]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {stream_data[17]}]
+set_output_delay 3.5000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {stream_data[17]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {stream_data[18]}]
+set_output_delay 3.5000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {stream_data[18]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {stream_data[19]}]
+set_output_delay 3.5000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {stream_data[19]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {stream_data[1]}]
+set_output_delay 3.5000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {stream_data[1]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {stream_data[20]}]
+set_output_delay 3.5000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {stream_data[20]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {stream_data[21]}]
+set_output_delay 3.5000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {stream_data[21]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {stream_data[22]}]
+set_output_delay 3.5000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {stream_data[22]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {stream_data[23]}]
+set_output_delay 3.5000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {stream_data[23]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {stream_data[24]}]
+set_output_delay 3.5000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {stream_data[24]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {stream_data[25]}]
+set_output_delay 3.5000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {stream_data[25]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {stream_data[26]}]
+set_output_delay 3.5000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {stream_data[26]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {stream_data[27]}]
+set_output_delay 3.5000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {stream_data[27]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {stream_data[28]}]
+set_output_delay 3.5000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {stream_data[28]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {stream_data[29]}]
+set_output_delay 3.5000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {stream_data[29]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {stream_data[2]}]
+set_output_delay 3.5000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {stream_data[2]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {stream_data[30]}]
+set_output_delay 3.5000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {stream_data[30]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {stream_data[31]}]
+set_output_delay 3.5000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {stream_data[31]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {stream_data[3]}]
+set_output_delay 3.5000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {stream_data[3]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {stream_data[4]}]
+set_output_delay 3.5000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {stream_data[4]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {stream_data[5]}]
+set_output_delay 3.5000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {stream_data[5]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {stream_data[6]}]
+set_output_delay 3.5000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {stream_data[6]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {stream_data[7]}]
+set_output_delay 3.5000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {stream_data[7]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {stream_data[8]}]
+set_output_delay 3.5000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {stream_data[8]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {stream_data[9]}]
+set_output_delay 3.5000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {stream_data[9]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {stream_last}]
+set_output_delay 3.5000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {stream_last}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {stream_valid}]
+set_output_delay 3.5000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_resid_ram.rdata[2]$_DFF_P_/CLK}] [get_ports {stream_valid}]
 set_max_delay -ignore_clock_latency\
     -from [list [get_cells {u_fifo_a.mem[0][0]$_DFFE_PP_}]\
            [get_cells {u_fifo_a.mem[0][10]$_DFFE_PP_}]\
-           [get_cells {u_fifo_a.mem[0][10]$_DFFE_PP__1477}]\
            [get_cells {u_fifo_a.mem[0][11]$_DFFE_PP_}]\
-           [get_cells {u_fifo_a.mem[0][11]$_DFFE_PP__1478}]\
            [get_cells {u_fifo_a.mem[0][1]$_DFFE_PP_}]\
-           [get_cells {u_fifo_a.mem[0][1]$_DFFE_PP__1479}]\
            [get_cells {u_fifo_a.mem[0][2]$_DFFE_PP_}]\
            [get_cells {u_fifo_a.mem[0][3]$_DFFE_PP_}]\
            [get_cells {u_fifo_a.mem[0][4]$_DFFE_PP_}]\
            [get_cells {u_fifo_a.mem[0][5]$_DFFE_PP_}]\
+           [get_cells {u_fifo_a.mem[0][5]$_DFFE_PP__1706}]\
            [get_cells {u_fifo_a.mem[0][6]$_DFFE_PP_}]\
            [get_cells {u_fifo_a.mem[0][7]$_DFFE_PP_}]\
            [get_cells {u_fifo_a.mem[0][8]$_DFFE_PP_}]\
@@ -639,31 +637,30 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_fifo_a.mem[1][0]$_DFFE_PP_}]\
            [get_cells {u_fifo_a.mem[1][10]$_DFFE_PP_}]\
            [get_cells {u_fifo_a.mem[1][11]$_DFFE_PP_}]\
+           [get_cells {u_fifo_a.mem[1][11]$_DFFE_PP__1713}]\
            [get_cells {u_fifo_a.mem[1][1]$_DFFE_PP_}]\
            [get_cells {u_fifo_a.mem[1][2]$_DFFE_PP_}]\
            [get_cells {u_fifo_a.mem[1][3]$_DFFE_PP_}]\
            [get_cells {u_fifo_a.mem[1][4]$_DFFE_PP_}]\
            [get_cells {u_fifo_a.mem[1][5]$_DFFE_PP_}]\
+           [get_cells {u_fifo_a.mem[1][5]$_DFFE_PP__1718}]\
            [get_cells {u_fifo_a.mem[1][6]$_DFFE_PP_}]\
            [get_cells {u_fifo_a.mem[1][7]$_DFFE_PP_}]\
            [get_cells {u_fifo_a.mem[1][8]$_DFFE_PP_}]\
            [get_cells {u_fifo_a.mem[1][9]$_DFFE_PP_}]\
            [get_cells {u_fifo_a.mem[2][0]$_DFFE_PP_}]\
            [get_cells {u_fifo_a.mem[2][10]$_DFFE_PP_}]\
+           [get_cells {u_fifo_a.mem[2][10]$_DFFE_PP__1724}]\
            [get_cells {u_fifo_a.mem[2][11]$_DFFE_PP_}]\
+           [get_cells {u_fifo_a.mem[2][11]$_DFFE_PP__1725}]\
            [get_cells {u_fifo_a.mem[2][1]$_DFFE_PP_}]\
-           [get_cells {u_fifo_a.mem[2][1]$_DFFE_PP__1503}]\
            [get_cells {u_fifo_a.mem[2][2]$_DFFE_PP_}]\
            [get_cells {u_fifo_a.mem[2][3]$_DFFE_PP_}]\
-           [get_cells {u_fifo_a.mem[2][3]$_DFFE_PP__1505}]\
            [get_cells {u_fifo_a.mem[2][4]$_DFFE_PP_}]\
-           [get_cells {u_fifo_a.mem[2][4]$_DFFE_PP__1506}]\
            [get_cells {u_fifo_a.mem[2][5]$_DFFE_PP_}]\
-           [get_cells {u_fifo_a.mem[2][5]$_DFFE_PP__1507}]\
            [get_cells {u_fifo_a.mem[2][6]$_DFFE_PP_}]\
            [get_cells {u_fifo_a.mem[2][7]$_DFFE_PP_}]\
            [get_cells {u_fifo_a.mem[2][8]$_DFFE_PP_}]\
-           [get_cells {u_fifo_a.mem[2][8]$_DFFE_PP__1510}]\
            [get_cells {u_fifo_a.mem[2][9]$_DFFE_PP_}]\
            [get_cells {u_fifo_a.mem[3][0]$_DFFE_PP_}]\
            [get_cells {u_fifo_a.mem[3][10]$_DFFE_PP_}]\
@@ -675,27 +672,30 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_fifo_a.mem[3][5]$_DFFE_PP_}]\
            [get_cells {u_fifo_a.mem[3][6]$_DFFE_PP_}]\
            [get_cells {u_fifo_a.mem[3][7]$_DFFE_PP_}]\
+           [get_cells {u_fifo_a.mem[3][7]$_DFFE_PP__1744}]\
            [get_cells {u_fifo_a.mem[3][8]$_DFFE_PP_}]\
            [get_cells {u_fifo_a.mem[3][9]$_DFFE_PP_}]\
            [get_cells {u_fifo_a.mem[4][0]$_DFFE_PP_}]\
+           [get_cells {u_fifo_a.mem[4][0]$_DFFE_PP__1747}]\
            [get_cells {u_fifo_a.mem[4][10]$_DFFE_PP_}]\
            [get_cells {u_fifo_a.mem[4][11]$_DFFE_PP_}]\
            [get_cells {u_fifo_a.mem[4][1]$_DFFE_PP_}]\
            [get_cells {u_fifo_a.mem[4][2]$_DFFE_PP_}]\
-           [get_cells {u_fifo_a.mem[4][2]$_DFFE_PP__1528}]\
            [get_cells {u_fifo_a.mem[4][3]$_DFFE_PP_}]\
+           [get_cells {u_fifo_a.mem[4][3]$_DFFE_PP__1752}]\
            [get_cells {u_fifo_a.mem[4][4]$_DFFE_PP_}]\
            [get_cells {u_fifo_a.mem[4][5]$_DFFE_PP_}]\
            [get_cells {u_fifo_a.mem[4][6]$_DFFE_PP_}]\
+           [get_cells {u_fifo_a.mem[4][6]$_DFFE_PP__1755}]\
            [get_cells {u_fifo_a.mem[4][7]$_DFFE_PP_}]\
            [get_cells {u_fifo_a.mem[4][8]$_DFFE_PP_}]\
-           [get_cells {u_fifo_a.mem[4][8]$_DFFE_PP__1534}]\
            [get_cells {u_fifo_a.mem[4][9]$_DFFE_PP_}]\
            [get_cells {u_fifo_a.mem[5][0]$_DFFE_PP_}]\
            [get_cells {u_fifo_a.mem[5][10]$_DFFE_PP_}]\
            [get_cells {u_fifo_a.mem[5][11]$_DFFE_PP_}]\
            [get_cells {u_fifo_a.mem[5][1]$_DFFE_PP_}]\
            [get_cells {u_fifo_a.mem[5][2]$_DFFE_PP_}]\
+           [get_cells {u_fifo_a.mem[5][2]$_DFFE_PP__1763}]\
            [get_cells {u_fifo_a.mem[5][3]$_DFFE_PP_}]\
            [get_cells {u_fifo_a.mem[5][4]$_DFFE_PP_}]\
            [get_cells {u_fifo_a.mem[5][5]$_DFFE_PP_}]\
@@ -703,34 +703,33 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_fifo_a.mem[5][7]$_DFFE_PP_}]\
            [get_cells {u_fifo_a.mem[5][8]$_DFFE_PP_}]\
            [get_cells {u_fifo_a.mem[5][9]$_DFFE_PP_}]\
-           [get_cells {u_fifo_a.mem[5][9]$_DFFE_PP__1547}]\
            [get_cells {u_fifo_a.mem[6][0]$_DFFE_PP_}]\
            [get_cells {u_fifo_a.mem[6][10]$_DFFE_PP_}]\
            [get_cells {u_fifo_a.mem[6][11]$_DFFE_PP_}]\
            [get_cells {u_fifo_a.mem[6][1]$_DFFE_PP_}]\
+           [get_cells {u_fifo_a.mem[6][1]$_DFFE_PP__1774}]\
            [get_cells {u_fifo_a.mem[6][2]$_DFFE_PP_}]\
            [get_cells {u_fifo_a.mem[6][3]$_DFFE_PP_}]\
            [get_cells {u_fifo_a.mem[6][4]$_DFFE_PP_}]\
+           [get_cells {u_fifo_a.mem[6][4]$_DFFE_PP__1777}]\
            [get_cells {u_fifo_a.mem[6][5]$_DFFE_PP_}]\
-           [get_cells {u_fifo_a.mem[6][5]$_DFFE_PP__1555}]\
            [get_cells {u_fifo_a.mem[6][6]$_DFFE_PP_}]\
            [get_cells {u_fifo_a.mem[6][7]$_DFFE_PP_}]\
            [get_cells {u_fifo_a.mem[6][8]$_DFFE_PP_}]\
            [get_cells {u_fifo_a.mem[6][9]$_DFFE_PP_}]\
            [get_cells {u_fifo_a.mem[7][0]$_DFFE_PP_}]\
            [get_cells {u_fifo_a.mem[7][10]$_DFFE_PP_}]\
-           [get_cells {u_fifo_a.mem[7][10]$_DFFE_PP__1561}]\
            [get_cells {u_fifo_a.mem[7][11]$_DFFE_PP_}]\
            [get_cells {u_fifo_a.mem[7][1]$_DFFE_PP_}]\
            [get_cells {u_fifo_a.mem[7][2]$_DFFE_PP_}]\
            [get_cells {u_fifo_a.mem[7][3]$_DFFE_PP_}]\
            [get_cells {u_fifo_a.mem[7][4]$_DFFE_PP_}]\
-           [get_cells {u_fifo_a.mem[7][4]$_DFFE_PP__1566}]\
            [get_cells {u_fifo_a.mem[7][5]$_DFFE_PP_}]\
            [get_cells {u_fifo_a.mem[7][6]$_DFFE_PP_}]\
            [get_cells {u_fifo_a.mem[7][7]$_DFFE_PP_}]\
            [get_cells {u_fifo_a.mem[7][8]$_DFFE_PP_}]\
-           [get_cells {u_fifo_a.mem[7][9]$_DFFE_PP_}]]\
+           [get_cells {u_fifo_a.mem[7][9]$_DFFE_PP_}]\
+           [get_cells {u_fifo_a.mem[7][9]$_DFFE_PP__1794}]]\
     -to [list [get_pins {u_fifo_a.rd_data[0]$_DFFE_PP_/D}]\
            [get_pins {u_fifo_a.rd_data[10]$_DFFE_PP_/D}]\
            [get_pins {u_fifo_a.rd_data[11]$_DFFE_PP_/D}]\
@@ -766,22 +765,22 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_fifo_b.mem[0][10]$_DFFE_PP_}]\
            [get_cells {u_fifo_b.mem[0][11]$_DFFE_PP_}]\
            [get_cells {u_fifo_b.mem[0][1]$_DFFE_PP_}]\
-           [get_cells {u_fifo_b.mem[0][1]$_DFFE_PP__1588}]\
            [get_cells {u_fifo_b.mem[0][2]$_DFFE_PP_}]\
            [get_cells {u_fifo_b.mem[0][3]$_DFFE_PP_}]\
            [get_cells {u_fifo_b.mem[0][4]$_DFFE_PP_}]\
-           [get_cells {u_fifo_b.mem[0][4]$_DFFE_PP__1591}]\
            [get_cells {u_fifo_b.mem[0][5]$_DFFE_PP_}]\
+           [get_cells {u_fifo_b.mem[0][5]$_DFFE_PP__1815}]\
            [get_cells {u_fifo_b.mem[0][6]$_DFFE_PP_}]\
+           [get_cells {u_fifo_b.mem[0][6]$_DFFE_PP__1816}]\
            [get_cells {u_fifo_b.mem[0][7]$_DFFE_PP_}]\
            [get_cells {u_fifo_b.mem[0][8]$_DFFE_PP_}]\
+           [get_cells {u_fifo_b.mem[0][8]$_DFFE_PP__1818}]\
            [get_cells {u_fifo_b.mem[0][9]$_DFFE_PP_}]\
            [get_cells {u_fifo_b.mem[1][0]$_DFFE_PP_}]\
            [get_cells {u_fifo_b.mem[1][10]$_DFFE_PP_}]\
            [get_cells {u_fifo_b.mem[1][11]$_DFFE_PP_}]\
            [get_cells {u_fifo_b.mem[1][1]$_DFFE_PP_}]\
            [get_cells {u_fifo_b.mem[1][2]$_DFFE_PP_}]\
-           [get_cells {u_fifo_b.mem[1][2]$_DFFE_PP__1601}]\
            [get_cells {u_fifo_b.mem[1][3]$_DFFE_PP_}]\
            [get_cells {u_fifo_b.mem[1][4]$_DFFE_PP_}]\
            [get_cells {u_fifo_b.mem[1][5]$_DFFE_PP_}]\
@@ -792,43 +791,39 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_fifo_b.mem[2][0]$_DFFE_PP_}]\
            [get_cells {u_fifo_b.mem[2][10]$_DFFE_PP_}]\
            [get_cells {u_fifo_b.mem[2][11]$_DFFE_PP_}]\
-           [get_cells {u_fifo_b.mem[2][11]$_DFFE_PP__1611}]\
            [get_cells {u_fifo_b.mem[2][1]$_DFFE_PP_}]\
            [get_cells {u_fifo_b.mem[2][2]$_DFFE_PP_}]\
            [get_cells {u_fifo_b.mem[2][3]$_DFFE_PP_}]\
            [get_cells {u_fifo_b.mem[2][4]$_DFFE_PP_}]\
-           [get_cells {u_fifo_b.mem[2][4]$_DFFE_PP__1615}]\
            [get_cells {u_fifo_b.mem[2][5]$_DFFE_PP_}]\
            [get_cells {u_fifo_b.mem[2][6]$_DFFE_PP_}]\
            [get_cells {u_fifo_b.mem[2][7]$_DFFE_PP_}]\
-           [get_cells {u_fifo_b.mem[2][7]$_DFFE_PP__1618}]\
            [get_cells {u_fifo_b.mem[2][8]$_DFFE_PP_}]\
            [get_cells {u_fifo_b.mem[2][9]$_DFFE_PP_}]\
            [get_cells {u_fifo_b.mem[3][0]$_DFFE_PP_}]\
            [get_cells {u_fifo_b.mem[3][10]$_DFFE_PP_}]\
            [get_cells {u_fifo_b.mem[3][11]$_DFFE_PP_}]\
            [get_cells {u_fifo_b.mem[3][1]$_DFFE_PP_}]\
-           [get_cells {u_fifo_b.mem[3][1]$_DFFE_PP__1624}]\
            [get_cells {u_fifo_b.mem[3][2]$_DFFE_PP_}]\
            [get_cells {u_fifo_b.mem[3][3]$_DFFE_PP_}]\
+           [get_cells {u_fifo_b.mem[3][3]$_DFFE_PP__1849}]\
            [get_cells {u_fifo_b.mem[3][4]$_DFFE_PP_}]\
            [get_cells {u_fifo_b.mem[3][5]$_DFFE_PP_}]\
            [get_cells {u_fifo_b.mem[3][6]$_DFFE_PP_}]\
+           [get_cells {u_fifo_b.mem[3][6]$_DFFE_PP__1852}]\
            [get_cells {u_fifo_b.mem[3][7]$_DFFE_PP_}]\
            [get_cells {u_fifo_b.mem[3][8]$_DFFE_PP_}]\
            [get_cells {u_fifo_b.mem[3][9]$_DFFE_PP_}]\
            [get_cells {u_fifo_b.mem[4][0]$_DFFE_PP_}]\
-           [get_cells {u_fifo_b.mem[4][0]$_DFFE_PP__1633}]\
            [get_cells {u_fifo_b.mem[4][10]$_DFFE_PP_}]\
            [get_cells {u_fifo_b.mem[4][11]$_DFFE_PP_}]\
            [get_cells {u_fifo_b.mem[4][1]$_DFFE_PP_}]\
            [get_cells {u_fifo_b.mem[4][2]$_DFFE_PP_}]\
-           [get_cells {u_fifo_b.mem[4][2]$_DFFE_PP__1637}]\
            [get_cells {u_fifo_b.mem[4][3]$_DFFE_PP_}]\
+           [get_cells {u_fifo_b.mem[4][3]$_DFFE_PP__1861}]\
            [get_cells {u_fifo_b.mem[4][4]$_DFFE_PP_}]\
            [get_cells {u_fifo_b.mem[4][5]$_DFFE_PP_}]\
            [get_cells {u_fifo_b.mem[4][6]$_DFFE_PP_}]\
-           [get_cells {u_fifo_b.mem[4][6]$_DFFE_PP__1641}]\
            [get_cells {u_fifo_b.mem[4][7]$_DFFE_PP_}]\
            [get_cells {u_fifo_b.mem[4][8]$_DFFE_PP_}]\
            [get_cells {u_fifo_b.mem[4][9]$_DFFE_PP_}]\
@@ -836,28 +831,32 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_fifo_b.mem[5][10]$_DFFE_PP_}]\
            [get_cells {u_fifo_b.mem[5][11]$_DFFE_PP_}]\
            [get_cells {u_fifo_b.mem[5][1]$_DFFE_PP_}]\
-           [get_cells {u_fifo_b.mem[5][1]$_DFFE_PP__1648}]\
            [get_cells {u_fifo_b.mem[5][2]$_DFFE_PP_}]\
            [get_cells {u_fifo_b.mem[5][3]$_DFFE_PP_}]\
+           [get_cells {u_fifo_b.mem[5][3]$_DFFE_PP__1873}]\
            [get_cells {u_fifo_b.mem[5][4]$_DFFE_PP_}]\
            [get_cells {u_fifo_b.mem[5][5]$_DFFE_PP_}]\
+           [get_cells {u_fifo_b.mem[5][5]$_DFFE_PP__1875}]\
            [get_cells {u_fifo_b.mem[5][6]$_DFFE_PP_}]\
            [get_cells {u_fifo_b.mem[5][7]$_DFFE_PP_}]\
+           [get_cells {u_fifo_b.mem[5][7]$_DFFE_PP__1877}]\
            [get_cells {u_fifo_b.mem[5][8]$_DFFE_PP_}]\
            [get_cells {u_fifo_b.mem[5][9]$_DFFE_PP_}]\
            [get_cells {u_fifo_b.mem[6][0]$_DFFE_PP_}]\
            [get_cells {u_fifo_b.mem[6][10]$_DFFE_PP_}]\
+           [get_cells {u_fifo_b.mem[6][10]$_DFFE_PP__1881}]\
            [get_cells {u_fifo_b.mem[6][11]$_DFFE_PP_}]\
            [get_cells {u_fifo_b.mem[6][1]$_DFFE_PP_}]\
            [get_cells {u_fifo_b.mem[6][2]$_DFFE_PP_}]\
-           [get_cells {u_fifo_b.mem[6][2]$_DFFE_PP__1661}]\
            [get_cells {u_fifo_b.mem[6][3]$_DFFE_PP_}]\
            [get_cells {u_fifo_b.mem[6][4]$_DFFE_PP_}]\
+           [get_cells {u_fifo_b.mem[6][4]$_DFFE_PP__1886}]\
            [get_cells {u_fifo_b.mem[6][5]$_DFFE_PP_}]\
            [get_cells {u_fifo_b.mem[6][6]$_DFFE_PP_}]\
+           [get_cells {u_fifo_b.mem[6][6]$_DFFE_PP__1888}]\
            [get_cells {u_fifo_b.mem[6][7]$_DFFE_PP_}]\
+           [get_cells {u_fifo_b.mem[6][7]$_DFFE_PP__1889}]\
            [get_cells {u_fifo_b.mem[6][8]$_DFFE_PP_}]\
-           [get_cells {u_fifo_b.mem[6][8]$_DFFE_PP__1667}]\
            [get_cells {u_fifo_b.mem[6][9]$_DFFE_PP_}]\
            [get_cells {u_fifo_b.mem[7][0]$_DFFE_PP_}]\
            [get_cells {u_fifo_b.mem[7][10]$_DFFE_PP_}]\
@@ -865,9 +864,9 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_fifo_b.mem[7][1]$_DFFE_PP_}]\
            [get_cells {u_fifo_b.mem[7][2]$_DFFE_PP_}]\
            [get_cells {u_fifo_b.mem[7][3]$_DFFE_PP_}]\
+           [get_cells {u_fifo_b.mem[7][3]$_DFFE_PP__1897}]\
            [get_cells {u_fifo_b.mem[7][4]$_DFFE_PP_}]\
            [get_cells {u_fifo_b.mem[7][5]$_DFFE_PP_}]\
-           [get_cells {u_fifo_b.mem[7][5]$_DFFE_PP__1676}]\
            [get_cells {u_fifo_b.mem[7][6]$_DFFE_PP_}]\
            [get_cells {u_fifo_b.mem[7][7]$_DFFE_PP_}]\
            [get_cells {u_fifo_b.mem[7][8]$_DFFE_PP_}]\
@@ -909,15 +908,13 @@ set_max_delay -ignore_clock_latency\
 set_false_path -hold\
     -from [list [get_cells {u_fifo_a.mem[0][0]$_DFFE_PP_}]\
            [get_cells {u_fifo_a.mem[0][10]$_DFFE_PP_}]\
-           [get_cells {u_fifo_a.mem[0][10]$_DFFE_PP__1477}]\
            [get_cells {u_fifo_a.mem[0][11]$_DFFE_PP_}]\
-           [get_cells {u_fifo_a.mem[0][11]$_DFFE_PP__1478}]\
            [get_cells {u_fifo_a.mem[0][1]$_DFFE_PP_}]\
-           [get_cells {u_fifo_a.mem[0][1]$_DFFE_PP__1479}]\
            [get_cells {u_fifo_a.mem[0][2]$_DFFE_PP_}]\
            [get_cells {u_fifo_a.mem[0][3]$_DFFE_PP_}]\
            [get_cells {u_fifo_a.mem[0][4]$_DFFE_PP_}]\
            [get_cells {u_fifo_a.mem[0][5]$_DFFE_PP_}]\
+           [get_cells {u_fifo_a.mem[0][5]$_DFFE_PP__1706}]\
            [get_cells {u_fifo_a.mem[0][6]$_DFFE_PP_}]\
            [get_cells {u_fifo_a.mem[0][7]$_DFFE_PP_}]\
            [get_cells {u_fifo_a.mem[0][8]$_DFFE_PP_}]\
@@ -925,31 +922,30 @@ set_false_path -hold\
            [get_cells {u_fifo_a.mem[1][0]$_DFFE_PP_}]\
            [get_cells {u_fifo_a.mem[1][10]$_DFFE_PP_}]\
            [get_cells {u_fifo_a.mem[1][11]$_DFFE_PP_}]\
+           [get_cells {u_fifo_a.mem[1][11]$_DFFE_PP__1713}]\
            [get_cells {u_fifo_a.mem[1][1]$_DFFE_PP_}]\
            [get_cells {u_fifo_a.mem[1][2]$_DFFE_PP_}]\
            [get_cells {u_fifo_a.mem[1][3]$_DFFE_PP_}]\
            [get_cells {u_fifo_a.mem[1][4]$_DFFE_PP_}]\
            [get_cells {u_fifo_a.mem[1][5]$_DFFE_PP_}]\
+           [get_cells {u_fifo_a.mem[1][5]$_DFFE_PP__1718}]\
            [get_cells {u_fifo_a.mem[1][6]$_DFFE_PP_}]\
            [get_cells {u_fifo_a.mem[1][7]$_DFFE_PP_}]\
            [get_cells {u_fifo_a.mem[1][8]$_DFFE_PP_}]\
            [get_cells {u_fifo_a.mem[1][9]$_DFFE_PP_}]\
            [get_cells {u_fifo_a.mem[2][0]$_DFFE_PP_}]\
            [get_cells {u_fifo_a.mem[2][10]$_DFFE_PP_}]\
+           [get_cells {u_fifo_a.mem[2][10]$_DFFE_PP__1724}]\
            [get_cells {u_fifo_a.mem[2][11]$_DFFE_PP_}]\
+           [get_cells {u_fifo_a.mem[2][11]$_DFFE_PP__1725}]\
            [get_cells {u_fifo_a.mem[2][1]$_DFFE_PP_}]\
-           [get_cells {u_fifo_a.mem[2][1]$_DFFE_PP__1503}]\
            [get_cells {u_fifo_a.mem[2][2]$_DFFE_PP_}]\
            [get_cells {u_fifo_a.mem[2][3]$_DFFE_PP_}]\
-           [get_cells {u_fifo_a.mem[2][3]$_DFFE_PP__1505}]\
            [get_cells {u_fifo_a.mem[2][4]$_DFFE_PP_}]\
-           [get_cells {u_fifo_a.mem[2][4]$_DFFE_PP__1506}]\
            [get_cells {u_fifo_a.mem[2][5]$_DFFE_PP_}]\
-           [get_cells {u_fifo_a.mem[2][5]$_DFFE_PP__1507}]\
            [get_cells {u_fifo_a.mem[2][6]$_DFFE_PP_}]\
            [get_cells {u_fifo_a.mem[2][7]$_DFFE_PP_}]\
            [get_cells {u_fifo_a.mem[2][8]$_DFFE_PP_}]\
-           [get_cells {u_fifo_a.mem[2][8]$_DFFE_PP__1510}]\
            [get_cells {u_fifo_a.mem[2][9]$_DFFE_PP_}]\
            [get_cells {u_fifo_a.mem[3][0]$_DFFE_PP_}]\
            [get_cells {u_fifo_a.mem[3][10]$_DFFE_PP_}]\
@@ -961,27 +957,30 @@ set_false_path -hold\
            [get_cells {u_fifo_a.mem[3][5]$_DFFE_PP_}]\
            [get_cells {u_fifo_a.mem[3][6]$_DFFE_PP_}]\
            [get_cells {u_fifo_a.mem[3][7]$_DFFE_PP_}]\
+           [get_cells {u_fifo_a.mem[3][7]$_DFFE_PP__1744}]\
            [get_cells {u_fifo_a.mem[3][8]$_DFFE_PP_}]\
            [get_cells {u_fifo_a.mem[3][9]$_DFFE_PP_}]\
            [get_cells {u_fifo_a.mem[4][0]$_DFFE_PP_}]\
+           [get_cells {u_fifo_a.mem[4][0]$_DFFE_PP__1747}]\
            [get_cells {u_fifo_a.mem[4][10]$_DFFE_PP_}]\
            [get_cells {u_fifo_a.mem[4][11]$_DFFE_PP_}]\
            [get_cells {u_fifo_a.mem[4][1]$_DFFE_PP_}]\
            [get_cells {u_fifo_a.mem[4][2]$_DFFE_PP_}]\
-           [get_cells {u_fifo_a.mem[4][2]$_DFFE_PP__1528}]\
            [get_cells {u_fifo_a.mem[4][3]$_DFFE_PP_}]\
+           [get_cells {u_fifo_a.mem[4][3]$_DFFE_PP__1752}]\
            [get_cells {u_fifo_a.mem[4][4]$_DFFE_PP_}]\
            [get_cells {u_fifo_a.mem[4][5]$_DFFE_PP_}]\
            [get_cells {u_fifo_a.mem[4][6]$_DFFE_PP_}]\
+           [get_cells {u_fifo_a.mem[4][6]$_DFFE_PP__1755}]\
            [get_cells {u_fifo_a.mem[4][7]$_DFFE_PP_}]\
            [get_cells {u_fifo_a.mem[4][8]$_DFFE_PP_}]\
-           [get_cells {u_fifo_a.mem[4][8]$_DFFE_PP__1534}]\
            [get_cells {u_fifo_a.mem[4][9]$_DFFE_PP_}]\
            [get_cells {u_fifo_a.mem[5][0]$_DFFE_PP_}]\
            [get_cells {u_fifo_a.mem[5][10]$_DFFE_PP_}]\
            [get_cells {u_fifo_a.mem[5][11]$_DFFE_PP_}]\
            [get_cells {u_fifo_a.mem[5][1]$_DFFE_PP_}]\
            [get_cells {u_fifo_a.mem[5][2]$_DFFE_PP_}]\
+           [get_cells {u_fifo_a.mem[5][2]$_DFFE_PP__1763}]\
            [get_cells {u_fifo_a.mem[5][3]$_DFFE_PP_}]\
            [get_cells {u_fifo_a.mem[5][4]$_DFFE_PP_}]\
            [get_cells {u_fifo_a.mem[5][5]$_DFFE_PP_}]\
@@ -989,34 +988,33 @@ set_false_path -hold\
            [get_cells {u_fifo_a.mem[5][7]$_DFFE_PP_}]\
            [get_cells {u_fifo_a.mem[5][8]$_DFFE_PP_}]\
            [get_cells {u_fifo_a.mem[5][9]$_DFFE_PP_}]\
-           [get_cells {u_fifo_a.mem[5][9]$_DFFE_PP__1547}]\
            [get_cells {u_fifo_a.mem[6][0]$_DFFE_PP_}]\
            [get_cells {u_fifo_a.mem[6][10]$_DFFE_PP_}]\
            [get_cells {u_fifo_a.mem[6][11]$_DFFE_PP_}]\
            [get_cells {u_fifo_a.mem[6][1]$_DFFE_PP_}]\
+           [get_cells {u_fifo_a.mem[6][1]$_DFFE_PP__1774}]\
            [get_cells {u_fifo_a.mem[6][2]$_DFFE_PP_}]\
            [get_cells {u_fifo_a.mem[6][3]$_DFFE_PP_}]\
            [get_cells {u_fifo_a.mem[6][4]$_DFFE_PP_}]\
+           [get_cells {u_fifo_a.mem[6][4]$_DFFE_PP__1777}]\
            [get_cells {u_fifo_a.mem[6][5]$_DFFE_PP_}]\
-           [get_cells {u_fifo_a.mem[6][5]$_DFFE_PP__1555}]\
            [get_cells {u_fifo_a.mem[6][6]$_DFFE_PP_}]\
            [get_cells {u_fifo_a.mem[6][7]$_DFFE_PP_}]\
            [get_cells {u_fifo_a.mem[6][8]$_DFFE_PP_}]\
            [get_cells {u_fifo_a.mem[6][9]$_DFFE_PP_}]\
            [get_cells {u_fifo_a.mem[7][0]$_DFFE_PP_}]\
            [get_cells {u_fifo_a.mem[7][10]$_DFFE_PP_}]\
-           [get_cells {u_fifo_a.mem[7][10]$_DFFE_PP__1561}]\
            [get_cells {u_fifo_a.mem[7][11]$_DFFE_PP_}]\
            [get_cells {u_fifo_a.mem[7][1]$_DFFE_PP_}]\
            [get_cells {u_fifo_a.mem[7][2]$_DFFE_PP_}]\
            [get_cells {u_fifo_a.mem[7][3]$_DFFE_PP_}]\
            [get_cells {u_fifo_a.mem[7][4]$_DFFE_PP_}]\
-           [get_cells {u_fifo_a.mem[7][4]$_DFFE_PP__1566}]\
            [get_cells {u_fifo_a.mem[7][5]$_DFFE_PP_}]\
            [get_cells {u_fifo_a.mem[7][6]$_DFFE_PP_}]\
            [get_cells {u_fifo_a.mem[7][7]$_DFFE_PP_}]\
            [get_cells {u_fifo_a.mem[7][8]$_DFFE_PP_}]\
-           [get_cells {u_fifo_a.mem[7][9]$_DFFE_PP_}]]\
+           [get_cells {u_fifo_a.mem[7][9]$_DFFE_PP_}]\
+           [get_cells {u_fifo_a.mem[7][9]$_DFFE_PP__1794}]]\
     -to [list [get_pins {u_fifo_a.rd_data[0]$_DFFE_PP_/D}]\
            [get_pins {u_fifo_a.rd_data[10]$_DFFE_PP_/D}]\
            [get_pins {u_fifo_a.rd_data[11]$_DFFE_PP_/D}]\
@@ -1052,22 +1050,22 @@ set_false_path -hold\
            [get_cells {u_fifo_b.mem[0][10]$_DFFE_PP_}]\
            [get_cells {u_fifo_b.mem[0][11]$_DFFE_PP_}]\
            [get_cells {u_fifo_b.mem[0][1]$_DFFE_PP_}]\
-           [get_cells {u_fifo_b.mem[0][1]$_DFFE_PP__1588}]\
            [get_cells {u_fifo_b.mem[0][2]$_DFFE_PP_}]\
            [get_cells {u_fifo_b.mem[0][3]$_DFFE_PP_}]\
            [get_cells {u_fifo_b.mem[0][4]$_DFFE_PP_}]\
-           [get_cells {u_fifo_b.mem[0][4]$_DFFE_PP__1591}]\
            [get_cells {u_fifo_b.mem[0][5]$_DFFE_PP_}]\
+           [get_cells {u_fifo_b.mem[0][5]$_DFFE_PP__1815}]\
            [get_cells {u_fifo_b.mem[0][6]$_DFFE_PP_}]\
+           [get_cells {u_fifo_b.mem[0][6]$_DFFE_PP__1816}]\
            [get_cells {u_fifo_b.mem[0][7]$_DFFE_PP_}]\
            [get_cells {u_fifo_b.mem[0][8]$_DFFE_PP_}]\
+           [get_cells {u_fifo_b.mem[0][8]$_DFFE_PP__1818}]\
            [get_cells {u_fifo_b.mem[0][9]$_DFFE_PP_}]\
            [get_cells {u_fifo_b.mem[1][0]$_DFFE_PP_}]\
            [get_cells {u_fifo_b.mem[1][10]$_DFFE_PP_}]\
            [get_cells {u_fifo_b.mem[1][11]$_DFFE_PP_}]\
            [get_cells {u_fifo_b.mem[1][1]$_DFFE_PP_}]\
            [get_cells {u_fifo_b.mem[1][2]$_DFFE_PP_}]\
-           [get_cells {u_fifo_b.mem[1][2]$_DFFE_PP__1601}]\
            [get_cells {u_fifo_b.mem[1][3]$_DFFE_PP_}]\
            [get_cells {u_fifo_b.mem[1][4]$_DFFE_PP_}]\
            [get_cells {u_fifo_b.mem[1][5]$_DFFE_PP_}]\
@@ -1078,43 +1076,39 @@ set_false_path -hold\
            [get_cells {u_fifo_b.mem[2][0]$_DFFE_PP_}]\
            [get_cells {u_fifo_b.mem[2][10]$_DFFE_PP_}]\
            [get_cells {u_fifo_b.mem[2][11]$_DFFE_PP_}]\
-           [get_cells {u_fifo_b.mem[2][11]$_DFFE_PP__1611}]\
            [get_cells {u_fifo_b.mem[2][1]$_DFFE_PP_}]\
            [get_cells {u_fifo_b.mem[2][2]$_DFFE_PP_}]\
            [get_cells {u_fifo_b.mem[2][3]$_DFFE_PP_}]\
            [get_cells {u_fifo_b.mem[2][4]$_DFFE_PP_}]\
-           [get_cells {u_fifo_b.mem[2][4]$_DFFE_PP__1615}]\
            [get_cells {u_fifo_b.mem[2][5]$_DFFE_PP_}]\
            [get_cells {u_fifo_b.mem[2][6]$_DFFE_PP_}]\
            [get_cells {u_fifo_b.mem[2][7]$_DFFE_PP_}]\
-           [get_cells {u_fifo_b.mem[2][7]$_DFFE_PP__1618}]\
            [get_cells {u_fifo_b.mem[2][8]$_DFFE_PP_}]\
            [get_cells {u_fifo_b.mem[2][9]$_DFFE_PP_}]\
            [get_cells {u_fifo_b.mem[3][0]$_DFFE_PP_}]\
            [get_cells {u_fifo_b.mem[3][10]$_DFFE_PP_}]\
            [get_cells {u_fifo_b.mem[3][11]$_DFFE_PP_}]\
            [get_cells {u_fifo_b.mem[3][1]$_DFFE_PP_}]\
-           [get_cells {u_fifo_b.mem[3][1]$_DFFE_PP__1624}]\
            [get_cells {u_fifo_b.mem[3][2]$_DFFE_PP_}]\
            [get_cells {u_fifo_b.mem[3][3]$_DFFE_PP_}]\
+           [get_cells {u_fifo_b.mem[3][3]$_DFFE_PP__1849}]\
            [get_cells {u_fifo_b.mem[3][4]$_DFFE_PP_}]\
            [get_cells {u_fifo_b.mem[3][5]$_DFFE_PP_}]\
            [get_cells {u_fifo_b.mem[3][6]$_DFFE_PP_}]\
+           [get_cells {u_fifo_b.mem[3][6]$_DFFE_PP__1852}]\
            [get_cells {u_fifo_b.mem[3][7]$_DFFE_PP_}]\
            [get_cells {u_fifo_b.mem[3][8]$_DFFE_PP_}]\
            [get_cells {u_fifo_b.mem[3][9]$_DFFE_PP_}]\
            [get_cells {u_fifo_b.mem[4][0]$_DFFE_PP_}]\
-           [get_cells {u_fifo_b.mem[4][0]$_DFFE_PP__1633}]\
            [get_cells {u_fifo_b.mem[4][10]$_DFFE_PP_}]\
            [get_cells {u_fifo_b.mem[4][11]$_DFFE_PP_}]\
            [get_cells {u_fifo_b.mem[4][1]$_DFFE_PP_}]\
            [get_cells {u_fifo_b.mem[4][2]$_DFFE_PP_}]\
-           [get_cells {u_fifo_b.mem[4][2]$_DFFE_PP__1637}]\
            [get_cells {u_fifo_b.mem[4][3]$_DFFE_PP_}]\
+           [get_cells {u_fifo_b.mem[4][3]$_DFFE_PP__1861}]\
            [get_cells {u_fifo_b.mem[4][4]$_DFFE_PP_}]\
            [get_cells {u_fifo_b.mem[4][5]$_DFFE_PP_}]\
            [get_cells {u_fifo_b.mem[4][6]$_DFFE_PP_}]\
-           [get_cells {u_fifo_b.mem[4][6]$_DFFE_PP__1641}]\
            [get_cells {u_fifo_b.mem[4][7]$_DFFE_PP_}]\
            [get_cells {u_fifo_b.mem[4][8]$_DFFE_PP_}]\
            [get_cells {u_fifo_b.mem[4][9]$_DFFE_PP_}]\
@@ -1122,28 +1116,32 @@ set_false_path -hold\
            [get_cells {u_fifo_b.mem[5][10]$_DFFE_PP_}]\
            [get_cells {u_fifo_b.mem[5][11]$_DFFE_PP_}]\
            [get_cells {u_fifo_b.mem[5][1]$_DFFE_PP_}]\
-           [get_cells {u_fifo_b.mem[5][1]$_DFFE_PP__1648}]\
            [get_cells {u_fifo_b.mem[5][2]$_DFFE_PP_}]\
            [get_cells {u_fifo_b.mem[5][3]$_DFFE_PP_}]\
+           [get_cells {u_fifo_b.mem[5][3]$_DFFE_PP__1873}]\
            [get_cells {u_fifo_b.mem[5][4]$_DFFE_PP_}]\
            [get_cells {u_fifo_b.mem[5][5]$_DFFE_PP_}]\
+           [get_cells {u_fifo_b.mem[5][5]$_DFFE_PP__1875}]\
            [get_cells {u_fifo_b.mem[5][6]$_DFFE_PP_}]\
            [get_cells {u_fifo_b.mem[5][7]$_DFFE_PP_}]\
+           [get_cells {u_fifo_b.mem[5][7]$_DFFE_PP__1877}]\
            [get_cells {u_fifo_b.mem[5][8]$_DFFE_PP_}]\
            [get_cells {u_fifo_b.mem[5][9]$_DFFE_PP_}]\
            [get_cells {u_fifo_b.mem[6][0]$_DFFE_PP_}]\
            [get_cells {u_fifo_b.mem[6][10]$_DFFE_PP_}]\
+           [get_cells {u_fifo_b.mem[6][10]$_DFFE_PP__1881}]\
            [get_cells {u_fifo_b.mem[6][11]$_DFFE_PP_}]\
            [get_cells {u_fifo_b.mem[6][1]$_DFFE_PP_}]\
            [get_cells {u_fifo_b.mem[6][2]$_DFFE_PP_}]\
-           [get_cells {u_fifo_b.mem[6][2]$_DFFE_PP__1661}]\
            [get_cells {u_fifo_b.mem[6][3]$_DFFE_PP_}]\
            [get_cells {u_fifo_b.mem[6][4]$_DFFE_PP_}]\
+           [get_cells {u_fifo_b.mem[6][4]$_DFFE_PP__1886}]\
            [get_cells {u_fifo_b.mem[6][5]$_DFFE_PP_}]\
            [get_cells {u_fifo_b.mem[6][6]$_DFFE_PP_}]\
+           [get_cells {u_fifo_b.mem[6][6]$_DFFE_PP__1888}]\
            [get_cells {u_fifo_b.mem[6][7]$_DFFE_PP_}]\
+           [get_cells {u_fifo_b.mem[6][7]$_DFFE_PP__1889}]\
            [get_cells {u_fifo_b.mem[6][8]$_DFFE_PP_}]\
-           [get_cells {u_fifo_b.mem[6][8]$_DFFE_PP__1667}]\
            [get_cells {u_fifo_b.mem[6][9]$_DFFE_PP_}]\
            [get_cells {u_fifo_b.mem[7][0]$_DFFE_PP_}]\
            [get_cells {u_fifo_b.mem[7][10]$_DFFE_PP_}]\
@@ -1151,9 +1149,9 @@ set_false_path -hold\
            [get_cells {u_fifo_b.mem[7][1]$_DFFE_PP_}]\
            [get_cells {u_fifo_b.mem[7][2]$_DFFE_PP_}]\
            [get_cells {u_fifo_b.mem[7][3]$_DFFE_PP_}]\
+           [get_cells {u_fifo_b.mem[7][3]$_DFFE_PP__1897}]\
            [get_cells {u_fifo_b.mem[7][4]$_DFFE_PP_}]\
            [get_cells {u_fifo_b.mem[7][5]$_DFFE_PP_}]\
-           [get_cells {u_fifo_b.mem[7][5]$_DFFE_PP__1676}]\
            [get_cells {u_fifo_b.mem[7][6]$_DFFE_PP_}]\
            [get_cells {u_fifo_b.mem[7][7]$_DFFE_PP_}]\
            [get_cells {u_fifo_b.mem[7][8]$_DFFE_PP_}]\
