@@ -46,13 +46,13 @@ R10_RTL_FILES = $(patsubst $(R11_SRC)/rtl/%,$(R10_SRC)/rtl/%, \
 # The 133 MHz grade pnc133 builds in a folder of its own, apart from every release of pnc. The
 # current grade is release 1.4, whose synthesis gates register clocks unit by unit. Release 1.3,
 # the same sources without those gates, rebuilds in a folder of its own with G133_RELEASE=1.3.
-G133_RELEASE ?= 1.3
+G133_RELEASE ?= 1.4
 ifeq ($(G133_RELEASE),1.4)
 G133 ?= build/pnc133
 G133_CONFIG = flow/pnc133/r1_4.mk
 G133_HOOKS_floorplan = flow/pnc133/scan_r1_4.tcl
 else ifeq ($(G133_RELEASE),1.3)
-G133 ?= build/pnc133
+G133 ?= build/pnc133-r1_3
 G133_CONFIG = flow/pnc133/config.mk
 else
 $(error G133_RELEASE is 1.4 (the current grade) or 1.3, not $(G133_RELEASE))
@@ -843,11 +843,15 @@ rm -f $(BOUNDARY_CHECKS)/$(1).rpt && CORNER=$(2) LIBS=$(firstword $(CHECK_LIBS_$
 	REPORT=$(BOUNDARY_CHECKS)/$(1).rpt $(STA_TOOL) scripts/boundary_model.tcl > $(BOUNDARY_CHECKS)/$(1).log 2>&1
 endef
 
-# boundary_insertion NAME CORNER REPORT: compares the insertion delay of a clock-tree report
+# boundary_insertion NAME CORNER REPORT [OPTIONS]: compares the insertion delay of a clock-tree report
 define boundary_insertion
-python3 scripts/compare_insertion.py --tolerance $(INSERTION_TOLERANCE_NS) $(RELEASED_INSERTION) \
+python3 scripts/compare_insertion.py --tolerance $(INSERTION_TOLERANCE_NS) $(4) $(RELEASED_INSERTION) \
 	$(2) $(3) > $(BOUNDARY_CHECKS)/$(1).rpt 2>&1
 endef
+
+# A corner's insertion delay that misses the tolerance passes only while tb/pending lists it under
+# this key, followed by "insertion CORNER:" and the reason.
+BOUNDARY_INSERTION_KEY = $(if $(filter 133,$(GRADE)),check-boundary-133,check-boundary)
 
 # A port slack of release 1.2 that misses the tolerance passes only while tb/pending lists it. The
 # grade's port timing is its own, so its differences are listed by interface and not judged, but
@@ -871,7 +875,7 @@ define boundary_corner
 	    > $(BOUNDARY_CHECKS)/insertion_$(1).rpt; \
 	  status=1; \
 	else \
-	  $(call boundary_insertion,insertion_$(1),$(1),$$report) || status=1; \
+	  $(call boundary_insertion,insertion_$(1),$(1),$$report,--pending tb/pending --key $(BOUNDARY_INSERTION_KEY)) || status=1; \
 	fi; \
 	echo "boundary $(1): $$(tail -1 $(BOUNDARY_SUMMARY)); $$(tail -1 $(BOUNDARY_CHECKS)/insertion_$(1).rpt)"; \
 	$(empty)
@@ -961,7 +965,7 @@ check-lef-pins: check-lef-pins-bad $(VIEWS)/pnc.lef scripts/compare_lef_pins.py
 CHECK_TARGETS = check-lane-spread check-clock-tree check-floorplan scan-shift-bad scan-shift reset-state-bad reset-state \
                 check-gray-bad check-gray check-sdc check-model check-boundary-bad check-boundary check-spares-bad check-spares
 ifeq ($(GRADE),133)
-CHECK_TARGETS += check-lef-pins check-read-bits-133
+CHECK_TARGETS += check-lef-pins check-read-bits-133 check-clock-gates-133
 else
 CHECK_TARGETS += check-masks-bad check-masks check-grade-115
 endif

@@ -7,12 +7,29 @@ set block [ord::get_db_block]
 
 set gate_master sg13g2_slgcp_1
 set leaf_limit 8 ;# register clock pins on one leaf of a synthesis gate
-set leaf_depth 1 ;# buffers or inverters in series between a synthesis gate and its leaf
+set leaf_depth 1 ;# levels of buffers or inverters between a synthesis gate and registers near each other
 
 set failures 0
 set out [open $::env(REPORT) w]
 puts $out "clock gates of [file tail $::env(DEF)], ungated registers of $::env(UNGATED)"
+# A leaf that misses the rule passes only while the open items list it, under the key
+# check-clock-gates-133 with the word leaf and the gate's name.
+set open_leaves [dict create]
+if {[info exists ::env(PENDING)]} {
+  set listing [open $::env(PENDING)]
+  while {[gets $listing line] >= 0} {
+    if {[regexp {^check-clock-gates-133\s+leaf\s+(\S+):\s*(.+)$} $line -> gate reason]} {
+      dict set open_leaves $gate $reason
+    }
+  }
+  close $listing
+}
 proc fail {text} {
+  if {[regexp {^leaf (\S+):} $text -> gate] && [dict exists $::open_leaves $gate]} {
+    puts $::out "PENDING $text ([dict get $::open_leaves $gate])"
+    dict unset ::open_leaves $gate
+    return
+  }
   puts $::out "FAIL $text"
   incr ::failures
 }
@@ -245,38 +262,69 @@ proc clock_loads {net} {
   return [list $registers $buffers $others]
 }
 
-foreach gate $synthesis_gates {
-  set name [plain [$gate getName]]
-  lassign [clock_loads [[$gate findITerm GCLK] getNet]] registers buffers others
-  set deeper {}
+# The registers behind a net, through any buffers and inverters, with the deepest level reached
+proc registers_below {net level registers_name depth_name others_name} {
+  upvar $registers_name registers $depth_name depth $others_name others
+  lassign [clock_loads $net] count buffers found_others
+  lappend others {*}$found_others
+  if {$count > 0} {
+    set depth [expr {max($depth, $level)}]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal] && [is_register [$iterm getInst]] && [[$iterm getMTerm] getName] eq "CLK"} {
+        lappend registers [$iterm getInst]
+      }
+    }
+  }
   foreach buffer $buffers {
     set output [output_pin $buffer]
     if {$output eq ""} {
       lappend others "[plain [$buffer getName]] (no output)"
       continue
     }
-    lassign [clock_loads [$output getNet]] leaf_registers leaf_buffers leaf_others
-    incr registers $leaf_registers
-    foreach inst $leaf_buffers {
-      lappend deeper [plain [$inst getName]]
-    }
-    lappend others {*}$leaf_others
-  }
-  if {[llength $others] > 0} {
-    fail "leaf $name: GCLK drives [join $others {, }]"
-  } elseif {[llength $deeper] > 0} {
-    fail "leaf $name: GCLK reaches its registers through more than $leaf_depth level of buffers ([join $deeper {, }])"
-  } elseif {$registers == 0} {
-    fail "leaf $name: GCLK drives no register"
-  } elseif {$registers > $leaf_limit} {
-    fail "leaf $name: GCLK drives $registers register clock pins, over $leaf_limit"
+    registers_below [$output getNet] [expr {$level + 1}] registers depth others
   }
 }
 
-# SUMMARY
-if {[llength $synthesis_gates] == 0} {
-  fail "no synthesis clock gate (*clockgate*) in the layout"
+# Registers farther apart than this from their centre may keep the tree builder's tree.
+set leaf_reach_um 60.0
+set wide_gates 0
+set dbu [$block getDbUnitsPerMicron]
+foreach gate $synthesis_gates {
+  set name [plain [$gate getName]]
+  set registers {}
+  set depth 0
+  set others {}
+  registers_below [[$gate findITerm GCLK] getNet] 0 registers depth others
+  set spread 0.0
+  if {[llength $registers]} {
+    set x 0.0
+    set y 0.0
+    foreach inst $registers {
+      lassign [$inst getLocation] inst_x inst_y
+      set x [expr {$x + $inst_x}]
+      set y [expr {$y + $inst_y}]
+    }
+    set x [expr {$x / [llength $registers]}]
+    set y [expr {$y / [llength $registers]}]
+    foreach inst $registers {
+      lassign [$inst getLocation] inst_x inst_y
+      set spread [expr {max($spread, (abs($inst_x - $x) + abs($inst_y - $y)) / $dbu)}]
+    }
+  }
+  if {[llength $others] > 0} {
+    fail "leaf $name: GCLK drives [join $others {, }]"
+  } elseif {[llength $registers] == 0} {
+    fail "leaf $name: GCLK drives no register"
+  } elseif {[llength $registers] > $leaf_limit} {
+    fail "leaf $name: GCLK drives [llength $registers] register clock pins, over $leaf_limit"
+  } elseif {$spread <= $leaf_reach_um && $depth > $leaf_depth} {
+    fail [format "leaf %s: registers within %.1f um of their centre, reached through %d levels of buffers, over %d" \
+          $name $spread $depth $leaf_depth]
+  } elseif {$spread > $leaf_reach_um} {
+    incr wide_gates
+  }
 }
+# SUMMARY
 proc unit_of {name} {
   return [lindex [split $name .] 0]
 }
@@ -327,6 +375,10 @@ puts $out [format "gated flip-flops: %d of %d (%.1f %%), spare cells left out" $
   [expr {[llength $flops] ? 100.0 * $gated / [llength $flops] : 0.0}]]
 puts $out "clock roots of the flip-flops: [counts $roots]"
 puts $out "ungated list: $listed registers, $missing not found in the layout"
+puts $out [format "gates whose registers lie over %.0f um from their centre, with the tree builder's tree: %d" $leaf_reach_um $wide_gates]
+foreach gate [dict keys $open_leaves] {
+  fail "open item $gate: listed as open, but its leaf keeps the rule"
+}
 if {$failures == 0} {
   puts $out "CLOCK GATES PASS"
 } else {

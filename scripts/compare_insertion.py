@@ -53,6 +53,9 @@ def main():
     parser.add_argument("corner")
     parser.add_argument("report", help="the clock-tree report of that corner")
     parser.add_argument("--tolerance", type=float, default=0.020, help="largest difference in ns (0.020)")
+    parser.add_argument("--pending", help="open items: a miss listed as 'KEY insertion CORNER: reason' passes as "
+                                          "pending, and a listed corner that passes fails")
+    parser.add_argument("--key", default="check-boundary", help="the key of the open items (check-boundary)")
     options = parser.parse_args()
 
     try:
@@ -61,10 +64,21 @@ def main():
     except InsertionError as error:
         print("insertion FAIL: %s" % error)
         return 1
+    listed = None
+    if options.pending:
+        for line in read_lines(options.pending):
+            match = re.match(r"(\S+)\s+insertion\s+(\S+):\s*(.+)$", line.strip())
+            if match and match.group(1) == options.key and match.group(2) == options.corner:
+                listed = match.group(3)
     difference = abs(reported - released)
     verdict = "FAIL" if round(difference, 6) > options.tolerance else "PASS"
-    print("insertion %s: %.3f ns, released %.3f ns, difference %.3f ns, tolerance %.3f ns"
-          % (verdict, reported, released, difference, options.tolerance))
+    if verdict == "FAIL" and listed:
+        verdict = "PENDING"
+    print("insertion %s: %.3f ns, released %.3f ns, difference %.3f ns, tolerance %.3f ns%s"
+          % (verdict, reported, released, difference, options.tolerance, " (%s)" % listed if listed else ""))
+    if verdict == "PASS" and listed:
+        print("insertion FAIL: the %s corner is listed as open but passes" % options.corner)
+        return 1
     return 1 if verdict == "FAIL" else 0
 
 

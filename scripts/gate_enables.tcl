@@ -49,13 +49,15 @@ foreach kind {synthesis unit} pattern {*clockgate* *u_clock_gate*} {
   }
   if {[llength $slacks]} {
     lassign [lindex $slacks 0] worst name arrival
-    puts $out [format "%s gates %d, worst enable slack %+.3f ns at %s (clock pin at %.3f ns), %d negative" \
-               $kind [llength $slacks] $worst $name $arrival $negative]
+    set clock_note [expr {$tree_built ? [format " (clock pin at %.3f ns)" $arrival] : ""}]
+    puts $out [format "%s gates %d, worst enable slack %+.3f ns at %s%s, %d negative" \
+               $kind [llength $slacks] $worst $name $clock_note $negative]
   } else {
     puts $out "$kind gates 0"
   }
   foreach item [lrange $slacks 0 9] {
-    puts $out [format "  %+.3f  %s  clock %.3f" {*}$item]
+    lassign $item slack name arrival
+    puts $out [format "  %+.3f  %s%s" $slack $name [expr {$tree_built ? [format "  clock %.3f" $arrival] : ""}]]
   }
 }
 close $out

@@ -4,6 +4,7 @@ design = "design133.json"
 # GRADE pnc133
 # The 133 MHz grade of the block: the current sources with PNC_GRADE 133 (design133.json), laid out
 # again for a 7.5 ns core clock in the grade's own build folder, on the outline and pins of release 1.2.
+# This is release 1.4 of the grade, whose synthesis gates the clocks of four units.
 [vars]
 power_sources = "signoff/pnc.power.toml"
 decks = "signoff/pnc.decks.toml"
@@ -73,15 +74,16 @@ command = "make check-gray GRAY_DESIGN=design133.json"
 says = "FIFO write pointer crossing not Gray coded"
 
 # The crossing search needs no layout, so these two link the grade's resynthesized netlist in place
-# of its final DEF.
+# of its final DEF. They take the grade's synthesis without clock gates (release 1.3), whose
+# choice of gates would run the bench on the faulty sources first.
 [[fault]]
 patch = "tests/faults/fifo_a_binary_pointer.patch"
-build = "make synth-133 && LINK_NETLIST=build/pnc133/synth/pnc.v LINK_DEF=build/pnc133/flow/results/ihp-sg13g2/pnc/base/6_final.def openroad -no_init -no_splash -exit tests/faults/link_synth.tcl"
+build = "make synth-133 G133_RELEASE=1.3 && LINK_NETLIST=build/pnc133-r1_3/synth/pnc.v LINK_DEF=build/pnc133/flow/results/ihp-sg13g2/pnc/base/6_final.def openroad -no_init -no_splash -exit tests/faults/link_synth.tcl"
 fails = "crossings:unlisted/func"
 
 [[fault]]
 patch = "tests/faults/lane_b_reset_sync_bypassed.patch"
-build = "make synth-133 && LINK_NETLIST=build/pnc133/synth/pnc.v LINK_DEF=build/pnc133/flow/results/ihp-sg13g2/pnc/base/6_final.def openroad -no_init -no_splash -exit tests/faults/link_synth.tcl"
+build = "make synth-133 G133_RELEASE=1.3 && LINK_NETLIST=build/pnc133-r1_3/synth/pnc.v LINK_DEF=build/pnc133/flow/results/ihp-sg13g2/pnc/base/6_final.def openroad -no_init -no_splash -exit tests/faults/link_synth.tcl"
 fails = "crossings:reset/core_rst_n"
 
 [[fault]]
@@ -113,3 +115,22 @@ needs = ["build/pnc133/flow/results/ihp-sg13g2/pnc/base/6_final.def"]
 [[fault]]
 patch = "tests/faults/grade133_read_pointer_bound_fixed.patch"
 fails = "sdc:limits/func"
+
+# FAULTS OF RELEASE 1.4
+# Both edit the final DEF of the fault's own copy of the build, named by a relative path. The check's
+# bad case edits the same DEF afterwards and takes fresh names for its own tie cell.
+[[fault]]
+name = "grade14_gate_test_enable_tied"
+build = "READ_DEF=build/pnc133/flow/results/ihp-sg13g2/pnc/base/6_final.def BAD_DEF=build/pnc133/flow/results/ihp-sg13g2/pnc/base/6_final.def openroad -no_init -no_splash -threads 4 -exit scripts/tie_gate_enable.tcl"
+command = "make check-clock-gates-133"
+says = "CLOCK GATES FAIL"
+needs = ["build/pnc133/flow/results/ihp-sg13g2/pnc/base/6_final.def"]
+
+# Every read register of u_out_q_ram goes behind the first synthesis gate, as if the exceptions of
+# the ungated list had been dropped.
+[[fault]]
+name = "grade14_exceptions_dropped"
+build = "READ_DEF=build/pnc133/flow/results/ihp-sg13g2/pnc/base/6_final.def BAD_DEF=build/pnc133/flow/results/ihp-sg13g2/pnc/base/6_final.def openroad -no_init -no_splash -threads 4 -exit scripts/gate_read_registers.tcl"
+command = "make check-clock-gates-133"
+says = "CLOCK GATES FAIL"
+needs = ["build/pnc133/flow/results/ihp-sg13g2/pnc/base/6_final.def"]

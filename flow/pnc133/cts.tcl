@@ -39,42 +39,87 @@ spares::relegalize_revision $revision_pairs
 source [file join $::grade_flow_dir .. cts.tcl]
 
 # GATED LEAVES
-# The tree builder puts a buffer at the root of each small gated tree, so a gate that synthesis put
-# in would be clocked two buffer levels before its registers. The root buffer goes, and the gate
-# drives the leaf buffers itself, before the tree above is balanced against it.
-set collapsed 0
-foreach gate [$block getInsts] {
-  if {[[$gate getMaster] getName] ne "sg13g2_slgcp_1" || ![string match *clockgate* [$gate getName]]} {
-    continue
+# The tree builder drives the registers behind each small gate through a pair of inverters, so the
+# gate would be clocked two cells before its registers. Where a gate's registers lie within 60 um of
+# their centre, its tree becomes one buffer at that centre, driven by the gate itself, before the
+# tree above is balanced against it. The trees of gates whose registers lie farther apart stay as
+# built, since one buffer could not drive those registers within the slew limit. Every path of a
+# rebuilt tree inverted the clock an even number of times, which the rebuild checks.
+proc tree_below {net inversions cells_name sinks_name} {
+  upvar $cells_name cells $sinks_name sinks
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[regexp {^sg13g2_(buf|inv)_\d+$} $master -> kind]} {
+      lappend cells $inst
+      tree_below [[$inst getFirstOutput] getNet] [expr {$inversions + ($kind eq "inv")}] cells sinks
+    } else {
+      if {$inversions % 2} {
+        error "cts: [$inst getName] is clocked inverted behind a gate"
+      }
+      lappend sinks $iterm
+    }
   }
-  set gated [[$gate findITerm GCLK] getNet]
-  set loads [lmap iterm [$gated getITerms] { if {[$iterm isInputSignal]} { set iterm } else { continue } }]
-  if {[llength $loads] != 1} {
-    continue
-  }
-  set root [[lindex $loads 0] getInst]
-  if {![regexp {^sg13g2_buf_} [[$root getMaster] getName]]} {
-    continue
-  }
-  set below [[$root findITerm X] getNet]
-  set leaves [lmap iterm [$below getITerms] { if {[$iterm isInputSignal]} { set iterm } else { continue } }]
-  if {[lsearch -not -regexp [lmap iterm $leaves { [[$iterm getInst] getMaster] getName }] {^sg13g2_(buf|inv)_}] >= 0} {
-    continue
-  }
-  foreach iterm $leaves {
-    set leaf [$iterm getInst]
-    $leaf setDoNotTouch 0
-    $iterm disconnect
-    $iterm connect $gated
-    $leaf setDoNotTouch 1
-  }
-  $root setDoNotTouch 0
-  $below setDoNotTouch 0
-  odb::dbInst_destroy $root
-  odb::dbNet_destroy $below
-  incr collapsed
 }
-puts "cts: $collapsed gates drive their leaf buffers without a root buffer"
+set synthesis_gates [lmap inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1" || ![string match *clockgate* [$inst getName]]} {
+    continue
+  }
+  set inst
+}]
+set reach [expr {60 * [$block getDbUnitsPerMicron]}]
+set rebuilt 0
+foreach gate $synthesis_gates {
+  set gated [[$gate findITerm GCLK] getNet]
+  set cells {}
+  set sinks {}
+  tree_below $gated 0 cells sinks
+  if {[llength $cells] == 0 || ([llength $cells] == 1 && [regexp {^sg13g2_buf_} [[[lindex $cells 0] getMaster] getName]])} {
+    continue
+  }
+  set x 0
+  set y 0
+  foreach iterm $sinks {
+    lassign [[$iterm getInst] getLocation] sink_x sink_y
+    incr x $sink_x
+    incr y $sink_y
+  }
+  set x [expr {$x / [llength $sinks]}]
+  set y [expr {$y / [llength $sinks]}]
+  set spread 0
+  foreach iterm $sinks {
+    lassign [[$iterm getInst] getLocation] sink_x sink_y
+    set spread [expr {max($spread, abs($sink_x - $x) + abs($sink_y - $y))}]
+  }
+  if {$spread > $reach} {
+    continue
+  }
+  set nets [lmap cell $cells { [$cell getFirstOutput] getNet }]
+  foreach cell $cells net $nets {
+    $cell setDoNotTouch 0
+    $net setDoNotTouch 0
+  }
+  foreach cell $cells net $nets {
+    odb::dbInst_destroy $cell
+    odb::dbNet_destroy $net
+  }
+  set name "[string map {\\ {}} [$gate getName]]_leaf"
+  set buffer [new_cell [expr {[llength $sinks] > 4 ? "sg13g2_buf_8" : "sg13g2_buf_4"}] $name]
+  set leaf [new_net "${name}_net"]
+  [$buffer findITerm A] connect $gated
+  [$buffer findITerm X] connect $leaf
+  foreach iterm $sinks {
+    $iterm connect $leaf
+  }
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  $buffer setDoNotTouch 1
+  incr rebuilt
+}
+puts "cts: [llength $synthesis_gates] gates of synthesis, $rebuilt of them now drive their registers through one buffer"
 
 # EARLY SRAM CLOCKS
 # The SRAMs with a late read keep their clock pins off the tree; the hook after it hangs them on a

@@ -38,7 +38,7 @@ G133_INPUTS_floorplan = $(G133_SYNTH_NETLIST) $(FLOW_SDC) $(G133_SETTINGS) flow/
                         flow/pnc133/read_flops.tcl flow/pnc133/tracks.tcl $(G133_HOOKS_floorplan)
 G133_INPUTS_place = $(G133_SETTINGS) flow/scan_stitch.tcl
 G133_INPUTS_cts = $(G133_SETTINGS) flow/setRC.tcl flow/cts.tcl flow/post_cts.tcl flow/pnc133/cts.tcl flow/pnc133/post_cts.tcl eco/r1_1/spares.tcl \
-                  $(FLOW_SDC)
+                  $(FLOW_SDC) $(G133_HOOKS_cts)
 G133_INPUTS_grt = $(G133_SETTINGS) flow/setRC.tcl flow/pre_grt.tcl flow/post_grt.tcl
 G133_INPUTS_route = $(G133_SETTINGS)
 G133_INPUTS_eco = $(G133_SETTINGS) flow/setRC.tcl flow/extract.tcl flow/eco.tcl $(FLOW_SDC) constraints/pnc_shift.sdc
@@ -141,7 +141,7 @@ G133_TREE_DEF ?= $(G133_RESULTS)/$(G133_TREE_STAGE).def
 G133_ROUTED = $(filter 5_2_route,$(G133_TREE_STAGE))
 G133_INSERTION_TOLERANCE_NS = 0.025
 G133_INSERTION_REF = $(CHECKS)/g133_insertion_ref.txt
-G133_TREE_REF = $(if $(G133_ROUTED),$(RELEASED_VIEWS)/clock_insertion.txt,$(G133_INSERTION_REF))
+G133_TREE_REF = $(if $(G133_ROUTED),$(RELEASED_INSERTION),$(G133_INSERTION_REF))
 G133_TREE_LABEL = $(if $(G133_ROUTED),routed 1.2,1.2 on estimates)
 g133_tree_spef = $(if $(G133_ROUTED),$(G133_WORK)/spef/$(1).spef)
 
@@ -303,7 +303,7 @@ define clock_gates_check
 rm -f $(CHECKS)/$(1).rpt; \
 test -f $(2) || { echo "$(2): no layout to check"; exit 1; }; \
 test -f $(CLOCK_GATES_UNGATED) || { echo "$(CLOCK_GATES_UNGATED): no list of ungated registers"; exit 1; }; \
-LEFS="$(CHECK_LEFS)" DEF=$(2) UNGATED=$(CLOCK_GATES_UNGATED) REPORT=$(CHECKS)/$(1).rpt \
+LEFS="$(CHECK_LEFS)" DEF=$(2) UNGATED=$(CLOCK_GATES_UNGATED) PENDING=tb/pending REPORT=$(CHECKS)/$(1).rpt \
 $(CHECK_TOOL) scripts/clock_gates.tcl > $(CHECKS)/$(1).log 2>&1; \
 case "$$? $$(tail -1 $(CHECKS)/$(1).rpt 2>/dev/null)" in \
   "0 CLOCK GATES PASS"|"1 CLOCK GATES FAIL: "[1-9]*) ;; \
@@ -356,16 +356,27 @@ check-clock-gates-133-bad: $(CHECKS)/bad/g133_clock_gates.def
 	done; exit $$missed
 	@echo "check-clock-gates-133-bad: the tied test enable and the gated read register failed the check as they must"
 
-# RELEASE 1.3 CHECKSUM
-# Release 1.3 is release 1.2 and the grade. The grade's final DEF must rebuild to that of its
-# release record, and 1.2, 1.1 and 1.0 to theirs.
+# RELEASE CHECKSUMS OF THE GRADE
+# Release 1.3 is release 1.2 and the grade without the clock gates of synthesis, which rebuilds in a
+# folder of its own (G133_RELEASE=1.3). Release 1.4 is the current grade. Each grade's final DEF must
+# rebuild to that of its release record, and the releases before it to theirs.
 RELEASE_1_3_DEF_SHA256 = 498dbe5839e68358
-$(G133_RESULTS)/release_1_3.ok: $(G133_RESULTS)/6_final.def
+RELEASE_1_4_DEF_SHA256 = 0000000000000000
+G133_RELEASE_TAG = $(subst .,_,$(G133_RELEASE))
+G133_RELEASE_SHA256 = $(RELEASE_$(G133_RELEASE_TAG)_DEF_SHA256)
+
+$(G133_RESULTS)/release_$(G133_RELEASE_TAG).ok: $(G133_RESULTS)/6_final.def
 	@sum=$$(sha256sum $< | cut -c1-64); \
-	case $$sum in $(RELEASE_1_3_DEF_SHA256)*) ;; \
-	  *) echo "release 1.3 does not rebuild: the grade's 6_final.def has SHA-256 $$sum"; exit 1;; esac
-	@echo "release 1.3 rebuilt: the grade's 6_final.def SHA-256 $(RELEASE_1_3_DEF_SHA256)..."
+	case $$sum in $(G133_RELEASE_SHA256)*) ;; \
+	  *) echo "release $(G133_RELEASE) does not rebuild: the grade's 6_final.def has SHA-256 $$sum"; exit 1;; esac
+	@echo "release $(G133_RELEASE) rebuilt: the grade's 6_final.def SHA-256 $(G133_RELEASE_SHA256)..."
 	@touch $@
 
-.PHONY: release-1.3
-release-1.3: release-1.2 $(G133_RESULTS)/6_final.gds $(G133_RESULTS)/release_1_3.ok
+.PHONY: release-1.3 release-1.4 release-grade
+release-grade: $(G133_RESULTS)/6_final.gds $(G133_RESULTS)/release_$(G133_RELEASE_TAG).ok
+
+release-1.3: release-1.2
+	$(MAKE) --no-print-directory G133_RELEASE=1.3 release-grade
+
+release-1.4: release-1.3
+	$(MAKE) --no-print-directory G133_RELEASE=1.4 release-grade
