@@ -8,7 +8,9 @@ and the changed plan alone, which gave E-1 to E-6. The release 1.2 change (``STA
 in metal from the spare cells) was reviewed from the requirements and the change's specification alone, which gave M-1 to
 M-12. The plan of the 133 MHz grade ``pnc133`` was reviewed from the requirements and the grade's plan alone, which gave
 G-1 to G-4. Two items that release 1.2 left open under the flow's own margins, shift-mode hold at the fast corner
-and the distance to a free spare, are carried into the grade's layout as RV-16 and RV-17.
+and the distance to a free spare, are carried into the grade's layout as RV-16 and RV-17. The plan of release 1.4 (the
+grade within 1.2's power by clock gates put in at synthesis) was reviewed from the requirements and that plan alone, which
+gave P-1 to P-5.
 Each row gives the failing case, its severity, the fix now in the specification (Sicamous-PNC specification and
 Sicamous-PNC interface), and the bench run or flow run that covers it. Bench runs are named by their ``+test`` argument.
 
@@ -329,6 +331,48 @@ Sicamous-PNC interface), and the bench run or flow run that covers it. Bench run
        repairs and routing see them, and no spare is used yet.
      - own check ``check-spares`` on the grade's final DEF: 92 clusters, 736 free spares, every row position within
        144.5 um of a free cell of each kind, revision byte 0x03 (run 022). Release 1.2 keeps its 168.3 um.
+   * - P-1
+     - The plan did not show that gates could reach 45.0 mW. 7.2 of the 8.2 mW to recover is the clock rate itself, the
+       estimator is already stopped by its unit gates on most cycles, the compression units load on every cycle, and the
+       first estimate counted the flops' data power as clock power.
+     - serious
+     - The specification names where the power is: the clock pins of flops that hold on most cycles, by unit, measured
+       on the 1.3 grade before any gate was put in.
+     - per-unit power of 1.3 (``scripts/power_units.py``, run 025): quiet flops of ``u_sweep_ctrl``, ``u_reg_if``,
+       ``u_resid_gen`` and ``u_kernel_gen`` 9.2 mW; sign-off ``power_mw`` of 1.4 (run 026)
+   * - P-2
+     - The grade's synthesis bars the gate cell and keeps every register with its enable multiplexer, so nothing is gated,
+       and the same script must still rebuild 1.3.
+     - serious
+     - The 1.4 synthesis has its own settings: the gate cell is allowed in the gated units, which keep their registers'
+       names and number but not their enable multiplexers. Since the synthesis of the whole block takes no enable for a
+       gate, each gated unit is synthesized alone and the block reads its netlist. The 1.3 synthesis keeps its settings.
+     - gates by unit (222 on 1,598 bits, run 025); equivalence of the gated netlist with the RTL, and sign-off ``equiv``
+       6 of 6 and ``rtl`` 7 of 7 (run 026); ``make release-1.3`` to ``498dbe5839e68358``
+   * - P-3
+     - A gate over hundreds of bits needs buffer levels behind it and is clocked about 0.5 ns before its flops at the
+       slow corner, which synthesis does not see, and repair cannot take a gate out of the proved netlist.
+     - serious
+     - Gates of at most 8 bits, one leaf cluster, driven through one level of buffers; 0.4 ns of margin on each enable
+       in synthesis; enable slack read after placement and after the tree.
+     - own check ``check-clock-gates-133`` (every gate within 8 bits and one buffer level); enable slack +0.172 ns after
+       placement and +1.049 ns after the tree (run 025); sign-off slack (run 026)
+   * - P-4
+     - Hundreds of gated branches balanced at the slow corner can make the fast corner's insertion the latest, and padding
+       the ungated leaves spends skew and adds buffers, against 25 ps of insertion window.
+     - serious
+     - Gated branches at or under the ungated plateau at every corner, all three corners read after the tree.
+     - own check ``check-clock-tree-133`` after the tree and on the final layout: gated branches at or under the plateau,
+       but insertion 176, 129 and 85 ps over 1.2's at slow, typical and fast, since the tree builder adds two inverters to
+       every ungated branch to balance the gates' (runs 025 and 026). Open.
+   * - P-5
+     - Synthesis reads 65,536 cycles from the start of the dump and ticks every clock with the core clock: that window
+       holds reset and setup, and the lanes seem to run at 133 MHz.
+     - serious
+     - The dump comes from ``dr6_clock_stop``, not the sign-off's ``workload``, from its first sweep after setup, for
+       three sweeps; it holds only the four gated units' ports, so the lane domains take no part.
+     - bad case ``check-activity-bad`` (a run with no sweep and a run too short); each gate's open share on ``workload``
+       and on the choosing run, and the power on both (run 026)
 
 The grade's review did not reach the pass-through's middle stage across the block at 7.5 ns, the clock-gate enable paths,
 the growth of the cell count at 7.5 ns, the register read-back after synthesis at 7.5 ns, or the fast corner's SRAM views

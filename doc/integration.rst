@@ -13,6 +13,16 @@ outline, pins, cells, base layers and port timing. The section below gives what 
 6b6bc7f (``runs/011-release.rst``) unless a line names a later release, since neither change moved them beyond the
 figures stated there.
 
+Grade pnc133, release 1.4
+-------------------------
+
+Release 1.4 of the grade is in progress and is not for the chip yet. It keeps the function, registers, outline, pins,
+pin order and port budgets of 1.3, and its workload power is 43.75 mW at the typical corner, within the 45.0 mW of 1.2.
+Its views are in ``views/pnc133/``, and those of the 1.3 grade in ``views/release-1.3/``. Its core clock insertion is
+1.968, 1.237 and 0.837 ns at slow, typical and fast, 67, 40 and 15 ps over 1.2's, so the port timing of its models
+differs from the 1.2 and 1.3 models by more than in 1.3; the chip must not take it until the insertion is back within
+25 ps.
+
 Grade pnc133 in the place of release 1.2
 ----------------------------------------
 

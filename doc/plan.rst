@@ -758,7 +758,7 @@ What stays
   core. The paths inside therefore lose the whole 1.2 ns of the shorter period. The pass-through stays exactly two core
   cycles.
 - The OCV derates, the core clock skew limit of 0.6 ns and insertion limit of 2.7 ns (SRAM clock pins included), the lane
-  spread of 0.35 ns and the static IR drop of 3% per rail. Power is recorded, not bounded.
+  spread of 0.35 ns and the static IR drop of 3% per rail. From release 1.4 the workload power is bounded as below.
 - The outline (2,388.96 x 1,194.48 um), ports, pin positions and pin order of release 1.2, and the core clock insertion
   delay within 25 ps of release 1.2's at each corner (1.901, 1.197 and 0.822 ns at slow, typical and fast), because the
   chip's tree and its port budgets count from it.
@@ -825,6 +825,35 @@ metal-only change can start from them. The read registers' rows under the three 
 rest of each halo stays blocked. The grade's tree below the trunk differs from 1.2's, so its insertion delay is set at
 the end, by the drive and place of the trunk's first buffer in the post-route ECO, to within 25 ps of 1.2's at each
 corner.
+
+Power of the grade
+~~~~~~~~~~~~~~~~~~
+
+The chip's supply, package and thermal budget were sized for release 1.2, whose workload power at the typical corner is
+45.0 mW. The grade takes 1.2's place, so its workload power (the sign-off's ``power_mw``, on the bench's ``workload`` run at
+7.5 ns) must not exceed 45.0 mW. Release 1.3 drew 53.2 mW. Of the 8.2 mW over the bound, 7.2 mW is the clock rate itself
+(45.0 mW scaled from 8.7 to 7.5 ns is 52.2 mW).
+
+94% of the flip-flops' power is internal power at the clock pin, drawn on every edge whether the flop loads or not. In
+release 1.3 the flops of ``u_sweep_ctrl``, ``u_reg_if``, ``u_resid_gen`` and ``u_kernel_gen`` draw 9.7 mW, and 9.2 mW of
+that is in flops whose outputs toggle on fewer than 5% of the core clock's edges. Release 1.4 gates their clocks:
+
+- Synthesis puts in the gates (``sg13g2_slgcp_1``) on the registers' load enables. The RTL is unchanged. Each of the four
+  units is synthesized alone, with its clock as a port, because synthesis of the whole block takes no enable for a gate;
+  the block's synthesis then reads their netlists and builds their logic anew in the block's timing.
+- A gate drives at most 8 register bits, one leaf cluster of the tree, and the tree drives them through one buffer behind
+  the gate. Synthesis keeps 0.4 ns of margin on each enable, because the gate is clocked about one buffer level before
+  its registers.
+- The gates are chosen on the switching of another bench run than the sign-off's ``workload``: three sweeps of
+  ``dr6_clock_stop`` from its first sweep after register setup, before its lane clocks stop. Only the four units' ports
+  are read, so the lane domains take no part in the choice.
+- Every gate's test enable is ``scan_en``, so every register is clocked in scan shift.
+- These registers keep ungated clocks, listed by a query of the netlist with the reason: the SRAM read registers, the lane
+  clock domains with their capture clusters, the pass-through stages, and the registers at the core-clock ports. A check
+  on the final layout holds every gate's test enable, the listed registers and the gates' leaf size to these rules.
+- ``u_rotator``, ``u_out_buf`` and ``u_trace_buf`` stay ungated. Their registers stand behind the RTL's unit gates, and a
+  second gate level in their trees made the whole tree 0.16 ns later at the slow corner in the trial.
+
 
 Test
 ----

@@ -1,6 +1,20 @@
 Sicamous-PNC release notes
 ==========================
 
+Release 1.4 (in progress)
+-------------------------
+
+Release 1.4 is to bring the grade ``pnc133`` within release 1.2's workload power of 45.0 mW, with the same function, pins
+and timing budgets. It is not declared. The RTL is unchanged since the grade's freeze, so 1.4 reads ``ID`` and ``GRADE``
+as 1.3 does.
+
+- Synthesis puts clock gates (``sg13g2_slgcp_1``, test enable on ``scan_en``) on the registers of ``u_sweep_ctrl``,
+  ``u_reg_if``, ``u_resid_gen`` and ``u_kernel_gen``: 222 gates on 1,598 bits, chosen on the switching of a bench run
+  other than ``workload``. Workload power is 43.75 mW, against 53.20 mW for 1.3 (run 026).
+- Open: the core clock insertion is 67 and 40 ps over 1.2's at the slow and typical corners (25 ps allowed), and the
+  release run was not made.
+- Release 1.3 still rebuilds to its checksum with ``make release-1.3``; its views are in ``views/release-1.3/``.
+
 Release 1.3
 -----------
 

@@ -8,12 +8,13 @@ seven SRAMs, a 115 MHz core clock, two 50 MHz DDR lane clocks and a 25 MHz scan 
 
 Release 1.3 is declared at commit 59f5bc1: from a clean checkout with `build/` empty, `make signoff` gave SIGNOFF PASS
 for `pnc` and for `pnc133` (33 passed each, with its own checks after them), and `signoff run signoff/pnc133.toml
---release` gave SIGNOFF PASS (`runs/024-release-1-3.rst`). Later commits add records and documents only.
-Release 1.3 holds two layouts of the block. Release 1.2, unchanged, is the 115 MHz block: the 1.1 layout with one change
-made in metal and vias alone (`STATUS.TRIGGER_DROPPED`, revision byte 0x03), from seven of the spare cells that 1.1
-placed for that purpose. The grade `pnc133` is the same RTL laid out again for a 133.3 MHz core clock (12 kHz pulse
-rates), on the 1.2 outline and pins, so the chip takes either (see Grade pnc133 below). The figures right below are those
-of release 1.2.
+--release` gave SIGNOFF PASS (`runs/024-release-1-3.rst`). Release 1.4, the grade `pnc133` within 1.2's power of 45.0 mW
+by clock gates put in at synthesis, is in progress and not declared: its power goal is met (43.75 mW), and its core clock
+insertion stays 67 and 40 ps over 1.2's at the slow and typical corners (see Grade pnc133 below).
+Release 1.2, unchanged, is the 115 MHz block: the 1.1 layout with one change made in metal and vias alone
+(`STATUS.TRIGGER_DROPPED`, revision byte 0x03), from seven of the spare cells that 1.1 placed for that purpose. The grade
+`pnc133` is the same RTL laid out again for a 133.3 MHz core clock (12 kHz pulse rates), on the 1.2 outline and pins, so
+the chip takes either. The figures right below are those of release 1.2.
 
 ![Routed layout of pnc release 1.2](doc/layout.png)
 
@@ -104,70 +105,56 @@ the define `PNC_GRADE`, which `design.json` (115) and `design133.json` (133) nam
 or 2,867 core cycles per 1,024 samples) and the `GRADE` register at 0x017 (0 or 1). At 115 the sources synthesize to the
 1.2 netlist byte for byte (`make check-grade-115`). The grade is configured in `signoff/pnc133.toml` with its locked
 limits `signoff/pnc133.limits.toml`; both grades share `signoff/common.toml` and one constraints source with the core
-period as its parameter (`CORE_PERIOD`). It builds in `build/pnc133` (`make gds-133`), with its settings and hooks in
-`flow/pnc133/`, and `GRADE=133` gives `make views`, `checks` and `signoff-layout` the grade's layout. Its views are in
-`views/pnc133/`.
+period as its parameter (`CORE_PERIOD`). **RTL freeze** of the grade is at commit bff0b44, the last change to `rtl/`.
+
+The current grade is release 1.4 (`G133_RELEASE=1.4`, the default). It builds in `build/pnc133` (`make gds-133`), with its
+settings and hooks in `flow/pnc133/`, and `GRADE=133` gives `make views`, `checks` and `signoff-layout` its layout. Its
+views are in `views/pnc133/`. Release 1.3 of the grade rebuilds in `build/pnc133-r1_3` under `make release-1.3` alone,
+and its views are kept in `views/release-1.3/`. The synthesis of 1.4 puts clock gates on the registers of `u_sweep_ctrl`,
+`u_reg_if`, `u_resid_gen` and `u_kernel_gen` (Sicamous-PNC specification, Power of the grade); `tools/README.rst` tells
+how, and `runs/025-grade-133-power-trial.rst` the per-unit power of 1.3 and the trials.
 
 ![Routed layout of the grade pnc133](doc/layout_pnc133.png)
 
-**RTL freeze** of the grade is at commit bff0b44, the last change to `rtl/`. Its reasons: the window deadlines at
-2,473 cycles per 1,024 samples close every window early at 7.5 ns (design review G-1), and the host must read which grade
-it drives. No layout run showed a path that needs more: every SRAM read bit keeps +0.347 ns or more with the read
-registers at the pin edge and the early clock branch, so the read takes no second register (design review G-2).
-
-The sign-off figures come from the whole run with `--record` at commit e22900c (SIGNOFF PASS, 32 passed with levels and record not applicable, the grade's
-record written to `runs/signoff.csv` beside that of `pnc`; `runs/023-grade-133-signoff.rst`). The layout's history is in
-`runs/022-grade-133-closure.rst`, and own-check figures come from `make checks GRADE=133` on the same layout.
+The 1.4 figures come from the whole sign-off with `--record` on the layout of commit d2feddd
+(`runs/026-grade-133-release-1-4-signoff.rst`) and from `make checks GRADE=133` on the same layout. The picture is still
+that of release 1.3.
 
 | target | limit | result | source |
 |---|---|---|---|
-| setup, func, slow (1.08 V, 125 C) | met at 7.5 ns | +0.347 ns (`u_out_q_ram` read data); +1.103 typical, +1.138 fast | sign-off, slack |
-| hold, func and shift | met; the flow's margin 0.1 ns | +0.257 ns slow, +0.164 typical, +0.100 fast in both modes (`u_lane_a_rx.sample[8]`); `u_est_ram` `A_DIN[30]` +0.248 ns fast | sign-off, slack |
-| recovery and removal | met | +2.021 ns recovery slow, +0.249 ns removal fast (func); shift +13.064 and +0.129 ns | sign-off, slack |
-| SRAM read bits (160), slow | +0.1 ns, no buffer or logic between | +0.347 to +0.515 ns worst per SRAM, none buffered | own check `check-read-bits-133` |
-| core clock insertion against 1.2 | 25 ps | 1.906 / 1.210 / 0.839 ns, +5 / +13 / +17 ps at slow / typical / fast | own clock-tree and boundary checks |
-| core clock skew with SRAM pins | 0.6 ns | 0.485 / 0.315 / 0.244 ns | own clock-tree check |
-| port register skew | 0.5 ns core, 0.6 ns lanes | 0.062 ns core, 0.302 / 0.303 ns lanes A / B (slow) | sign-off, clocks |
-| lane data-minus-clock spread, windows met | 0.35 ns | 0.039 / 0.037 ns slow, 0.028 / 0.028 typical, 0.017 / 0.017 fast (lane A / B) | own lane-spread check |
-| port timing against the 1.2 models | listed by interface | largest port difference 11 to 663 ps at slow (`doc/integration.rst`, Grade pnc133); every budget met | own boundary check; sign-off, slack and sdc |
-| whole sweep at 7.5 ns | 11,111 cycles | 10,981 cycles; 11,102 at `TRACE_DELAY` 45 | bench `workload` and `dr2_indices`; sign-off goals |
-| kernel ready | 200 cycles | 69 cycles | sign-off goals |
-| bench, coverage, mutants at 7.5 ns | every run; 90%; 85% and 70% | 12 of 12 runs; 99.5% lines, 99.2% branches; 29 of 30, 17 of 20 | sign-off, bench, coverage, mutants |
-| gate-level simulation of the synthesis and final netlists | every run | 24 of 24 | sign-off, gatesim |
-| logic cells of the synthesis | 62,000 ceiling | 44,511 | sign-off, size |
-| equivalence with the RTL at `PNC_GRADE` 133 | proved | `equiv` 6 of 6, `rtl` 7 of 7 | sign-off, equiv and rtl |
-| drop-in boundary against the 1.2 final DEF | ports, pins, pin order, outline kept | 0 changes each; abstract pins equal to 1.2's (300 pins, 360 shapes) | sign-off, frozen; own check `check-lef-pins` |
-| spare cells | a free NAND2, MUX2, a21o and flip-flop within about 150 um | 92 clusters, 736 free, within 144.5 um; revision 0x03 | own spare check |
-| scan chains | 8, flushed | 141, 141, 959 or 960 flops, pattern returned | own scan-shift check on the final netlist |
-| four-state outputs after reset at `PNC_GRADE` 133 | none unknown | none unknown, RTL and synthesis netlist | own reset-state check |
-| planted faults | each caught | 11 of 11 (the seven of `pnc` on the grade's build and four of the grade's own) | sign-off, faults |
-| static IR drop per rail | 3% | 0.14% VDD, 0.09% VSS | sign-off, ir |
-| DRC, LVS, antennas | clean | clean; the kit's extra rules clean too (862 rules, run alone on the grade's final layout) | sign-off, drc, lvs, antenna; `runs/014-extra-drc.rst` |
-| power, workload at typical at 7.5 ns | not bounded | 53.2 mW against 45.0 mW for 1.2: 16% from the clock (8.7 / 7.5), the rest from more clock-tree and repair cells | sign-off, power; `scripts/power_split.py` |
-| hand-off views | read alone, match the block | both SDCs read cleanly; models within 25 ps of the routed netlist at three corners; committed views equal the rebuilt ones | own SDC and model checks; sign-off, rebuilt |
-
-The release run at commit 59f5bc1 rebuilt the grade from a clean checkout to the same final DEF (SHA-256
-`498dbe5839e68358...`, which `make release-1.3` checks, with 1.2, 1.1 and 1.0 to theirs), and its sign-off gave the
-same figures (`runs/024-release-1-3.rst`). The release notes are in `doc/release_notes.rst` and the grade's place in
-the chip in `doc/integration.rst`.
+| workload power, typical, 7.5 ns | 45.0 mW | 43.75 mW (53.20 in 1.3): flops 16.68, clock tree 7.91, SRAMs 8.81, other logic 9.73, gates 0.62 | sign-off, power and goals; `scripts/power_split.py` |
+| setup, func, slow, and hold, both modes | met; hold margin 0.1 ns | 42 of 42 slack items passed | sign-off, slack |
+| core clock insertion against 1.2 | 25 ps | 1.968 / 1.237 / 0.837 ns, +67 / +40 / +15 ps at slow / typical / fast: **open** | own clock-tree and boundary checks; `tb/pending` |
+| core clock skew with SRAM pins | 0.6 ns | 0.478 / 0.307 / 0.222 ns | own clock-tree check |
+| clock gates | test enable on `scan_en`; listed registers ungated; 8 bits and one buffer level | 222 gates on 1,598 bits, 83.5% of flops behind a gate; 1,075 listed registers ungated; 30 gates with far-apart registers keep the builder's tree | own check `check-clock-gates-133` |
+| gate open share on `workload` | reported | 10.2% of edges on the mean, median under 0.1%, 17 gates open on over half | `scripts/gate_open_share.py` |
+| clocks, electrical, gatesim, equivalence | pass | clocks 16 of 16, electrical 19 of 19, gatesim 24 of 24, `equiv` 6 of 6, `rtl` 7 of 7 | sign-off |
+| drop-in boundary against the 1.2 final DEF | ports, pins, pin order, outline kept | frozen 4 of 4 | sign-off, frozen |
+| DRC, LVS, antennas, IR | clean, 3% | clean | sign-off |
 
 Open, with reasons:
 
-- The project's closure-path report reads `scan_in[5]` at +0.088 ns of shift-mode hold at the fast corner, where the
-  sign-off reads +0.117 ns for the same end; the two readings of the port timing were not reconciled.
+- The core clock insertion of 1.4 is 67 and 40 ps over 1.2's at slow and typical. The tree builder balances each gate's
+  branch (the gate and its buffer) by adding levels to the ungated branches; a tree of its own for the gates and hanging
+  the gates by arrival were tried and dropped (run 025).
+- The release is not declared: no clean-clone rebuild, release checksum or `--release` run was made for 1.4, and the
+  kit's extra DRC rules were not run on its layout.
+- The power on the choosing run (`signoff/pnc133_choosing_run.toml`) and each gate's open share on it were not recorded.
 - The bench weaknesses listed for release 1.2 below stand at both grades: `GRADE` at `pnc` reads like an unmapped
   address; a deadline rate off by one is caught only by `dr6`'s longest deadline; the largest-delay sweep runs at one lane
   phase, 9 and 20 cycles inside the bound; the test-mode case cannot tell the bypassed reset release from the synchronized
   one; the model's nominal sweep time is a fit (8,250 + trace window, within 4.7 cycles); four mutant survivors stand.
-- The read-bit check judges slack and the cells between pin and register, not the register's row, so a register moved
-  off its pin edge with slack to spare would pass; only a buffered register is planted.
+- The read-bit check judges slack and the cells between pin and register, not the register's row.
+
+The closure-path report now times as the sign-off does and reads `scan_in[5]` at +0.117 ns of shift hold on the 1.3
+grade, as the sign-off does. Release 1.3's figures are in `runs/023-grade-133-signoff.rst` and `runs/024-release-1-3.rst`.
 
 ## Building and testing
 
 The test command is `make ci`, which runs what CI runs: the 1.2, 1.1 and 1.0 sources derived from the patches, the
 sign-off of the sources (lock, design, bench, coverage and mutants) at 8.7 ns and at 7.5 ns, the flow from synthesis
-through 1.0 and the 1.1 change to the metal-only 1.2 and, beside it, the grade's flow to its GDS, the release checksums
-of 1.0, 1.1, 1.2 and the grade (`make release-1.3`), both grades' hand-off views, equivalence of the routed 1.2 netlist
+through 1.0 and the 1.1 change to the metal-only 1.2 with the release checksums of 1.0, 1.1 and 1.2 and, beside it, the
+current grade's flow to its GDS, both grades' hand-off views, equivalence of the routed 1.2 netlist
 with its RTL, every own check of both layouts after its bad case, and the sign-off of both routed layouts' slack, clocks,
 electrical limits, committed views and frozen boundary. Before the grade's closure it took 21 minutes 26 seconds on a
 clean clone with an empty home folder at commit cb447f6 (14 steps passed, eight threads). The present nine steps took
@@ -176,8 +163,8 @@ eight threads each.
 `make signoff` rebuilds both grades from a clean checkout to GDS and, for each in turn, runs the whole sign-off and then
 the project's own checks, each after a bad case that it must fail (`make signoff-layout GRADE=115` or `GRADE=133` runs
 one). `make views` builds the hand-off views and `make update-views` copies the text views into `views/`, and
-`views/pnc133/` with `GRADE=133`. `make release-1.3` rebuilds every release and checks each final DEF against its release
-checksum.
+`views/pnc133/` with `GRADE=133`. `make release-1.3` rebuilds 1.0, 1.1, 1.2 and the 1.3 grade and checks each final DEF
+against its release checksum.
 
 The project needs the installed `signoff` command (the sign-off), the IHP SG13G2 PDK in `$PDK_ROOT`, OpenROAD-flow-scripts
 in `$FLOW_HOME`, OpenROAD, OpenSTA, Verilator and KLayout. The synthesis, layout, simulation and equivalence tools, their
@@ -196,7 +183,7 @@ versions and the step each one runs are listed in [tools/README.rst](tools/READM
 | `constraints/` | constraints for the `func` and `shift` modes, the core period set by `CORE_PERIOD` |
 | `flow/` | floorplan, pins, power grid, fences, scan, clock tree, routing, post-route ECO, view and picture scripts and settings; `flow/pnc133/` holds the grade's settings, make rules and hooks (revision ties, read registers at the SRAM pins, spare cells, early SRAM clock branch, trunk) |
 | `scripts/` | the project's own checks (floorplan, lane spread, clock tree, hand-off SDC, timing model, boundary against the released views, abstract pins, SRAM read bits, spare cells, masks), their bad cases, and the closure, power-source and power-split reports |
-| `views/` | the committed text views of release 1.2, those of the grade in `views/pnc133/`, those of 1.1 in `views/release-1.1/` and those of 1.0 in `views/release-1.0/` |
+| `views/` | the committed text views of release 1.2, those of the current grade in `views/pnc133/`, those of the 1.3 grade in `views/release-1.3/`, those of 1.1 in `views/release-1.1/` and those of 1.0 in `views/release-1.0/` |
 | `tests/` | the floorplan check's bad case, the reset-state and scan-shift benches, and the planted faults |
 | `signoff/` | sign-off configurations of both grades (`pnc.toml`, `pnc133.toml`, with `common.toml`), locked limits, deck settings and the power sources |
 | `runs/` | the run table and a record of each run that decided something |
