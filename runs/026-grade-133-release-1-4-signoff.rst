@@ -35,7 +35,9 @@ not estimated (the sign-off's note).
 Timing and clocks
 -----------------
 
-Slack 42 of 42 items in both modes at the slow and fast corners; clocks 16 of 16; gatesim 24 of
+The sign-off gave SIGNOFF PASS, 32 passed with levels and record not applicable, the planted faults 13 of 13, and wrote
+its figures to ``runs/signoff.csv``. Setup +0.328 ns at the slow corner and hold +0.100 ns, 42 of 42 slack items; clocks
+16 of 16; gatesim 24 of
 24; ``equiv`` 6 of 6 and ``rtl`` 7 of 7 on the gated netlist; DRC, LVS, antennas and IR clean.
 
 The clock-tree check on the final layout reads skew 0.478, 0.307 and 0.222 ns and insertion 1.968, 1.237 and 0.837 ns at

@@ -123,7 +123,8 @@ that of release 1.3.
 | target | limit | result | source |
 |---|---|---|---|
 | workload power, typical, 7.5 ns | 45.0 mW | 43.75 mW (53.20 in 1.3): flops 16.68, clock tree 7.91, SRAMs 8.81, other logic 9.73, gates 0.62 | sign-off, power and goals; `scripts/power_split.py` |
-| setup, func, slow, and hold, both modes | met; hold margin 0.1 ns | 42 of 42 slack items passed | sign-off, slack |
+| setup, func, slow, and hold, both modes | met; hold margin 0.1 ns | +0.328 ns setup, +0.100 ns hold; 42 of 42 slack items | sign-off, slack |
+| whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 32 passed, planted faults 13 of 13 | sign-off |
 | core clock insertion against 1.2 | 25 ps | 1.968 / 1.237 / 0.837 ns, +67 / +40 / +15 ps at slow / typical / fast: **open** | own clock-tree and boundary checks; `tb/pending` |
 | core clock skew with SRAM pins | 0.6 ns | 0.478 / 0.307 / 0.222 ns | own clock-tree check |
 | clock gates | test enable on `scan_en`; listed registers ungated; 8 bits and one buffer level | 222 gates on 1,598 bits, 83.5% of flops behind a gate; 1,075 listed registers ungated; 30 gates with far-apart registers keep the builder's tree | own check `check-clock-gates-133` |
