@@ -124,9 +124,92 @@ foreach {name master_name} [env_var_or_empty ECO_CELL_SIZES] {
   if {[[$inst getMaster] getName] ne $master_name} {
     set kept [$inst isDoNotTouch]
     $inst setDoNotTouch 0
+    set wider [expr {[$master getWidth] > [[$inst getMaster] getWidth]}]
     $inst swapMaster $master
     $inst setDoNotTouch $kept
+    # The tree builder's cells stand FIRM, which the legalizer does not move: a wider one must move.
+    if {$wider && [$inst getPlacementStatus] eq "FIRM"} {
+      $inst setPlacementStatus PLACED
+    }
   }
+}
+
+# CLOCK TAPS
+# A layout can move a clock pin to a buffer of its own (ECO_CLOCK_TAPS: the cell and its pin, the
+# clock buffer whose output net feeds the new buffer, its master, and its place in um), so that a
+# branch is clocked earlier than the net that the tree builder gave it. The old and the feeding
+# nets lose their wires with those of the new buffer, so that the router takes the pin off the old
+# net. A tap that exists already, in the second round, is left as it is.
+set tap_nets {}
+foreach {name pin_name driver_name master_name x y} [env_var_or_empty ECO_CLOCK_TAPS] {
+  set inst [$block findInst $name]
+  set driver [$block findInst $driver_name]
+  set master [[ord::get_db] findMaster $master_name]
+  if {$inst eq "NULL" || $driver eq "NULL" || $master eq "NULL"} {
+    error "eco: no cell $name, no cell $driver_name or no master $master_name"
+  }
+  set iterm [$inst findITerm $pin_name]
+  set tap_name "eco_clock_tap_[regsub -all {[^A-Za-z0-9]+} $name _]"
+  if {$iterm eq "NULL"} {
+    error "eco: $name has no pin $pin_name"
+  }
+  if {[$block findInst $tap_name] ne "NULL"} {
+    continue
+  }
+  set old_net [$iterm getNet]
+  set feed [[$driver getFirstOutput] getNet]
+  if {$old_net eq "NULL" || $feed eq "NULL"} {
+    error "eco: $name/$pin_name or $driver_name is not connected"
+  }
+  set tap [odb::dbInst_create $block $master $tap_name]
+  set tap_net [odb::dbNet_create $block ${tap_name}_net]
+  $tap_net setSigType CLOCK
+  set held [lmap object [list $inst $old_net $feed] { list $object [$object isDoNotTouch] }]
+  foreach item $held {
+    [lindex $item 0] setDoNotTouch 0
+  }
+  $iterm disconnect
+  [$tap findITerm A] connect $feed
+  [$tap findITerm X] connect $tap_net
+  $iterm connect $tap_net
+  foreach item $held {
+    [lindex $item 0] setDoNotTouch [lindex $item 1]
+  }
+  set dbu [$block getDbUnitsPerMicron]
+  $tap setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+  $tap setPlacementStatus PLACED
+  $tap setDoNotTouch 1
+  lappend tap_nets $old_net $feed
+  puts "eco: $name/$pin_name moved from [$old_net getName] to $tap_name ($master_name) on [$feed getName]"
+}
+
+# The cells that the layout widened or added are legalized first, every other cell held, so that
+# the repair below sees them where they will stand and finds room for its own changes around them.
+set layout_changed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $masters $name]} {
+    lappend layout_changed $name
+  } elseif {[dict get $masters $name] ne [[$inst getMaster] getName]} {
+    set old_width [[[ord::get_db] findMaster [dict get $masters $name]] getWidth]
+    if {[[$inst getMaster] getWidth] > $old_width} {
+      lappend layout_changed $name
+    }
+  }
+}
+if {[llength $layout_changed] > 0} {
+  set held {}
+  foreach inst [$block getInsts] {
+    if {[$inst getName] ni $layout_changed && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend held $inst
+    }
+  }
+  detailed_placement
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
+  }
+  puts "eco: [llength $layout_changed] cells resized or added by the layout, legalized ahead of the repair"
 }
 
 # REPAIR
@@ -218,7 +301,7 @@ detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
-check_placement
+check_placement -verbose
 
 set moved {}
 foreach inst [$block getInsts] {
@@ -246,6 +329,9 @@ dict for {name inst} $changed {
       dict set rerouted [$net getName] $net
     }
   }
+}
+foreach net $tap_nets {
+  dict set rerouted [$net getName] $net
 }
 dict for {name net} $rerouted {
   set wire [$net getWire]
