@@ -361,7 +361,7 @@ check-clock-gates-133-bad: $(CHECKS)/bad/g133_clock_gates.def
 # folder of its own (G133_RELEASE=1.3). Release 1.4 is the current grade. Each grade's final DEF must
 # rebuild to that of its release record, and the releases before it to theirs.
 RELEASE_1_3_DEF_SHA256 = 498dbe5839e68358
-RELEASE_1_4_DEF_SHA256 = 0000000000000000
+RELEASE_1_4_DEF_SHA256 = a65e0125eeef315a
 G133_RELEASE_TAG = $(subst .,_,$(G133_RELEASE))
 G133_RELEASE_SHA256 = $(RELEASE_$(G133_RELEASE_TAG)_DEF_SHA256)
 
