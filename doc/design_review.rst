@@ -362,9 +362,11 @@ Sicamous-PNC interface), and the bench run or flow run that covers it. Bench run
        the ungated leaves spends skew and adds buffers, against 25 ps of insertion window.
      - serious
      - Gated branches at or under the ungated plateau at every corner, all three corners read after the tree.
-     - own check ``check-clock-tree-133`` after the tree and on the final layout: gated branches at or under the plateau,
-       but insertion 176, 129 and 85 ps over 1.2's at slow, typical and fast, since the tree builder adds two inverters to
-       every ungated branch to balance the gates' (runs 025 and 026). Open.
+     - own checks ``check-clock-tree`` and ``check-boundary`` with ``GRADE=133`` on the final layout: gated branches at or
+       under the plateau; the final layout of run 026 was 67 and 40 ps over 1.2's at slow and typical (three
+       arrangements of the gated trees in run 025 did no better), since the tree builder pads the ungated branches to balance the gates'. The post-route ECO resizes twelve
+       core-clock buffers on the latest branches and gives the rotator's gate a clock buffer of its own: 1.902, 1.206 and
+       0.822 ns, +1, +9 and 0 ps, skew 0.404 ns at slow (run 027). Closed.
    * - P-5
      - Synthesis reads 65,536 cycles from the start of the dump and ticks every clock with the core clock: that window
        holds reset and setup, and the lanes seem to run at 133 MHz.

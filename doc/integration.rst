@@ -6,8 +6,8 @@ the phase demodulator and host interface to the north, west and east. These note
 connect, power, clock and test it. Ports, registers and port timing are in the interface document (Sicamous-PNC interface),
 and what each release delivers and left unrun is in the release notes (Sicamous-PNC release notes).
 
-Release 1.3 holds release 1.2 unchanged and the 133 MHz grade ``pnc133``, which takes 1.2's place where the chip runs
-its core at 7.5 ns (next section). Release 1.2 (commit 226e9fb) is a metal-only change of the 1.1 layout that keeps its
+Release 1.4 holds release 1.2 unchanged and the 133 MHz grade ``pnc133`` at its release 1.4, which takes 1.2's place
+where the chip runs its core at 7.5 ns (next two sections). Release 1.2 (commit 226e9fb) is a metal-only change of the 1.1 layout that keeps its
 outline, pins, cells, base layers and port timing. The section below gives what moved against 1.1, from the whole sign-off run with ``--record`` at commit
 866b5a2 and the own checks on the same layout. The other sections give the 1.0 figures of the release run at commit
 6b6bc7f (``runs/011-release.rst``) unless a line names a later release, since neither change moved them beyond the
@@ -16,12 +16,82 @@ figures stated there.
 Grade pnc133, release 1.4
 -------------------------
 
-Release 1.4 of the grade is in progress and is not for the chip yet. It keeps the function, registers, outline, pins,
-pin order and port budgets of 1.3, and its workload power is 43.75 mW at the typical corner, within the 45.0 mW of 1.2.
-Its views are in ``views/pnc133/``, and those of the 1.3 grade in ``views/release-1.3/``. Its core clock insertion is
-1.968, 1.237 and 0.837 ns at slow, typical and fast, 67, 40 and 15 ps over 1.2's, so the port timing of its models
-differs from the 1.2 and 1.3 models by more than in 1.3; the chip must not take it until the insertion is back within
-25 ps.
+Release 1.4 of the grade takes 1.3's place: the same RTL, function, registers, outline, ports, pins, pin order and port
+budgets, laid out again with clock gates put in at synthesis so that its workload power is within 1.2's 45.0 mW
+(Sicamous-PNC specification, Power of the grade). Its views are in ``views/pnc133/``, and those of the 1.3 grade in
+``views/release-1.3/``. Figures come from the whole sign-off with ``--record`` and the own checks on the layout of commit
+3a974cd (``runs/027-grade-133-release-1-4-insertion.rst``).
+
+What stays: outline, ports, pin shapes and layers, pin order (sign-off ``frozen`` against the 1.2 final DEF; own check
+``check-lef-pins``, 300 pins and 360 shapes equal to the 1.2 abstract), the port budgets, the power feed points, scan
+(eight chains, 959 or 960 flops in the core chains, shifted at 25 MHz), ``ID`` and ``GRADE`` as 1.3 reads them, and the
+core clock insertion within 25 ps of 1.2's at each corner.
+
+What changes for the chip:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - 1.4
+     - 1.3
+     - 1.2
+   * - power, workload at typical
+     - 43.84 mW
+     - 53.20 mW
+     - 45.0 mW
+   * - core clock insertion, slow / typical / fast
+     - 1.902 / 1.206 / 0.822 ns
+     - 1.906 / 1.210 / 0.839 ns
+     - 1.901 / 1.197 / 0.822 ns
+   * - core clock skew with the SRAM pins, slow / typical / fast
+     - 0.404 / 0.265 / 0.197 ns
+     - 0.485 / 0.315 / 0.244 ns
+     - 0.172 / 0.099 / 0.084 ns
+   * - clock gates
+     - 222 gates of synthesis (``sg13g2_slgcp_1``, test enable on ``scan_en``) in ``u_sweep_ctrl``, ``u_reg_if``,
+       ``u_resid_gen`` and ``u_kernel_gen``, besides the seven unit gates of the RTL
+     - the seven unit gates
+     - the seven unit gates
+
+The supply needs no change: 1.4 draws less than 1.2 on the workload. On the bench run whose switching chose the gates,
+which keeps the estimator busier, the grade draws 46.97 mW (1.3: 56.33 mW). In test, every gate passes the clock while
+``scan_en`` is high (its test enable); shift power was not estimated.
+
+The chip must time 1.4 with its own models. The largest port-slack difference of each interface through the 1.4 models
+against the 1.2 and the 1.3 models, in ps at slow, typical and fast (``make check-boundary GRADE=133``, and with
+``RELEASED_VIEWS=views/release-1.3``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - interface
+     - against 1.2
+     - against 1.3
+   * - lane A and B capture (``lane_*_data``)
+     - 29 / 14 / 9
+     - 28 / 12 / 8
+   * - pass-through in / out
+     - 109 / 64 / 46 and 323 / 170 / 91
+     - 442 / 260 / 171 and 275 / 164 / 103
+   * - register port in / out
+     - 333 / 148 / 71 and 261 / 147 / 87
+     - 412 / 256 / 180 and 424 / 242 / 133
+   * - stream out / ``stream_ready``
+     - 143 / 78 / 44 and 70 / 78 / 48
+     - 177 / 97 / 54 and 83 / 46 / 25
+   * - ``sweep_trig``
+     - 90 / 39 / 5
+     - 101 / 58 / 34
+   * - scan in, core / lane A / lane B
+     - 90 / 50 / 26, 50 / 24 / 13, 234 / 123 / 63
+     - 442 / 251 / 155, 6 / 3 / 1, 181 / 99 / 54
+   * - scan out, core / lane A / lane B
+     - 313 / 182 / 108, 124 / 70 / 37, 57 / 30 / 10
+     - 627 / 368 / 214, 136 / 96 / 76, 38 / 23 / 23
+
+Every port budget is met through the 1.4 layout at every corner (sign-off ``slack``). The lane captures stay within 29 ps
+of both released models; the core ports move more, since their paths were placed and repaired again.
 
 Grade pnc133 in the place of release 1.2
 ----------------------------------------

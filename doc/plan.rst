@@ -853,6 +853,10 @@ that is in flops whose outputs toggle on fewer than 5% of the core clock's edges
   on the final layout holds every gate's test enable, the listed registers and the gates' leaf size to these rules.
 - ``u_rotator``, ``u_out_buf`` and ``u_trace_buf`` stay ungated. Their registers stand behind the RTL's unit gates, and a
   second gate level in their trees made the whole tree 0.16 ns later at the slow corner in the trial.
+- The core clock insertion stays within 25 ps of 1.2's at each corner. The tree builder balances the gated branches by
+  padding the ungated ones with weak buffers, which made the latest registers late; the post-route ECO sizes the
+  buffers on the latest branches and gives the rotator's unit gate a clock buffer of its own, fed one level up, so that
+  the latest register at each corner comes back within the window.
 
 
 Test

@@ -1,19 +1,37 @@
 Sicamous-PNC release notes
 ==========================
 
-Release 1.4 (in progress)
--------------------------
+Release 1.4
+-----------
 
-Release 1.4 is to bring the grade ``pnc133`` within release 1.2's workload power of 45.0 mW, with the same function, pins
-and timing budgets. It is not declared. The RTL is unchanged since the grade's freeze, so 1.4 reads ``ID`` and ``GRADE``
-as 1.3 does.
+Release 1.4 (commit d630837) brings the grade ``pnc133`` within release 1.2's workload power of 45.0 mW, with the same
+function, registers, outline, pins, pin order and port budgets as 1.3, and takes 1.3's place. Release 1.2 is unchanged
+and still rebuilds to its checksum. The RTL is unchanged since the grade's freeze (bff0b44), so 1.4 reads ``ID`` and
+``GRADE`` as 1.3 does: nothing in the register map tells 1.4 from 1.3. The whole sign-off with ``--record`` is
+``runs/027-grade-133-release-1-4-insertion.rst``, and the release run from a clean checkout is
+``runs/028-release-1-4.rst``. The grade's final DEF rebuilds to SHA-256 ``a65e0125eeef315a...`` (``make release-1.4``,
+which also rebuilds 1.0, 1.1, 1.2 and 1.3 to theirs).
 
 - Synthesis puts clock gates (``sg13g2_slgcp_1``, test enable on ``scan_en``) on the registers of ``u_sweep_ctrl``,
-  ``u_reg_if``, ``u_resid_gen`` and ``u_kernel_gen``: 222 gates on 1,598 bits, chosen on the switching of a bench run
-  other than ``workload``. Workload power is 43.75 mW, against 53.20 mW for 1.3 (run 026).
-- Open: the core clock insertion is 67 and 40 ps over 1.2's at the slow and typical corners (25 ps allowed), and the
-  release run was not made.
-- Release 1.3 still rebuilds to its checksum with ``make release-1.3``; its views are in ``views/release-1.3/``.
+  ``u_reg_if``, ``u_resid_gen`` and ``u_kernel_gen``: 222 gates on 1,598 bits, at most 8 bits a gate, chosen on the
+  switching of the bench run ``dr6_clock_stop``. The SRAM read registers, lane capture flops, pass-through stages and
+  registers by the core-clock ports keep ungated clocks (1,075 registers, found by query in
+  ``scripts/ungated_registers.tcl``).
+- Workload power at the typical corner is 43.84 mW, against 53.20 mW for 1.3 and 45.0 mW for 1.2.
+- Core clock insertion is 1.902, 1.206 and 0.822 ns at slow, typical and fast, within 9 ps of 1.2's; skew with the
+  SRAM pins 0.404 ns at slow. The post-route ECO sizes twelve core-clock buffers and gives the rotator's clock gate a
+  buffer of its own to get there.
+- The views are in ``views/pnc133/``; those of the 1.3 grade are kept in ``views/release-1.3/``, and ``make release-1.3``
+  still rebuilds 1.3 to ``498dbe5839e68358...``. Port timing differs from the 1.3 models by up to 627 ps at the slow
+  corner (scan out of the core chains), so the chip must time 1.4 with its own models (Sicamous-PNC integration notes,
+  Grade pnc133, release 1.4).
+
+Not run or open for 1.4:
+
+- Glitch power is not estimated; shift power was not estimated.
+- Density rules and DRC inside the SRAMs were not run; the kit's extra DRC rules ran alone on the final layout
+  (``runs/014-extra-drc.rst``).
+- The bench weaknesses listed for 1.2 and 1.3 stand.
 
 Release 1.3
 -----------

@@ -367,3 +367,43 @@ at the worse of slow and fast. Area is the standard-cell area without fill.
      - clean
      - 0.830 / 0.849 mm\ :sup:`2`
      - Release 1.3
+   * - grade ``pnc133`` release 1.4 trial: gated synthesis, placement and tree, power by unit
+     - before d2feddd
+     - clock tree
+     - +0.172 ns enable slack after placement, +1.049 ns after the tree
+     - not judged
+     - not judged
+     - not judged
+     - not run
+     - not judged
+     - Grade pnc133 release 1.4: power by unit, gating trial
+   * - grade ``pnc133`` release 1.4, whole sign-off with ``--record``
+     - d2feddd
+     - SIGNOFF PASS, 32 passed, faults 13 of 13, 43.75 mW; insertion 67 and 40 ps over 1.2's in the own checks
+     - +0.328 ns
+     - 0 ns
+     - +0.100 ns
+     - 0
+     - clean
+     - 0.822 mm\ :sup:`2`
+     - Grade pnc133 release 1.4: layout and sign-off
+   * - CI on a clean clone with an empty home, 1.2 and the current grade (``make ci``)
+     - d2feddd
+     - 8 steps passed in 2,750 s, other runs sharing the machine
+     - +0.925 / +0.328 ns
+     - 0 ns
+     - +0.099 / +0.100 ns
+     - not judged
+     - 0
+     - 0.830 / 0.822 mm\ :sup:`2`
+     - Grade pnc133 release 1.4: layout and sign-off
+   * - grade ``pnc133`` release 1.4, clock ECO and whole sign-off with ``--record``
+     - 3a974cd
+     - SIGNOFF PASS, 32 passed, faults 13 of 13, 43.84 mW; insertion +1 / +9 / 0 ps against 1.2 in the own checks
+     - +0.383 ns
+     - 0 ns
+     - +0.0986 ns (fast, shift, ``reg_wdata[27]``)
+     - 0
+     - clean
+     - 0.822 mm\ :sup:`2`
+     - Grade pnc133 release 1.4: core clock insertion by ECO, and sign-off
