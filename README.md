@@ -6,11 +6,11 @@ reference (Hilbert filter, CORDIC, unwrap, deskew and integration), builds a 32-
 in four MAC lanes, removes each range bin's residual phase and streams I and Q. It is one flat IHP SG13G2 block (`pnc`) with
 seven SRAMs, a 115 MHz core clock, two 50 MHz DDR lane clocks and a 25 MHz scan clock.
 
-Release 1.4 is declared at commit d630837: the grade `pnc133` within 1.2's workload power of 45.0 mW by clock gates
-put in at synthesis (43.84 mW), with 1.3's function, registers, outline, pins and port budgets and its core clock
-insertion within 9 ps of 1.2's. From a clean checkout with `build/` empty, `make signoff` gave SIGNOFF PASS for `pnc`
-and for `pnc133` (each with its own checks after it), and `signoff run signoff/pnc133.toml --release` gave SIGNOFF PASS
-(`runs/028-release-1-4.rst`). Release 1.3 (commit 59f5bc1, `runs/024-release-1-3.rst`) still rebuilds with
+Release 1.4 is to bring the grade `pnc133` within 1.2's workload power of 45.0 mW by clock gates put in at synthesis.
+Its layout meets that (43.84 mW), keeps 1.3's function, registers, outline, pins and port budgets, and has its core
+clock insertion within 9 ps of 1.2's; its whole sign-off gave SIGNOFF PASS (run 027). The release run from a clean
+checkout of commit d630837 (`make signoff`, then `signoff run signoff/pnc133.toml --release`) had not ended when this
+was written, so 1.4 is not yet declared. Release 1.3 (commit 59f5bc1, `runs/024-release-1-3.rst`) still rebuilds with
 `make release-1.3`.
 Release 1.2, unchanged, is the 115 MHz block: the 1.1 layout with one change made in metal and vias alone
 (`STATUS.TRIGGER_DROPPED`, revision byte 0x03), from seven of the spare cells that 1.1 placed for that purpose. The grade
@@ -121,7 +121,7 @@ of 1.2's (`runs/027-grade-133-release-1-4-insertion.rst`).
 
 The 1.4 figures come from the whole sign-off with `--record` on the layout of commit 3a974cd, whose final DEF is
 `a65e0125eeef315a...` (`runs/027-grade-133-release-1-4-insertion.rst`), from `make checks GRADE=133` on the same layout,
-and from the release run at commit d630837, which rebuilt that DEF from a clean checkout (`runs/028-release-1-4.rst`).
+and `make release-1.4`, which rebuilt that DEF and those of 1.0 to 1.3 to their checksums.
 
 | target | limit | result | source |
 |---|---|---|---|
