@@ -407,3 +407,13 @@ at the worse of slow and fast. Area is the standard-cell area without fill.
      - clean
      - 0.822 mm\ :sup:`2`
      - Grade pnc133 release 1.4: core clock insertion by ECO, and sign-off
+   * - CI on a clean clone with an empty home, 1.2 and the current grade (``make ci``)
+     - d630837
+     - 8 steps passed in 3,196 s, beside the release run, a sign-off and the extra DRC rules
+     - +0.925 / +0.383 ns
+     - 0 ns
+     - +0.099 / +0.0986 ns
+     - not judged
+     - 0
+     - 0.830 / 0.822 mm\ :sup:`2`
+     - Grade pnc133 release 1.4: core clock insertion by ECO, and sign-off

@@ -162,9 +162,11 @@ through 1.0 and the 1.1 change to the metal-only 1.2 with the release checksums 
 current grade's flow to its GDS, both grades' hand-off views, equivalence of the routed 1.2 netlist
 with its RTL, every own check of both layouts after its bad case, and the sign-off of both routed layouts' slack, clocks,
 electrical limits, committed views and frozen boundary. Before the grade's closure it took 21 minutes 26 seconds on a
-clean clone with an empty home folder at commit cb447f6 (14 steps passed, eight threads). The present nine steps took
-23 minutes 14 seconds on a clean clone with an empty home folder at commit 7a5e031, the two layouts side by side at
-eight threads each.
+clean clone with an empty home folder at commit cb447f6 (14 steps passed, eight threads). Nine steps took 23 minutes 14
+seconds on a clean clone with an empty home folder at commit 7a5e031, the two layouts side by side at eight threads each.
+The present eight steps (release 1.3 left to `make release-1.3`) took 53 minutes 16 seconds at commit d630837 on a clean
+clone with an empty home folder, with the release run, a whole sign-off and the kit's extra DRC rules sharing the
+machine; that run was not repeated on an idle machine.
 `make signoff` rebuilds both grades from a clean checkout to GDS and, for each in turn, runs the whole sign-off and then
 the project's own checks, each after a bad case that it must fail (`make signoff-layout GRADE=115` or `GRADE=133` runs
 one). `make views` builds the hand-off views and `make update-views` copies the text views into `views/`, and
