@@ -60,3 +60,16 @@ time-out of three hours, beside the release run of 1.3, and ended at 22:58 UTC::
     PASS  drc          3 of 3 items passed, 6132 s
 
 It ran 862 KLayout rules with no marker, and the GDS matched the database (no shape missing, no cell differing).
+
+Grade pnc133, release 1.4
+-------------------------
+
+A fifth run, on the final layout of release 1.4 (commit 3a974cd's layout, DEF SHA-256 ``a65e0125...``, the DEF of the
+record run 027 and of the release run, GDS ``7473d7a9...``), was started at 17:13 UTC on its own copy
+(``-D layout=build/drc-extra-14/layout --out build/drc-extra-14/signoff``, from ``signoff/pnc133.toml``) with a time-out
+of three hours (``timeout 10800``). A whole sign-off, CI and the release run shared the machine with it, with a load of
+up to 11 on 15 cores. It did not end: the time-out stopped it at 20:13 UTC, so the item is **not passed**. Of the six
+parts of the extra deck that the sign-off runs, five had ended, each with ``Number of DRC errors for maximum rule set:
+0`` in its log (parts 0, 1, 2, 3 and 5, the longest 7,591 s); part 4 had written no line of its log after three hours.
+The sign-off's own ``drc`` check without the extra rules passed on the same layout (run 027). A run on an idle machine
+remains to be made.
