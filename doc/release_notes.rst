@@ -29,7 +29,8 @@ which also rebuilds 1.0, 1.1, 1.2 and 1.3 to theirs).
 Not run or open for 1.4:
 
 - Glitch power is not estimated; shift power was not estimated.
-- Density rules and DRC inside the SRAMs were not run; the kit's extra DRC rules ran alone on the final layout
+- Density rules and DRC inside the SRAMs were not run; the kit's extra DRC rules, run alone on the final layout, timed
+  out at three hours on a loaded machine with five of six parts clean
   (``runs/014-extra-drc.rst``).
 - The bench weaknesses listed for 1.2 and 1.3 stand.
 

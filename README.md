@@ -137,7 +137,7 @@ and `make release-1.4`, which rebuilt that DEF and those of 1.0 to 1.3 to their 
 | drop-in boundary against the 1.2 final DEF | ports, pins, pin order, outline kept | frozen 4 of 4; 300 pins and 360 shapes equal to 1.2's abstract | sign-off, frozen; own check `check-lef-pins` |
 | port timing against the 1.2 and 1.3 models | listed by interface | lanes within 29 ps of both; core ports up to 333 ps (1.2) and 627 ps (1.3) at slow | own check `check-boundary`; integration notes |
 | spares, scan, reset state | as 1.3 | 93 clusters, 744 free, revision 0x03; eight chains flushed; reset state clean on RTL and netlist | own checks |
-| DRC, LVS, antennas, IR | clean, 3% | clean; the kit's extra DRC rules on this layout had not finished when this table was written | sign-off; `runs/014-extra-drc.rst` |
+| DRC, LVS, antennas, IR | clean, 3% | clean; the kit's extra DRC rules timed out at three hours on a loaded machine, five of six parts without a marker: not passed | sign-off; `runs/014-extra-drc.rst` |
 
 Nothing of release 1.4 is open in the sign-off or the own checks. Listed: one hold end, `reg_wdata[27]` to
 `u_reg_if.wdata_pin[27]` in shift mode at the fast corner, reads +0.0986 ns in the sign-off, 1.4 ps under the flow's
