@@ -1,15 +1,16 @@
 Sicamous-PNC release notes
 ==========================
 
-Release 1.4 (release run in progress)
--------------------------------------
+Release 1.4 (release run passed, not declared)
+----------------------------------------------
 
 Release 1.4 brings the grade ``pnc133`` within release 1.2's workload power of 45.0 mW, with the same
 function, registers, outline, pins, pin order and port budgets as 1.3, and takes 1.3's place. Release 1.2 is unchanged
 and still rebuilds to its checksum. The RTL is unchanged since the grade's freeze (bff0b44), so 1.4 reads ``ID`` and
 ``GRADE`` as 1.3 does: nothing in the register map tells 1.4 from 1.3. The whole sign-off with ``--record`` is
-``runs/027-grade-133-release-1-4-insertion.rst``; the release run from a clean checkout of commit d630837 had not ended
-when this was written. The grade's final DEF rebuilds to SHA-256 ``a65e0125eeef315a...`` (``make release-1.4``,
+``runs/027-grade-133-release-1-4-insertion.rst``. The release run from a clean checkout of commit d630837 gave SIGNOFF
+PASS for both grades and on ``--release`` (``runs/028-release-1-4.rst``). It is not declared while the kit's extra DRC
+rules have not run to their end on its layout. The grade's final DEF rebuilds to SHA-256 ``a65e0125eeef315a...`` (``make release-1.4``,
 which also rebuilds 1.0, 1.1, 1.2 and 1.3 to theirs).
 
 - Synthesis puts clock gates (``sg13g2_slgcp_1``, test enable on ``scan_en``) on the registers of ``u_sweep_ctrl``,

@@ -71,5 +71,7 @@ of three hours (``timeout 10800``). A whole sign-off, CI and the release run sha
 up to 11 on 15 cores. It did not end: the time-out stopped it at 20:13 UTC, so the item is **not passed**. Of the six
 parts of the extra deck that the sign-off runs, five had ended, each with ``Number of DRC errors for maximum rule set:
 0`` in its log (parts 0, 1, 2, 3 and 5, the longest 7,591 s); part 4 had written no line of its log after three hours.
-The sign-off's own ``drc`` check without the extra rules passed on the same layout (run 027). A run on an idle machine
-remains to be made.
+Part 4 was left running by the time-out and ended at 21:03 UTC on a termination signal, still inside one rule
+(``ext_interacting``), with no marker written. The sign-off's own ``drc`` check without the extra rules passed on the
+same layout (run 027, and the release run 028). A sixth run, on its own copy (``build/drc-extra-14b``) with a time-out of
+four hours, was started at 20:25 UTC; its part 4 had not ended when this record was written. The item stays open.

@@ -417,3 +417,13 @@ at the worse of slow and fast. Area is the standard-cell area without fill.
      - 0
      - 0.830 / 0.822 mm\ :sup:`2`
      - Grade pnc133 release 1.4: core clock insertion by ECO, and sign-off
+   * - release 1.4 from a clean clone: ``make signoff`` (both grades) and ``--release`` on ``pnc133``
+     - d630837
+     - SIGNOFF PASS for ``pnc`` and ``pnc133`` (33 passed each), ``--release`` SIGNOFF PASS
+     - +0.925 / +0.383 ns
+     - 0 ns
+     - +0.099 / +0.0986 ns
+     - 0
+     - clean; extra rules open
+     - 0.830 / 0.822 mm\ :sup:`2`
+     - Release 1.4

@@ -8,10 +8,11 @@ seven SRAMs, a 115 MHz core clock, two 50 MHz DDR lane clocks and a 25 MHz scan 
 
 Release 1.4 is to bring the grade `pnc133` within 1.2's workload power of 45.0 mW by clock gates put in at synthesis.
 Its layout meets that (43.84 mW), keeps 1.3's function, registers, outline, pins and port budgets, and has its core
-clock insertion within 9 ps of 1.2's; its whole sign-off gave SIGNOFF PASS (run 027). The release run from a clean
-checkout of commit d630837 (`make signoff`, then `signoff run signoff/pnc133.toml --release`) had not ended when this
-was written, so 1.4 is not yet declared. Release 1.3 (commit 59f5bc1, `runs/024-release-1-3.rst`) still rebuilds with
-`make release-1.3`.
+clock insertion within 9 ps of 1.2's. From a clean checkout of commit d630837 with `build/` empty, `make signoff` gave
+SIGNOFF PASS for `pnc` and for `pnc133` (33 passed each, with their own checks after them), and
+`signoff run signoff/pnc133.toml --release` gave SIGNOFF PASS (`runs/028-release-1-4.rst`). Release 1.4 is still not
+declared: the kit's extra DRC rules have not run to their end on its layout (`runs/014-extra-drc.rst`). Release 1.3
+(commit 59f5bc1, `runs/024-release-1-3.rst`) still rebuilds with `make release-1.3`.
 Release 1.2, unchanged, is the 115 MHz block: the 1.1 layout with one change made in metal and vias alone
 (`STATUS.TRIGGER_DROPPED`, revision byte 0x03), from seven of the spare cells that 1.1 placed for that purpose. The grade
 `pnc133` is the same RTL laid out again for a 133.3 MHz core clock (12 kHz pulse rates), on the 1.2 outline and pins, so
@@ -121,7 +122,8 @@ of 1.2's (`runs/027-grade-133-release-1-4-insertion.rst`).
 
 The 1.4 figures come from the whole sign-off with `--record` on the layout of commit 3a974cd, whose final DEF is
 `a65e0125eeef315a...` (`runs/027-grade-133-release-1-4-insertion.rst`), from `make checks GRADE=133` on the same layout,
-and `make release-1.4`, which rebuilt that DEF and those of 1.0 to 1.3 to their checksums.
+and `make release-1.4`, which rebuilt that DEF and those of 1.0 to 1.3 to their checksums; the release run at commit
+d630837 rebuilt the same DEF from a clean checkout (`runs/028-release-1-4.rst`).
 
 | target | limit | result | source |
 |---|---|---|---|
