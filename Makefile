@@ -159,13 +159,13 @@ $(STAMPS)/floorplan.sum: $(R10_SYNTH_NETLIST)
 
 $(STAMPS)/%.sum: FORCE
 	@mkdir -p $(@D)
-	@sha256sum $(STAGE_INPUTS_$*) | cut -c1-64 > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@new=$@.$$$$.new; sums=$$(sha256sum $(STAGE_INPUTS_$*)) && echo "$$sums" | cut -c1-64 > $$new \
+	  && if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 
 $(VIEW_STAMPS)/%.sum: FORCE
 	@mkdir -p $(@D)
-	@sha256sum $(STAGE_INPUTS_$*) | cut -c1-64 > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@new=$@.$$$$.new; sums=$$(sha256sum $(STAGE_INPUTS_$*)) && echo "$$sums" | cut -c1-64 > $$new \
+	  && if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 
 # EARLIER SOURCES
 # Release 1.2 is the current sources without the patches of eco/r1_3, 1.1 is 1.2 without those of
@@ -577,17 +577,17 @@ define check_bad
 	@echo "$(1): the bad case failed as it must"
 endef
 
-check-lane-spread: check-lane-spread-bad $(LAYOUT)/6_final.def $(VIEWS)/pnc_slow.spef $(VIEWS)/pnc_typ.spef $(VIEWS)/pnc_fast.spef
-	$(call check_run,lane_spread_slow,scripts/lane_spread.tcl,slow,$(LAYOUT)/6_final.def,$(VIEWS)/pnc_slow.spef)
-	$(call check_run,lane_spread_typ,scripts/lane_spread.tcl,typ,$(LAYOUT)/6_final.def,$(VIEWS)/pnc_typ.spef)
-	$(call check_run,lane_spread_fast,scripts/lane_spread.tcl,fast,$(LAYOUT)/6_final.def,$(VIEWS)/pnc_fast.spef)
+# One run a corner, each after the bad case; the corners run side by side under make -j.
+.PHONY: $(foreach corner,$(CORNER_LIST),check-lane-spread-$(corner) check-clock-tree-$(corner))
+check-lane-spread: $(foreach corner,$(CORNER_LIST),check-lane-spread-$(corner))
+$(foreach corner,$(CORNER_LIST),check-lane-spread-$(corner)): check-lane-spread-%: check-lane-spread-bad $(LAYOUT)/6_final.def $(VIEWS)/pnc_%.spef
+	$(call check_run,lane_spread_$*,scripts/lane_spread.tcl,$*,$(LAYOUT)/6_final.def,$(VIEWS)/pnc_$*.spef)
 
 # The limits are the slow corner's, and the other two corners give the insertion delay that the
 # chip's neighbours see.
-check-clock-tree: check-clock-tree-bad $(LAYOUT)/6_final.def $(foreach corner,$(CORNER_LIST),$(VIEWS)/pnc_$(corner).spef)
-	$(call check_run,clock_tree_slow,scripts/clock_tree.tcl,slow,$(LAYOUT)/6_final.def,$(VIEWS)/pnc_slow.spef)
-	$(call check_run,clock_tree_typ,scripts/clock_tree.tcl,typ,$(LAYOUT)/6_final.def,$(VIEWS)/pnc_typ.spef)
-	$(call check_run,clock_tree_fast,scripts/clock_tree.tcl,fast,$(LAYOUT)/6_final.def,$(VIEWS)/pnc_fast.spef)
+check-clock-tree: $(foreach corner,$(CORNER_LIST),check-clock-tree-$(corner))
+$(foreach corner,$(CORNER_LIST),check-clock-tree-$(corner)): check-clock-tree-%: check-clock-tree-bad $(LAYOUT)/6_final.def $(VIEWS)/pnc_%.spef
+	$(call check_run,clock_tree_$*,scripts/clock_tree.tcl,$*,$(LAYOUT)/6_final.def,$(VIEWS)/pnc_$*.spef)
 
 # Bad layouts: the first lane A data buffer moved 600 um from its pin, and an ungated leaf buffer
 # of the core tree moved 900 um from its flops. Their wires no longer reach the moved cells, so
@@ -971,6 +971,19 @@ CHECK_TARGETS += check-masks-bad check-masks check-grade-115
 endif
 
 checks: $(CHECK_TARGETS)
+
+# The order of the list above holds under make -j too: each check that names its bad case only in
+# the list waits for it here.
+scan-shift: scan-shift-bad
+reset-state: reset-state-bad
+check-gray: check-gray-bad
+
+# Within the checks, the boundary comparison reads the clock-tree reports of this run, and each
+# report is written after the timing model of its corner.
+ifneq ($(filter checks,$(MAKECMDGOALS)),)
+check-boundary: check-clock-tree
+$(foreach corner,$(CORNER_LIST),$(eval check-clock-tree-$(corner): $(VIEWS)/pnc_$(corner).lib))
+endif
 
 # MASKS
 # A metal-only change of the released layout may touch the routing metals and vias alone: every

@@ -49,8 +49,8 @@ $(G133_STAMPS)/floorplan.sum: $(G133_SYNTH_NETLIST)
 
 $(G133_STAMPS)/%.sum: FORCE
 	@mkdir -p $(@D)
-	@sha256sum $(G133_INPUTS_$*) | cut -c1-64 > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@new=$@.$$$$.new; sums=$$(sha256sum $(G133_INPUTS_$*)) && echo "$$sums" | cut -c1-64 > $$new \
+	  && if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 
 # STAGES
 $(G133_RESULTS)/2_floorplan.odb: $(G133_STAMPS)/floorplan.sum
