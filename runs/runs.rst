@@ -427,3 +427,13 @@ at the worse of slow and fast. Area is the standard-cell area without fill.
      - clean; extra rules open
      - 0.830 / 0.822 mm\ :sup:`2`
      - Release 1.4
+   * - CI on a clean clone with an empty home, 1.2 and the current grade (``make ci``), checks and sign-offs side by side
+     - 1e0fbb9
+     - 4 steps passed in 1,684 s, beside the kit's extra DRC rules (88e9c0a: 6 steps in 2,008 s)
+     - +0.925 / +0.383 ns
+     - 0 ns
+     - +0.099 / +0.0986 ns
+     - not judged
+     - 0
+     - 0.830 / 0.822 mm\ :sup:`2`
+     - Release 1.4

@@ -158,17 +158,17 @@ and reads `scan_in[5]` at +0.117 ns of shift hold on the 1.3 grade, as the sign-
 
 ## Building and testing
 
-The test command is `make ci`, which runs what CI runs: the 1.2, 1.1 and 1.0 sources derived from the patches, the
-sign-off of the sources (lock, design, bench, coverage and mutants) at 8.7 ns and at 7.5 ns, the flow from synthesis
-through 1.0 and the 1.1 change to the metal-only 1.2 with the release checksums of 1.0, 1.1 and 1.2 and, beside it, the
-current grade's flow to its GDS, both grades' hand-off views, equivalence of the routed 1.2 netlist
-with its RTL, every own check of both layouts after its bad case, and the sign-off of both routed layouts' slack, clocks,
-electrical limits, committed views and frozen boundary. Before the grade's closure it took 21 minutes 26 seconds on a
-clean clone with an empty home folder at commit cb447f6 (14 steps passed, eight threads). Nine steps took 23 minutes 14
-seconds on a clean clone with an empty home folder at commit 7a5e031, the two layouts side by side at eight threads each.
-The present eight steps (release 1.3 left to `make release-1.3`) took 53 minutes 16 seconds at commit d630837 on a clean
-clone with an empty home folder, with the release run, a whole sign-off and the kit's extra DRC rules sharing the
-machine; that run was not repeated on an idle machine.
+The test command is `make ci`, which runs what CI runs: the 1.2, 1.1 and 1.0 sources derived from the patches; the
+sign-off of the sources (lock, design, bench, coverage and mutants) at 8.7 ns and at 7.5 ns, side by side with the flow
+from synthesis through 1.0 and the 1.1 change to the metal-only 1.2 with the release checksums of 1.0, 1.1 and 1.2 and
+with the current grade's flow to its GDS; both grades' hand-off views beside the equivalence of the routed 1.2 netlist
+with its RTL; and every own check of both layouts after its bad case (`make -j4 checks`, four at a time) beside the
+sign-off of both routed layouts' slack, clocks, electrical limits, committed views and frozen boundary. The flows keep
+their pinned eight threads, so running side by side changes their time and not their results. The present four steps
+took 28 minutes 4 seconds (1,684 s) on a clean clone of commit 1e0fbb9 with an empty home folder, with the kit's extra
+DRC rules (two KLayout processes) sharing the machine; it was not repeated on an idle machine. The same work in eight steps,
+one after the other, took 53 minutes 16 seconds at commit d630837 on a more loaded machine, and in six steps, with only
+the checks and the routed sign-offs side by side, 2,008 s at commit 88e9c0a. Release 1.3 is built by `make release-1.3` alone.
 `make signoff` rebuilds both grades from a clean checkout to GDS and, for each in turn, runs the whole sign-off and then
 the project's own checks, each after a bad case that it must fail (`make signoff-layout GRADE=115` or `GRADE=133` runs
 one). `make views` builds the hand-off views and `make update-views` copies the text views into `views/`, and
