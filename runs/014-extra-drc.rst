@@ -74,4 +74,22 @@ parts of the extra deck that the sign-off runs, five had ended, each with ``Numb
 Part 4 was left running by the time-out and ended at 21:03 UTC on a termination signal, still inside one rule
 (``ext_interacting``), with no marker written. The sign-off's own ``drc`` check without the extra rules passed on the
 same layout (run 027, and the release run 028). A sixth run, on its own copy (``build/drc-extra-14b``) with a time-out of
-four hours, was started at 20:25 UTC; its part 4 had not ended when this record was written. The item stays open.
+four hours, was started at 20:25 UTC; the stop at the end of that session ended it, with part 4 still running.
+
+A seventh run, on its own copy of the same layout (``build/drc-extra-14c``, DEF ``a65e0125...``, GDS ``7473d7a9...``),
+was started at 23:14 UTC with a time-out of four and a half hours (``timeout 16200``)::
+
+    timeout 16200 signoff run signoff/pnc133.toml --only drc -D decks=signoff/pnc.decks_extra.toml \
+        -D layout=build/drc-extra-14c/layout --out build/drc-extra-14c/signoff
+
+The own checks of both layouts ran beside it in its first 20 minutes and CI twice later (33 and 28 minutes); the
+machine was otherwise idle. It ended at 03:32 UTC::
+
+    PASS  drc          3 of 3 items passed, 15483 s
+            note: black boxes, not checked inside: RM_IHPSG13_1P_256x32_c2_bm_bist, RM_IHPSG13_1P_256x48_c2_bm_bist, RM_IHPSG13_1P_512x32_c2_bm_bist, RM_IHPSG13_1P_512x64_c2_bm_bist, RM_IHPSG13_2P_256x32_c2_bm_bist (the kit's)
+            note: density was not checked
+
+It ran 862 KLayout rules with no marker (``gds/wires``: 0 shapes of the database missing from the GDS; ``gds/cells``: 0
+cells differing), and each of the six parts of the deck logged ``Number of DRC errors for maximum rule set: 0``. Part 0
+took 7,610 s and part 4 14,358 s; part 4 spends its time in the latch-up rules (``LU.c`` and ``LU.c1`` are its last),
+which the sign-off runs flat on one core. The extra rules are **passed** on the 1.4 layout.

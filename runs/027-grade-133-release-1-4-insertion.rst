@@ -162,6 +162,6 @@ port buffers are new; the chip must time the grade with the 1.4 models.
 Not run
 -------
 
-- The kit's extra DRC rules ran alone on a copy of this layout (below, or ``runs/014-extra-drc.rst``); density and DRC
+- The kit's extra DRC rules ran alone on a copy of this layout and passed (``runs/014-extra-drc.rst``); density and DRC
   inside the SRAMs were not run.
 - This layout was not yet rebuilt from a clean clone; that is the release run.

@@ -56,6 +56,7 @@ rebuilt 1.0, 1.1, 1.2, 1.3 (``498dbe5839e68358...``) and 1.4 to their checksums;
 Not run or open
 ---------------
 
-- The kit's extra DRC rules on the 1.4 layout: see ``runs/014-extra-drc.rst``.
+- The kit's extra DRC rules are not part of the release sign-off; they ran alone on the 1.4 layout afterwards and passed
+  (862 rules, no marker, 15,483 s; ``runs/014-extra-drc.rst``).
 - Density rules and DRC inside the SRAMs; glitch and shift power.
 - One hold end of the shift mode at the fast corner reads +0.0986 ns, 1.4 ps under the flow's margin (run 027).

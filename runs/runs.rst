@@ -437,3 +437,13 @@ at the worse of slow and fast. Area is the standard-cell area without fill.
      - 0
      - 0.830 / 0.822 mm\ :sup:`2`
      - Release 1.4
+   * - kit's extra DRC rules on the 1.4 layout (DEF ``a65e0125...``)
+     - 3a974cd
+     - drc PASS, 862 rules, 15,483 s (two earlier runs timed out or were stopped)
+     - not run
+     - not run
+     - not run
+     - not judged
+     - 0
+     - not read
+     - The kit's extra DRC rules
