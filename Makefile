@@ -20,12 +20,15 @@ CAP_FACTOR_fast = 0.88
 ECO_CORNERS = slow fast
 
 # SOURCES OF EACH RELEASE
-# rtl/, model/, tb/ and tests/ hold the current sources: release 1.2 with the 133 MHz grade pnc133
-# (release 1.3 in progress), which PNC_GRADE chooses at synthesis; at PNC_GRADE 115 they synthesize
-# to the 1.2 netlist. Each later change stands in eco/RELEASE/ as patches from the release before
-# it, so the earlier sources are derived by taking the patches off again, newest first: 1.2 from
-# the current sources, 1.1 from 1.2 and 1.0 from 1.1.
+# rtl/, model/, tb/ and tests/ hold the current sources: release 1.5 of both grades, pnc and
+# pnc133, which PNC_GRADE chooses at synthesis. Each later change stands in eco/RELEASE/ as patches
+# from the release before it, so the earlier sources are derived by taking the patches off again,
+# newest first: 1.4 (the grade's 1.3 and 1.4, and at PNC_GRADE 115 the 1.2 netlist) from the
+# current sources, 1.2 from 1.4, 1.1 from 1.2 and 1.0 from 1.1.
 RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+R14 = build/r1_4
+R14_SRC = $(R14)/src
+R15_PATCHES = $(sort $(wildcard eco/r1_5/*.patch))
 R12 = build/r1_2
 R12_SRC = $(R12)/src
 R13_PATCHES = $(sort $(wildcard eco/r1_3/*.patch))
@@ -37,7 +40,9 @@ R10 = build/r1_0
 R10_SRC = $(R10)/src
 # added_files PATCHES: the files that the patches create
 added_files = $(shell sed -n '/^--- \/dev\/null/{n;s|^+++ b/\([^\t ]*\).*|\1|p}' $(1) /dev/null)
-R12_RTL_FILES = $(patsubst rtl/%,$(R12_SRC)/rtl/%,$(filter-out $(call added_files,$(R13_PATCHES)),$(RTL_FILES)))
+R14_RTL_FILES = $(patsubst rtl/%,$(R14_SRC)/rtl/%,$(filter-out $(call added_files,$(R15_PATCHES)),$(RTL_FILES)))
+R12_RTL_FILES = $(patsubst $(R14_SRC)/rtl/%,$(R12_SRC)/rtl/%, \
+                  $(filter-out $(addprefix $(R14_SRC)/,$(call added_files,$(R13_PATCHES))),$(R14_RTL_FILES)))
 R11_RTL_FILES = $(patsubst $(R12_SRC)/rtl/%,$(R11_SRC)/rtl/%, \
                   $(filter-out $(addprefix $(R12_SRC)/,$(call added_files,$(R12_PATCHES))),$(R12_RTL_FILES)))
 R10_RTL_FILES = $(patsubst $(R11_SRC)/rtl/%,$(R10_SRC)/rtl/%, \
@@ -59,17 +64,22 @@ $(error G133_RELEASE is 1.4 (the current grade) or 1.3, not $(G133_RELEASE))
 endif
 G133_WORK = $(CURDIR)/$(G133)/flow
 G133_RESULTS = $(G133_WORK)/results/ihp-sg13g2/pnc/base
+# Release 1.5 of both grades changes the 1.2 and 1.4 layouts in a variant of each flow folder.
+R15_VARIANT = r1_5
+R15_RESULTS = $(FLOW_RESULTS)/$(R15_VARIANT)
+G133_R15_RESULTS = $(G133_WORK)/results/ihp-sg13g2/pnc/$(R15_VARIANT)
 
 # LAYOUT OF THE VIEWS AND CHECKS
 # The hand-off views, the sign-off and the project's checks take one layout: the current release
-# of pnc (1.2) by default, or with GRADE=133 the grade pnc133, each with build folders of its own.
-# The grade's views are committed in views/pnc133, and its boundary is compared with the 1.2 views.
+# of pnc (1.5) by default, or with GRADE=133 that of the grade pnc133, each with build folders of
+# its own. The grade's views are committed in views/pnc133, and both grades' boundaries are
+# compared with the 1.2 views.
 GRADE ?= 115
 ifeq ($(GRADE),133)
-LAYOUT = $(G133_RESULTS)
+LAYOUT = $(G133_R15_RESULTS)
 LAYOUT_WORK = $(G133_WORK)
-LAYOUT_RUN = $(G133_ORFS) FLOW_VARIANT=base
-LAYOUT_SYNTH_DIR = $(G133)/synth
+LAYOUT_RUN = $(G133_ORFS) FLOW_VARIANT=$(R15_VARIANT)
+LAYOUT_SYNTH_DIR = $(G133)/synth-r1_5
 LAYOUT_DESIGN = design133.json
 LAYOUT_CONFIG = signoff/pnc133.toml
 LAYOUT_PERIOD = 7.5
@@ -79,9 +89,9 @@ COMMITTED_VIEWS = views/pnc133
 GRADE_ARG = $(space)GRADE=133
 PNC_GRADE = 133
 else ifeq ($(GRADE),115)
-LAYOUT = $(RESULTS)
+LAYOUT = $(R15_RESULTS)
 LAYOUT_WORK = $(FLOW_WORK)
-LAYOUT_RUN = $(ORFS) FLOW_VARIANT=$(RELEASE_VARIANT)
+LAYOUT_RUN = $(ORFS) FLOW_VARIANT=$(R15_VARIANT)
 LAYOUT_SYNTH_DIR = build/synth
 LAYOUT_DESIGN = design.json
 LAYOUT_CONFIG = signoff/pnc.toml
@@ -136,9 +146,9 @@ eco: $(R11_RESULTS)/5_2_eco.odb
 fill: $(R11_RESULTS)/5_route.odb
 
 # Release 1.2, the metal-only change on the 1.1 layout
-final: $(RESULTS)/6_final.def
+final: $(R15_RESULTS)/6_final.def
 
-gds: $(RESULTS)/6_final.gds
+gds: $(R15_RESULTS)/6_final.gds
 
 # STAGE INPUTS
 # A stage is redone when the content of its inputs changes. Each stage's checksum file holds the
@@ -168,14 +178,15 @@ $(VIEW_STAMPS)/%.sum: FORCE
 	  && if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 
 # EARLIER SOURCES
-# Release 1.2 is the current sources without the patches of eco/r1_3, 1.1 is 1.2 without those of
-# eco/r1_2, and release 1.0 is 1.1 without those of eco/r1_1. A patch that no longer comes off
-# cleanly stops the build. scripts/release_patches.sh writes the patches of eco/r1_3 from the
-# release 1.2 commit.
-STAGE_INPUTS_sources = $(sort $(wildcard rtl/*.v model/* tb/* tests/*.v)) $(R11_PATCHES) $(R12_PATCHES) $(R13_PATCHES)
+# Release 1.4 is the current sources without the patches of eco/r1_5, 1.2 is 1.4 without those of
+# eco/r1_3, 1.1 is 1.2 without those of eco/r1_2, and release 1.0 is 1.1 without those of
+# eco/r1_1. A patch that no longer comes off cleanly stops the build. scripts/release_patches.sh
+# writes the patches of eco/r1_5 from the release 1.4 commit, and those of eco/r1_3 from 1.2's.
+STAGE_INPUTS_sources = $(sort $(wildcard rtl/*.v model/* tb/* tests/*.v)) $(R11_PATCHES) $(R12_PATCHES) $(R13_PATCHES) \
+                       $(R15_PATCHES)
 
 .PHONY: release-sources
-release-sources: $(R12_SRC)/applied $(R11_SRC)/applied $(R10_SRC)/applied
+release-sources: $(R14_SRC)/applied $(R12_SRC)/applied $(R11_SRC)/applied $(R10_SRC)/applied
 
 # unpatch PATCHES: takes the patches off the sources in the target's folder, the last one first
 define unpatch
@@ -184,11 +195,18 @@ define unpatch
 	done
 endef
 
-$(R12_SRC)/applied: $(STAMPS)/sources.sum
+$(R14_SRC)/applied: $(STAMPS)/sources.sum
 	rm -rf $(@D)
 	mkdir -p $(@D)/tests
 	cp -r rtl model tb $(@D)/
 	cp tests/*.v $(@D)/tests/
+	$(call unpatch,$(R15_PATCHES))
+	touch $@
+
+$(R12_SRC)/applied: $(R14_SRC)/applied
+	rm -rf $(@D)
+	mkdir -p $(@D)
+	cp -r $(R14_SRC)/rtl $(R14_SRC)/model $(R14_SRC)/tb $(R14_SRC)/tests $(@D)/
 	$(call unpatch,$(R13_PATCHES))
 	touch $@
 
@@ -395,6 +413,30 @@ $(RESULTS)/release_1_2.ok: $(RESULTS)/6_final.def
 
 .PHONY: release-1.2
 release-1.2: $(RESULTS)/6_final.gds $(RESULTS)/release_1_2.ok
+
+# RELEASE 1.5: RESET SYNCHRONIZER REPAIR
+# The change goes onto the 1.2 final layout, which the build first checks against its release
+# checksum: each lane's receiver takes the write side's synchronized reset, its own synchronizer
+# goes, and the read-side synchronizers take the lane reset alone. Only the nets whose pins change
+# are routed again; the final report, parasitics and GDS then run on it as on 1.2.
+R15_ECO = $(CURDIR)/build/r1_5/eco
+STAGE_INPUTS_reset_eco = flow/config.mk eco/r1_5/reset.tcl
+
+$(R15_RESULTS)/6_1_fill.odb: $(RESULTS)/6_final.odb $(RESULTS)/release_1_2.ok $(STAMPS)/reset_eco.sum
+	@mkdir -p $(@D) $(R15_ECO)
+	cp $(RESULTS)/5_route.sdc $(RESULTS)/6_1_fill.sdc $(@D)/
+	RESET_ECO_INPUT_DB=$< RESET_ECO_OUTPUT_DB=$@ RESET_ECO_DRC=$(R15_ECO)/drc.rpt RESET_ECO_CHANGES=$(R15_ECO)/changes.txt \
+	$(ORFS) FLOW_VARIANT=$(R15_VARIANT) run RUN_SCRIPT=$(CURDIR)/eco/r1_5/reset.tcl RUN_LOG_NAME_STEM=6_1_reset
+	test -s $@
+
+$(R15_RESULTS)/6_final.odb: $(R15_RESULTS)/6_1_fill.odb $(STAMPS)/final.sum
+	$(ORFS) FLOW_VARIANT=$(R15_VARIANT) do-6_final.sdc do-6_report
+
+$(R15_RESULTS)/6_final.def $(R15_RESULTS)/6_final.v $(R15_RESULTS)/6_final.sdc: $(R15_RESULTS)/6_final.odb
+	@test -f $@
+
+$(R15_RESULTS)/6_final.gds: $(R15_RESULTS)/6_final.def
+	$(ORFS) FLOW_VARIANT=$(R15_VARIANT) do-gds
 
 # LAYOUT PICTURE
 image: $(LAYOUT_WORK)/final.png
@@ -802,22 +844,20 @@ check-model-bad: $(MODEL_CHECKS)/bad/pnc_slow.lib $(MODEL_CHECKS)/bad/pnc_typ.li
 	@echo "check-model-bad: the fast model under the slow name failed on $$(grep -c '^FAIL' $(MODEL_CHECKS)/model_bad_slow.rpt) slacks, and the dropped arc was reported"
 
 # BOUNDARY AGAINST THE RELEASED VIEWS
-# The chip holds the views of release 1.1, and release 1.2 must keep its boundary. At each corner the
+# The chip holds the views of release 1.2, and release 1.5 must keep its boundary. At each corner the
 # released model is timed port by port, as the model check times a model, under the new hand-off
 # constraints with the new layout's reference arrivals, and the new model must give every port's
 # setup and hold slack within the model tolerance of it. The core clock insertion delay of the
-# clock-tree check must stay within 20 ps of the released figure.
+# clock-tree check must stay within 20 ps of the released figure, that of 1.1, which 1.2's
+# metal-only change left as it was.
 # The grade takes the place of release 1.2 in the chip, so its boundary is compared with the 1.2
-# views, within the model tolerance, and its insertion delay with the routed 1.2 figures (equal to
-# those of 1.1) within 25 ps.
-ifeq ($(GRADE),133)
-RELEASED_VIEWS = views
+# views, within the model tolerance, and its insertion delay with the routed 1.2 figures within 25 ps.
+RELEASED_VIEWS = views/release-1.2
 RELEASED_INSERTION = views/release-1.1/clock_insertion.txt
+ifeq ($(GRADE),133)
 INSERTION_TOLERANCE_NS = 0.025
 BAD_INSERTION_NS = 0.030
 else
-RELEASED_VIEWS = views/release-1.1
-RELEASED_INSERTION = $(RELEASED_VIEWS)/clock_insertion.txt
 INSERTION_TOLERANCE_NS = 0.020
 BAD_INSERTION_NS = 0.025
 endif
@@ -935,7 +975,7 @@ check-boundary-bad: $(BOUNDARY_BAD)/pnc_slow.lib $(BOUNDARY_BAD)/pnc_typ.lib $(B
 # antenna figures follow the routing and may differ. The bad case is a copy of the new abstract with
 # the first shape of lane_b_data[5] moved one track to the right and scan_en made an output.
 LEF_PINS = $(CHECKS)/lef_pins
-LEF_PINS_REFERENCE = views/pnc.lef
+LEF_PINS_REFERENCE = views/release-1.2/pnc.lef
 
 .PHONY: check-lef-pins check-lef-pins-bad
 
@@ -963,6 +1003,7 @@ check-lef-pins: check-lef-pins-bad $(VIEWS)/pnc.lef scripts/compare_lef_pins.py
 # Each own check runs after its bad case, which must fail. The mask comparison and the 1.2 netlist
 # at 115 MHz belong to release 1.2, and the read bits to the grade.
 CHECK_TARGETS = check-lane-spread check-clock-tree check-floorplan scan-shift-bad scan-shift reset-state-bad reset-state \
+                reset-release-bad reset-release \
                 check-gray-bad check-gray check-sdc check-model check-boundary-bad check-boundary check-spares-bad check-spares
 ifeq ($(GRADE),133)
 CHECK_TARGETS += check-lef-pins check-read-bits-133 check-clock-gates-133
@@ -976,6 +1017,7 @@ checks: $(CHECK_TARGETS)
 # the list waits for it here.
 scan-shift: scan-shift-bad
 reset-state: reset-state-bad
+reset-release: reset-release-bad
 check-gray: check-gray-bad
 
 # Within the checks, the boundary comparison reads the clock-tree reports of this run, and each

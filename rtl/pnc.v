@@ -2,9 +2,8 @@
 //
 // GRADE
 // One source serves both grades of the block. The define PNC_GRADE, which each design description
-// names, chooses the grade at synthesis: 115 for pnc (115 MHz core clock, release 1.2) and 133 for
-// pnc133 (133.3 MHz). It sets the window deadline rate and the GRADE register; at 115 the logic is
-// that of release 1.2.
+// names, chooses the grade at synthesis: 115 for pnc (115 MHz core clock) and 133 for pnc133
+// (133.3 MHz). It sets the window deadline rate and the GRADE register.
 module pnc #(
     parameter LANES = 4
 ) (
@@ -79,11 +78,12 @@ module pnc #(
     );
 
     // RESET SYNCHRONIZERS
+    // Each release is synchronized once in each domain that it clears, so two synchronizers cannot
+    // take one release at different edges. A lane's receiver and FIFO write side share one, and the
+    // core takes the lane reset alone, since the core reset already clears the FIFO's read side.
     wire rst_n;
-    wire lane_a_rx_rst_n;
     wire lane_a_wr_rst_n;
     wire lane_a_rd_rst_n;
-    wire lane_b_rx_rst_n;
     wire lane_b_wr_rst_n;
     wire lane_b_rd_rst_n;
     wire lane_a_fifo_rst_in_n = lane_a_rst_n & core_rst_n;
@@ -96,13 +96,6 @@ module pnc #(
         .rst_out_n (rst_n)
     );
 
-    reset_sync u_lane_a_rx_rst_sync (
-        .clk       (lane_a_clk_int),
-        .rst_in_n  (lane_a_rst_n),
-        .test_mode (test_mode),
-        .rst_out_n (lane_a_rx_rst_n)
-    );
-
     reset_sync u_lane_a_wr_rst_sync (
         .clk       (lane_a_clk_int),
         .rst_in_n  (lane_a_fifo_rst_in_n),
@@ -112,16 +105,9 @@ module pnc #(
 
     reset_sync u_lane_a_rd_rst_sync (
         .clk       (clk),
-        .rst_in_n  (lane_a_fifo_rst_in_n),
+        .rst_in_n  (lane_a_rst_n),
         .test_mode (test_mode),
         .rst_out_n (lane_a_rd_rst_n)
-    );
-
-    reset_sync u_lane_b_rx_rst_sync (
-        .clk       (lane_b_clk_int),
-        .rst_in_n  (lane_b_rst_n),
-        .test_mode (test_mode),
-        .rst_out_n (lane_b_rx_rst_n)
     );
 
     reset_sync u_lane_b_wr_rst_sync (
@@ -133,7 +119,7 @@ module pnc #(
 
     reset_sync u_lane_b_rd_rst_sync (
         .clk       (clk),
-        .rst_in_n  (lane_b_fifo_rst_in_n),
+        .rst_in_n  (lane_b_rst_n),
         .test_mode (test_mode),
         .rst_out_n (lane_b_rd_rst_n)
     );
@@ -171,14 +157,14 @@ module pnc #(
 
     lane_rx u_lane_a_rx (
         .clk    (lane_a_clk_int),
-        .rst_n  (lane_a_rx_rst_n),
+        .rst_n  (lane_a_wr_rst_n),
         .data   (lane_a_data),
         .sample (lane_a_sample)
     );
 
     lane_rx u_lane_b_rx (
         .clk    (lane_b_clk_int),
-        .rst_n  (lane_b_rx_rst_n),
+        .rst_n  (lane_b_wr_rst_n),
         .data   (lane_b_data),
         .sample (lane_b_sample)
     );

@@ -101,8 +101,8 @@ module sweep_ctrl #(
 
     localparam [10:0] TRACE_LENGTH = 11'd1024;
     localparam [8:0]  REF_LENGTH   = 9'd289;
-    // Window core cycles per 1,024 samples, 5% over the lane's 20 ns a sample at the grade's core clock:
-    // 2,473 at 115 MHz (8.7 ns) and 2,867 at 133.3 MHz (7.5 ns).
+    // Window core cycles per 1,024 samples: 2,473 at 115 MHz, 5% over 2.3 core cycles a sample, and
+    // 2,867 at 133.3 MHz, 5% over the 2.67 core cycles of the lane's 20 ns.
     localparam [11:0] DEADLINE_RATE = (CORE_MHZ == 133) ? 12'd2867 : 12'd2473;
 
     // TRIGGER EDGE

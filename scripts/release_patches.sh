@@ -6,6 +6,7 @@
 #
 # usage: scripts/release_patches.sh RELEASE_COMMIT FOLDER
 # The patches of eco/r1_3 come from: scripts/release_patches.sh 226e9fb eco/r1_3
+# and those of eco/r1_5 from: scripts/release_patches.sh daa6668 eco/r1_5
 set -eu
 base=$1
 out=$2

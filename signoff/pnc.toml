@@ -8,22 +8,23 @@ design = "design.json"
 [vars]
 power_sources = "signoff/pnc.power.toml"
 decks = "signoff/pnc.decks.toml"
-layout = "build/flow/results/ihp-sg13g2/pnc/r1_2"
+layout = "build/flow/results/ihp-sg13g2/pnc/r1_5"
 
 [files]
 synth = "build/synth/pnc.v"
 def = "$layout/6_final.def"
 gds = "$layout/6_final.gds"
 
-# METAL-ONLY CHANGE
-# Release 1.2 is made on the final 1.1 layout, after fill, which the build rebuilds from the
-# derived 1.1 sources and checks against the 1.1 release checksum. Only metal and vias change, so
-# every cell, fill included, stays where 1.1 placed it, and the boundary that the chip integrated
-# stays.
+# RESET SYNCHRONIZER REPAIR
+# Release 1.5 is made on the final 1.2 layout, which the build rebuilds from the derived sources
+# and checks against the 1.2 release checksum. The two receiver synchronizers and the buffers that
+# fed only them are removed, and no other cell moves; fill takes their sites. The outline, pins
+# and port timing that the chip integrated stay.
 [frozen]
-start = "build/flow/results/ihp-sg13g2/pnc/r1_1/6_final.def"
-keep = ["ports", "pins", "pin_order", "outline", "base_layers"]
-reason = "release 1.2 is a metal-only change of the released 1.1 layout, whose base layers are in the fab and whose outline, pins and port timing the chip has integrated"
+start = "build/flow/results/ihp-sg13g2/pnc/r1_2/6_final.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement"]
+except = ["u_lane_a_rx_rst_sync.*", "u_lane_b_rx_rst_sync.*", "load_slew10970", "load_slew5833"]
+reason = "release 1.5 changes the released 1.2 layout, whose outline, pins and port timing the chip has integrated; the receiver synchronizers that the repair removes are the only cells that go"
 
 # MODES
 # The functional constraints serve both grades, with the grade's core period as CORE_PERIOD.

@@ -3,25 +3,29 @@ design = "design133.json"
 
 # GRADE pnc133
 # The 133 MHz grade of the block: the current sources with PNC_GRADE 133 (design133.json), laid out
-# again for a 7.5 ns core clock in the grade's own build folder, on the outline and pins of release 1.2.
-# This is release 1.4 of the grade, whose synthesis gates the clocks of four units.
+# for a 7.5 ns core clock in the grade's own build folder, on the outline and pins of release 1.2.
+# This is release 1.5 of the grade: the 1.4 layout, whose synthesis gates the clocks of four units,
+# with the reset synchronizer repair.
 [vars]
 power_sources = "signoff/pnc.power.toml"
 decks = "signoff/pnc.decks.toml"
-layout = "build/pnc133/flow/results/ihp-sg13g2/pnc/base"
+layout = "build/pnc133/flow/results/ihp-sg13g2/pnc/r1_5"
 
 [files]
-synth = "build/pnc133/synth/pnc.v"
+synth = "build/pnc133/synth-r1_5/pnc.v"
 def = "$layout/6_final.def"
 gds = "$layout/6_final.gds"
 
-# DROP-IN FOR THE CHIP
-# Macro placement, placement, clock tree and routing are the grade's own; the chip takes either
-# grade in the place of release 1.2, so the outline, ports, pin positions and pin order are kept.
+# RESET SYNCHRONIZER REPAIR
+# Release 1.5 of the grade is made on its final 1.4 layout, which the build rebuilds and checks
+# against the 1.4 release checksum. The two receiver synchronizers and the buffers that fed only
+# them are removed, and no other cell moves. The 1.4 outline, ports, pin positions and pin order
+# are those of release 1.2, in whose place the chip takes either grade.
 [frozen]
-start = "build/flow/results/ihp-sg13g2/pnc/r1_2/6_final.def"
-keep = ["ports", "pins", "pin_order", "outline"]
-reason = "the grade drops into the chip in the place of release 1.2, whose outline, pins and pin order the chip has integrated"
+start = "build/pnc133/flow/results/ihp-sg13g2/pnc/base/6_final.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement"]
+except = ["u_lane_a_rx_rst_sync.*", "u_lane_b_rx_rst_sync.*", "rebuffer8213", "rebuffer8216", "rebuffer8217", "rebuffer8218"]
+reason = "release 1.5 changes the grade's released 1.4 layout, which drops into the chip in the place of release 1.2 with its outline, pins and pin order; the receiver synchronizers that the repair removes are the only cells that go"
 
 # MODES
 # The functional constraints of both grades, with the grade's core period as CORE_PERIOD.
@@ -74,16 +78,16 @@ command = "make check-gray GRAY_DESIGN=design133.json"
 says = "FIFO write pointer crossing not Gray coded"
 
 # The crossing search needs no layout, so these two link the grade's resynthesized netlist in place
-# of its final DEF. They take the grade's synthesis without clock gates (release 1.3), whose
-# choice of gates would run the bench on the faulty sources first.
+# of its final DEF. They take a synthesis of the sources without clock gates, whose choice of gates
+# would run the bench on the faulty sources first.
 [[fault]]
 patch = "tests/faults/fifo_a_binary_pointer.patch"
-build = "make synth-133 G133_RELEASE=1.3 && LINK_NETLIST=build/pnc133-r1_3/synth/pnc.v LINK_DEF=build/pnc133/flow/results/ihp-sg13g2/pnc/base/6_final.def openroad -no_init -no_splash -exit tests/faults/link_synth.tcl"
+build = "make synth-133-plain && LINK_NETLIST=build/pnc133-plain/synth/pnc.v LINK_DEF=build/pnc133/flow/results/ihp-sg13g2/pnc/r1_5/6_final.def openroad -no_init -no_splash -exit tests/faults/link_synth.tcl"
 fails = "crossings:unlisted/func"
 
 [[fault]]
 patch = "tests/faults/lane_b_reset_sync_bypassed.patch"
-build = "make synth-133 G133_RELEASE=1.3 && LINK_NETLIST=build/pnc133-r1_3/synth/pnc.v LINK_DEF=build/pnc133/flow/results/ihp-sg13g2/pnc/base/6_final.def openroad -no_init -no_splash -exit tests/faults/link_synth.tcl"
+build = "make synth-133-plain && LINK_NETLIST=build/pnc133-plain/synth/pnc.v LINK_DEF=build/pnc133/flow/results/ihp-sg13g2/pnc/r1_5/6_final.def openroad -no_init -no_splash -exit tests/faults/link_synth.tcl"
 fails = "crossings:reset/core_rst_n"
 
 [[fault]]
@@ -107,10 +111,10 @@ fails = "bench:run/test=workload"
 # It goes on bit 63, since the check's bad case buffers bit 0 of the same DEF first.
 [[fault]]
 name = "grade133_read_register_buffered"
-build = "READ_BIT=63 READ_DEF=build/pnc133/flow/results/ihp-sg13g2/pnc/base/6_final.def BAD_DEF=build/pnc133/flow/results/ihp-sg13g2/pnc/base/6_final.def openroad -no_init -no_splash -exit scripts/buffer_read_bit.tcl"
+build = "READ_BIT=63 READ_DEF=build/pnc133/flow/results/ihp-sg13g2/pnc/r1_5/6_final.def BAD_DEF=build/pnc133/flow/results/ihp-sg13g2/pnc/r1_5/6_final.def openroad -no_init -no_splash -exit scripts/buffer_read_bit.tcl"
 command = "make check-read-bits-133"
 says = "READ BITS FAIL"
-needs = ["build/pnc133/flow/results/ihp-sg13g2/pnc/base/6_final.def"]
+needs = ["build/pnc133/flow/results/ihp-sg13g2/pnc/r1_5/6_final.def"]
 
 [[fault]]
 patch = "tests/faults/grade133_read_pointer_bound_fixed.patch"
@@ -121,16 +125,16 @@ fails = "sdc:limits/func"
 # bad case edits the same DEF afterwards and takes fresh names for its own tie cell.
 [[fault]]
 name = "grade14_gate_test_enable_tied"
-build = "READ_DEF=build/pnc133/flow/results/ihp-sg13g2/pnc/base/6_final.def BAD_DEF=build/pnc133/flow/results/ihp-sg13g2/pnc/base/6_final.def openroad -no_init -no_splash -threads 4 -exit scripts/tie_gate_enable.tcl"
+build = "READ_DEF=build/pnc133/flow/results/ihp-sg13g2/pnc/r1_5/6_final.def BAD_DEF=build/pnc133/flow/results/ihp-sg13g2/pnc/r1_5/6_final.def openroad -no_init -no_splash -threads 4 -exit scripts/tie_gate_enable.tcl"
 command = "make check-clock-gates-133"
 says = "CLOCK GATES FAIL"
-needs = ["build/pnc133/flow/results/ihp-sg13g2/pnc/base/6_final.def"]
+needs = ["build/pnc133/flow/results/ihp-sg13g2/pnc/r1_5/6_final.def"]
 
 # Every read register of u_out_q_ram goes behind the first synthesis gate, as if the exceptions of
 # the ungated list had been dropped.
 [[fault]]
 name = "grade14_exceptions_dropped"
-build = "READ_DEF=build/pnc133/flow/results/ihp-sg13g2/pnc/base/6_final.def BAD_DEF=build/pnc133/flow/results/ihp-sg13g2/pnc/base/6_final.def openroad -no_init -no_splash -threads 4 -exit scripts/gate_read_registers.tcl"
+build = "READ_DEF=build/pnc133/flow/results/ihp-sg13g2/pnc/r1_5/6_final.def BAD_DEF=build/pnc133/flow/results/ihp-sg13g2/pnc/r1_5/6_final.def openroad -no_init -no_splash -threads 4 -exit scripts/gate_read_registers.tcl"
 command = "make check-clock-gates-133"
 says = "CLOCK GATES FAIL"
-needs = ["build/pnc133/flow/results/ihp-sg13g2/pnc/base/6_final.def"]
+needs = ["build/pnc133/flow/results/ihp-sg13g2/pnc/r1_5/6_final.def"]

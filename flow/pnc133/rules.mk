@@ -27,9 +27,9 @@ route-133: $(G133_RESULTS)/5_2_route.def
 
 eco-133: $(G133_RESULTS)/5_2_eco.odb
 
-final-133: $(G133_RESULTS)/6_final.def
+final-133: $(G133_R15_RESULTS)/6_final.def
 
-gds-133: $(G133_RESULTS)/6_final.gds
+gds-133: $(G133_R15_RESULTS)/6_final.gds
 
 # STAGE INPUTS
 G133_SETTINGS = $(sort flow/config.mk flow/pnc133/config.mk $(G133_CONFIG))
@@ -217,7 +217,7 @@ check-read-flops-133-bad: $(G133_RESULTS)/2_floorplan.odb
 # register's D with no cell between, and every bit must have +0.1 ns of setup slack or more at the
 # slow corner. The check reads the DEF rather than the database because the DEF is what the layout
 # hands on.
-G133_FINAL_DEF = $(G133_RESULTS)/6_final.def
+G133_FINAL_DEF = $(G133_R15_RESULTS)/6_final.def
 G133_FINAL_SPEF = $(G133_WORK)/spef_final
 READ_BITS_FAIL = READ BITS FAIL
 
@@ -380,3 +380,28 @@ release-1.3: release-1.2
 
 release-1.4: release-1.3
 	$(MAKE) --no-print-directory G133_RELEASE=1.4 release-grade
+
+# RELEASE 1.5: RESET SYNCHRONIZER REPAIR
+# The change goes onto the 1.4 final layout, which the build first checks against its release
+# checksum: each lane's receiver takes the write side's synchronized reset, its own synchronizer
+# goes, and the read-side synchronizers take the lane reset alone. Only the nets whose pins change
+# are routed again; the final report, parasitics and GDS then run on it as on the earlier releases.
+G133_R15_ECO = $(CURDIR)/$(G133)/r1_5
+G133_INPUTS_reset_eco = $(G133_SETTINGS) eco/r1_5/reset.tcl
+
+$(G133_R15_RESULTS)/6_1_fill.odb: $(G133_RESULTS)/6_final.odb $(G133_RESULTS)/release_1_4.ok $(G133_STAMPS)/reset_eco.sum
+	@mkdir -p $(@D) $(G133_R15_ECO)
+	cp $(G133_RESULTS)/5_route.sdc $(G133_RESULTS)/6_1_fill.sdc $(@D)/
+	RESET_ECO_INPUT_DB=$< RESET_ECO_OUTPUT_DB=$@ RESET_ECO_DRC=$(G133_R15_ECO)/drc.rpt \
+	RESET_ECO_CHANGES=$(G133_R15_ECO)/changes.txt \
+	$(G133_ORFS) FLOW_VARIANT=r1_5 run RUN_SCRIPT=$(CURDIR)/eco/r1_5/reset.tcl RUN_LOG_NAME_STEM=6_1_reset
+	test -s $@
+
+$(G133_R15_RESULTS)/6_final.odb: $(G133_R15_RESULTS)/6_1_fill.odb $(G133_STAMPS)/final.sum
+	$(G133_ORFS) FLOW_VARIANT=r1_5 do-6_final.sdc do-6_report
+
+$(G133_R15_RESULTS)/6_final.def $(G133_R15_RESULTS)/6_final.v $(G133_R15_RESULTS)/6_final.sdc: $(G133_R15_RESULTS)/6_final.odb
+	@test -f $@
+
+$(G133_R15_RESULTS)/6_final.gds: $(G133_R15_RESULTS)/6_final.def
+	$(G133_ORFS) FLOW_VARIANT=r1_5 do-gds

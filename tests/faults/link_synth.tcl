@@ -20,7 +20,7 @@ set netlist build/synth/pnc.v
 if {[info exists env(LINK_NETLIST)]} {
     set netlist $env(LINK_NETLIST)
 }
-set def build/flow/results/ihp-sg13g2/pnc/r1_2/6_final.def
+set def build/flow/results/ihp-sg13g2/pnc/r1_5/6_final.def
 if {[info exists env(LINK_DEF)]} {
     set def $env(LINK_DEF)
 }
