@@ -3,6 +3,7 @@ Sicamous-PNC design review
 
 The plan was reviewed before design work, from the requirements and the plan alone, by working concrete cases through it.
 A second review of the plan added four cases (R2-1 to R2-4), and writing the specification and the RTL turned up seven more (S-1 to S-7).
+S-8 is a fault of the reset synchronizers that releases 1.0 to 1.4 carry.
 The release 1.1 change (``SWEEP_CYCLES``, the revision ties and the spare cells) had the same review, from the requirements
 and the changed plan alone, which gave E-1 to E-6. The release 1.2 change (``STATUS.TRIGGER_DROPPED`` and revision 0x03, made
 in metal from the spare cells) was reviewed from the requirements and the change's specification alone, which gave M-1 to
@@ -41,7 +42,7 @@ Sicamous-PNC interface), and the bench run or flow run that covers it. Bench run
      - The core reset released FIFO A's write pointers on a ``core_clk`` edge while a lane edge could fall in the recovery
        window, splitting binary and Gray pointers.
      - serious
-     - Seven reset synchronizers, each reset released in the domain it clears.
+     - One reset synchronizer for each release in each domain that it clears, five in all (see S-8).
      - bench ``dr3_core_reset`` and ``dr3_lane_reset``: each reset alone in mid-traffic at several phases, with an access in the first cycle after each
        release, sign-off crossings check
    * - DR-4
@@ -60,8 +61,8 @@ Sicamous-PNC interface), and the bench run or flow run that covers it. Bench run
    * - DR-6
      - A lane clock that stops in mid-window leaves the kernel never ready and stalls the block until a core reset.
      - serious
-     - Each window has a deadline (length at 50 MS/s plus 5%). Missing samples are zero, a short reference selects the
-       nominal kernel, and the status names the lane.
+     - Each window has a deadline (5% over its length at 2.3 core cycles a sample, 2.67 at ``pnc133``). Missing samples
+       are zero, a short reference selects the nominal kernel, and the status names the lane.
      - bench ``dr6_clock_stop``: each lane clock stopped in mid-window and restarted
    * - DR-7
      - An SRAM clock branch 0.5 ns early, with 5% derates over 1.5 ns, gives 0.62 ns of skew against 0.6, and the plan's
@@ -136,15 +137,17 @@ Sicamous-PNC interface), and the bench run or flow run that covers it. Bench run
      - With resettable capture flops, a lane reset lost the first half sample, so the sample-0 rule differed between a lane
        reset and a core reset.
      - minor
-     - The capture flops have no reset and the write side arms one edge after release, so sample 0 follows one rule.
-     - bench ``dr2_indices`` and ``dr3_lane_reset``
+     - The capture flops have no reset and the write side arms one edge after release, so sample 0 follows one rule. The
+       sample register and the write side share one synchronizer (S-8).
+     - bench ``dr2_indices`` and ``dr3_lane_reset``; reset-release bench (S-8)
    * - S-5
      - A trigger in the first cycle after a reset opened its windows about 10 cycles before sample 0 could arrive, so the
        8-cycle gap rule lost the sweep at some lane phases and not at others.
      - minor
      - The gap rule waits for the lane's first sample after its read side leaves reset. Until then the deadline alone
-       applies.
-     - bench ``dr3_core_reset`` (trigger held and pulsed in the first cycle, clean sweep required)
+       applies. A core reset raises no lane clear (S-8).
+     - bench ``dr3_core_reset`` (trigger held and pulsed in the first cycle, clean sweep required); reset-release bench
+       (S-8)
    * - S-6
      - With ``CTRL.NOMINAL_SLOT`` at 1 or 2, ``kernel_gen`` could write the slot that a fallback compression reads, and the
        two kernel-store ports could meet on one word.
@@ -157,6 +160,18 @@ Sicamous-PNC interface), and the bench run or flow run that covers it. Bench run
      - The rotator read goes first, and the write waits in a two-entry buffer for the next free cycle. Only written words
        count toward the rotator's limit, and an assertion fires if the buffer overflows.
      - bench ``dr4_backpressure`` (back-to-back sweeps), checked bit for bit
+   * - S-8
+     - ``sweep_trig`` held high across a core reset release, with the lane A read-side synchronizer (then fed by
+       ``lane_a_rst_n`` and ``core_rst_n``) taking the release one edge after the core's. The one-cycle lane A clear that
+       followed closed the newly opened trace window as lost (``TRACE_LOST``). Likewise, a lane release taken by the
+       receiver's own synchronizer one lane edge after the write side's left the sample register in reset while the FIFO
+       wrote, so lane sample 0 was a zero that the ADC never sent.
+     - serious
+     - One synchronizer for each release in each domain that it clears. The lane receiver's sample register and the FIFO
+       write side share ``u_lane_x_wr_rst_sync``, and ``u_lane_x_rd_rst_sync`` takes ``lane_x_rst_n`` alone, since the core
+       reset clears the FIFO read side itself.
+     - directed reset-release bench ``tests/reset_release_tb.sv`` (``make reset-release``), which fails on the sources
+       before the repair (``make reset-release-bad``)
    * - E-1
      - The sweep time was given as trigger to last word, but the record publishes one edge after the transfer, so the count
        could be read at that edge (*n* + 1), at the transfer (*n*) or one before (*n* - 1), and a bench and an RTL of
@@ -169,7 +184,9 @@ Sicamous-PNC interface), and the bench run or flow run that covers it. Bench run
      - The consistent-read rule compared only the sweep number. A read across the first publication after a reset (number
        0, valid 0 then 1), or across a core reset, passed with mixed records.
      - moderate
-     - The host repeats if any bit of ``LAST_SWEEP`` changed, and valid 0 means no record.
+     - The host repeats if any bit of ``LAST_SWEEP`` changed, and valid 0 means no record. That does not cover a core
+       reset, after which a new sweep 0 can publish the same ``LAST_SWEEP`` as before it, so a core reset during the reads
+       starts them again.
      - interface rule; bench reads ``SWEEP_CYCLES`` between two ``LAST_SWEEP`` reads
    * - E-3
      - A register read that meets a publication had no stated outcome.
@@ -182,7 +199,7 @@ Sicamous-PNC interface), and the bench run or flow run that covers it. Bench run
      - moderate
      - Each added register takes the nearest ungated core leaf with room, the core's synchronized reset, and one of six
        runs of about 17 into the six core chains.
-     - functional ECO run record; sign-off clocks and electrical; scan shift check (core chains 958 to 960 flops)
+     - functional ECO run record; sign-off clocks and electrical; scan shift check (run 015)
    * - E-5
      - "The nearest leaf" for a used spare flop could be a gated leaf, a lane capture branch (a crossing, and load on the
        lane spread) or a full leaf, and its chain could be another domain's.
@@ -272,8 +289,8 @@ Sicamous-PNC interface), and the bench run or flow run that covers it. Bench run
      - None needed.
      - bench ID check at the end of every run; reset-state check; own spare check (revision byte 0x03)
    * - G-1
-     - The window deadlines count core cycles at 2,473 per 1,024 samples (5% over 20 ns at 115 MHz). At 7.5 ns a sample
-       takes 2.667 core cycles, so the trace deadline falls at cycle 2,473 while sample 1,023 arrives near cycle 2,733,
+     - The window deadlines count core cycles at 2,473 per 1,024 samples (5% over 2.3 core cycles a sample). At 7.5 ns a
+       sample takes 2.667 core cycles, so the trace deadline falls at cycle 2,473 while sample 1,023 arrives near cycle 2,733,
        and the reference deadline at 697 against about 773. Every sweep would end with both windows lost, the trace tail
        zeroed and the nominal kernel used. The bench's expected deadlines used the same constant.
      - serious
@@ -310,7 +327,8 @@ Sicamous-PNC interface), and the bench run or flow run that covers it. Bench run
        about 49.
      - minor
      - The specification gives the 7.5 ns timeline and states that the grade meets 11,111 cycles for ``TRACE_DELAY`` up to
-       45 samples.
+       45 samples, with a reference window that ends at least 30 samples before the trace window (``REF_DELAY`` + 319 no
+       more than ``TRACE_DELAY`` + 1,024).
      - bench ``workload`` at 7.5 ns (``bench_sweep_cycles``, and a sweep at ``TRACE_DELAY`` 45 within the bound);
        sign-off goals, 10,981 of 11,111 cycles (run 023)
    * - RV-16

@@ -24,8 +24,8 @@ budgets, laid out again with clock gates put in at synthesis so that its workloa
 
 What stays: outline, ports, pin shapes and layers, pin order (sign-off ``frozen`` against the 1.2 final DEF; own check
 ``check-lef-pins``, 300 pins and 360 shapes equal to the 1.2 abstract), the port budgets, the power feed points, scan
-(eight chains, 959 or 960 flops in the core chains, shifted at 25 MHz), ``ID`` and ``GRADE`` as 1.3 reads them, and the
-core clock insertion within 25 ps of 1.2's at each corner.
+(eight chains shifted at 25 MHz, lengths under Test), ``ID`` and ``GRADE`` as 1.3 reads them, and the core clock insertion
+within 25 ps of 1.2's at each corner.
 
 What changes for the chip:
 
@@ -110,7 +110,7 @@ What stays:
   1.2 final DEF; own check ``check-lef-pins``, 300 pins and 360 shapes equal to the 1.2 abstract).
 - Port budgets, which the interface gives in nanoseconds, and the power feed points on TopMetal1.
 - Core clock insertion within 25 ps of 1.2 at each corner, so the chip's tree balances to the same figure.
-- Scan: eight chains, shifted at 25 MHz, the core chains 959 or 960 flops long.
+- Scan: eight chains, shifted at 25 MHz (lengths under Test).
 
 What changes:
 
@@ -132,7 +132,8 @@ What changes:
    * - sweep bound, trigger to last stream word
      - 11,111 cycles (10,981 at the bench's workload)
      - 11,500 cycles (10,605)
-   * - trace delay for which the sweep meets its bound
+   * - trace delay for which the sweep meets its bound, with ``stream_ready`` high and a reference window that ends at
+       least 30 samples before the trace window (``REF_DELAY`` + 319 no more than ``TRACE_DELAY`` + 1,024)
      - up to 45 samples
      - up to 380 samples
    * - core clock insertion, slow / typical / fast
@@ -228,8 +229,8 @@ Release 1.2 against 1.1
      - 0.019 / 0.025 ns
      - 0.019 / 0.025 ns
    * - core scan chains
-     - 958 to 960 flops (``scan_in[6]`` 930)
-     - 958 to 960 flops (``scan_in[6]`` 929)
+     - the chain of ``scan_in[6]`` one flop longer, with the flag (lengths under Test)
+     -
    * - power, workload at typical
      - 45.0 mW
      - 45.0 mW
@@ -247,7 +248,7 @@ Release 1.1 against 1.0
 Release 1.1 kept the 1.0 outline, pins, pin order and cell places, and moved the core clock insertion by at most 1 ps.
 Through its models four slow-corner port slacks were 25.5 to 29.7 ps from the 1.0 models (``reg_rdata[25]`` setup and
 hold, ``reg_rdata[29]`` setup and ``pt_out_data[7]`` setup), so a chip timed on the 1.0 models had to take the 1.1 models
-for them. Its core chains grew from 942 or 943 flops to 958 to 960.
+for them. Its core chains took the 100 added registers (lengths under Test).
 
 Views
 -----
@@ -416,7 +417,8 @@ other. ``scan_clk`` replaces all three in shift, through the clock multiplexers 
 is high.
 
 ``core_rst_n``, ``lane_a_rst_n`` and ``lane_b_rst_n`` are asserted asynchronously and released inside the block by reset
-synchronizers. A reset of one domain alone is allowed at any time, and its effect is given in the specification.
+synchronizers. A reset of one domain alone is allowed at any time. Its effect, and what the host writes again after a core
+reset, are given in the specification (Sicamous-PNC specification, Resets).
 
 Lane windows
 ------------
@@ -453,9 +455,9 @@ corner. These slacks already hold the 0.6 ns of lane clock uncertainty of the co
 Test
 ----
 
-- Eight scan chains run from ``scan_in[7:0]`` to ``scan_out[7:0]`` on the west edge. Chain 0 holds the lane A domain (141
-  flops), chain 1 the lane B domain (141 flops), and chains 2 to 7 the core (942 or 943 flops each). The lane chains start
-  on falling-edge capture flops.
+- Eight scan chains run from ``scan_in[7:0]`` to ``scan_out[7:0]`` on the west edge. Chain 0 holds the lane A domain,
+  chain 1 the lane B domain, and chains 2 to 7 the core, with the lengths below. The lane chains start on falling-edge
+  capture flops.
 - ``test_mode`` selects ``scan_clk`` for every domain and bypasses the reset synchronizers. It is static and must change
   only with all clocks stopped.
 - Shift: ``test_mode`` = 1, ``scan_en`` = 1, ``scan_clk`` at up to 25 MHz (40 ns). The tester drives and samples every
@@ -463,6 +465,36 @@ Test
   released through shift.
 - The own scan-shift check (``make scan-shift``) shifts a pattern through every chain of the routed netlist, after a bad
   case with one chain cut. No ATPG was run and no fault coverage is claimed.
+
+Chain lengths of each released layout, in flops, from the scan-shift report of its run record:
+
+.. list-table::
+   :header-rows: 1
+
+   * - release
+     - chains 0 and 1
+     - chains 2 to 7
+     - run
+   * - 1.0
+     - 141, 141
+     - 942 or 943
+     - 005 (first whole sign-off, on the 1.0 RTL)
+   * - 1.1
+     - 141, 141
+     - 959, 960, 959, 960, 959, 958
+     - 015
+   * - 1.2
+     - 141, 141
+     - 959, 960, 959, 960, 960, 958
+     - 017
+   * - 1.3, ``pnc133``
+     - 141, 141
+     - 959 or 960
+     - 022
+   * - 1.4, ``pnc133``
+     - 141, 141
+     - 959, 959, 960, 959, 959, 960
+     - 029 (on the 1.4 layout, rebuilt to its checksum)
 
 Not run for the release
 -----------------------

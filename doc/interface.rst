@@ -28,8 +28,8 @@ Grades
      - 11,111 cycles
 
 A host tells the grades apart by ``GRADE``. ``ID`` reads the same in both. The deadline is that of each window (trace: delay
-``TRACE_DELAY`` and length 1,024; reference: ``REF_DELAY`` and 289), the lane's 20 ns a sample plus 5% at the grade's
-clock. Port budgets in nanoseconds are the same in both grades.
+``TRACE_DELAY`` and length 1,024; reference: ``REF_DELAY`` and 289). Port budgets in nanoseconds are the same in both
+grades.
 
 Ports
 -----
@@ -235,8 +235,9 @@ is seen low. The block starts a new access only after it has seen ``reg_req`` lo
 
 - A register access is acknowledged in a fixed number of cycles: ``reg_ack`` is high in the third cycle after the rising
   edge that first samples ``reg_req`` high.
-- An SRAM window access waits for a cycle in which the datapath leaves the SRAM port free. ``reg_ack`` is high within 40 cycles
-  of the edge that first samples ``reg_req`` high.
+- An SRAM window access waits for a cycle in which the datapath leaves the SRAM port free. ``reg_ack`` is high no later than
+  the 40th cycle after the edge that first samples ``reg_req`` high, counted as for a register access. A window write is in
+  its SRAM by its ``reg_ack``.
 
 Addresses are word addresses. An address that maps to nothing reads as zero and ignores writes.
 
@@ -400,12 +401,15 @@ Registers
      - 0
      - high bits of the last trace or output window read
 
+Bits outside the listed fields read 0 and ignore writes.
+
 Register writes take effect from the cycle after ``reg_ack``. ``TRACE_DELAY``, ``REF_DELAY``, ``KERNEL_OFFSET``, ``REF_MIN``,
 ``REF_LOW_LIMIT``, ``DESKEW``, ``GAIN``, ``NOM_RATE``, ``NOM_CURVE`` and ``CTRL.FORCE_NOMINAL`` are latched for a sweep in its
 trigger cycle, so a write during a sweep affects the next one. The published record changes only when a sweep's last word is
 accepted, and ``SWEEP_CYCLES`` changes at the same edge. To read them consistently, the host reads ``LAST_SWEEP`` before and
-after the two index registers and ``SWEEP_CYCLES``, and repeats if any bit of ``LAST_SWEEP`` changed. While
-``LAST_SWEEP`` bit 31 is 0 no record has been published since the core reset.
+after the two index registers and ``SWEEP_CYCLES``, and repeats if any bit of ``LAST_SWEEP`` changed. A core reset during
+the reads starts them again, since sweep numbers restart at 0. While ``LAST_SWEEP`` bit 31 is 0 no record has been published
+since the core reset.
 
 Where requests meet
 -------------------

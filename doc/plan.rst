@@ -59,9 +59,11 @@ The block has two modes:
 Resets
 ~~~~~~
 
-``core_rst_n``, ``lane_a_rst_n`` and ``lane_b_rst_n`` are active low and asserted asynchronously. Each is released through a
-reset synchronizer (``reset_sync``, two flops) in every domain whose flops it clears, so no reset is released on a foreign
-clock. With ``test_mode`` = 1 the synchronizers are bypassed and the pins control the flops directly.
+``core_rst_n``, ``lane_a_rst_n`` and ``lane_b_rst_n`` are active low and asserted asynchronously. Each release is taken through
+exactly one reset synchronizer (``reset_sync``, two flops) in every domain whose flops it clears, so no reset is released on a
+foreign clock. Two synchronizers of one release in one domain can take it at different edges (one of them metastable, or
+their wiring skewed), which would hold part of the domain in reset a cycle longer than the rest. With ``test_mode`` = 1 the
+synchronizers are bypassed and the pins control the flops directly.
 
 .. list-table::
    :header-rows: 1
@@ -74,33 +76,35 @@ clock. With ``test_mode`` = 1 the synchronizers are bypassed and the pins contro
      - ``core_rst_n``
      - ``core_clk``
      - the core, including both FIFO read sides
-   * - ``u_lane_a_rx_rst_sync``
-     - ``lane_a_rst_n``
-     - ``lane_a_clk``
-     - lane A receiver
    * - ``u_lane_a_wr_rst_sync``
      - ``lane_a_rst_n`` and ``core_rst_n``
      - ``lane_a_clk``
-     - FIFO A write side
+     - lane A receiver's sample register and FIFO A write side
    * - ``u_lane_a_rd_rst_sync``
-     - ``lane_a_rst_n`` and ``core_rst_n``
+     - ``lane_a_rst_n``
      - ``core_clk``
      - lane A clear (below)
    * - lane B alike
      -
      -
-     - three more synchronizers
+     - two more synchronizers
 
 The lane A clear is the output of ``u_lane_a_rd_rst_sync`` taken through two more core flops (``u_lane_a_clear_sync``). It is a
 synchronous clear of the FIFO A read pointer, the lane A sample count and the lane A window, so a lane reset never clears a
-core flop in mid-cycle. Running core logic therefore never samples a half-cleared count or pointer.
+core flop in mid-cycle. Running core logic therefore never samples a half-cleared count or pointer. Only a lane reset raises
+the clear, since the core reset clears the FIFO read side itself. The clear lasts until the fourth rising ``core_clk`` edge
+after ``lane_a_rst_n`` rises (one edge more when the release lies near an edge), and a trigger whose trigger cycle ends
+before that edge loses its lane A window.
 
 A reset of one domain alone does the following.
 
-- ``core_rst_n``: the core and both FIFOs are cleared. The lane receivers keep capturing. Every sweep in flight is lost
-  without output, the register file returns to its reset values, the stream and the pass-through bus are emptied.
-- ``lane_a_rst_n``: the lane A receiver and both sides of FIFO A are cleared. An open trace window closes at once as lost
-  (see Windows). Sweeps in compression or in the stream are not affected.
+- ``core_rst_n``: the core, both FIFOs and the lane receivers' sample registers are cleared. The capture flops keep
+  capturing, and nothing changes at the ports, since the FIFO write sides are in reset at the same time. Every sweep in
+  flight is lost without output, the register file returns to its reset values, the stream and the pass-through bus are
+  emptied. A core reset can change one word of the kernel store, so the host writes its nominal kernel again after a
+  core reset, with the registers.
+- ``lane_a_rst_n``: the lane A receiver's sample register and both sides of FIFO A are cleared. An open trace window
+  closes as lost when the lane A clear is seen (see Windows). Sweeps in compression or in the stream are not affected.
 - ``lane_b_rst_n``: the same for lane B and the reference window.
 
 No port accepts a transfer while the logic behind it is in reset. While the core is in reset, ``reg_ack``, ``stream_valid`` and
@@ -158,8 +162,9 @@ cycle:
 - the estimator of the previous sweep is busy (from its reference window opening until its residual table is written),
 - no trace bank is free (the bank of sweep *m* is free once the compression of sweep *m* - 2 has ended).
 
-Otherwise it is accepted and counted in ``TRIG_ACCEPTED``, and the sweep takes the next sweep number. Sweep numbers are 16 bits
-and start at 0 after a core reset. Sweep *m* uses trace bank *m* mod 2 and generated kernel slot 1 + (*m* mod 2).
+Otherwise it is accepted and counted in ``TRIG_ACCEPTED``, and the sweep takes the next sweep number. Either count steps at
+the edge that ends the trigger cycle. Sweep numbers are 16 bits and start at 0 after a core reset. Sweep *m* uses trace
+bank *m* mod 2 and generated kernel slot 1 + (*m* mod 2).
 
 ``TRIG_DROPPED`` is a 16-bit count that wraps, so a host that polls it sees a drop only by comparing two reads. The sticky
 flag ``STATUS.TRIGGER_DROPPED`` (bit 9, from release 1.2) tells it without a comparison:
@@ -183,23 +188,25 @@ Windows
 Both windows open in the trigger cycle. The trace window skips the first ``TRACE_DELAY`` lane A samples popped after the
 trigger cycle and takes the next 1,024. The reference window skips ``REF_DELAY`` lane B samples and takes the next 289, which
 are 256 estimate points plus 30 samples of Hilbert filter span and 3 of deskew span. The lane sample count of the first sample
-of each window is latched as the sweep's first trace index and first reference index, and a window that takes no sample
-latches 0.
+of each window is latched as the sweep's first trace index and first reference index, so the first trace index is
+``LANE_A_COUNT`` as it stands in the cycle after the trigger cycle, plus ``TRACE_DELAY``, and the first reference index is
+``LANE_B_COUNT`` as it stands in that cycle, plus ``REF_DELAY``. A window that takes no sample latches 0.
 
 A window closes when it is full, or as lost in any of these cases:
 
-- the lane's clear is seen (a lane or core reset),
+- the lane's clear is seen (a lane reset, see Resets),
 - no sample of that lane arrives for 8 consecutive core cycles while the window is open,
 - the window's deadline passes. The deadline counts core cycles from the trigger cycle and is
-  ``floor((delay + length) x R / 1024)``, the window at 50 MS/s plus 5%. The rate *R* is the grade's: 2,473 at 115 MHz
-  (2.415 core cycles a sample) and 2,867 at 133.3 MHz (2.800 core cycles a sample), as in Grade pnc133 below.
+  ``floor((delay + length) x R / 1024)``. The rate *R* is the grade's, as in Grade pnc133 below: 2,473 at 115 MHz, 5% over
+  2.3 core cycles a sample (2.415), and 2,867 at 133.3 MHz, 5% over the 2.67 core cycles of the lane's 20 ns (2.800).
 
 The gap rule applies only once the lane has delivered a sample since its read side left reset. A window that opens
 earlier, for a trigger right after a core or lane reset, waits for sample 0 and is judged by its deadline alone, so it
 starts with that lane's sample ``delay`` (``TRACE_DELAY`` or ``REF_DELAY``).
 
 A lost window is completed with zeros: every trace sample from the loss to 1,023 is taken as zero, and a short reference
-selects the nominal kernel (see Fallback). The sweep's status names the lane (``TRACE_LOST`` or ``REF_LOST``), and a later lane
+selects the nominal kernel (see Fallback). In the trace bank the word with the last sample taken reads zero after it, and
+later words keep their earlier content. The sweep's status names the lane (``TRACE_LOST`` or ``REF_LOST``), and a later lane
 reset does not clear that flag. A sweep with a lost window still produces all its 2,048 stream words.
 
 Sweep record and status
@@ -265,7 +272,8 @@ For *j* = 0 to 258 the analytic sample *a*\ [*j*] has the center *c* = *j* + 15 
      - 1
 
 The coefficients are 4096 x 2/(pi *m*) with a 33-point Blackman window, rounded. The filter's gain is within 0.1% of one from
-0.1 to 0.4 of the sample rate. *Q* fits in 13 bits, and both are passed to the CORDIC as 14-bit numbers.
+0.1 to 0.4 of the sample rate. *Q* fits in 13 bits, and both are passed to the CORDIC as 14-bit numbers, sign-extended to
+18 bits.
 
 CORDIC
 ~~~~~~
@@ -311,7 +319,7 @@ Because the deskew filter is linear, integration after it is what turns a consta
 constant beat of *f* cycles a sample gives *s*\ [*k*] rising as *k*\ :sup:`2`.
 
 The reference is weak when more than ``REF_LOW_LIMIT`` of the 259 magnitudes *M*\ [*j*] are below ``REF_MIN``. The sweep's
-``REF_LOW`` flag is then set.
+``REF_LOW`` flag is then set. ``REF_LOW`` of a sweep whose reference was lost is not specified.
 
 Fallback
 ~~~~~~~~
@@ -325,13 +333,13 @@ Kernel store
 ------------
 
 The kernel store (256 x 32, two ports) holds eight slots of 32 taps. Tap *k* of slot *S* is at address 32 *S* + *k*, with the
-16-bit I part in bits [15:0] and the 16-bit Q part in bits [31:16]. Slots 1 and 2 take the generated kernels of odd and even
-sweeps alternately. Slot 0 or any of slots 3 to 7 can be the nominal kernel, chosen by ``CTRL.NOMINAL_SLOT`` (reset value 0).
-A write of 1 or 2 to that field keeps its previous value, because a fallback compression on a generated slot could meet the
-next kernel's writes. Port A serves
-``kernel_gen`` and the host, port B the MAC array alone.
+16-bit I part in bits [15:0] and the 16-bit Q part in bits [31:16]. Slots 1 and 2 take the generated kernels alternately,
+sweep *m*'s in slot 1 + (*m* mod 2). Slot 0 or any of slots 3 to 7 can be the nominal kernel, chosen by
+``CTRL.NOMINAL_SLOT`` (reset value 0). A write of 1 or 2 to that field keeps its previous value, because a fallback
+compression on a generated slot could meet the next kernel's writes. Port A serves ``kernel_gen`` and the host, port B the
+MAC array alone.
 
-- ``kernel_gen`` rotates 32 estimate points into slot 1 + (*m* mod 2). Tap *k* is the rotation of (19000, 0) by the angle
+- ``kernel_gen`` rotates 32 estimate points into the sweep's slot. Tap *k* is the rotation of (19000, 0) by the angle
   -(*s*\ [(``KERNEL_OFFSET`` + *k*) mod 256] >> 16) mod 2\ :sup:`16`, so tap *k* is about 31,290 x exp(-j 2 pi *s*/2\ :sup:`32`).
 - The active nominal slot follows ``CTRL.NOMINAL_SLOT`` whenever no compression is running, and ``STATUS.NOMINAL_ACTIVE``
   shows it. A compression latches the slot that it reads when it starts.
@@ -360,7 +368,8 @@ Compression
 -----------
 
 Compression of sweep *m* starts when its trace window has closed, its kernel is written or its fallback is decided, and the
-compression of sweep *m* - 1 has ended. Sweeps are compressed in order.
+compression of sweep *m* - 1 has ended. Sweeps are compressed in order. A sweep's fallback, a forced one's too, is decided
+when ``phase_track`` has finished its reference or the reference is lost.
 
 Let *x*\ [*i*] be trace sample *i* for *i* below the number of samples taken, and zero otherwise (past a loss and past 1,023).
 Let *h*\ [*k*] = (*hI*\ [*k*], *hQ*\ [*k*]) be tap *k* of the kernel slot in use. For every bin *n* = 0 to 1,023:
@@ -735,7 +744,7 @@ What differs
 
 - The deadline rate. The windows' deadlines count core cycles, so at 7.5 ns the 1.2 rate of 2,473 cycles per 1,024 samples
   would close every window before its last samples arrive (the trace deadline at cycle 2,473 against sample 1,023 near
-  cycle 2,733). The rate is 5% over the lane's 20 ns a sample at the grade's clock: 1,024 x 20 / 7.5 x 1.05 = 2,867.
+  cycle 2,733). The grade's rate is 5% over the 2.67 core cycles of the lane's 20 ns: 1,024 x 20 / 7.5 x 1.05 = 2,867.
 - The ``GRADE`` register (0x017) reads 1 at ``pnc133``. In ``pnc``, and in releases 1.0 to 1.2, its address maps to nothing
   and reads 0, so a host that reads 0 drives the 115 MHz grade.
 - The constraints. The core period and its 3% setup uncertainty, the core half-cycle that the scan ports get in functional
@@ -795,9 +804,9 @@ and ``stream_ready`` high.
 
 Each sample of trace delay adds 2.667 core cycles at 7.5 ns (2.3 at 8.7 ns), so the grade's 130 cycles of margin are gone
 at about 49 samples. The grade completes a sweep within 11,111 cycles for ``TRACE_DELAY`` up to 45 samples, with
-``stream_ready`` high and a reference window that ends no later than the trace window (``REF_DELAY`` + 289 no more than
-``TRACE_DELAY`` + 1,024). ``pnc`` completes one within 11,500 cycles for ``TRACE_DELAY`` up to 380 samples under the same
-conditions. A trigger spacing of one 12 kHz pulse (11,111 cycles at 7.5 ns) never drops a trigger, as 11,500 cycles
+``stream_ready`` high and a reference window that ends at least 30 samples before the trace window (``REF_DELAY`` + 319 no
+more than ``TRACE_DELAY`` + 1,024). ``pnc`` completes one within 11,500 cycles for ``TRACE_DELAY`` up to 380 samples under
+the same conditions. A trigger spacing of one 12 kHz pulse (11,111 cycles at 7.5 ns) never drops a trigger, as 11,500 cycles
 never does at 8.7 ns.
 
 SRAM read at 7.5 ns

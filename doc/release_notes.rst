@@ -48,7 +48,9 @@ release run from a clean checkout is ``runs/024-release-1-3.rst``: ``make signof
 ``498dbe5839e68358...`` (``make release-1.3``).
 
 - The host reads ``GRADE`` at 0x017 (1 for ``pnc133``, 0 for ``pnc``). The grade closes its capture windows at 2,867 core
-  cycles per 1,024 samples, and its sweep meets 11,111 cycles for a trace delay up to 45 samples.
+  cycles per 1,024 samples, and its sweep meets 11,111 cycles for a trace delay up to 45 samples, with ``stream_ready``
+  high and a reference window that ends at least 30 samples before the trace window (``REF_DELAY`` + 319 no more than
+  ``TRACE_DELAY`` + 1,024).
 - The grade's views are in ``views/pnc133/``: abstract, timing models at three corners and both hand-off SDCs at 7.5 ns.
   Its abstract has the pins of 1.2's, shape for shape, and its core clock insertion is within 17 ps of 1.2's at each
   corner. Its port timing differs from the 1.2 models by up to 663 ps at the slow corner, so the chip must time it with
@@ -77,7 +79,8 @@ excerpts of their reports and the checksums of the views that are not committed,
   write of one to bit 9 of ``STATUS``. A drop at the edge at which the clear lands leaves it set. Bit 8 and the other fields
   keep their behaviour (Sicamous-PNC specification, Trigger, and Sicamous-PNC interface, Registers).
 - ``ID`` reads 0x504E4303. Revision bit 0 moved from its tie-low cell to the tie-high spare beside it.
-- The core chain of ``scan_in[6]`` is one flop longer (930), so the core chains are 958 to 960 flops long as before.
+- The flag joins the core chain of ``scan_in[6]``, which is one flop longer. The chain lengths of each release are in the
+  integration notes (Sicamous-PNC integration notes, Test).
 
 The masks that change
 ~~~~~~~~~~~~~~~~~~~~~
@@ -159,8 +162,8 @@ the kit's extra DRC rules, run alone, passed on the same layout. The run record 
   so a metal-only change can step it.
 - 95 clusters of spare cells (two inverters, NAND2, NOR2, MUX2, AND-OR, buffer and scan flip-flop each, inputs tied low,
   outputs open) stand within 140 um of every row position (Sicamous-PNC specification, Revision and later changes).
-- The core scan chains are 958 to 960 flops long (942 or 943 in 1.0), since the 100 added registers are stitched into
-  them. The lane chains are unchanged at 141.
+- The 100 added registers are stitched into the six core chains, and the lane chains are unchanged (Sicamous-PNC
+  integration notes, Test).
 
 What the chip keeps from 1.0
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
