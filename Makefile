@@ -1100,8 +1100,8 @@ closure-paths: $(LAYOUT)/6_final.def $(VIEWS)/pnc_slow.spef $(VIEWS)/pnc_typ.spe
 # SIGN-OFF
 # Both grades in turn: for each, the whole flow to GDS, the synthesis of the current sources that
 # the equivalence checks take, the views, the sign-off run and then the project's own checks, which
-# run even when the sign-off fails, so one run shows both. The grade's frozen boundary is the 1.2
-# final layout, which its build checks against the 1.2 release checksum.
+# run even when the sign-off fails, so one run shows both. Each grade's frozen start is its released
+# final layout (1.2, and the grade's 1.4), which its build checks against the release checksum.
 .PHONY: signoff signoff-layout
 
 signoff:
@@ -1112,6 +1112,8 @@ signoff:
 
 SIGNOFF_INPUTS = $(LAYOUT)/6_final.gds $(VIEW_FILES) $(LAYOUT_WORK)/final.png $(LAYOUT_SYNTH_DIR)/pnc.v
 ifeq ($(GRADE),133)
+SIGNOFF_INPUTS += $(G133_RESULTS)/release_1_4.ok
+else
 SIGNOFF_INPUTS += $(RESULTS)/release_1_2.ok
 endif
 

@@ -11,7 +11,8 @@ M-12. The plan of the 133 MHz grade ``pnc133`` was reviewed from the requirement
 G-1 to G-4. Two items that release 1.2 left open under the flow's own margins, shift-mode hold at the fast corner
 and the distance to a free spare, are carried into the grade's layout as RV-16 and RV-17. The plan of release 1.4 (the
 grade within 1.2's power by clock gates put in at synthesis) was reviewed from the requirements and that plan alone, which
-gave P-1 to P-5.
+gave P-1 to P-5. The reset synchronizer repair of release 1.5 (S-8) was reviewed from the requirements and the changed
+specification alone, which gave RS-1 to RS-7.
 Each row gives the failing case, its severity, the fix now in the specification (Sicamous-PNC specification and
 Sicamous-PNC interface), and the bench run or flow run that covers it. Bench runs are named by their ``+test`` argument.
 
@@ -393,6 +394,54 @@ Sicamous-PNC interface), and the bench run or flow run that covers it. Bench run
        three sweeps; it holds only the four gated units' ports, so the lane domains take no part.
      - bad case ``check-activity-bad`` (a run with no sweep and a run too short); each gate's open share on ``workload``
        and on the choosing run, and the power on both (run 026)
+   * - RS-1
+     - ``core_rst_n`` rises 3 ns before a core edge and both lane resets 5 ns after it, or all three together with a
+       lane's read-side synchronizer one edge later than the core's. The core is out of reset at the second edge and
+       accepts a held trigger at the third, while the lane's clear is still high, so both windows are lost.
+     - serious
+     - None in the design: a lane release that reaches the core after the core's own is a lane reset, and its clear
+       closes the windows as the specification gives (Resets, the end of a lane's clear). The sweep still streams its
+       2,048 words with ``TRACE_LOST`` or ``REF_LOST``. The specification now says so for a release of a lane with or
+       after the core, so a host that wants a clean first sweep releases the lanes first or waits five core cycles.
+     - reset-release bench cases 1 to 3 (a core release alone, split at either synchronizer); not covered for a common
+       release
+   * - RS-2
+     - A trigger cycle that ends at the edge where the clear ends: the windows open in the trigger cycle, so "closes when
+       the clear is seen" and "a trigger whose cycle ends before that edge" could disagree.
+     - minor
+     - A window is lost when the clear is high in a cycle after its trigger cycle, which is what the RTL does.
+     - reset-release bench case 4 (trigger at the fifth edge after the lane release)
+   * - RS-3
+     - ``sweep_trig`` held high across a core release is taken as a rising edge at the first sample, although the pin is
+       ignored in reset.
+     - moderate
+     - None: intended (S-5), the requirements ask that an access in the first cycle after a reset be served.
+     - bench ``dr3_core_reset``; reset-release bench cases 1 to 3
+   * - RS-4
+     - A host that drops ``reg_req`` some cycles after ``reg_ack``, with a core reset in between, has its request served
+       again after the release.
+     - moderate
+     - None in this release: the specification serves a request held across the release. A host resets its register
+       master with the core.
+     - not covered; listed
+   * - RS-5
+     - A core reset during a sweep's stream stops ``stream_valid`` without ``stream_last``, and the port flops clear at
+       the reset's assertion, not at a clock edge.
+     - moderate
+     - None in this release: every sweep in flight is lost without output, so the stream's consumer is reset with the core.
+     - bench ``dr3_core_reset`` (core reset in mid-traffic); the consumer's reset is not covered
+   * - RS-6
+     - "The core leaves reset on the second rising edge" had no case for a release near an edge.
+     - minor
+     - The third edge when the release lies near an edge, as for the lanes.
+     - reset-release bench case 3 (the core's synchronizer one edge late)
+   * - RS-7
+     - Leaving test mode with the reset pins high leaves scan-loaded pointers and counts while one synchronizer's output
+       is 0 and another's 1.
+     - minor
+     - None in this release: ``test_mode`` changes only with the clocks stopped, and the chip resets the block after a
+       test.
+     - not covered; listed
 
 The grade's review did not reach the pass-through's middle stage across the block at 7.5 ns, the clock-gate enable paths,
 the growth of the cell count at 7.5 ns, the register read-back after synthesis at 7.5 ns, or the fast corner's SRAM views

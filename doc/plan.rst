@@ -93,8 +93,10 @@ The lane A clear is the output of ``u_lane_a_rd_rst_sync`` taken through two mor
 synchronous clear of the FIFO A read pointer, the lane A sample count and the lane A window, so a lane reset never clears a
 core flop in mid-cycle. Running core logic therefore never samples a half-cleared count or pointer. Only a lane reset raises
 the clear, since the core reset clears the FIFO read side itself. The clear lasts until the fourth rising ``core_clk`` edge
-after ``lane_a_rst_n`` rises (one edge more when the release lies near an edge), and a trigger whose trigger cycle ends
-before that edge loses its lane A window.
+after ``lane_a_rst_n`` rises (one edge more when the release lies near an edge). A window is lost when the clear is high in a
+cycle after its trigger cycle, so a trigger whose trigger cycle ends before that edge loses its lane A window. This holds
+for a lane released with the core or after it too, so a clean first sweep needs the lanes released first, or a trigger
+five core cycles after the last release.
 
 A reset of one domain alone does the following.
 
@@ -109,9 +111,9 @@ A reset of one domain alone does the following.
 
 No port accepts a transfer while the logic behind it is in reset. While the core is in reset, ``reg_ack``, ``stream_valid`` and
 ``pt_out_valid`` stay low and ``sweep_trig`` and ``pt_in_valid`` are ignored. While a lane or its FIFO is in reset, its samples
-are ignored. The core leaves reset on the second rising ``core_clk`` edge after ``core_rst_n`` rises, and every port input is
-sampled normally from the edge after that. A register request that is held high across the release is served once the core
-is out of reset.
+are ignored. The core leaves reset on the second rising ``core_clk`` edge after ``core_rst_n`` rises (the third when the
+release lies near an edge), and every port input is sampled normally from the edge after that. A register request that is
+held high across the release is served once the core is out of reset.
 
 Data formats
 ------------
@@ -194,7 +196,7 @@ of each window is latched as the sweep's first trace index and first reference i
 
 A window closes when it is full, or as lost in any of these cases:
 
-- the lane's clear is seen (a lane reset, see Resets),
+- the lane's clear is high in a cycle after the trigger cycle (a lane reset, see Resets),
 - no sample of that lane arrives for 8 consecutive core cycles while the window is open,
 - the window's deadline passes. The deadline counts core cycles from the trigger cycle and is
   ``floor((delay + length) x R / 1024)``. The rate *R* is the grade's, as in Grade pnc133 below: 2,473 at 115 MHz, 5% over
