@@ -156,6 +156,8 @@ proc sweep_dead_logic {} {
   }
 }
 
+# A database read from DEF, as the released 1.2 one is, keeps no routing layers.
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 global_route -start_incremental
 
 set test_mode [port_net test_mode]
@@ -265,7 +267,8 @@ dict for {name net} $touched {
 }
 global_route -end_incremental
 set drc_report $::env(RESET_ECO_DRC)
-detailed_route -output_drc $drc_report -verbose 1
+detailed_route -output_drc $drc_report -verbose 1 \
+  -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER)
 
 set antenna_repairs 0
 while {[check_antennas] > 0} {
@@ -273,7 +276,8 @@ while {[check_antennas] > 0} {
     error "reset eco: antenna violations remain after three repairs"
   }
   repair_antennas
-  detailed_route -output_drc $drc_report -verbose 1
+  detailed_route -output_drc $drc_report -verbose 1 \
+  -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER)
 }
 if {[file exists $drc_report] && [file size $drc_report] > 0} {
   error "reset eco: detailed routing left violations, see $drc_report"
