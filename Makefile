@@ -119,7 +119,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
        SYNTH_NETLIST_FILES=$(abspath $(R10_SYNTH_NETLIST)) \
        SDC_FILE=$(FLOW_SDC)
 
-.PHONY: synth floorplan place cts grt route release-1.0 functional eco fill final gds views image image-change signoff \
+.PHONY: synth floorplan place cts grt route release-1.0 functional eco fill final gds views image image-change image-reset-change signoff \
         check-floorplan check-floorplan-bad check-lane-spread check-lane-spread-bad \
         check-clock-tree check-clock-tree-bad checks closure-paths ci FORCE
 
@@ -454,6 +454,17 @@ $(FLOW_WORK)/change.png: $(RESULTS)/6_final.def $(R12_CHANGED) flow/image_change
 	FLOW_HOME=$(FLOW_HOME) IMAGE_DEF=$< IMAGE_NETS=$(R12_CHANGED) IMAGE_PNG=$@ QT_QPA_PLATFORM=offscreen \
 	$(OPENROAD_OPEN) -no_init -no_splash -exit flow/image_change.tcl > $(FLOW_WORK)/image_change.log 2>&1 \
 		|| { tail -20 $(FLOW_WORK)/image_change.log; exit 1; }
+	test -s $@
+
+# The nets that the 1.5 change routed again, highlighted over the cells of the layout under check
+R15_CHANGES = $(if $(filter 133,$(GRADE)),$(CURDIR)/$(G133)/r1_5/changes.txt,$(R15_ECO)/changes.txt)
+image-reset-change: $(LAYOUT_WORK)/reset_change.png
+
+$(LAYOUT_WORK)/reset_change.png: $(LAYOUT)/6_final.def flow/image_change.tcl
+	sed -n 's/^rerouted /net /p' $(R15_CHANGES) > $(LAYOUT_WORK)/reset_change_nets.txt
+	FLOW_HOME=$(FLOW_HOME) IMAGE_DEF=$< IMAGE_NETS=$(LAYOUT_WORK)/reset_change_nets.txt IMAGE_PNG=$@ QT_QPA_PLATFORM=offscreen \
+	$(OPENROAD_OPEN) -no_init -no_splash -exit flow/image_change.tcl > $(LAYOUT_WORK)/reset_change.log 2>&1 \
+		|| { tail -20 $(LAYOUT_WORK)/reset_change.log; exit 1; }
 	test -s $@
 
 # HAND-OFF VIEWS
@@ -1014,15 +1025,16 @@ endif
 checks: $(CHECK_TARGETS)
 
 # The order of the list above holds under make -j too: each check that names its bad case only in
-# the list waits for it here.
+# the list waits for it here. Alone, check-gray runs without its bad case, whose message a planted
+# fault's command looks for.
 scan-shift: scan-shift-bad
 reset-state: reset-state-bad
 reset-release: reset-release-bad
-check-gray: check-gray-bad
 
 # Within the checks, the boundary comparison reads the clock-tree reports of this run, and each
 # report is written after the timing model of its corner.
 ifneq ($(filter checks,$(MAKECMDGOALS)),)
+check-gray: check-gray-bad
 check-boundary: check-clock-tree
 $(foreach corner,$(CORNER_LIST),$(eval check-clock-tree-$(corner): $(VIEWS)/pnc_$(corner).lib))
 endif

@@ -128,7 +128,7 @@ name = "grade14_gate_test_enable_tied"
 build = "READ_DEF=build/pnc133/flow/results/ihp-sg13g2/pnc/r1_5/6_final.def BAD_DEF=build/pnc133/flow/results/ihp-sg13g2/pnc/r1_5/6_final.def openroad -no_init -no_splash -threads 4 -exit scripts/tie_gate_enable.tcl"
 command = "make check-clock-gates-133"
 says = "CLOCK GATES FAIL"
-needs = ["build/pnc133/flow/results/ihp-sg13g2/pnc/r1_5/6_final.def"]
+needs = ["build/pnc133/flow/results/ihp-sg13g2/pnc/r1_5/6_final.def", "build/synth/pnc.v"]
 
 # Every read register of u_out_q_ram goes behind the first synthesis gate, as if the exceptions of
 # the ungated list had been dropped.
@@ -137,4 +137,4 @@ name = "grade14_exceptions_dropped"
 build = "READ_DEF=build/pnc133/flow/results/ihp-sg13g2/pnc/r1_5/6_final.def BAD_DEF=build/pnc133/flow/results/ihp-sg13g2/pnc/r1_5/6_final.def openroad -no_init -no_splash -threads 4 -exit scripts/gate_read_registers.tcl"
 command = "make check-clock-gates-133"
 says = "CLOCK GATES FAIL"
-needs = ["build/pnc133/flow/results/ihp-sg13g2/pnc/r1_5/6_final.def"]
+needs = ["build/pnc133/flow/results/ihp-sg13g2/pnc/r1_5/6_final.def", "build/synth/pnc.v"]

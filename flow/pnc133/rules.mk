@@ -291,7 +291,7 @@ check-read-bits-133-bad: $(CHECKS)/bad/g133_read_bits.def
 # have a gate on its clock path, and each synthesis gate must drive a single leaf of at most 8
 # register clock pins. CLOCK_GATES_DEF names another layout.
 CLOCK_GATES_DEF ?= $(G133_FINAL_DEF)
-CLOCK_GATES_UNGATED ?= $(G133_SYNTH_DIR)/ungated_registers.tsv
+CLOCK_GATES_UNGATED ?= $(G133_R15_UNGATED)
 CLOCK_GATES_FAIL = CLOCK GATES FAIL
 CLOCK_GATES_EDIT = FLOW_HOME=$(FLOW_HOME) $(OPENROAD_OPEN) -no_init -no_splash -threads 4 -exit
 
@@ -311,7 +311,19 @@ case "$$? $$(tail -1 $(CHECKS)/$(1).rpt 2>/dev/null)" in \
 esac
 endef
 
-check-clock-gates-133: check-clock-gates-133-bad
+# The registers that keep ungated clocks in release 1.5, found in the netlist of the current
+# sources as for 1.4, which the receivers' removed synchronizers leave four shorter.
+G133_R15_UNGATED = $(CURDIR)/$(G133)/synth-r1_5/ungated_registers.tsv
+
+$(G133_R15_UNGATED): $(SYNTH_NETLIST) scripts/ungated_registers.tcl constraints/pnc_func.sdc
+	@mkdir -p $(@D)
+	NETLIST=$(SYNTH_NETLIST) SDC=constraints/pnc_func.sdc CORE_PERIOD=7.5 REPORT=$@.new SRAM_MACROS="$(SRAM_MACROS)" \
+	$(STA_TOOL) scripts/ungated_registers.tcl > $(@D)/ungated_registers.log 2>&1 \
+		|| { tail -5 $(@D)/ungated_registers.log; exit 1; }
+	@tail -1 $(@D)/ungated_registers.log
+	@mv $@.new $@
+
+check-clock-gates-133: check-clock-gates-133-bad $(CLOCK_GATES_UNGATED)
 	@mkdir -p $(CHECKS)
 	@$(call clock_gates_check,g133_clock_gates,$(CLOCK_GATES_DEF))
 	@grep -E '^(synthesis gates|unit gates|other gates|bits behind|largest synthesis gate|gated flip-flops|clock roots|ungated list)' $(CHECKS)/g133_clock_gates.rpt
@@ -343,7 +355,7 @@ $(CHECKS)/bad/g133_clock_gates.def: $(CHECKS)/bad/g133_clock_gates.source script
 
 # Its output keeps the verdict's phrase to itself, so the phrase printed by a clean run always
 # means a failure.
-check-clock-gates-133-bad: $(CHECKS)/bad/g133_clock_gates.def
+check-clock-gates-133-bad: $(CHECKS)/bad/g133_clock_gates.def $(CLOCK_GATES_UNGATED)
 	@mkdir -p $(CHECKS)
 	@if ( $(call clock_gates_check,g133_clock_gates_bad,$<) ) > $(CHECKS)/g133_clock_gates_bad.out 2>&1; then \
 	  grep -q '^$(CLOCK_GATES_FAIL): ' $(CHECKS)/g133_clock_gates_bad.rpt \
