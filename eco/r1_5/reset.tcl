@@ -258,6 +258,10 @@ puts "reset eco: removed [llength $removed_insts] cells: [lsort $removed_insts]"
 # FILL AND ROUTING
 filler_placement $::env(FILL_CELLS)
 check_placement
+
+# A database read from DEF holds no supply connection rules either, so the fill's are given here.
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 dict for {name net} $touched {
   set wire [$net getWire]
