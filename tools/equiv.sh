@@ -76,12 +76,22 @@ $hints
 report_json: 'report.json'
 log_file: 'eqcheck.log'
 threads: $threads
-budget_wall_s: 3600
+budget_wall_s: 1200
 EOF
 
 # PROOF
+# The search's time varies between runs on the same inputs: in one CI run on a clean clone it was still searching the
+# routed 1.5 netlist after 1,800 s, where three other runs proved it in 20 to 62 s. A run that ends with no answer
+# (exit 2) within its budget is started once more, and only a proof passes.
 cd "$work"
-status=0
-"${EQCHECK:-eqcheck}" --config job.yaml > run.log 2>&1 || status=$?
-grep "Verdict" run.log || tail -20 run.log
+for attempt in 1 2; do
+    status=0
+    "${EQCHECK:-eqcheck}" --config job.yaml > run.log 2>&1 || status=$?
+    grep "Verdict" run.log || tail -20 run.log
+    if [ $status -ne 2 ]; then
+        break
+    fi
+    cp run.log "run_$attempt.log"
+    echo "equiv.sh: no answer in attempt $attempt"
+done
 exit $status
