@@ -447,3 +447,33 @@ at the worse of slow and fast. Area is the standard-cell area without fill.
      - 0
      - not read
      - The kit's extra DRC rules
+   * - reset synchronizer repair on the released 1.2 and 1.4 layouts, first whole sign-offs
+     - 7867d23 to b12e8a1
+     - ``pnc`` FAIL on grid alone (fill supply pins), ``pnc133`` FAIL on faults alone (4 of 13 in error); both mended
+     - +0.925 / +0.383 ns
+     - 0 ns
+     - +0.087 / +0.0959 ns
+     - not judged
+     - 0
+     - 0.830 / 0.822 mm\ :sup:`2`
+     - Release 1.5: reset synchronizer repair of both grades
+   * - release 1.5, whole sign-off with ``--record`` of each grade
+     - b12e8a1 (layouts); ``pnc`` run at e0de734
+     - SIGNOFF PASS for ``pnc`` and ``pnc133`` (32 passed each, faults 7 of 7 and 13 of 13), own checks of both pass
+     - +0.925 / +0.383 ns
+     - 0 ns
+     - +0.087 / +0.0959 ns
+     - not judged
+     - 0
+     - 0.830 / 0.822 mm\ :sup:`2`
+     - Release 1.5: reset synchronizer repair of both grades
+   * - CI on a clean clone with an empty home, release 1.5 of both grades with early sign-offs and routed equivalence (``make ci``)
+     - 1758d3d
+     - 4 steps passed in 839 s, beside a whole sign-off (an earlier run at b12e8a1 was stopped in an equivalence search)
+     - +0.925 / +0.383 ns
+     - 0 ns
+     - +0.087 / +0.0959 ns
+     - not judged
+     - 0
+     - 0.830 / 0.822 mm\ :sup:`2`
+     - Release 1.5: reset synchronizer repair of both grades
