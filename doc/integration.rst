@@ -6,12 +6,60 @@ the phase demodulator and host interface to the north, west and east. These note
 connect, power, clock and test it. Ports, registers and port timing are in the interface document (Sicamous-PNC interface),
 and what each release delivers and left unrun is in the release notes (Sicamous-PNC release notes).
 
-Release 1.4 holds release 1.2 unchanged and the 133 MHz grade ``pnc133`` at its release 1.4, which takes 1.2's place
-where the chip runs its core at 7.5 ns (next two sections). Release 1.2 (commit 226e9fb) is a metal-only change of the 1.1 layout that keeps its
+Release 1.5 repairs the reset synchronizers of both grades by a change of their released layouts: ``pnc`` 1.5 is made on the
+1.2 layout, and the 133 MHz grade ``pnc133`` 1.5, which takes 1.2's place where the chip runs its core at 7.5 ns, on the
+grade's 1.4 layout (next sections). Release 1.2 (commit 226e9fb) is a metal-only change of the 1.1 layout that keeps its
 outline, pins, cells, base layers and port timing. The section below gives what moved against 1.1, from the whole sign-off run with ``--record`` at commit
 866b5a2 and the own checks on the same layout. The other sections give the 1.0 figures of the release run at commit
 6b6bc7f (``runs/011-release.rst``) unless a line names a later release, since neither change moved them beyond the
 figures stated there.
+
+Release 1.5
+-----------
+
+Release 1.5 synchronizes each reset release once in each domain that it clears (Sicamous-PNC specification, Resets), so a
+trigger held across a core reset keeps its windows and sample 0 of a lane is always a sample that the ADC sent. Both grades
+take the change on their released final layouts, by a script on the database (``eco/r1_5/reset.tcl``): each lane's
+receiver takes the write side's synchronized reset, the receiver's own synchronizer and the buffers that fed only it are
+removed, and the read-side synchronizers take the lane reset alone. Fill takes the freed sites, and only the nets whose
+pins changed are routed again, with a few neighbours that the router moved. The views are in ``views/`` and
+``views/pnc133/``, and those they replace in ``views/release-1.2/`` and ``views/release-1.4/``. Figures come from the
+whole sign-off with ``--record`` and the own checks on each layout (``runs/029-release-1-5-reset-repair.rst``).
+
+What stays, at each grade against its released layout: outline, ports, pin shapes and order (the abstract is the same
+file), every other cell in its place (sign-off ``frozen``, placement), the port budgets and power feed points, and ``ID``
+and ``GRADE``, so the register map does not tell 1.5 from 1.2 or 1.4.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - ``pnc`` 1.5 against 1.2
+     - ``pnc133`` 1.5 against 1.4
+   * - cells removed
+     - 6 (four flip-flops, two buffers)
+     - 8 (four flip-flops, four buffers)
+   * - nets routed again
+     - 31, of which 19 changed their pins
+     - 27, of which 19 changed their pins
+   * - core clock insertion, slow / typical / fast
+     - 1.901 / 1.197 / 0.826 ns (1.2: 1.901 / 1.197 / 0.822)
+     - 1.902 / 1.206 / 0.822 ns, unchanged
+   * - port slacks through the new models against the released ones, largest difference at slow / typical / fast
+     - 2.9 / 1.6 / 0.9 ps
+     - 9.1 / 5.4 / 3.0 ps (``scan_out[1]`` setup)
+   * - lane scan chains (``scan_in[0]``, ``scan_in[1]``)
+     - 139 flops each (141)
+     - 139 flops each (141)
+
+What changes for the chip:
+
+- The tester's patterns for chains 0 and 1, which are two flops shorter (lengths under Test).
+- The hand-off SDCs name other reference registers for the lane B and scan-mode ports, whose mean arrival moved. The
+  port delays are the same.
+- Reset order: a lane released with the core or after it can lose the windows of a trigger in the first five core
+  cycles, as a lane reset does (Sicamous-PNC specification, Resets). A chip that wants a clean first sweep releases the
+  lane resets first.
 
 Grade pnc133, release 1.4
 -------------------------
@@ -495,6 +543,14 @@ Chain lengths of each released layout, in flops, from the scan-shift report of i
      - 141, 141
      - 959, 959, 960, 959, 959, 960
      - 029 (on the 1.4 layout, rebuilt to its checksum)
+   * - 1.5, ``pnc``
+     - 139, 139
+     - 959, 960, 959, 960, 960, 958
+     - 029
+   * - 1.5, ``pnc133``
+     - 139, 139
+     - 959, 959, 960, 959, 959, 960
+     - 029
 
 Not run for the release
 -----------------------

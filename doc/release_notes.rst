@@ -1,6 +1,42 @@
 Sicamous-PNC release notes
 ==========================
 
+Release 1.5
+-----------
+
+Release 1.5 repairs the reset synchronizers of both grades. Each reset release is now synchronized once in each domain
+that it clears: each lane's receiver takes the write side's synchronized reset, and the read-side synchronizers take the
+lane reset alone, since the core reset clears the read side itself (Sicamous-PNC specification, Resets). Before, two
+synchronizers of one release could take it at different edges. A trigger held across a core reset could then lose its
+windows to a one-cycle lane clear (``TRACE_LOST``, ``REF_LOST``), and a lane release could let the FIFO write a zero as
+sample 0 of the lane. Releases 1.0 to 1.4 carry that fault (review row S-8). The directed reset-release bench
+(``make reset-release``) splits such releases by forcing one synchronizer late, and it fails on the 1.4 sources
+(``make reset-release-bad``).
+
+Both grades take the change on their released layouts, ``pnc`` on 1.2 and ``pnc133`` on the grade's 1.4, and keep
+their outlines, pins, cell places, clock insertion and port timing (Sicamous-PNC integration notes, Release 1.5). The
+register map is unchanged, ``ID`` included. The whole sign-off of each grade with ``--record`` and the own checks are in
+``runs/029-release-1-5-reset-repair.rst``. The final DEFs rebuild from committed files with ``make gds`` and
+``make gds-133``.
+
+- The two lane scan chains are two flops shorter (139 each); the core chains are unchanged.
+- The views are in ``views/`` and ``views/pnc133/``. The abstracts are those of 1.2 and 1.4. The models differ from the
+  released ones by at most 2.9 ps (``pnc``) and 9.1 ps (``pnc133``, ``scan_out[1]``) at the slow corner.
+- The specification now states when a lane's clear ends, and that a lane released with the core or after it can lose
+  the windows of a trigger in the first five core cycles. The chip releases the lane resets first for a clean first
+  sweep.
+
+Not run or listed for 1.5:
+
+- The release run from a clean checkout (``make signoff`` and ``--release``) has not been run, so release 1.5 is not
+  declared.
+- The kit's extra DRC rules were not run on the 1.5 layouts.
+- Hold at the fast corner, under the flow's margin of 0.1 ns but met (the sign-off's bar is 0): ``pnc``
+  ``u_reg_if.reg_rdata[1]`` to the scan input of ``u_rotator.residual_head``, +0.087 ns in both modes, after the router
+  moved a net of the rotator's gated clock tree; ``pnc133`` ``u_fifo_b.wr_gray[3]`` to its synchronizer in shift mode,
+  +0.096 ns.
+- Glitch and shift power, density rules and DRC inside the SRAMs, as for 1.4.
+
 Release 1.4
 -----------
 
