@@ -456,6 +456,31 @@ $(FLOW_WORK)/change.png: $(RESULTS)/6_final.def $(R12_CHANGED) flow/image_change
 		|| { tail -20 $(FLOW_WORK)/image_change.log; exit 1; }
 	test -s $@
 
+# RELEASE 1.5 CHECKSUMS
+# The final DEFs of both grades' 1.5 layouts as run 029 signed them off. make release-1.5 rebuilds
+# every release before them to its own checksum first.
+RELEASE_1_5_DEF_SHA256 = 569a66a1f60d3a0f
+RELEASE_1_5_GRADE_DEF_SHA256 = 97769d8534a7e19f
+
+$(R15_RESULTS)/release_1_5.ok: $(R15_RESULTS)/6_final.def
+	@sum=$$(sha256sum $< | cut -c1-64); \
+	case $$sum in $(RELEASE_1_5_DEF_SHA256)*) ;; \
+	  *) echo "release 1.5 does not rebuild: 6_final.def has SHA-256 $$sum"; exit 1;; esac
+	@echo "release 1.5 rebuilt: 6_final.def SHA-256 $(RELEASE_1_5_DEF_SHA256)..."
+	@touch $@
+
+$(G133_R15_RESULTS)/release_1_5.ok: $(G133_R15_RESULTS)/6_final.def
+	@sum=$$(sha256sum $< | cut -c1-64); \
+	case $$sum in $(RELEASE_1_5_GRADE_DEF_SHA256)*) ;; \
+	  *) echo "release 1.5 of the grade does not rebuild: 6_final.def has SHA-256 $$sum"; exit 1;; esac
+	@echo "release 1.5 of the grade rebuilt: 6_final.def SHA-256 $(RELEASE_1_5_GRADE_DEF_SHA256)..."
+	@touch $@
+
+.PHONY: release-1.5
+release-1.5: release-1.4
+	$(MAKE) --no-print-directory $(R15_RESULTS)/6_final.gds $(R15_RESULTS)/release_1_5.ok \
+		$(G133_R15_RESULTS)/6_final.gds $(G133_R15_RESULTS)/release_1_5.ok
+
 # The nets that the 1.5 change routed again, highlighted over the cells of the layout under check
 R15_CHANGES = $(if $(filter 133,$(GRADE)),$(CURDIR)/$(G133)/r1_5/changes.txt,$(R15_ECO)/changes.txt)
 image-reset-change: $(LAYOUT_WORK)/reset_change.png

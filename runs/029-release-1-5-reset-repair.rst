@@ -85,7 +85,9 @@ The grade's database kept both, and its final DEF was the same in all three roun
      - 139, 139, 959, 960, 959, 960, 960, 958
      - 139, 139, 959, 959, 960, 959, 959, 960
 
-The 1.4 layout, rebuilt to its checksum, gave 141, 141, 959, 959, 960, 959, 959, 960 in the same check.
+``make release-1.5`` checks both final DEFs against these checksums after rebuilding 1.0 to 1.4 to theirs; in the
+working checkout it rebuilt 1.3 (``498dbe5839e68358...``) in 3 min 14 s with the others up to date, and its check of
+``pnc`` failed as it must when given another checksum. The 1.4 layout, rebuilt to its checksum, gave 141, 141, 959, 959, 960, 959, 959, 960 in the same check.
 
 Sign-off
 --------
@@ -153,7 +155,8 @@ the routed ``pnc`` netlist after 1,800 s of its 3,600, while the grade's had bee
 inputs, copied from that clone's folder, were proved by hand in 20, 59 and 62 s (the last with an empty home folder).
 ``tools/equiv.sh`` now gives a search 1,200 s and starts it once more if it ends with no answer (commit 1758d3d). The
 second run, on a clean clone of 1758d3d beside the whole sign-off of ``pnc``, passed its four steps in 839 s; both
-equivalences were proved within a minute, and the early sign-offs passed sdc, constrained and exceptions.
+equivalences were proved within a minute, and the early sign-offs passed sdc, constrained and exceptions. A third, on a
+clean clone of 1ee7686 with the machine otherwise idle, passed in 805 s.
 
 Before and after
 ----------------

@@ -477,3 +477,13 @@ at the worse of slow and fast. Area is the standard-cell area without fill.
      - 0
      - 0.830 / 0.822 mm\ :sup:`2`
      - Release 1.5: reset synchronizer repair of both grades
+   * - CI on a clean clone with an empty home, the machine otherwise idle (``make ci``)
+     - 1ee7686
+     - 4 steps passed in 805 s
+     - +0.925 / +0.383 ns
+     - 0 ns
+     - +0.087 / +0.0959 ns
+     - not judged
+     - 0
+     - 0.830 / 0.822 mm\ :sup:`2`
+     - Release 1.5: reset synchronizer repair of both grades

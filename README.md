@@ -14,9 +14,9 @@ lane sample 0 (review row S-8). The change is made on the released layouts by a 
 layout. Each keeps its outline, pins, cell places, core clock insertion and port timing, and loses only the two receiver
 synchronizers and the buffers that fed them, with the touched nets routed again. The whole sign-off of each grade with
 `--record` gave SIGNOFF PASS, and the own checks passed (`runs/029-release-1-5-reset-repair.rst`). Release 1.5 is not
-declared: its release run from a clean checkout has not been run, nor the kit's extra DRC rules on its layouts. Release
-1.4 (the grade within 1.2's power by clock gates, `runs/028-release-1-4.rst`), 1.3, 1.2, 1.1 and 1.0 still rebuild to
-their checksums (`make release-1.4`).
+declared: its release run from a clean checkout has not been run, nor the kit's extra DRC rules on its layouts. `make release-1.5`
+rebuilds 1.0 to 1.4, each to its release checksum (1.4 is the grade within 1.2's power by clock gates,
+`runs/028-release-1-4.rst`), and both 1.5 layouts to the DEFs that were signed off.
 
 ![Routed layout of pnc release 1.5](doc/layout.png)
 
@@ -163,14 +163,14 @@ and its 1.5 change); both grades' hand-off views beside the early sign-off of ea
 netlist equals the RTL (`make equiv-routed`, with `GRADE=133` for the grade); and every own check of both layouts after
 its bad case (`make -j4 checks`, four at a time) beside the sign-off of both routed layouts' slack, clocks, electrical
 limits, committed views and frozen boundary. The flows keep their pinned eight threads, so running side by side changes
-their time and not their results. The four steps took 839 s (14 minutes) on a clean clone of commit 1758d3d with an empty home folder, while a whole sign-off of `pnc` shared the machine; they were not timed on an idle machine. Releases 1.3 and 1.4 are built by `make release-1.3` and
+their time and not their results. The four steps took 805 s (13 minutes 25 seconds) on a clean clone of commit 1ee7686 with an empty home folder and the machine otherwise idle, and 839 s at commit 1758d3d beside a whole sign-off of `pnc`. Releases 1.3 and 1.4 are built by `make release-1.3` and
 `make release-1.4` alone.
 `make signoff` rebuilds both grades from a clean checkout to GDS and, for each in turn, runs the whole sign-off and then
 the project's own checks, each after a bad case that it must fail (`make signoff-layout GRADE=115` or `GRADE=133` runs
 one). `make views` builds the hand-off views and `make update-views` copies the text views into `views/`, and
 `views/pnc133/` with `GRADE=133`. `make release-1.4` rebuilds 1.0, 1.1, 1.2, the 1.3 grade and the 1.4 grade and checks
-each final DEF against its release checksum (`make release-1.3` stops after 1.3); `make gds` and `make gds-133` go on to
-the 1.5 layouts. `make image-reset-change` draws the nets that the 1.5 change routed again (`doc/reset_change.png`).
+each final DEF against its release checksum (`make release-1.3` stops after 1.3), and `make release-1.5` goes on to both
+1.5 layouts and checks them against the DEFs of run 029. `make image-reset-change` draws the nets that the 1.5 change routed again (`doc/reset_change.png`).
 
 The project needs the installed `signoff` command (the sign-off), the IHP SG13G2 PDK in `$PDK_ROOT`, OpenROAD-flow-scripts
 in `$FLOW_HOME`, OpenROAD, OpenSTA, Verilator and KLayout. The synthesis, layout, simulation and equivalence tools, their
